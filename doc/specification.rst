@@ -325,10 +325,10 @@ a request to the other side, which stops its own pops or pushes and
 acknowledges. Only then are the pointers cleared, and the request falls once
 both pointers are at zero and have had time to pass their synchronizers. No
 record is popped from an emptied FIFO, and no stale record reaches the engine.
-The pointers are cleared and seen through both synchronizers at most 14 ns
+The pointers are cleared and seen through both synchronizers at most 15.25 ns
 after the reset asserts, which the 50 ns minimum reset length covers. The
 side that was reset drops its request after the reset ends, and both sides run
-again at most 8 ns after the release. Records offered in that time are dropped
+again at most 9.25 ns after the release. Records offered in that time are dropped
 and counted.
 
 FIFO depth
@@ -473,14 +473,20 @@ ts_rst_n      The time becomes invalid (guard high) until the next
 Minimum reset length
 --------------------
 
-A reset asserts at once through its ``reset_sync``, and the registers of its
-domain take their reset values at the next clock edge. A register behind a
-clock gate sees that edge only if its gate is open, so every clock gate is
-enabled while its domain is in reset. The reset must then stay low until
-every crossing that it resets has returned to idle, so that the first transfer
-after the release is served normally. The release itself passes the two
-``reset_sync`` stages and adds two cycles of the domain's clock before the
-domain runs, after the reset port has risen.
+A reset asserts at once through its ``reset_sync``. In the ts_clk domain the
+registers take their reset values at the next clock edge. In the cw_clk and
+st_clk domains the synchronized reset reaches every unit through a
+distribution register of its own (one for each lane, each side of each record
+FIFO and each larger unit), so the registers take their reset values at the
+second clock edge. ``host_rx_tready`` and ``host_tx_tvalid`` are gated by the
+synchronized reset itself and fall at once. A register behind a clock gate
+sees its reset edge only if its gate is open, so every clock gate is enabled
+while its domain is in reset. The reset must then stay low until every
+crossing that it resets has returned to idle, so that the first transfer
+after the release is served normally. The release passes the two
+``reset_sync`` stages, and in cw_clk and st_clk the distribution register as
+well. The ts_clk domain therefore runs two cycles of its clock after the reset
+port has risen, and the cw_clk and st_clk domains run three cycles after it.
 
 A crossing resets as a unit by a four-phase exchange. The side in reset raises
 a request, the other side stops its pushes, pops or transfer and acknowledges,
@@ -488,28 +494,30 @@ the request falls, and the acknowledge falls. The record FIFO also waits,
 before the request falls, until both cleared pointers have passed their
 synchronizers. A pass through a two-stage synchronizer, with the register that
 acts on it, takes at most three cycles of the receiving clock: 3.0 ns in
-cw_clk, 3.75 ns in st_clk and 14.65 ns in ts_clk. Each exchange adds one cycle
-of the reset side, in which the request is raised.
+cw_clk, 3.75 ns in st_clk and 14.65 ns in ts_clk. Each exchange adds the
+cycles of the reset side up to the edge at which the request is raised: two
+cycles in cw_clk and st_clk, because of the distribution register, and one in
+ts_clk.
 
 ==========  =====================  ====================================  ========
 Reset       Exchange               Sum                                   Time
 ==========  =====================  ====================================  ========
-cw_rst_n    registers              1.0                                   1.0 ns
-            record FIFO            1.0 + 3.75 + 3.0 + 3.75 + 3.75 + 3.0  18.25 ns
-            ``cfg_sync``           1.0 + 3.75 + 3.0 + 3.75 + 3.0         14.5 ns
-            PLC time transfer      1.0 + 14.65 + 3.0 + 14.65 + 3.0       36.3 ns
-st_rst_n    registers, row valid   1.25                                  1.25 ns
+cw_rst_n    registers              2.0                                   2.0 ns
+            record FIFO            2.0 + 3.75 + 3.0 + 3.75 + 3.75 + 3.0  19.25 ns
+            ``cfg_sync``           2.0 + 3.75 + 3.0 + 3.75 + 3.0         15.5 ns
+            PLC time transfer      2.0 + 14.65 + 3.0 + 14.65 + 3.0       37.3 ns
+st_rst_n    registers, row valid   2.5                                   2.5 ns
             bits
-            record FIFO            1.25 + 3.0 + 3.75 + 3.0 + 3.0 + 3.75  17.75 ns
-            ``cfg_sync``           1.25 + 3.0 + 3.75 + 3.0 + 3.75        14.75 ns
-            time snapshot          1.25 + 14.65 + 3.75 + 14.65 + 3.75    38.05 ns
+            record FIFO            2.5 + 3.0 + 3.75 + 3.0 + 3.0 + 3.75   19.0 ns
+            ``cfg_sync``           2.5 + 3.0 + 3.75 + 3.0 + 3.75         16.0 ns
+            time snapshot          2.5 + 14.65 + 3.75 + 14.65 + 3.75     39.3 ns
 ts_rst_n    registers              4.88                                  4.88 ns
             PLC time transfer      4.88 + 3.0 + 14.65 + 3.0 + 14.65      40.18 ns
             time snapshot          4.88 + 3.75 + 14.65 + 3.75 + 14.65    41.68 ns
 ==========  =====================  ====================================  ========
 
-The record FIFO's request falls after the first four terms (11.5 ns from
-cw_rst_n, 11.0 ns from st_rst_n), and the last two terms return the
+The record FIFO's request falls after the first four terms (12.5 ns from
+cw_rst_n, 12.25 ns from st_rst_n), and the last two terms return the
 acknowledge to idle. The longest exchange is the time snapshot after
 ts_rst_n, 41.68 ns, which the 50 ns minimum covers with 8.3 ns to spare. When
 resets on both sides of a crossing overlap, the exchanges run in both
@@ -690,8 +698,11 @@ Routing and the power grid both use M1 to M7. Rails on M1 and M2 follow the
 rows, and straps run on M3, M6 and M7. The macros' supply pins are M4 stripes
 across the whole macro, so straps over each macro reach them from above. The
 chip's grid feeds the block from above at the M7 straps, which are the
-block's supply pins along their whole length, so the drop is counted from
-them.
+block's supply pins along their whole length. The chip's M8 straps run across
+the block in rows 21.6 um apart, the first 10.8 um above the bottom edge, with
+a VDD and a VSS strap in each row. Every crossing of such a row with an M7
+strap of the same supply is a feed point, and the drop is counted from these
+points (266 on each rail).
 
 The static drop on each rail must stay within 3% of the supply at the
 workload's power, with 3 mW for each 256x128 macro and 2 mW for each 256x64

@@ -53,12 +53,31 @@ module anhinga_dsm #(
   localparam int LANES = 4;
   localparam int RECORD_BITS = 95;
 
+  // Local reset copies of the cw_clk domain
+  localparam int CW_LANE = 0;
+  localparam int CW_FIFO = 4;
+  localparam int CW_TIME = 8;
+  localparam int CW_LINK = 9;
+  localparam int CW_CFG = 10;
+  localparam int CW_COPIES = 11;
+
+  // Local reset copies of the st_clk domain
+  localparam int ST_FIFO = 0;
+  localparam int ST_COUNT = 4;
+  localparam int ST_TIME = 5;
+  localparam int ST_CFG = 6;
+  localparam int ST_ENGINE = 7;
+  localparam int ST_PACKET = 8;
+  localparam int ST_COPIES = 9;
+
   logic cw_root;
   logic st_root;
   logic ts_root;
   logic cw_rst_sync_n;
   logic st_rst_sync_n;
   logic ts_rst_sync_n;
+  logic [CW_COPIES-1:0] cw_rst_local_n;
+  logic [ST_COPIES-1:0] st_rst_local_n;
 
   logic [LANES-1:0]             phy_tvalid;
   logic [LANES-1:0][63:0]       phy_tdata;
@@ -148,25 +167,32 @@ module anhinga_dsm #(
   );
 
   // Reset synchronizers
-  reset_sync u_cw_reset (
+  reset_sync #(
+    .COPIES(CW_COPIES)
+  ) u_cw_reset (
     .clk        (cw_root),
     .rst_async_n(cw_rst_n),
     .scan_mode  (scan_mode),
-    .rst_n      (cw_rst_sync_n)
+    .rst_n      (cw_rst_sync_n),
+    .rst_local_n(cw_rst_local_n)
   );
 
-  reset_sync u_st_reset (
+  reset_sync #(
+    .COPIES(ST_COPIES)
+  ) u_st_reset (
     .clk        (st_root),
     .rst_async_n(st_rst_n),
     .scan_mode  (scan_mode),
-    .rst_n      (st_rst_sync_n)
+    .rst_n      (st_rst_sync_n),
+    .rst_local_n(st_rst_local_n)
   );
 
   reset_sync u_ts_reset (
     .clk        (ts_root),
     .rst_async_n(ts_rst_n),
     .scan_mode  (scan_mode),
-    .rst_n      (ts_rst_sync_n)
+    .rst_n      (ts_rst_sync_n),
+    .rst_local_n()
   );
 
   // Gather the PHY ports
@@ -203,7 +229,7 @@ module anhinga_dsm #(
   // Time import for the lanes
   time_import u_time_import (
     .clk           (cw_root),
-    .rst_n         (cw_rst_sync_n),
+    .rst_n         (cw_rst_local_n[CW_TIME]),
     .time_gray     (time_gray),
     .time_guard    (time_guard),
     .time_ticks    (time_ticks),
@@ -219,7 +245,7 @@ module anhinga_dsm #(
       .PORT    (p)
     ) u_lane (
       .clk                   (cw_root),
-      .rst_n                 (cw_rst_sync_n),
+      .rst_n                 (cw_rst_local_n[CW_LANE+p]),
       .in_tvalid             (phy_tvalid[p]),
       .in_tdata              (phy_tdata[p]),
       .in_tkeep              (phy_tkeep[p]),
@@ -251,12 +277,12 @@ module anhinga_dsm #(
       .DEPTH(16)
     ) u_fifo (
       .wr_clk       (cw_root),
-      .wr_rst_n     (cw_rst_sync_n),
+      .wr_rst_n     (cw_rst_local_n[CW_FIFO+p]),
       .wr_valid     (rec_valid[p]),
       .wr_data      (rec_data[p]),
       .wr_drops_gray(drops_gray[p]),
       .rd_clk       (st_root),
-      .rd_rst_n     (st_rst_sync_n),
+      .rd_rst_n     (st_rst_local_n[ST_FIFO+p]),
       .rd_valid     (fifo_valid[p]),
       .rd_data      (fifo_data[p*RECORD_BITS +: RECORD_BITS]),
       .rd_ready     (fifo_ready[p])
@@ -264,7 +290,7 @@ module anhinga_dsm #(
 
     count_sync u_drops_count (
       .clk    (st_root),
-      .rst_n  (st_rst_sync_n),
+      .rst_n  (st_rst_local_n[ST_COUNT]),
       .clear  (counter_clear),
       .gray_in(drops_gray[p]),
       .count  (fifo_drops[p*16 +: 16])
@@ -275,7 +301,7 @@ module anhinga_dsm #(
   for (genvar k = 0; k < LANES * 4; k++) begin : g_lane_count
     count_sync u_count (
       .clk    (st_root),
-      .rst_n  (st_rst_sync_n),
+      .rst_n  (st_rst_local_n[ST_COUNT]),
       .clear  (counter_clear),
       .gray_in(lane_counts_gray[k]),
       .count  (lane_counts[k*16 +: 16])
@@ -285,7 +311,7 @@ module anhinga_dsm #(
   // PLC timestamps into ts_clk
   time_link u_time_link (
     .clk          (cw_root),
-    .rst_n        (cw_rst_sync_n),
+    .rst_n        (cw_rst_local_n[CW_LINK]),
     .cfg_valid    (cfg_valid),
     .cfg_time_port(cfg_time_port),
     .plc_valid    (plc_valid),
@@ -305,7 +331,7 @@ module anhinga_dsm #(
     .time_guard     (time_guard),
     .time_loads_gray(time_loads_gray),
     .st_clk         (st_root),
-    .st_rst_n       (st_rst_sync_n),
+    .st_rst_n       (st_rst_local_n[ST_TIME]),
     .snap_req       (snap_req),
     .snap_done      (snap_done),
     .snap_time      (snap_time),
@@ -314,7 +340,7 @@ module anhinga_dsm #(
 
   count_sync u_loads_count (
     .clk    (st_root),
-    .rst_n  (st_rst_sync_n),
+    .rst_n  (st_rst_local_n[ST_COUNT]),
     .clear  (counter_clear),
     .gray_in(time_loads_gray),
     .count  (time_loads)
@@ -323,14 +349,14 @@ module anhinga_dsm #(
   // Configuration into cw_clk
   cfg_sync u_cfg_sync (
     .st_clk          (st_root),
-    .st_rst_n        (st_rst_sync_n),
+    .st_rst_n        (st_rst_local_n[ST_CFG]),
     .lane_config     (reg_config[5:0]),
     .reg_signature   (reg_signature),
     .reg_ethertype   (reg_ethertype),
     .cfg_send        (cfg_send),
     .cfg_acked       (cfg_acked),
     .cw_clk          (cw_root),
-    .cw_rst_n        (cw_rst_sync_n),
+    .cw_rst_n        (cw_rst_local_n[CW_CFG]),
     .cfg_valid       (cfg_valid),
     .cfg_probe_en    (cfg_probe_en),
     .cfg_signature   (cfg_signature),
@@ -342,7 +368,7 @@ module anhinga_dsm #(
   // Statistics engine
   stat_engine u_stat_engine (
     .clk            (st_root),
-    .rst_n          (st_rst_sync_n),
+    .rst_n          (st_rst_local_n[ST_ENGINE]),
     .fifo_valid     (fifo_valid),
     .fifo_data      (fifo_data),
     .fifo_ready     (fifo_ready),
@@ -363,7 +389,8 @@ module anhinga_dsm #(
   // Packet engine
   packet_engine u_packet_engine (
     .clk            (st_root),
-    .rst_n          (st_rst_sync_n),
+    .rst_n          (st_rst_local_n[ST_PACKET]),
+    .port_rst_n     (st_rst_sync_n),
     .host_rx_tvalid (host_rx_tvalid),
     .host_rx_tready (host_rx_tready),
     .host_rx_tdata  (host_rx_tdata),

@@ -3,6 +3,7 @@
 module packet_engine (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          port_rst_n,
   input  logic          host_rx_tvalid,
   output logic          host_rx_tready,
   // Reserved command bits are ignored
@@ -254,7 +255,8 @@ module packet_engine (
 
   // Drive the head entry; the index register steers one mux level to the pins
   assign host_tx_tdata = entry_data[read_index];
-  assign host_tx_tlast = entry_last[read_index];
+  // Qualify tlast by tvalid, since the entries hold no reset
+  assign host_tx_tlast = host_tx_tvalid && entry_last[read_index];
 
   // Command sequence
   always_comb begin
@@ -322,9 +324,11 @@ module packet_engine (
     end
   end
 
-  // Gate both handshakes with the reset, which asserts between clock edges
-  assign host_rx_tready = rx_ready && rst_n && cfg_acked;
-  assign host_tx_tvalid = tx_valid && rst_n;
+  // Gate both handshakes with the synchronized reset, which asserts between
+  // clock edges. The registers see it one cycle later through their local
+  // copy and hold both handshakes low until that copy is released.
+  assign host_rx_tready = rx_ready && port_rst_n && cfg_acked;
+  assign host_tx_tvalid = tx_valid && port_rst_n;
 
   // Engine command
   assign cmd_valid = state == ENGINE;

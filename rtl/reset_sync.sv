@@ -1,10 +1,13 @@
 // Reset synchronizer
 
-module reset_sync (
-  input  logic clk,
-  input  logic rst_async_n,
-  input  logic scan_mode,
-  output logic rst_n
+module reset_sync #(
+  parameter int COPIES = 0
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_async_n,
+  input  logic                                  scan_mode,
+  output logic                                  rst_n,
+  output logic [(COPIES > 0 ? COPIES : 1)-1:0] rst_local_n
 );
 
   logic [1:0] stage;
@@ -20,5 +23,23 @@ module reset_sync (
 
   // Give the tester direct control in scan mode
   assign rst_n = scan_mode ? rst_async_n : stage[1];
+
+  // Distribute through one register per unit
+  // Each copy is a plain flop that the placer puts beside its own unit. The
+  // keep attribute stops synthesis from merging the equal copies into one.
+  if (COPIES > 0) begin : g_local
+    for (genvar i = 0; i < COPIES; i++) begin : g_copy
+      logic held_n;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        held_n <= stage[1];
+      end
+
+      assign rst_local_n[i] = scan_mode ? rst_async_n : held_n;
+    end
+  end else begin : g_direct
+    assign rst_local_n = rst_n;
+  end
 
 endmodule

@@ -89,6 +89,10 @@ module stat_bank #(
   assign touch = slot_readout || (slot_record && (target || slot_invalid));
 
   // Follow the slot to the compute stage
+  // The keep attribute on this bank's control registers stops synthesis from
+  // merging them with the equal registers of the other banks, which would
+  // leave one register driving all ten banks across the die.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_touch <= 1'b0;
@@ -101,6 +105,7 @@ module stat_bank #(
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     s3_record <= slot_record && target;
     s3_readout <= slot_readout;
@@ -115,7 +120,6 @@ module stat_bank #(
     s4_row <= s3_row;
     s4_lane <= s3_lane;
     s4_half <= s3_half;
-    s4_operand <= s3_operand;
     s5_record <= s4_record;
     s5_readout <= s4_readout;
     s5_clear <= s4_clear;
@@ -123,21 +127,29 @@ module stat_bank #(
     s5_row <= s4_row;
     s5_lane <= s4_lane;
     s5_half <= s4_half;
-    s5_operand <= s4_operand;
   end
 
-  // Select the lane and operand of this bank
+  // Select the lane of this bank
+  (* keep *)
   always_ff @(posedge clk) begin
     if (KIND == 0) begin
       s3_lane <= LANE_BITS'({slot_half, slot_bin[0]});
-      s3_operand <= '0;
-    end else if (KIND == 1) begin
-      s3_lane <= LANE_BITS'(slot_half);
-      s3_operand <= {16'd0, slot_length};
     end else begin
       s3_lane <= LANE_BITS'(slot_half);
+    end
+  end
+
+  // Carry the operand to the compute stage
+  always_ff @(posedge clk) begin
+    if (KIND == 0) begin
+      s3_operand <= '0;
+    end else if (KIND == 1) begin
+      s3_operand <= {16'd0, slot_length};
+    end else begin
       s3_operand <= slot_latency;
     end
+    s4_operand <= s3_operand;
+    s5_operand <= s4_operand;
   end
 
   // Register the macro output every cycle; it is used only after a read
@@ -146,6 +158,7 @@ module stat_bank #(
   end
 
   // Compare with the pending write one stage early
+  (* keep *)
   always_ff @(posedge clk) begin
     s5_forward <= last_valid && last_row == s4_row;
   end
@@ -228,6 +241,7 @@ module stat_bank #(
   assign write_now = s5_touch && (!s5_readout || s5_clear || s5_invalid);
 
   // Load the macro inputs: a write in the compute cycle, else a read
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sram_ce <= 1'b0;
@@ -238,16 +252,23 @@ module stat_bank #(
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (write_now) begin
       sram_addr <= s5_row;
-      sram_wdata <= next_word;
     end else begin
       sram_addr <= slot_row;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      sram_wdata <= next_word;
+    end
+  end
+
   // Remember the row of the last write
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_valid <= 1'b0;
@@ -256,22 +277,30 @@ module stat_bank #(
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (write_now) begin
       last_row <= s5_row;
     end
   end
 
-  // Hold the readout and shift it toward pair 0
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain_count <= '0;
-    end else if (s5_touch && s5_readout) begin
-      drain_count <= 3'd4;
-    end else if (drain_count != 0) begin
-      drain_count <= drain_count - 3'd1;
+  // Count the drain beats of a bins bank
+  if (KIND == 0) begin : g_drain
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        drain_count <= '0;
+      end else if (s5_touch && s5_readout) begin
+        drain_count <= 3'd4;
+      end else if (drain_count != 0) begin
+        drain_count <= drain_count - 3'd1;
+      end
     end
+  end else begin : g_no_drain
+    assign drain_count = '0;
   end
+
+  // Hold the readout and shift it toward pair 0
 
   always_ff @(posedge clk) begin
     if (s5_touch && s5_readout) begin

@@ -271,36 +271,69 @@ module stat_engine (
   end
 
   // Broadcast stage at each bank pair
-  logic [4:0]  pair_record;
-  logic [4:0]  pair_readout;
-  logic [4:0]  pair_clear;
-  logic [4:0]  pair_invalid;
-  logic [7:0]  pair_row [5];
-  logic [4:0]  pair_half;
-  logic [3:0]  pair_bin [5];
-  logic [15:0] pair_length [5];
-  logic [31:0] pair_latency [5];
+  logic [4:0]      pair_record;
+  logic [4:0]      pair_readout;
+  logic [4:0]      pair_clear;
+  logic [4:0]      pair_invalid;
+  logic [4:0][7:0] pair_row;
+  logic [4:0]      pair_half;
+  logic [3:0][3:0] pair_bin;
+  logic [15:0]     pair_length;
+  logic [31:0]     pair_latency;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pair_record <= '0;
-      pair_readout <= '0;
-    end else begin
-      pair_record <= {5{slot_record}};
-      pair_readout <= {5{slot_readout}};
+  // Keep each pair's copy apart
+  // Synthesis would otherwise merge the five equal copies into one register
+  // that drives every bank across the die.
+  for (genvar p = 0; p < 5; p++) begin : g_pair
+    logic       record;
+    logic       readout;
+    logic       clear;
+    logic       invalid;
+    logic [7:0] row;
+    logic       half;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        record <= 1'b0;
+        readout <= 1'b0;
+      end else begin
+        record <= slot_record;
+        readout <= slot_readout;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      clear <= slot_clear;
+      invalid <= slot_invalid;
+      row <= slot_stream[8:1];
+      half <= slot_stream[0];
+    end
+
+    assign pair_record[p] = record;
+    assign pair_readout[p] = readout;
+    assign pair_clear[p] = clear;
+    assign pair_invalid[p] = invalid;
+    assign pair_row[p] = row;
+    assign pair_half[p] = half;
+
+    if (p < 4) begin : g_bin
+      logic [3:0] bin;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        bin <= slot_bin;
+      end
+
+      assign pair_bin[p] = bin;
     end
   end
 
+  // Operands of the 64-bit pair
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 5; p++) begin
-      pair_clear[p] <= slot_clear;
-      pair_invalid[p] <= slot_invalid;
-      pair_row[p] <= slot_stream[8:1];
-      pair_half[p] <= slot_stream[0];
-      pair_bin[p] <= slot_bin;
-      pair_length[p] <= slot_length;
-      pair_latency[p] <= slot_latency;
-    end
+    pair_length <= slot_length;
+    pair_latency <= slot_latency;
   end
 
   // Banks: 0 to 7 bins, 8 byte count, 9 maximum latency
@@ -332,8 +365,8 @@ module stat_engine (
       .slot_row     (pair_row[j / 2]),
       .slot_half    (pair_half[j / 2]),
       .slot_bin     (pair_bin[j / 2]),
-      .slot_length  (pair_length[j / 2]),
-      .slot_latency (pair_latency[j / 2]),
+      .slot_length  (16'd0),
+      .slot_latency (32'd0),
       .shift_in     (bins_shift[j]),
       .hold         (bins_hold[j])
     );
@@ -352,9 +385,9 @@ module stat_engine (
     .slot_invalid (pair_invalid[4]),
     .slot_row     (pair_row[4]),
     .slot_half    (pair_half[4]),
-    .slot_bin     (pair_bin[4]),
-    .slot_length  (pair_length[4]),
-    .slot_latency (pair_latency[4]),
+    .slot_bin     (4'd0),
+    .slot_length  (pair_length),
+    .slot_latency (pair_latency),
     .shift_in     ('0),
     .hold         (bytes_hold)
   );
@@ -372,9 +405,9 @@ module stat_engine (
     .slot_invalid (pair_invalid[4]),
     .slot_row     (pair_row[4]),
     .slot_half    (pair_half[4]),
-    .slot_bin     (pair_bin[4]),
-    .slot_length  (pair_length[4]),
-    .slot_latency (pair_latency[4]),
+    .slot_bin     (4'd0),
+    .slot_length  (pair_length),
+    .slot_latency (pair_latency),
     .shift_in     ('0),
     .hold         (max_hold)
   );

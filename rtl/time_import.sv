@@ -24,13 +24,19 @@ module time_import (
     .q  ({guard_sync, gray_sync})
   );
 
-  // Convert to binary in five XOR levels
-  always_comb begin
-    binary = gray_sync;
-    for (int shift = 1; shift < 32; shift = shift * 2) begin
-      binary = binary ^ (binary >> shift);
-    end
+  // Convert to binary by a parallel prefix of XORs, five levels deep
+  // Each level is kept as a signal of its own. Without that, mapping turns
+  // the prefix back into a chain of XORs as long as the word.
+  (* keep *)
+  logic [5:0][31:0] prefix;
+
+  assign prefix[0] = gray_sync;
+
+  for (genvar level = 0; level < 5; level++) begin : g_prefix
+    assign prefix[level + 1] = prefix[level] ^ (prefix[level] >> (1 << level));
   end
+
+  assign binary = prefix[5];
 
   // Register for the lanes
   always_ff @(posedge clk) begin
