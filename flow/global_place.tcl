@@ -86,6 +86,9 @@ foreach inst $arbiter {
   $inst setPlacementStatus PLACED
 }
 
+# Stitch the scan chains by location
+source $::env(BLOCK_ROOT)/flow/scan_stitch.tcl
+
 # Repair slew, capacitance and fanout on placement parasitics
 estimate_parasitics -placement
 repair_design

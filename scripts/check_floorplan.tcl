@@ -318,6 +318,103 @@ foreach inst [$block getInsts] {
 verdict scan_flops [expr {$scan_flops > 0 && [llength $plain] == 0}] \
   "($scan_flops scan flops, [llength $plain] plain flops outside the reset synchronizers [lrange $plain 0 3])"
 
+# Check the scan chains
+# Each chain is traced from its scan_in port through the SI pins, passing any
+# buffers and inverters that repair put on the links, to its scan_out port.
+source $::env(BLOCK_ROOT)/flow/scan_domain.tcl
+set chained [dict create]
+set lengths [dict create cw {} st {} ts {}]
+set chain_faults {}
+for {set index 0} {$index < 16} {incr index} {
+  set in_term [$block findBTerm "scan_in\[$index\]"]
+  set out_term [$block findBTerm "scan_out\[$index\]"]
+  if {$in_term eq "NULL" || $out_term eq "NULL" || [$in_term getNet] eq "NULL"} {
+    lappend chain_faults "chain $index has no ports"
+    continue
+  }
+  set net [$in_term getNet]
+  set domains {}
+  set length 0
+  set last NULL
+  set ended 0
+  while {!$ended} {
+    # Find the next SI pin or the scan_out port behind this net
+    set next NULL
+    set frontier [list $net]
+    for {set depth 0} {$depth < 8 && $next eq "NULL" && [llength $frontier]} {incr depth} {
+      set buffered {}
+      foreach node $frontier {
+        foreach term [$node getBTerms] {
+          if {$term eq $out_term} {
+            set ended 1
+          }
+        }
+        foreach iterm [$node getITerms] {
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          set pin [[$iterm getMTerm] getName]
+          if {$pin eq "SI" && [string match SDFH* $master] && [clock_domain [[$inst findITerm CLK] getNet]] ne ""} {
+            set next $inst
+          } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB\d)} $master]} {
+            lappend buffered [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set frontier $buffered
+    }
+    if {$ended && $next eq "NULL"} {
+      break
+    }
+    if {$next eq "NULL" || [dict exists $chained $next] || $ended} {
+      lappend chain_faults "chain $index breaks after $length flops"
+      break
+    }
+    dict set chained $next $index
+    set domain [clock_domain [[$next findITerm CLK] getNet]]
+    if {$domain ni $domains} {
+      lappend domains $domain
+    }
+    incr length
+    set last $next
+    set net [[$next findITerm QN] getNet]
+  }
+  if {!$ended} {
+    continue
+  }
+  if {[llength $domains] != 1} {
+    lappend chain_faults "chain $index spans domains $domains"
+    continue
+  }
+  if {[first_stage $last]} {
+    lappend chain_faults "chain $index ends on synchronizer stage [$last getName]"
+  }
+  dict lappend lengths [lindex $domains 0] $length
+}
+set unchained 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained $inst] &&
+      [clock_domain [[$inst findITerm CLK] getNet]] ne ""} {
+    incr unchained
+  }
+}
+if {$unchained} {
+  lappend chain_faults "$unchained domain flops in no chain"
+}
+set length_text {}
+dict for {domain list} $lengths {
+  if {[llength $list] == 0} {
+    lappend chain_faults "no chain in domain $domain"
+    continue
+  }
+  set sorted [lsort -integer $list]
+  if {[lindex $sorted end] - [lindex $sorted 0] > 1} {
+    lappend chain_faults "chains of $domain are unbalanced ([lindex $sorted 0] to [lindex $sorted end])"
+  }
+  lappend length_text "$domain [llength $list] x [lindex $sorted 0]-[lindex $sorted end]"
+}
+verdict scan_chains [expr {[llength $chain_faults] == 0}] \
+  "([dict size $chained] flops in chains; [join $length_text {, }]; [lrange $chain_faults 0 3])"
+
 # Check the SLVT share of the placed standard cells
 set vt_cells 0
 set slvt_cells 0
