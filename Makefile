@@ -15,6 +15,7 @@ STAMPS  := $(BUILD)/stamps
 MODE_SDC ?= $(if $(wildcard flow/constraints/func.sdc),$(abspath flow/constraints/func.sdc),$(abspath $(BUILD))/clocks.sdc)
 FUNC_SDC := $(abspath $(BUILD))/flow.sdc
 SDC_FILES := $(wildcard flow/constraints/*.sdc)
+FLOW_SDC_FILES := $(addprefix flow/constraints/,func.sdc common.sdc crossings.sdc)
 
 # Cells kept from mapping and repair
 # DFFHQx4 has no scan twin, and the platform overwrites any setting in the design config.
@@ -33,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 stage = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global repair place report picture check-constraints checks ci ci-place ci-checks clean-flow FORCE
+.PHONY: all synth floorplan global repair place cts route final sources signoff own-checks reset-x scan-shift scan-shift-cases check-clocks report picture check-constraints checks ci ci-place ci-checks clean-flow FORCE
 all: place
 
 $(abspath $(BUILD))/clocks.sdc:
@@ -62,9 +63,13 @@ define stamp
 endef
 
 # Synthesis reads the settings above the floorplan section of flow/config.mk,
-# and the own stages read the rest.
+# and the later stages read their own sections. Synthesis reads no mode
+# constraints, so the functional mode's SDC files join the floorplan's stamp,
+# and every mode's the clock tree's.
 SYNTH_SETTINGS  = sed '/^\# Floorplan/,$$d' flow/config.mk; echo '$(DONT_USE)'
-LAYOUT_SETTINGS = sed -n '/^\# Floorplan/,$$p' flow/config.mk
+LAYOUT_SETTINGS = sed -n '/^\# Floorplan/,/^\# Clock trees/p' flow/config.mk | sed '$$d'
+CTS_SETTINGS    = sed -n '/^\# Clock trees/,/^\# Routing and finishing/p' flow/config.mk | sed '$$d'
+ROUTE_SETTINGS  = sed -n '/^\# Routing and finishing/,$$p' flow/config.mk
 
 # Mended sequential views
 # The falling arc of every ICG cell carries when : "(ENA) + (!ENA * SE)", which
@@ -88,7 +93,7 @@ synth: $(RESULTS)/1_synth.odb
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 $(STAMPS)/1_synth: $(SEQ_LIBS) FORCE
-	$(call stamp,,design.json $(RTL_FILES) $(SDC_FILES) $(SEQ_LIBS),$(SYNTH_SETTINGS))
+	$(call stamp,,design.json $(RTL_FILES) $(SEQ_LIBS),$(SYNTH_SETTINGS))
 
 # ORFS judges its own steps by date, so its synthesis results are removed first.
 $(RESULTS)/1_synth.odb: $(STAMPS)/1_synth | $(FUNC_SDC)
@@ -120,7 +125,7 @@ DATABASE_3_5_place_dp        := 3_place.odb
 # Floorplan
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(eval $(call own_stage,2_1_floorplan,1_synth,flow/floorplan.tcl,$$(LAYOUT_SETTINGS)))
+$(eval $(call own_stage,2_1_floorplan,1_synth,flow/floorplan.tcl $(FLOW_SDC_FILES),$$(LAYOUT_SETTINGS)))
 $(eval $(call own_stage,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl flow/outline.tcl,$$(LAYOUT_SETTINGS)))
 $(eval $(call own_stage,2_3_floorplan_pins,2_2_floorplan_macro,flow/pin_place.tcl flow/outline.tcl,$$(LAYOUT_SETTINGS)))
 $(eval $(call own_stage,2_4_floorplan_pdn,2_3_floorplan_pins,flow/pdn.tcl,$$(LAYOUT_SETTINGS)))
@@ -133,9 +138,71 @@ place: $(RESULTS)/3_place.odb
 
 # A GPL_TIMING_DRIVEN given to make joins the stamp of global placement.
 PLACE_SETTINGS = $(LAYOUT_SETTINGS); echo 'GPL_TIMING_DRIVEN $(GPL_TIMING_DRIVEN)'
-$(eval $(call own_stage,3_3_place_gp,2_5_floorplan_scan,flow/global_place.tcl flow/outline.tcl,$$(PLACE_SETTINGS)))
+$(eval $(call own_stage,3_3_place_gp,2_5_floorplan_scan,flow/global_place.tcl flow/scan_stitch.tcl flow/scan_domain.tcl flow/outline.tcl,$$(PLACE_SETTINGS)))
 $(eval $(call own_stage,3_4_place_repair,3_3_place_gp,flow/place_repair.tcl,$$(LAYOUT_SETTINGS)))
 $(eval $(call own_stage,3_5_place_dp,3_4_place_repair,flow/detail_place.tcl flow/outline.tcl,$$(LAYOUT_SETTINGS)))
+
+# Clock trees
+# The trees are built and repaired on the functional constraints, then each
+# test mode gets its own repair. Later stages read the functional constraints
+# with the tree built and scan_en free, as global placement left it.
+DATABASE_4_1_cts := 4_1_cts.odb
+DATABASE_4_2_cts_shift := 4_2_cts_shift.odb
+DATABASE_4_3_cts_capture := 4_3_cts_capture.odb
+cts: $(RESULTS)/4_cts.odb
+
+$(eval $(call own_stage,4_1_cts,3_5_place_dp,flow/clock_tree.tcl flow/scan_domain.tcl $(SDC_FILES),$$(CTS_SETTINGS)))
+
+# $(eval $(call mode_stage,NAME,PREVIOUS,MODE))
+define mode_stage
+$(STAMPS)/$(1): $(STAMPS)/$(2) FORCE
+	$$(call stamp,$(STAMPS)/$(2),flow/mode_repair.tcl $(SDC_FILES),$$(CTS_SETTINGS))
+
+$(RESULTS)/$(1).odb: $(STAMPS)/$(1) | $(RESULTS)/$(2).odb
+	$$(call stage,flow/mode_repair.tcl,$(1)) REPAIR_MODE=$(3) REPAIR_FROM=$(2) REPAIR_TO=$(1)
+endef
+$(eval $(call mode_stage,4_2_cts_shift,4_1_cts,shift))
+$(eval $(call mode_stage,4_3_cts_capture,4_2_cts_shift,capture))
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/4_3_cts_capture.odb
+	printf 'set ::clock_tree_built 1\nsource %s\nunset_case_analysis [get_ports scan_en]\n' $(MODE_SDC) > $(RESULTS)/4_cts.sdc
+	cp $< $@
+
+# Routing and finishing
+# These are the flow's own stages, run unconditionally by their do- targets
+# once the content stamp of their inputs changes.
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
+
+# $(eval $(call flow_stage,NAME,PREVIOUS,DATABASE,TARGETS))
+define flow_stage
+$(STAMPS)/$(1): $(STAMPS)/$(2) FORCE
+	$$(call stamp,$(STAMPS)/$(2),,$$(ROUTE_SETTINGS))
+
+$(RESULTS)/$(3): $(STAMPS)/$(1) | $(RESULTS)/$(DATABASE_$(2))
+	$$(ORFS) $(4)
+endef
+DATABASE_5_1_grt   := 5_1_grt.odb
+DATABASE_5_2_route := 5_2_route.odb
+DATABASE_5_3_fill  := 5_route.odb
+DATABASE_6_final   := 6_final.odb
+$(STAMPS)/4_cts: $(STAMPS)/4_3_cts_capture
+	@cp $< $@
+DATABASE_4_cts := 4_cts.odb
+$(eval $(call flow_stage,5_1_grt,4_cts,5_1_grt.odb,do-5_1_grt))
+$(eval $(call flow_stage,5_2_route,5_1_grt,5_2_route.odb,do-5_2_route))
+$(eval $(call flow_stage,5_3_fill,5_2_route,5_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call flow_stage,6_final,5_3_fill,6_final.odb,do-finish))
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# Power feed points
+# The sign-off configuration reads them from a generated table, written from
+# the power grid of the floorplan.
+sources: $(RESULTS)/2_4_floorplan_pdn.odb
+	SOURCES_ODB=$(abspath $<) SOURCES_TOML=signoff/anhinga_dsm.sources.toml \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/power_sources.tcl
 
 # Placement report and layout picture
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -163,6 +230,38 @@ checks: check-constraints
 	python3 scripts/check_vt_share.py $(REPORTS)/synth_stat.txt
 	$(call stage,scripts/check_floorplan.tcl,$(CHECK_STAGE)_check_floorplan) CHECK_ODB=$(abspath $(RESULTS)/$(CHECK_STAGE).odb)
 
+# Clock tree check
+# The check reads the database after the clock trees unless CHECK_STAGE is
+# given, and reads CHECK_SPEF_SLOW and CHECK_SPEF_FAST when they are given.
+CLOCK_CHECK_STAGE = $(if $(filter command line environment,$(origin CHECK_STAGE)),$(CHECK_STAGE),4_cts)
+check-clocks: $(RESULTS)/$(CLOCK_CHECK_STAGE).odb
+	$(call stage,scripts/check_clock_tree.tcl,$(CLOCK_CHECK_STAGE)_check_clocks) CHECK_ODB=$(abspath $<) \
+	  $(foreach corner,SLOW FAST,$(if $(CHECK_SPEF_$(corner)),CHECK_SPEF_$(corner)=$(abspath $(CHECK_SPEF_$(corner)))))
+
+# Own simulations
+# The reset simulation reads the RTL; the scan shift simulation reads the final
+# netlist and the chain list that stitching wrote.
+reset-x:
+	BUILD_DIR=$(BUILD)/reset_x sh tests/reset_x/run.sh
+
+scan-shift: $(RESULTS)/6_final.odb
+	sh scripts/scan_shift_sim.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.tsv $(BUILD)/scan_shift
+
+scan-shift-cases:
+	BUILD_DIR=$(BUILD)/scan_shift_cases sh tests/scan_shift/run.sh
+
+# Sign-off
+# Rebuilds the level to GDS, runs the sign-off command on it, and then the
+# project's own checks of what the command does not measure.
+SIGNOFF_OUT ?= build/signoff/full
+signoff: $(RESULTS)/6_final.gds
+	signoff run signoff/anhinga_dsm.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES); \
+	  status=$$?; \
+	  $(MAKE) --no-print-directory own-checks CHECK_STAGE=6_final || status=1; \
+	  exit $$status
+
+own-checks: reset-x scan-shift-cases scan-shift checks check-clocks
+
 # Continuous integration
 # CI builds in a folder of its own, kept between runs, and stops at global
 # placement, ahead of timing repair. It places without the timing-driven
@@ -178,9 +277,10 @@ ci-place: $(RESULTS)/3_3_place_gp.odb
 	$(call stage,scripts/check_constraints.tcl,3_3_check_constraints) CHECK_ODB=$(abspath $(RESULTS)/3_3_place_gp.odb)
 
 # The checks read the database that ci-place left, and never rebuild it.
+CI_CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
 ci-checks:
 	python3 scripts/check_vt_share.py $(REPORTS)/synth_stat.txt
-	$(call stage,scripts/check_floorplan.tcl,3_3_check_floorplan) CHECK_ODB=$(abspath $(RESULTS)/3_3_place_gp.odb) CHECK_LEGALIZED=0
+	$(call stage,scripts/check_floorplan.tcl,3_3_check_floorplan) CHECK_ODB=$(abspath $(CI_CHECK_ODB)) CHECK_LEGALIZED=0
 
 clean-flow:
 	rm -rf $(BUILD)

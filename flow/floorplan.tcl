@@ -1,7 +1,14 @@
 # L-shaped floorplan
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 1_synth.odb 1_synth.sdc
+
+# Read the mode constraints as they stand
+# Synthesis keeps a flattened copy of the constraints of its own day, which
+# every later stage would inherit.
+set constraints [open $::env(RESULTS_DIR)/2_0_constraints.sdc w]
+puts $constraints "source $::env(MODE_SDC)"
+close $constraints
+load_design 1_synth.odb 2_0_constraints.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -90,6 +90,10 @@ foreach inst $arbiter {
 source $::env(BLOCK_ROOT)/flow/scan_stitch.tcl
 
 # Repair slew, capacitance and fanout on placement parasitics
+# The functional constraints hold scan_en at 0, which would leave its net of
+# 25,000 SE pins unbuffered. Freed here and in the later stages, it gets a
+# buffer tree, and the scan links are timed along with the functional paths.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 

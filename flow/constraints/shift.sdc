@@ -41,10 +41,12 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports scan_pulse_st]
 set_false_path -hold -from [get_ports scan_pulse_st]
 
 # Resets
-# Bound each reset within one functional period of its domain, since the tester drives the domain's reset directly in scan mode and holds it through the pattern.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports cw_rst_n]
+# The tester drives each reset on a scan_clk edge in scan mode, where it bypasses
+# the synchronizer, and holds it through the pattern. Each reset is bounded to
+# one scan_clk period from its port.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports cw_rst_n]
 set_false_path -hold -from [get_ports cw_rst_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports st_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports st_rst_n]
 set_false_path -hold -from [get_ports st_rst_n]
-set_max_delay 4882.8125 -ignore_clock_latency -from [get_ports ts_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ts_rst_n]
 set_false_path -hold -from [get_ports ts_rst_n]

@@ -1,0 +1,35 @@
+# Repair in a test mode
+
+# The flow's own constraints are the functional mode's, so the scan links and
+# the capture paths of the test modes get their repair here, each mode in a
+# session of its own on the built tree. REPAIR_MODE names the mode, and
+# REPAIR_FROM and REPAIR_TO the databases.
+source $::env(SCRIPTS_DIR)/load.tcl
+set mode $::env(REPAIR_MODE)
+set wrapper [open $::env(RESULTS_DIR)/$::env(REPAIR_TO).sdc w]
+puts $wrapper "set ::clock_tree_built 1"
+puts $wrapper "source $::env(BLOCK_ROOT)/flow/constraints/$mode.sdc"
+close $wrapper
+load_design $::env(REPAIR_FROM).odb $::env(REPAIR_TO).sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Repair on placement parasitics
+# Paths that only the test modes have, such as a reset port that bypasses its
+# synchronizer, get their slew and setup repair here too.
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
+
+# Legalize
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/$::env(REPAIR_TO).odb
