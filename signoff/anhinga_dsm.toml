@@ -1,4 +1,4 @@
-include = "signoff/anhinga_dsm.limits.toml"
+include = ["signoff/anhinga_dsm.limits.toml", "signoff/anhinga_dsm.sources.toml"]
 design = "design.json"
 patience = 4
 
