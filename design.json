@@ -41,7 +41,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=lanes", "+test=time", "+test=stats", "+test=registers",
-                 "+test=resets", "+test=reset_sweep"]
+                 "+test=resets", "+test=reset_sweep", "+test=framing", "+test=counts", "+test=capture"]
   },
   "spec": "doc/specification.rst",
   "model": "model/anhinga_model.sv",
