@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Small stitched netlists for the scan shift simulation
-# Usage: tests/scan_shift/make_fixture.py [OUT_DIR]
+# Usage: tests/scan_shift/make_fixture.py [OUT_DIR], by default tests/cases/scan_shift
 # Writes good.v and good.tsv, three broken netlists for the same chain list
 # (broken_link.v, long_chain.v, extra_inversion.v) and a chain list that
 # lacks chain 15 (missing_chain.tsv).
@@ -181,7 +181,7 @@ def build(variant):
 
 
 def main():
-    out_dir = sys.argv[1] if len(sys.argv) > 1 else os.path.dirname(os.path.abspath(__file__))
+    out_dir = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases", "scan_shift")
     header = "# chain\tdomain\tposition\tinstance"
 
     # Write the good pair, then the broken variants

@@ -6,12 +6,12 @@
 set -e
 cd "$(dirname "$0")/../.."
 build_dir=${BUILD_DIR:-build/scan_shift_cases}
-cases=tests/scan_shift
+cases=tests/cases/scan_shift
 mkdir -p "$build_dir/fixture"
 failed=0
 
 # Check that the committed netlists are the generator's
-python3 $cases/make_fixture.py "$build_dir/fixture"
+python3 tests/scan_shift/make_fixture.py "$build_dir/fixture"
 for file in good.v good.tsv broken_link.v long_chain.v extra_inversion.v missing_chain.tsv; do
   if ! cmp -s "$cases/$file" "$build_dir/fixture/$file"; then
     echo "FAIL $cases/$file differs from make_fixture.py output"
