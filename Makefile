@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 stage = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global repair place cts route final sources signoff own-checks reset-x scan-shift scan-shift-cases check-clocks report picture check-constraints checks ci ci-place ci-checks clean-flow FORCE
+.PHONY: all synth floorplan global repair place cts route final sources signoff own-checks route-picture reset-x scan-shift scan-shift-cases check-clocks report picture check-constraints checks ci ci-place ci-checks clean-flow FORCE
 all: place
 
 $(abspath $(BUILD))/clocks.sdc:
@@ -174,10 +174,10 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/4_3_cts_capture.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
-# $(eval $(call flow_stage,NAME,PREVIOUS,DATABASE,TARGETS))
+# $(eval $(call flow_stage,NAME,PREVIOUS,DATABASE,TARGETS,SCRIPTS))
 define flow_stage
 $(STAMPS)/$(1): $(STAMPS)/$(2) FORCE
-	$$(call stamp,$(STAMPS)/$(2),,$$(ROUTE_SETTINGS))
+	$$(call stamp,$(STAMPS)/$(2),$(5),$$(ROUTE_SETTINGS))
 
 $(RESULTS)/$(3): $(STAMPS)/$(1) | $(RESULTS)/$(DATABASE_$(2))
 	$$(ORFS) $(4)
@@ -189,7 +189,7 @@ DATABASE_6_final   := 6_final.odb
 $(STAMPS)/4_cts: $(STAMPS)/4_3_cts_capture
 	@cp $< $@
 DATABASE_4_cts := 4_cts.odb
-$(eval $(call flow_stage,5_1_grt,4_cts,5_1_grt.odb,do-5_1_grt))
+$(eval $(call flow_stage,5_1_grt,4_cts,5_1_grt.odb,do-5_1_grt,flow/pin_access.tcl))
 $(eval $(call flow_stage,5_2_route,5_1_grt,5_2_route.odb,do-5_2_route))
 $(eval $(call flow_stage,5_3_fill,5_2_route,5_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call flow_stage,6_final,5_3_fill,6_final.odb,do-finish))
@@ -219,6 +219,11 @@ report: $(RESULTS)/$(REPORT_STAGE).odb
 picture: $(RESULTS)/3_place.odb
 	klayout -zz -r flow/layout_image.py -rd layout=$(RESULTS)/3_place.def \
 	  -rd lefs="$(PICTURE_LEFS)" -rd out=$(PICTURE) -rd width=800
+
+ROUTE_PICTURE ?= runs/anhinga_dsm_route.png
+route-picture: $(RESULTS)/6_final.gds
+	klayout -zz -r flow/route_image.py -rd gds=$(abspath $<) \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$(ROUTE_PICTURE) -rd width=1000
 
 # Checks
 # CHECK_STAGE names the database that the checks read.

@@ -104,6 +104,26 @@ capture of st_clk      0         with ``scan_pulse_st`` 1, the st_clk controller
 ts_clk domain          0         captures on scan_clk
 =====================  ========  ================================================
 
+The chains are stitched by location after global placement. Each domain's
+scan flops are ordered along bands 5.4 um high and cut into chains of equal
+length, so the chain count of a domain follows its flop count:
+
+=======  ======  ===============  ===============
+Domain   Chains  Flops a chain    Chain numbers
+=======  ======  ===============  ===============
+cw_clk   10      1,704 or 1,705   0 to 9
+st_clk   5       1,524 or 1,525   10 to 14
+ts_clk   1       356              15
+=======  ======  ===============  ===============
+
+The scan flop has only an inverted output, so each flop inverts the stream:
+a chain of odd length delivers the complement of what was shifted in. The
+flow writes the order of every chain, from ``scan_in`` to ``scan_out``, to
+``scan_chains.tsv`` beside the final netlist. The ten flops of the two clock
+controllers run on the raw fast clocks and are not in any chain. Chain ``i``
+has both its ports at the same arm end: even chains at the top arm's outer
+end, odd chains at the right arm's.
+
 Set exactly one of ``scan_pulse_cw`` and ``scan_pulse_st`` for each at-speed
 pattern and hold it steady through the pattern. cw_clk and st_clk must be
 running during capture. A controller never truncates a pulse and passes no

@@ -78,3 +78,4 @@ export HOLD_SLACK_MARGIN    = 5
 
 # Routing and finishing
 export SKIP_REPORT_METRICS  = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/flow/pin_access.tcl

@@ -138,3 +138,61 @@ place-2 ran on the RTL of commit dd3e726. The next commit, 7a10455, changed
 ``port_lane``, ``time_import`` and the top level (the time base of a held
 record across a time load), so these figures belong to the RTL before that
 change, and the flow must be run again from synthesis.
+
+route-1: first clock trees, stopped at global routing
+-----------------------------------------------------
+
+Run route-1 took the RTL of commit e02cb11 (reset copies, kept pair
+registers, prefix XOR) from synthesis through the first clock trees and
+into global routing. Synthesis gave 129,387 cells, 25,032 of them flops
+swapped to scan, and the chains were stitched after global placement (cw_clk
+10 chains of 1,704 or 1,705 flops, st_clk 5 of 1,524 or 1,525, ts_clk 1 of
+356). After detailed placement the worst setup slack at SS was +51.6 ps.
+
+Four faults stopped it:
+
+- Global routing met a net of 25,038 pins::
+
+      [WARNING GRT-0281] Net scan_en has a large fanout of 25038 terminals.
+
+  The functional constraints hold ``scan_en`` at 0, so repair saw no slew or
+  load on it and left the SE pins on one unbuffered net.
+- Shift and capture, which the flow had not repaired, missed setup by up to
+  494.8 ps on 3,621 paths from ``cw_rst_n`` and ``st_rst_n``. In scan mode
+  each reset bypasses its synchronizer, and the constraints bounded it to one
+  fast-clock period, where the tester drives it on a scan_clk edge.
+- The project's clock tree check, on placement parasitics, found the
+  insertion far over 350 ps at SS (cw_clk 414 ps, st_clk 548 ps) and st_clk
+  skew at 128 ps. The raw clocks got two buffer levels ahead of each
+  controller, the st_clk gate stood 100 um from its mux, and each SRAM hung
+  on a register leaf, which put it 140 ps late.
+- After freeing ``scan_en``, 433 paths from the port to the SE pins of
+  synchronizer stages failed the crossing bounds, which named the whole cell
+  rather than its D pin.
+
+Fixes that followed: ``scan_en`` free from global placement on, so repair
+builds its tree; the crossing bounds on D pins; resets bounded to one
+scan_clk period in the test modes; slew, setup and hold repair in each test
+mode; and the clock tree changes below.
+
+Clock tree trials
+~~~~~~~~~~~~~~~~~
+
+Each trial rebuilt only the trees on route-1's placed database and was
+judged by the project's check in the functional mode, with placement
+parasitics and clock wires on M5.
+
+==========================================  ==========  ==========  ==========  ==========
+change                                      cw ins. SS  cw skew SS  st ins. SS  st skew SS
+==========================================  ==========  ==========  ==========  ==========
+route-1 as built                            378.1       38.7        474.4       87.9
+SLVT mux and gate, controllers centred,     359.6       45.6        390.1       61.2
+own buffer for each SRAM, clusters of 32
+trees only below the domain muxes           328.6       45.6        363.4       61.2
+==========================================  ==========  ==========  ==========  ==========
+
+All figures are in ps. After the tree is built, each mux stands beside its
+root buffer rather than where the controller was moved, so the st_clk gate
+ends about 80 um from its mux and the mux output arrives at 134 ps, against
+95 ps for cw_clk. That wire is what keeps st_clk
+above 350 ps at SS.

@@ -38,7 +38,7 @@ proc block_area {block} {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       set macros [expr {$macros + [master_area $master]}]
-    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
       set cells [expr {$cells + [master_area $master]}]
     }
   }
@@ -420,7 +420,7 @@ set vt_cells 0
 set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE_WELLTAP" && [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+  if {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
     incr vt_cells
     if {$vt eq "SL"} {
       incr slvt_cells

@@ -37,8 +37,9 @@ need_placed() {
     "$@"
 }
 
-step function signoff run signoff/anhinga_dsm.toml --only lock,design,bench,mutants \
+step function signoff run signoff/anhinga_dsm.toml --only lock,design,bench,mutants,coverage \
     --out "$signoff_out/ci-function" -j "$threads"
+step own_simulations "${flow[@]}" reset-x scan-shift-cases
 step global_placement "${flow[@]}" ci-place
 step early_signoff need_placed signoff run signoff/anhinga_dsm.toml --early "$placed" \
     --out "$signoff_out/ci-early" -j 4
