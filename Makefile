@@ -289,3 +289,30 @@ ci-checks:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Hand-off views
+# The abstract and the netlist come from one session, and each corner's
+# timing model and parasitics from a session of its own. The mode constraints
+# are copied with the files that they source.
+VIEWS := $(BUILD)/views
+VIEW_SDC_FILES := $(addprefix $(VIEWS)/,$(notdir $(SDC_FILES)))
+view_corner_SS := slow
+view_corner_FF := fast
+
+.PHONY: views
+views: $(VIEWS)/anhinga_dsm.gds $(VIEWS)/anhinga_dsm.lef $(VIEWS)/anhinga_dsm.v $(VIEW_SDC_FILES) \
+	$(foreach corner,SS FF,$(VIEWS)/anhinga_dsm_$(corner).lib $(VIEWS)/anhinga_dsm_$(corner).spef)
+
+$(VIEWS)/anhinga_dsm.gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/anhinga_dsm.lef $(VIEWS)/anhinga_dsm.v &: $(RESULTS)/6_final.odb flow/views.tcl
+	$(call stage,flow/views.tcl,6_views_abstract) VIEW_DIR=$(abspath $(VIEWS)) VIEW_CORNER=
+
+$(VIEWS)/anhinga_dsm_%.lib $(VIEWS)/anhinga_dsm_%.spef: $(RESULTS)/6_final.odb flow/views.tcl $(SDC_FILES) $(SEQ_LIBS)
+	$(call stage,flow/views.tcl,6_views_$*) VIEW_DIR=$(abspath $(VIEWS)) VIEW_CORNER=$(view_corner_$*)
+
+$(VIEWS)/%.sdc: flow/constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@

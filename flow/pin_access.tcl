@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Find the first track and the pitch of a layer across its wires
 proc track_grid {layer_name} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
-  set grid [$::block findTrackGrid $layer]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
   if {[$layer getDirection] eq "VERTICAL"} {
     lassign [$grid getGridPatternX 0] origin count step
   } else {
