@@ -192,7 +192,7 @@ DATABASE_4_cts := 4_cts.odb
 $(eval $(call flow_stage,5_1_grt,4_cts,5_1_grt.odb,do-5_1_grt,flow/pin_access.tcl))
 $(eval $(call flow_stage,5_2_route,5_1_grt,5_2_route.odb,do-5_2_route))
 $(eval $(call flow_stage,5_3_fill,5_2_route,5_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call flow_stage,6_final,5_3_fill,6_final.odb,do-finish))
+$(eval $(call flow_stage,6_final,5_3_fill,6_final.odb,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc run RUN_SCRIPT=$(abspath flow/final.tcl) RUN_LOG_NAME_STEM=6_report,flow/final.tcl))
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
