@@ -1,10 +1,10 @@
 Anhinga-DSM runs
 ================
 
-Each row is one run of the flow on the full design. Timing is at the SS
-corner in the functional mode, after global placement with repair, with
-ideal clocks. Hold, overflow and DRC need a clock tree and routing, which no
-run has reached yet.
+Each row is one run of the flow on the full design. Timing is the flow's
+own, at the SS corner in the functional mode on placement parasitics: with
+ideal clocks for the placement runs, and after the clock tree for the route
+runs. The sign-off run of route-2 is recorded below it.
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +39,26 @@ run has reached yet.
      - not run
      - not run
      - 18,719
+   * - route-1
+     - e02cb11, reset copies, kept pair registers
+     - global routing, stopped
+     - 129,387 (synthesis)
+     - +51.6 placed (both clocks)
+     - see cw_clk
+     - not judged
+     - not reached
+     - not run
+     - 19,305 before the tree
+   * - route-2
+     - RTL of e02cb11, flow of 2698d60
+     - GDS
+     - 129,387 (synthesis)
+     - +10.0 after the tree (both clocks)
+     - see cw_clk
+     - -7.6 after the tree, placement parasitics
+     - 0
+     - 6 router markers (M4)
+     - 19,305 before the tree
 
 place-1: first synthesis and placement
 --------------------------------------
@@ -196,3 +216,58 @@ root buffer rather than where the controller was moved, so the st_clk gate
 ends about 80 um from its mux and the mux output arrives at 134 ps, against
 95 ps for cw_clk. That wire is what keeps st_clk
 above 350 ps at SS.
+
+route-2: first routed layout and GDS
+------------------------------------
+
+Run route-2 took the same RTL (commit e02cb11) through the whole flow of commit
+2698d60 to GDS: the fixes of route-1, the clock trees of the last trial, and
+port pins moved onto their routing tracks before global routing.
+
+=========================================  ==================================
+stage                                      result
+=========================================  ==================================
+synthesis                                  129,387 cells, 25,032 flops
+scan stitching                             16 chains, 25,022 flops; the ten
+                                           controller flops stay out
+placement, SS func, ideal clocks           +51.6 ps setup
+clock trees, SS func, placement RC         +10.0 ps setup, -7.6 ps hold
+                                           (4,801 hold buffers)
+shift repair                               hold -122.9 to -6.0 ps
+                                           (4,138 hold buffers)
+capture repair                             setup -22.1 to +6.6 ps, hold +4.8
+global routing                             0 overflow, 18.3% of the tracks,
+                                           1.09 m
+detailed routing                           826,549 um, 1,418,472 vias, 6
+                                           markers after 64 passes
+=========================================  ==================================
+
+The first detailed routing of this run stopped after its first pass::
+
+    Error: phy2_tdata[40] 1 pin not visited #guides = 13
+    [ERROR DRT-0206] checkConnectivity error.
+
+347 port nets were open. The pin rows are spread evenly along each edge, so
+most pins lay between two tracks of their layer (``phy2_tdata[40]`` on M4 at
+y = 92.611 to 92.635 um, between tracks at 92.604 and 92.652 um). A step
+before global routing now puts every signal pin on its nearest track, and
+moves the 30 M7 host pins that lie beside an M7 supply strap to M5. The rerun
+routed every net. Its first pass left 33,595 markers, mostly end-of-line and
+spacing on M2, and the count fell to 10 by the fourth pass and to 6 at the
+last. All six are M4 spacing between a PHY pin of ports 0 and 1 and VDD at
+the top notch edge (y = 126.46 um), for example::
+
+    violation type: Metal Spacing
+        srcs: net:phy0_tdata[13] net:VDD
+        bbox = (13.0730, 126.4560) - (13.0910, 126.5250) on Layer M4
+
+The sign-off LVS trace reads them as a short between VDD and three of these
+pins. The next step is to take those pins' access off the grid's M4 landing
+at the notch edge, by an ECO on the routed database.
+
+The flow's stock final report stopped on the obstructions that the notch of
+the L brings, which the database reserves::
+
+    [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+
+The final stage is now the project's own, and keeps them.

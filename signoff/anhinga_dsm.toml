@@ -40,6 +40,24 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+# Unread command bits
+[[allow]]
+what = "unread_input"
+names = [
+  "host_rx_tdata[32]", "host_rx_tdata[33]", "host_rx_tdata[34]", "host_rx_tdata[35]", "host_rx_tdata[36]", "host_rx_tdata[37]",
+  "host_rx_tdata[38]", "host_rx_tdata[39]", "host_rx_tdata[40]", "host_rx_tdata[41]", "host_rx_tdata[42]", "host_rx_tdata[43]",
+  "host_rx_tdata[44]", "host_rx_tdata[45]", "host_rx_tdata[46]", "host_rx_tdata[47]", "host_rx_tdata[48]", "host_rx_tdata[49]",
+  "host_rx_tdata[50]", "host_rx_tdata[51]", "host_rx_tdata[52]", "host_rx_tdata[53]", "host_rx_tdata[54]", "host_rx_tdata[55]",
+  "host_rx_tdata[56]", "host_rx_tdata[57]", "host_rx_tdata[58]", "host_rx_tdata[59]", "host_rx_tdata[60]", "host_rx_tdata[61]",
+  "host_rx_tdata[62]", "host_rx_tdata[63]", "host_rx_tdata[80]", "host_rx_tdata[81]", "host_rx_tdata[82]", "host_rx_tdata[83]",
+  "host_rx_tdata[84]", "host_rx_tdata[85]", "host_rx_tdata[86]", "host_rx_tdata[87]", "host_rx_tdata[88]", "host_rx_tdata[89]",
+  "host_rx_tdata[90]", "host_rx_tdata[91]", "host_rx_tdata[92]", "host_rx_tdata[93]", "host_rx_tdata[94]", "host_rx_tdata[95]",
+  "host_rx_tdata[96]", "host_rx_tdata[97]", "host_rx_tdata[98]", "host_rx_tdata[99]", "host_rx_tdata[100]", "host_rx_tdata[101]",
+  "host_rx_tdata[102]", "host_rx_tdata[103]", "host_rx_tdata[104]", "host_rx_tdata[105]", "host_rx_tdata[106]", "host_rx_tdata[107]",
+  "host_rx_tdata[108]", "host_rx_tdata[109]", "host_rx_tdata[110]", "host_rx_tdata[111]"
+]
+reason = "command bits 111 to 80 and 63 to 32 are zero and ignored, as the interface description's command layout states"
+
 # Scan insertion
 [[inserted]]
 hold = { scan_en = 0 }

@@ -10,32 +10,41 @@ host's 128-bit streams. A time unit at 204.8 MHz keeps DOCSIS extended time
 from PLC timestamp messages. The block is one flat level, `anhinga_dsm`, on
 ASAP7, with an L-shaped outline around the PHY's decoder output stage.
 
-![Placed layout](runs/anhinga_dsm_place.png)
+![Routed layout](runs/anhinga_dsm_route.png)
 
-The design is **not signed off**. It has been taken to a placed database; clock
-trees, routing, GDS and the full sign-off run are the next work.
+The design is **not signed off**. Run route-2 has taken it through scan
+stitching, clock trees, routing and GDS, and its first full sign-off run was
+still going when this README was written; the items that it has failed so
+far, and the ones that it had not reported yet, stand in `signoff/pending`.
+RTL freeze is declared for this RTL (commit e02cb11 and the testbench of
+66fc31e): the routed runs call for no further RTL change.
 
 ## Targets and results
 
-Figures come from run place-2 (runs/README.rst), made from the RTL of commit
-dd3e726, and from the testbench on commit 7a10455. Timing is at SS in the
-functional mode after detailed placement, with ideal clocks.
+Figures come from run route-2 (runs/README.rst): the RTL of commit e02cb11,
+laid out by the flow of commit 2698d60. Flow figures are the flow's own
+timing on placement parasitics; sign-off figures are marked as such.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| cw_clk setup, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack at least 0 in every mode, SS and FF | +5.1 ps (func, placed, ideal clocks) | place-2 |
-| st_clk setup, 800 MHz, 37.5 ps uncertainty, 5% OCV | slack at least 0 in every mode, SS and FF | +28.1 ps (func, placed, ideal clocks) | place-2 |
-| hold, 10 ps uncertainty, SS and FF | slack at least 0 | not run (no clock tree) | |
-| shift and capture modes | close at SS and FF | not timed after placement | |
-| cw_clk and st_clk skew / insertion | 80 ps / 350 ps | not run (no clock tree) | |
-| SLVT share | at most 35% | 10.0% of cells | place-2 |
-| utilization over the L | 52% at the floorplan | 51.9% at the floorplan, 51.4% placed | place-2 |
-| outline | L, notch 0.45 S | S = 278.10 um, N = 125.28 um | place-2 |
-| farthest macro from the arbiter | about 220 um | 230.3 um | place-2 |
-| static IR drop per rail | 3% | not run | |
-| size | about 50,000 cells | 125,623 cells at CONTEXTS = 3 | place-2 |
+| cw_clk setup, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack at least 0 in every mode, SS and FF | +10.0 ps after the clock tree (func, SS, flow) | route-2 flow |
+| st_clk setup, 800 MHz, 37.5 ps uncertainty, 5% OCV | as above | included in the figure above | route-2 flow |
+| hold, 10 ps uncertainty | slack at least 0, SS and FF | -7.6 ps func, -6.0 ps shift, +4.8 ps capture after repair (flow) | route-2 flow |
+| sign-off timing in every mode and corner | closes | not reported yet | route-2 sign-off |
+| cw_clk skew / insertion, SS | 80 ps / 350 ps | 45.6 / 328.6 ps (func, trial on the same placement) | clock tree trial |
+| st_clk skew / insertion, SS | 80 ps / 350 ps | 61.2 / 363.4 ps (func, trial): insertion missed | clock tree trial |
+| SLVT share | at most 35% | 5.6% of cells after global placement | route-1 |
+| utilization over the L | 52% at the floorplan | 52.1% of 61,373 um2 | route-2 |
+| outline | L, notch 0.45 S | S = 280.26 um, N = 126.36 um | route-2 |
+| routing | M1 to M7, no violation | 0 overflow; 6 M4 spacing markers left by the router | route-2 |
+| LVS | clean | 1 short, VDD to three PHY pins at the notch edge | route-2 sign-off |
+| scan | 16 chains, per domain, balanced | cw 10 x 1,704-1,705, st 5 x 1,524-1,525, ts 1 x 356 | route-2 |
+| static IR drop per rail | 3% | not reported yet | route-2 sign-off |
+| size | about 50,000 cells | 129,387 cells at CONTEXTS = 3 | route-2 |
 | records lost at full line rate | 0 | 0 | bench, workload run |
-| records per st_clk cycle | at least 0.30 | 0.3105 | bench, workload run |
+| records per st_clk cycle | at least 0.30 | 0.311 | bench, workload run |
+| coverage | 90% of lines and branches | 99.4% / 98.5% | sign-off coverage check |
+| mutants | bar of 26 of 30 | 26 of 30, control logic 19 of 20 | sign-off mutant check |
 
 
 ## What is closed and what is open
@@ -43,33 +52,32 @@ functional mode after detailed placement, with ideal clocks.
 Closed:
 
 - The specification, the interface description, the design review table
-  (findings R1 to R14) and the integration notes.
-- The full RTL at CONTEXTS = 3 and the self-checking testbench: all seven
-  runs pass on the RTL (lanes, time, statistics, registers, resets, a 50 ns
-  reset sweep, and the sustained workload), 7 s together.
-- Unit tests of the clock controllers (two full-rate pulses per capture,
-  seen to fail with three), the record FIFO and the time unit.
-- The three-mode constraints; `signoff run --early` passes lock, sdc,
-  constrained, exceptions and the tap rule in every mode.
-- The flow to detailed placement on the L outline, with macros in facing
-  pairs, pins on the notch edges in the PHY's order, the power grid on M1 to
-  M7 and scan flops swapped in.
+  and the integration notes.
+- The full RTL at CONTEXTS = 3, frozen, and the self-checking testbench of
+  ten runs, which passes on the RTL; coverage and mutants meet their bars.
+- The own checks: the four-state reset simulation passes; the scan shift
+  simulation passes its own cases; the floorplan and scan chain check passes
+  on the placed database.
+- The flow from RTL to GDS: synthesis, the L floorplan, macros in pairs, pins
+  on their tracks, the power grid on M1 to M7, scan swap and stitching,
+  placement, clock trees with the controller muxes at their roots, repair in
+  every mode, routing, fill, GDS, and the hand-off views target.
+- The power feed points on the M7 straps, stated in the specification and in
+  the sign-off configuration.
 
 Open (each is a row in `signoff/pending`):
 
-- Size: 125,623 cells against a planned 50,000. The lanes and the record
-  FIFOs dominate; CONTEXTS is already at its smallest accepted value.
-- Scan stitching, clock tree synthesis, routing, GDS and the full sign-off
-  run in every mode at both corners.
-- Mutants: 20 of 30 caught over all modules against a bar of 26; the
-  control-logic draw passes. The survivors need sharper port-level checks.
-- Coverage in a sign-off run, gate-level simulation, equivalence, crossings
-  on the final netlist, power and IR drop.
-- The project's own scan shift simulation, four-state reset simulation and
-  clock skew and insertion check.
-- The thinnest placed paths are the cw_clk reset fanout into the FIFO drop
-  counters and the Gray-to-binary conversion of the time, and the st_clk bank
-  write data after merged pipeline registers (runs/place-2_worst_paths.txt).
+- Routing and LVS: six M4 spacing markers at the top notch edge, read by LVS
+  as a short between VDD and three PHY pins. An ECO on the routed database is
+  the next step.
+- st_clk insertion at SS was 363 ps in the trial, against 350 ps, because the
+  tree builder leaves the st_clk gate about 80 um from its mux.
+- Every check that the first full sign-off run had not reported when this was
+  written, and the run's record (`runs/signoff.csv`).
+- Size: 129,387 cells against a planned 50,000.
+- Four mutants survive: one equivalent, one that needs a reset shorter than
+  the specified minimum, and two that need 2^15 and 2^16 events on one
+  counter.
 
 
 ## Building and testing
@@ -78,16 +86,35 @@ The project needs these tools on the machine: OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
 Icarus Verilog, KLayout, and the sign-off command `signoff`, which judges the
 design against the specification's limits in `signoff/anhinga_dsm.limits.toml`.
+Only its `SIGNOFF PASS` counts as signed off.
 
 The test command is
 
     bash .ci/run
 
-which installs what it needs and runs `make ci`: the testbench through
-`signoff run signoff/anhinga_dsm.toml --only lock,design,bench,mutants`, the flow from
-synthesis through global placement on the L floorplan, `signoff run --early`
-on the placed database, and the floorplan, scan-target and SLVT checks. It ends
-with a line `N passed, M failed`.
+which installs what it needs and runs `make ci`: `signoff run
+signoff/anhinga_dsm.toml --only lock,design,bench,mutants,coverage`, the
+four-state reset simulation and the scan shift simulation's own cases, the
+flow from synthesis through global placement and scan stitching on the L
+floorplan, `signoff run --early` on the placed database, and the floorplan,
+scan chain and SLVT checks. It ends with a line `N passed, M failed`.
+
+`make signoff` rebuilds the block from a clean checkout to GDS, runs the whole
+sign-off command on it, and then the project's own checks (`make own-checks`),
+which cover what the command does not measure:
+
+| check | target | what it judges |
+|---|---|---|
+| `scripts/scan_shift_sim.sh` | `make scan-shift` | a random stream through every one of the 16 chains of the final netlist, with each chain's length and inversion |
+| `tests/reset_x/run.sh` | `make reset-x` | four-state RTL simulation in Icarus: no control output or listed control register unknown after reset |
+| `scripts/check_clock_tree.tcl` | `make check-clocks` | cw_clk and st_clk skew (80 ps) and insertion (350 ps) over registers and SRAM clock pins, in func, shift and capture, at SS and FF |
+| `scripts/check_floorplan.tcl` | `make checks` | L outline and notch, utilization over the L, pins, macros, keep-outs, scan flops and chains, SLVT share, routing layers, supplies |
+| `scripts/check_vt_share.py` | `make checks` | SLVT share of the synthesized cells (35%) |
+| `scripts/check_constraints.tcl` | `make check-constraints` | every endpoint constrained, every exception matched |
+
+Each of them has been seen to fail on a bad input (runs/README.rst says how).
+The block has one level, so its flat timing is the sign-off command's own
+timing; no separate flat timing run exists.
 
 Other targets:
 
@@ -95,8 +122,13 @@ Other targets:
 |---|---|
 | `make synth` | synthesized netlist in `build/flow/results/asap7/anhinga_dsm/base/` |
 | `make floorplan` | L outline, macros, pins, power grid, scan flop swap |
-| `make place` | global and detailed placement, report and checks |
-| `make picture` | `runs/anhinga_dsm_place.png` |
+| `make place` | global placement with scan stitching, repair, detailed placement |
+| `make cts` | clock trees, functional repair, then shift and capture repair |
+| `make route` | global and detailed routing, fill |
+| `make final` | final database, netlist and GDS |
+| `make views` | hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC |
+| `make sources` | the power feed points of the sign-off configuration |
+| `make picture`, `make route-picture` | placed and routed layout pictures in `runs/` |
 | `bash tests/clock_ctrl/run.sh` | clock controller simulation: two full-rate pulses per capture |
 | `bash tests/record_fifo/run.sh` | record FIFO across two clocks, resets in mid-traffic |
 | `bash tests/time_unit/run.sh` | time unit loads, tolerance, guard order and snapshots |
@@ -112,3 +144,4 @@ committed files.
 - `doc/integration.rst`: notes for chip integration
 - `runs/README.rst`: the table of runs and a record of each run that decided
   something
+- `signoff/pending`: every open sign-off item with its figure
