@@ -83,7 +83,7 @@ reason = "records are read on st_clk only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane*.u_lane.g_counter*.gray", "g_lane*.u_fifo.wr_drops_gray", "g_lane*.u_fifo.drop_bin[15]", "u_time_unit.time_loads_gray", "u_time_unit.loads_bin[15]"]
+from = ["g_lane*.u_lane.beats_dropped_gray", "g_lane*.u_lane.codewords_errored_gray", "g_lane*.u_lane.probes_seen_gray", "g_lane*.u_lane.sync_losses_gray", "g_lane*.u_fifo.wr_drops_gray", "g_lane*.u_fifo.drop_bin[15]", "u_time_unit.time_loads_gray", "u_time_unit.loads_bin[15]"]
 reason = "free-running event counters in Gray code, synchronized bit by bit into st_clk; synthesis merges each Gray top bit with the equal top bit of its binary count"
 
 [[crossing]]
