@@ -271,3 +271,17 @@ the L brings, which the database reserves::
     [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
 
 The final stage is now the project's own, and keeps them.
+
+The project's clock tree check on the routed database, with the sign-off
+run's extracted SS and FF parasitics (``route-2_clock_tree.txt``)::
+
+    func slow cw on cw_clk: 17047 sinks, insertion 217.7 to 299.3 ps, skew 42.4 ps late ...
+    func slow st on st_clk: 7633 sinks, insertion 224.0 to 309.3 ps, skew 43.8 ps late ...
+    shift slow cw on scan_clk: 17047 sinks, insertion 278.6 to 367.6 ps, skew 42.4 ps late ...
+    FAIL: shift cw_slow_insertion (367.6 ps from scan_clk, limit 350 ps)
+
+Every domain, mode and corner meets 80 ps of skew and 350 ps of insertion
+but cw_clk in shift at SS. The trees are built below the muxes only, so
+scan_clk reaches the three muxes unbuffered, and the cw_clk mux stands about
+170 um from the scan_clk pin on the top edge. A buffered scan_clk trunk is
+the next change to the clock tree stage.

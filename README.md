@@ -31,8 +31,8 @@ timing on placement parasitics; sign-off figures are marked as such.
 | st_clk setup, 800 MHz, 37.5 ps uncertainty, 5% OCV | as above | included in the figure above | route-2 flow |
 | hold, 10 ps uncertainty | slack at least 0, SS and FF | -7.6 ps func, -6.0 ps shift, +4.8 ps capture after repair (flow) | route-2 flow |
 | sign-off timing in every mode and corner | closes | not reported yet | route-2 sign-off |
-| cw_clk skew / insertion, SS | 80 ps / 350 ps | 45.6 / 328.6 ps (func, trial on the same placement) | clock tree trial |
-| st_clk skew / insertion, SS | 80 ps / 350 ps | 61.2 / 363.4 ps (func, trial): insertion missed | clock tree trial |
+| cw_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 42.4 / 299.3 ps func and capture; 42.4 / 367.6 ps in shift (missed) | route-2, own check on sign-off parasitics |
+| st_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 43.8 / 309.3 ps func and capture; 43.8 / 343.1 ps in shift | route-2, own check on sign-off parasitics |
 | SLVT share | at most 35% | 5.6% of cells after global placement | route-1 |
 | utilization over the L | 52% at the floorplan | 52.1% of 61,373 um2 | route-2 |
 | outline | L, notch 0.45 S | S = 280.26 um, N = 126.36 um | route-2 |
@@ -70,8 +70,10 @@ Open (each is a row in `signoff/pending`):
 - Routing and LVS: six M4 spacing markers at the top notch edge, read by LVS
   as a short between VDD and three PHY pins. An ECO on the routed database is
   the next step.
-- st_clk insertion at SS was 363 ps in the trial, against 350 ps, because the
-  tree builder leaves the st_clk gate about 80 um from its mux.
+- cw_clk insertion in shift at SS is 367.6 ps from scan_clk against 350 ps:
+  scan_clk reaches the cw_clk mux over an unbuffered wire from the top edge.
+  Every other domain, mode and corner meets the skew and insertion limits on
+  the routed database.
 - Every check that the first full sign-off run had not reported when this was
   written, and the run's record (`runs/signoff.csv`).
 - Size: 129,387 cells against a planned 50,000.
