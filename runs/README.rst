@@ -285,3 +285,9 @@ but cw_clk in shift at SS. The trees are built below the muxes only, so
 scan_clk reaches the three muxes unbuffered, and the cw_clk mux stands about
 170 um from the scan_clk pin on the top edge. A buffered scan_clk trunk is
 the next change to the clock tree stage.
+
+The scan shift simulation of the final netlist (``route-2_scan_shift.txt``)
+shifted 1,769 cycles through all 16 chains::
+
+    chain 15 ts: 356 flops, first known bit after 356 cycles, 0 of 1414 bits wrong, 0 of 2848 flop reads wrong  PASS
+    16 chains passed, 0 failed

@@ -56,8 +56,10 @@ Closed:
 - The full RTL at CONTEXTS = 3, frozen, and the self-checking testbench of
   ten runs, which passes on the RTL; coverage and mutants meet their bars.
 - The own checks: the four-state reset simulation passes; the scan shift
-  simulation passes its own cases; the floorplan and scan chain check passes
-  on the placed database.
+  simulation shifts a random stream through all 16 chains of the final
+  netlist without a wrong bit; the floorplan and scan chain check passes on
+  the placed database; the clock tree check passes in func and capture.
+- Crossings: the sign-off crossing check passes on the final netlist.
 - The flow from RTL to GDS: synthesis, the L floorplan, macros in pairs, pins
   on their tracks, the power grid on M1 to M7, scan swap and stitching,
   placement, clock trees with the controller muxes at their roots, repair in
