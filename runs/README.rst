@@ -291,3 +291,37 @@ shifted 1,769 cycles through all 16 chains::
 
     chain 15 ts: 356 flops, first known bit after 356 cycles, 0 of 1414 bits wrong, 0 of 2848 flop reads wrong  PASS
     16 chains passed, 0 failed
+
+The first full sign-off run on route-2 (``route-2_worst_paths.txt`` has the
+path of least slack in each mode, corner and check)::
+
+    PASS  design       14 of 14 items passed
+    OPEN  lvs          6 of 7 items passed
+            fail shorts: 1 shorts: VDD to phy0_tdata[13] to phy0_tdata[20] to phy0_tdata[6]
+    OPEN  electrical   9 of 19 items passed
+            fail slew/func/SS: 118 pins over; worst _127155_/A 1.42 ns (at most 0.32)
+            fail port_buffers: 5 ports meet logic with no buffer or pad between: cw_clk, scan_in[11], scan_in[8], scan_out[1], st_clk
+    OPEN  slack        58 of 63 items passed
+            fail hold/shift/FF: -0.009396 ns (at least 0), g_lane[1].u_fifo.rd_gray[1]$_SDFFE_PP0P_/QN to g_lane[1].u_fifo.u_rd_gray_sync.stage[1]$_DFF_P_/D; 30 of 51317 endpoints miss
+    OPEN  gatesim      4 of 20 items passed
+            fail synth/test=lanes: fails from seed1, seed2, seed3, ones: BENCH FAIL: lanes: 5 checks failed, first: schedules: TIME_LOADS 58884, expected 1
+
+Setup meets in every mode at SS, TT and FF, least +17.5 ps in func at SS,
+from ``g_lane[1].u_lane.keep0[2]`` to the segment bank. Hold misses by
+0.09 ps at one SRAM write-data pin in func and capture at FF, and in shift by
+up to 9.4 ps at FF at 30 endpoints, most of them synchronizer first stages
+whose crossing paths the shift mode times on scan_clk.
+
+Gate-level simulation fails on both netlists. The time unit's count of time
+loads and the lanes' event counts count freely and have no reset, but the
+interface description gives TIME_LOADS and the lane counters a reset value
+of 0, and the testbench expects it. Verilator starts the RTL's registers at 0,
+so the RTL runs pass; the netlists start from random values and from all
+ones, so TIME_LOADS reads 58884 and the workload bins 833 of 840 records. The
+four-state reset simulation had taken these counters as data and did not
+check them. The counters need a reset, which is an RTL change, so RTL freeze
+is not declared.
+
+The structure check's 64 unread inputs and the crossing check's 256 unlisted
+lane counter crossings were entries of the configuration, mended after this
+run; a rerun of each of the two checks alone passed.

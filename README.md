@@ -13,11 +13,13 @@ ASAP7, with an L-shaped outline around the PHY's decoder output stage.
 ![Routed layout](runs/anhinga_dsm_route.png)
 
 The design is **not signed off**. Run route-2 has taken it through scan
-stitching, clock trees, routing and GDS, and its first full sign-off run was
-still going when this README was written; the items that it has failed so
-far, and the ones that it had not reported yet, stand in `signoff/pending`.
-RTL freeze is declared for this RTL (commit e02cb11 and the testbench of
-66fc31e): the routed runs call for no further RTL change.
+stitching, clock trees, routing and GDS, and its first full sign-off run had
+reported every check but rtl, routing, ir, drc, clocks and record when this
+README was written. Setup meets in every mode at every corner; the misses are
+listed in `signoff/pending`. The largest is gate-level simulation, which
+fails on both netlists because the time loads count and the lanes' event
+counts have no reset while the interface description gives them a reset
+value of 0. That calls for an RTL change, so RTL freeze is **not** declared.
 
 ## Targets and results
 
@@ -27,10 +29,10 @@ timing on placement parasitics; sign-off figures are marked as such.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| cw_clk setup, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack at least 0 in every mode, SS and FF | +10.0 ps after the clock tree (func, SS, flow) | route-2 flow |
-| st_clk setup, 800 MHz, 37.5 ps uncertainty, 5% OCV | as above | included in the figure above | route-2 flow |
-| hold, 10 ps uncertainty | slack at least 0, SS and FF | -7.6 ps func, -6.0 ps shift, +4.8 ps capture after repair (flow) | route-2 flow |
-| sign-off timing in every mode and corner | closes | not reported yet | route-2 sign-off |
+| hold, 10 ps uncertainty | slack at least 0, SS and FF | -0.09 ps func and capture at FF (1 endpoint); shift -0.3 ps SS, -3.9 ps TT, -9.4 ps FF (30 endpoints) | route-2 sign-off |
+| setup in every mode and corner | slack at least 0 | met everywhere; least +17.5 ps (func and capture, SS, lane 1 segment bank) | route-2 sign-off |
+| slew | 0.32 ns | 118 pins over at SS, worst 1.42 ns; 5 ports without a buffer | route-2 sign-off |
+| gate-level simulation | every run on both netlists | fails: counters without reset read random values | route-2 sign-off |
 | cw_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 42.4 / 299.3 ps func and capture; 42.4 / 367.6 ps in shift (missed) | route-2, own check on sign-off parasitics |
 | st_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 43.8 / 309.3 ps func and capture; 43.8 / 343.1 ps in shift | route-2, own check on sign-off parasitics |
 | SLVT share | at most 35% | 5.6% of cells after global placement | route-1 |
@@ -53,8 +55,11 @@ Closed:
 
 - The specification, the interface description, the design review table
   and the integration notes.
-- The full RTL at CONTEXTS = 3, frozen, and the self-checking testbench of
-  ten runs, which passes on the RTL; coverage and mutants meet their bars.
+- The full RTL at CONTEXTS = 3 and the self-checking testbench of ten runs,
+  which passes on the RTL; coverage and mutants meet their bars.
+- Sign-off checks that pass on route-2: lock, size, design, structure,
+  equiv, bench, coverage, mutants, crossings, placement, macros, grid,
+  antenna (the kit has no rules), power, parasitics and corners.
 - The own checks: the four-state reset simulation passes; the scan shift
   simulation shifts a random stream through all 16 chains of the final
   netlist without a wrong bit; the floorplan and scan chain check passes on
@@ -68,6 +73,17 @@ Closed:
   the sign-off configuration.
 
 Open (each is a row in `signoff/pending`):
+
+- Gate-level simulation fails on the synthesized and the final netlist from
+  random starts: TIME_LOADS reads 58884 where 1 is expected, and the workload
+  bins 833 of 840 records. The time loads count and the lanes' event counts
+  have no reset, against the interface description's reset value of 0; RTL
+  simulation passes only because Verilator starts them at 0. The four-state
+  reset simulation had taken these counters as data and left them out.
+- Hold misses of up to 9.4 ps in shift at FF, mostly at synchronizer first
+  stages that shift times across domains on scan_clk, and of 0.09 ps in func
+  and capture at FF; 118 pins over the slew limit; five ports without a
+  buffer.
 
 - Routing and LVS: six M4 spacing markers at the top notch edge, read by LVS
   as a short between VDD and three PHY pins. An ECO on the routed database is
