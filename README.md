@@ -14,7 +14,7 @@ ASAP7, with an L-shaped outline around the PHY's decoder output stage.
 
 The design is **not signed off**. Run route-2 has taken it through scan
 stitching, clock trees, routing and GDS, and its first full sign-off run had
-reported every check but rtl, routing, ir, drc, clocks and record when this
+reported every check but rtl, routing, drc, clocks and record when this
 README was written. Setup meets in every mode at every corner; the misses are
 listed in `signoff/pending`. The largest is gate-level simulation, which
 fails on both netlists because the time loads count and the lanes' event
@@ -41,7 +41,7 @@ timing on placement parasitics; sign-off figures are marked as such.
 | routing | M1 to M7, no violation | 0 overflow; 6 M4 spacing markers left by the router | route-2 |
 | LVS | clean | 1 short, VDD to three PHY pins at the notch edge | route-2 sign-off |
 | scan | 16 chains, per domain, balanced | cw 10 x 1,704-1,705, st 5 x 1,524-1,525, ts 1 x 356 | route-2 |
-| static IR drop per rail | 3% | not reported yet | route-2 sign-off |
+| static IR drop per rail | 3% | VDD 0.76%, VSS 0.89% (5.4 and 6.3 mV) from the 266 feed points of each rail | route-2 sign-off |
 | size | about 50,000 cells | 129,387 cells at CONTEXTS = 3 | route-2 |
 | records lost at full line rate | 0 | 0 | bench, workload run |
 | records per st_clk cycle | at least 0.30 | 0.311 | bench, workload run |
@@ -59,7 +59,8 @@ Closed:
   which passes on the RTL; coverage and mutants meet their bars.
 - Sign-off checks that pass on route-2: lock, size, design, structure,
   equiv, bench, coverage, mutants, crossings, placement, macros, grid,
-  antenna (the kit has no rules), power, parasitics and corners.
+  antenna (the kit has no rules), power, static IR drop, parasitics and
+  corners.
 - The own checks: the four-state reset simulation passes; the scan shift
   simulation shifts a random stream through all 16 chains of the final
   netlist without a wrong bit; the floorplan and scan chain check passes on
