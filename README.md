@@ -134,6 +134,9 @@ which cover what the command does not measure:
 | `scripts/check_constraints.tcl` | `make check-constraints` | every endpoint constrained, every exception matched |
 
 Each of them has been seen to fail on a bad input (runs/README.rst says how).
+The stages, the sign-off run and these checks have been run one by one on
+route-2; `make signoff` as one command from a clean checkout has not been run
+yet, nor has `make views` on the routed block.
 The block has one level, so its flat timing is the sign-off command's own
 timing; no separate flat timing run exists.
 
