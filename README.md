@@ -14,7 +14,7 @@ ASAP7, with an L-shaped outline around the PHY's decoder output stage.
 
 The design is **not signed off**. Run route-2 has taken it through scan
 stitching, clock trees, routing and GDS, and its first full sign-off run had
-reported every check but rtl, routing, drc, clocks and record when this
+reported every check but routing, drc, clocks and record when this
 README was written. Setup meets in every mode at every corner; the misses are
 listed in `signoff/pending`. The largest is gate-level simulation, which
 fails on both netlists because the time loads count and the lanes' event
@@ -81,6 +81,9 @@ Open (each is a row in `signoff/pending`):
   have no reset, against the interface description's reset value of 0; RTL
   simulation passes only because Verilator starts them at 0. The four-state
   reset simulation had taken these counters as data and left them out.
+- The sign-off comparison of the RTL with the final netlist by random
+  simulation finds 128 of 131 outputs and 940 registers differing; the
+  registers without reset are the likely cause, which is not yet shown.
 - Hold misses of up to 9.4 ps in shift at FF, mostly at synchronizer first
   stages that shift times across domains on scan_clk, and of 0.09 ps in func
   and capture at FF; 118 pins over the slew limit; five ports without a
