@@ -325,3 +325,20 @@ is not declared.
 The structure check's 64 unread inputs and the crossing check's 256 unlisted
 lane counter crossings were entries of the configuration, mended after this
 run; a rerun of each of the two checks alone passed.
+
+The run ended::
+
+    OPEN  routing      4 of 6 items passed
+            fail shorts: 15 shorts: VDD to phy3_tid[2] on M4 at 126.496 2.356 um, VDD to phy3_tkeep[7] on M4 at 126.496 7.744 um, ...
+    OPEN  drc          3 of 6 items passed
+            fail rule/M4.AUX.3: 14 of 'M4 may not bend' at (126.47, 72.72) in anhinga_dsm, ...
+    OPEN  clocks       15 of 21 items passed
+            fail slew/func/TT: 89.118 ps (at most 60), u_st_clock.armed$_DFF_P_/CLK; 6 of 25038 pins over
+    SIGNOFF FAIL anhinga_dsm (not signed off): 10 passed; ...
+
+with power at 103.4 mW and static drop of 0.76% on VDD and 0.89% on VSS. Its
+figures are in ``signoff.csv``, written by the run. The faults left are at
+the notch edges, where the PHY pins' access wires meet the grid's M4
+landings, and at the controllers' raw clock wires, which the trees no longer
+buffer. Both, the shift-mode hold and slew misses and the counter resets are
+the next work; the counter resets call for a new run from synthesis.

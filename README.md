@@ -13,9 +13,9 @@ ASAP7, with an L-shaped outline around the PHY's decoder output stage.
 ![Routed layout](runs/anhinga_dsm_route.png)
 
 The design is **not signed off**. Run route-2 has taken it through scan
-stitching, clock trees, routing and GDS, and its first full sign-off run had
-reported every check but routing, drc, clocks and record when this
-README was written. Setup meets in every mode at every corner; the misses are
+stitching, clock trees, routing and GDS, and its first full sign-off run ended with
+SIGNOFF FAIL (the rows of `signoff/pending` and the record in
+runs/README.rst). Setup meets in every mode at every corner; the misses are
 listed in `signoff/pending`. The largest is gate-level simulation, which
 fails on both netlists because the time loads count and the lanes' event
 counts have no reset while the interface description gives them a reset
@@ -38,7 +38,9 @@ timing on placement parasitics; sign-off figures are marked as such.
 | SLVT share | at most 35% | 5.6% of cells after global placement | route-1 |
 | utilization over the L | 52% at the floorplan | 52.1% of 61,373 um2 | route-2 |
 | outline | L, notch 0.45 S | S = 280.26 um, N = 126.36 um | route-2 |
-| routing | M1 to M7, no violation | 0 overflow; 6 M4 spacing markers left by the router | route-2 |
+| routing | M1 to M7, no violation | 0 overflow; 6 spacing markers and 15 shorts to VDD at PHY pins on the notch edges | route-2 sign-off |
+| DRC | no class beyond a stock block's | 22 markers at the notch edges (M4.AUX.3, M4.S.1, M5.S.1) | route-2 sign-off |
+| power | workload | 103.4 mW | route-2 sign-off |
 | LVS | clean | 1 short, VDD to three PHY pins at the notch edge | route-2 sign-off |
 | scan | 16 chains, per domain, balanced | cw 10 x 1,704-1,705, st 5 x 1,524-1,525, ts 1 x 356 | route-2 |
 | static IR drop per rail | 3% | VDD 0.76%, VSS 0.89% (5.4 and 6.3 mV) from the 266 feed points of each rail | route-2 sign-off |
@@ -89,15 +91,16 @@ Open (each is a row in `signoff/pending`):
   and capture at FF; 118 pins over the slew limit; five ports without a
   buffer.
 
-- Routing and LVS: six M4 spacing markers at the top notch edge, read by LVS
-  as a short between VDD and three PHY pins. An ECO on the routed database is
-  the next step.
+- Routing, DRC and LVS at the notch edges: the PHY pins' access wires meet
+  the power grid's M4 landings along both notch edges (6 spacing markers, 15
+  shorts to VDD, 22 DRC markers). An ECO on the routed database, or pins kept
+  clear of the grid's landings, is the next step.
+- Clocks: the controllers' own registers hang on the raw clock wires with no
+  buffer, which gives them 89 ps of clock slew at TT against 60 ps.
 - cw_clk insertion in shift at SS is 367.6 ps from scan_clk against 350 ps:
   scan_clk reaches the cw_clk mux over an unbuffered wire from the top edge.
   Every other domain, mode and corner meets the skew and insertion limits on
   the routed database.
-- Every check that the first full sign-off run had not reported when this was
-  written, and the run's record (`runs/signoff.csv`).
 - Size: 129,387 cells against a planned 50,000.
 - Four mutants survive: one equivalent, one that needs a reset shorter than
   the specified minimum, and two that need 2^15 and 2^16 events on one
