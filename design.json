@@ -1,6 +1,7 @@
 {
   "top": "anhinga_dsm",
   "files": [
+    "rtl/gray_count_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",

@@ -543,7 +543,24 @@ module port_lane #(
       end
       if (payload1[c] && (emit || remainder_push)) begin
         remainder_segment_bank[c][1] <= held0;
-        remainder_split_bank[c] <= emit ? 3'd0 : remainder_count_read;
+      end
+    end
+  end
+
+  // The split points decide which segment time each byte takes and when the
+  // remainder pushes, so they are control state and reset with the count
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (!rst_n) begin
+        remainder_split_bank[c] <= 3'd0;
+        previous_split_bank[c] <= '0;
+      end else begin
+        if (payload1[c] && (emit || remainder_push)) begin
+          remainder_split_bank[c] <= emit ? 3'd0 : remainder_count_read;
+        end
+        if (payload1[c] && emit) begin
+          previous_split_bank[c] <= {remainder_count_read, remainder_split_read};
+        end
       end
     end
   end
@@ -556,7 +573,6 @@ module port_lane #(
         previous_mark_bank[c] <= combined_mark;
         previous_bad_bank[c] <= combined_bad;
         previous_segment_bank[c] <= {held0, remainder_segment_read};
-        previous_split_bank[c] <= {remainder_count_read, remainder_split_read};
       end
     end
   end
@@ -1108,33 +1124,10 @@ module port_lane #(
 
   for (genvar n = 0; n < 4; n++) begin : g_counter
     logic [15:0] gray;
-    logic        parity;
-    logic [15:0] lowest;
-    logic [15:0] flip;
-
-    assign parity = ^gray;
-
-    always_comb begin
-      for (int i = 0; i < 16; i++) begin
-        lowest[i] = gray[i];
-        for (int p = 0; p < i; p++) begin
-          lowest[i] &= !gray[p];
-        end
-      end
-    end
-
-    // Flip bit 0 on even parity, else the bit above the lowest one
-    always_comb begin
-      flip = {lowest[14:0], 1'b0};
-      flip[15] = lowest[14] || lowest[15];
-      if (!parity) begin
-        flip = 16'd1;
-      end
-    end
 
     always_ff @(posedge clk) begin
       if (count_event[n]) begin
-        gray <= gray ^ flip;
+        gray <= gray_count_pkg::gray_increment(gray);
       end
     end
 

@@ -33,8 +33,6 @@ module record_fifo #(
   logic             wr_push;
   logic             wr_drop;
   logic             wr_clear;
-  logic [15:0]      drop_bin;
-  logic [15:0]      drop_next;
 
   logic [ADDR:0]    rd_bin;
   logic [ADDR:0]    rd_bin_next;
@@ -142,13 +140,11 @@ module record_fifo #(
     end
   end
 
-  // Count dropped records, free running
-  assign drop_next = drop_bin + 16'd1;
-
+  // Count dropped records, free running in Gray code without reset, so that
+  // the count survives wr_rst_n
   always_ff @(posedge wr_clk) begin
     if (wr_drop) begin
-      drop_bin <= drop_next;
-      wr_drops_gray <= drop_next ^ (drop_next >> 1);
+      wr_drops_gray <= gray_count_pkg::gray_increment(wr_drops_gray);
     end
   end
 

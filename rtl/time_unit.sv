@@ -48,8 +48,6 @@ module time_unit #(
   logic [2:0]  step;
   logic        load_now;
 
-  logic [15:0] loads_bin;
-  logic [15:0] loads_next;
 
   logic        snap_req_sync;
   logic        snap_accept;
@@ -203,13 +201,11 @@ module time_unit #(
     end
   end
 
-  // Count loads, free running
-  assign loads_next = loads_bin + 16'd1;
-
+  // Count loads, free running in Gray code without reset, so that the count
+  // survives ts_rst_n
   always_ff @(posedge clk) begin
     if (load_now) begin
-      loads_bin <= loads_next;
-      time_loads_gray <= loads_next ^ (loads_next >> 1);
+      time_loads_gray <= gray_count_pkg::gray_increment(time_loads_gray);
     end
   end
 

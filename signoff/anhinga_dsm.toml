@@ -19,21 +19,6 @@ sdc = ["flow/constraints/shift.sdc"]
 name = "capture"
 sdc = ["flow/constraints/capture.sdc"]
 
-# The controllers' synchronizer and pulse counter run on the fast clocks in
-# shift as well, so the specification's 3% setup uncertainty is stated for that
-# mode too.
-[[timing.clock]]
-name = ["cw_clk"]
-modes = ["shift"]
-period_ns = 1.0
-uncertainty_ns = [0.010, 0.030]
-
-[[timing.clock]]
-name = ["st_clk"]
-modes = ["shift"]
-period_ns = 1.25
-uncertainty_ns = [0.010, 0.0375]
-
 [[macro]]
 name = "fakeram_256x128"
 
@@ -83,8 +68,8 @@ reason = "records are read on st_clk only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane*.u_lane.beats_dropped_gray", "g_lane*.u_lane.codewords_errored_gray", "g_lane*.u_lane.probes_seen_gray", "g_lane*.u_lane.sync_losses_gray", "g_lane*.u_fifo.wr_drops_gray", "g_lane*.u_fifo.drop_bin[15]", "u_time_unit.time_loads_gray", "u_time_unit.loads_bin[15]"]
-reason = "free-running event counters in Gray code, synchronized bit by bit into st_clk; synthesis merges each Gray top bit with the equal top bit of its binary count"
+from = ["g_lane*.u_lane.beats_dropped_gray", "g_lane*.u_lane.codewords_errored_gray", "g_lane*.u_lane.probes_seen_gray", "g_lane*.u_lane.sync_losses_gray", "g_lane*.u_fifo.wr_drops_gray", "u_time_unit.time_loads_gray"]
+reason = "free-running event counters held in one Gray-code register each, synchronized bit by bit into st_clk"
 
 [[crossing]]
 scheme = "synchroniser"

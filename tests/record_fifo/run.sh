@@ -12,6 +12,7 @@ echo "compiling the record FIFO testbench"
 iverilog -g2012 -Wall -Wno-timescale -o "$build_dir/record_fifo_tb.vvp" \
   -s record_fifo_tb \
   tests/common/sync_2ff_random.sv \
+  rtl/gray_count_pkg.sv \
   rtl/reset_sync.sv \
   rtl/record_fifo.sv \
   tests/record_fifo/record_fifo_tb.sv

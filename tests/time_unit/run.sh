@@ -13,6 +13,7 @@ echo "compiling the time unit testbench"
 iverilog -g2012 -Wall -Wno-timescale -o "$build_dir/time_unit_tb.vvp" \
   -s time_unit_tb \
   tests/common/sync_2ff_random.sv \
+  rtl/gray_count_pkg.sv \
   rtl/reset_sync.sv \
   rtl/time_link.sv \
   rtl/time_unit.sv \
