@@ -42,7 +42,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=lanes", "+test=time", "+test=stats", "+test=registers",
-                 "+test=resets", "+test=reset_sweep", "+test=framing", "+test=counts", "+test=capture"]
+                 "+test=resets", "+test=reset_sweep", "+test=framing", "+test=counts", "+test=capture",
+                 "+test=wrap", "+test=reset_steps"]
   },
   "spec": "doc/specification.rst",
   "model": "model/anhinga_model.sv",

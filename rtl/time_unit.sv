@@ -73,9 +73,11 @@ module time_unit #(
   assign busy = message_valid || target_valid || (step != 3'd0);
   assign accept = rst_n && req_sync && !load_ack && !busy;
 
+  // Acknowledge a request met in reset without loading it, so the link's
+  // exchange ends while the reset lasts and no stale message loads after it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      load_ack <= 1'b0;
+      load_ack <= req_sync;
     end else if (accept) begin
       load_ack <= 1'b1;
     end else if (!req_sync) begin

@@ -129,3 +129,13 @@ reason = "capture pulse selects are set before scan_en falls and held through th
 patch = "tests/faults/clock_ctrl_three_pulses.patch"
 command = "bash tests/clock_ctrl/run.sh"
 says = "3 capture pulses, expected 2"
+
+[[fault]]
+patch = "tests/faults/reset_x_time_loads_binary.patch"
+command = "sh tests/reset_x/run.sh"
+says = "TIME_LOADS is 0000xxxx, expected 00000001"
+
+[[fault]]
+patch = "tests/faults/reset_x_lane_lock.patch"
+command = "sh tests/reset_x/run.sh"
+says = "LANE_COUNTERS_p3_k2 is 0000xxxx"

@@ -59,7 +59,9 @@ done
 # Icarus 13 reads neither the packed arrays indexed in loops of port_lane nor
 # the case inside ranges of packet_engine, so yosys elaborates the RTL into
 # plain Verilog first (read_slang and proc, no optimization). The kit cells
-# and macros stay black boxes there and get their own models below.
+# and macros stay black boxes there and get their own models below. The same
+# session then folds each register's reset into its flop type (opt_dff) and
+# writes the netlist that the checks are derived from.
 echo "elaborating the RTL with yosys"
 lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 sources=
@@ -74,11 +76,16 @@ yosys -q -l "$build_dir/yosys.log" -p "
   read_slang --top anhinga_dsm $sources
   hierarchy -top anhinga_dsm
   proc
-  write_verilog -noattr $build_dir/anhinga_dsm.v" > /dev/null || fail "yosys could not elaborate the RTL"
+  write_verilog -noattr $build_dir/anhinga_dsm.v
+  opt_clean
+  opt_dff
+  write_json $build_dir/anhinga_dsm.json" > /dev/null || fail "yosys could not elaborate the RTL"
 
-# List the register checks
-python3 tests/reset_x/checks.py tests/reset_x/registers.txt "$build_dir/anhinga_dsm.v" \
-  > "$build_dir/checks.svh" || fail "register list does not match the design"
+# Derive the checks: registers that the RTL resets, the Gray counters that
+# the st_clk side reads, and the register map of the interface description
+echo "deriving the reset checks"
+python3 tests/reset_x/checks.py "$build_dir/anhinga_dsm.json" "$build_dir/anhinga_dsm.v" \
+  doc/interface.rst design.json "$build_dir" || fail "could not derive the reset checks"
 
 # Compile. The kit's cell models give one "sorry: ifnone" line for each
 # conditional clock path, which Icarus ignores without -gspecify.
