@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 stage = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global repair place cts route final sources signoff own-checks route-picture reset-x scan-shift scan-shift-cases check-clocks report picture check-constraints checks ci ci-place ci-checks clean-flow FORCE
+.PHONY: all synth floorplan global repair place cts eco route final sources signoff own-checks clock-ctrl clock-ctrl-netlist exceptions-table path-reports route-picture reset-x scan-shift scan-shift-cases check-clocks report picture check-constraints checks ci ci-place ci-checks clean-flow FORCE
 all: place
 
 $(abspath $(BUILD))/clocks.sdc:
@@ -128,7 +128,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 $(eval $(call own_stage,2_1_floorplan,1_synth,flow/floorplan.tcl $(FLOW_SDC_FILES),$$(LAYOUT_SETTINGS)))
 $(eval $(call own_stage,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl flow/outline.tcl,$$(LAYOUT_SETTINGS)))
 $(eval $(call own_stage,2_3_floorplan_pins,2_2_floorplan_macro,flow/pin_place.tcl flow/outline.tcl,$$(LAYOUT_SETTINGS)))
-$(eval $(call own_stage,2_4_floorplan_pdn,2_3_floorplan_pins,flow/pdn.tcl,$$(LAYOUT_SETTINGS)))
+$(eval $(call own_stage,2_4_floorplan_pdn,2_3_floorplan_pins,flow/pdn.tcl flow/pin_band.tcl,$$(LAYOUT_SETTINGS)))
 $(eval $(call own_stage,2_5_floorplan_scan,2_4_floorplan_pdn,flow/scan_swap.tcl,$$(LAYOUT_SETTINGS)))
 
 # Placement
@@ -138,7 +138,7 @@ place: $(RESULTS)/3_place.odb
 
 # A GPL_TIMING_DRIVEN given to make joins the stamp of global placement.
 PLACE_SETTINGS = $(LAYOUT_SETTINGS); echo 'GPL_TIMING_DRIVEN $(GPL_TIMING_DRIVEN)'
-$(eval $(call own_stage,3_3_place_gp,2_5_floorplan_scan,flow/global_place.tcl flow/scan_stitch.tcl flow/scan_domain.tcl flow/outline.tcl,$$(PLACE_SETTINGS)))
+$(eval $(call own_stage,3_3_place_gp,2_5_floorplan_scan,flow/global_place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/repair_constants.tcl flow/scan_domain.tcl flow/outline.tcl,$$(PLACE_SETTINGS)))
 $(eval $(call own_stage,3_4_place_repair,3_3_place_gp,flow/place_repair.tcl,$$(LAYOUT_SETTINGS)))
 $(eval $(call own_stage,3_5_place_dp,3_4_place_repair,flow/detail_place.tcl flow/outline.tcl,$$(LAYOUT_SETTINGS)))
 
@@ -151,12 +151,12 @@ DATABASE_4_2_cts_shift := 4_2_cts_shift.odb
 DATABASE_4_3_cts_capture := 4_3_cts_capture.odb
 cts: $(RESULTS)/4_cts.odb
 
-$(eval $(call own_stage,4_1_cts,3_5_place_dp,flow/clock_tree.tcl flow/scan_domain.tcl $(SDC_FILES),$$(CTS_SETTINGS)))
+$(eval $(call own_stage,4_1_cts,3_5_place_dp,flow/clock_tree.tcl flow/clock_trunk.tcl flow/repair_constants.tcl flow/scan_domain.tcl $(SDC_FILES),$$(CTS_SETTINGS)))
 
 # $(eval $(call mode_stage,NAME,PREVIOUS,MODE))
 define mode_stage
 $(STAMPS)/$(1): $(STAMPS)/$(2) FORCE
-	$$(call stamp,$(STAMPS)/$(2),flow/mode_repair.tcl $(SDC_FILES),$$(CTS_SETTINGS))
+	$$(call stamp,$(STAMPS)/$(2),flow/mode_repair.tcl flow/repair_constants.tcl flow/scan_balance.tcl flow/scan_domain.tcl $(SDC_FILES),$$(CTS_SETTINGS))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1) | $(RESULTS)/$(2).odb
 	$$(call stage,flow/mode_repair.tcl,$(1)) REPAIR_MODE=$(3) REPAIR_FROM=$(2) REPAIR_TO=$(1)
@@ -184,15 +184,44 @@ $(RESULTS)/$(3): $(STAMPS)/$(1) | $(RESULTS)/$(DATABASE_$(2))
 endef
 DATABASE_5_1_grt   := 5_1_grt.odb
 DATABASE_5_2_route := 5_2_route.odb
-DATABASE_5_3_fill  := 5_route.odb
+
 DATABASE_6_final   := 6_final.odb
 $(STAMPS)/4_cts: $(STAMPS)/4_3_cts_capture
 	@cp $< $@
 DATABASE_4_cts := 4_cts.odb
 $(eval $(call flow_stage,5_1_grt,4_cts,5_1_grt.odb,do-5_1_grt,flow/pin_access.tcl))
 $(eval $(call flow_stage,5_2_route,5_1_grt,5_2_route.odb,do-5_2_route))
-$(eval $(call flow_stage,5_3_fill,5_2_route,5_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call flow_stage,6_final,5_3_fill,6_final.odb,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc run RUN_SCRIPT=$(abspath flow/final.tcl) RUN_LOG_NAME_STEM=6_report,flow/final.tcl))
+$(eval $(call flow_stage,5_3_fill,5_2_route,5_3_fillcell.odb,do-5_3_fillcell))
+
+# ECO on the routed database
+# Each mode gets a repair session of its own on extracted parasitics, and one
+# routing session then routes the nets that they touched.
+eco: $(RESULTS)/5_route.odb
+DATABASE_5_3_fill := 5_3_fillcell.odb
+DATABASE_5_4_eco_shift := 5_4_eco_shift.odb
+DATABASE_5_5_eco_capture := 5_5_eco_capture.odb
+DATABASE_5_6_eco_func := 5_6_eco_func.odb
+
+# $(eval $(call eco_stage,NAME,PREVIOUS,MODE))
+define eco_stage
+$(STAMPS)/$(1): $(STAMPS)/$(2) FORCE
+	$$(call stamp,$(STAMPS)/$(2),flow/eco.tcl flow/repair_constants.tcl $(SDC_FILES),$$(ROUTE_SETTINGS))
+
+$(RESULTS)/$(1).odb: $(STAMPS)/$(1) | $(RESULTS)/$(DATABASE_$(2))
+	$(if $(filter shift,$(3)),rm -f $(RESULTS)/eco_nets.txt)
+	$$(call stage,flow/eco.tcl,$(1)) ECO_MODE=$(3) ECO_FROM=$(basename $(DATABASE_$(2))) ECO_TO=$(1)
+endef
+$(eval $(call eco_stage,5_4_eco_shift,5_3_fill,shift))
+$(eval $(call eco_stage,5_5_eco_capture,5_4_eco_shift,capture))
+$(eval $(call eco_stage,5_6_eco_func,5_5_eco_capture,func))
+
+$(STAMPS)/5_7_eco_route: $(STAMPS)/5_6_eco_func FORCE
+	$(call stamp,$(STAMPS)/5_6_eco_func,flow/eco_route.tcl,$(ROUTE_SETTINGS))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/5_7_eco_route | $(RESULTS)/5_6_eco_func.odb
+	$(call stage,flow/eco_route.tcl,5_7_eco_route) ECO_FROM=5_6_eco_func ECO_TO=5_route
+DATABASE_5_7_eco_route := 5_route.odb
+$(eval $(call flow_stage,6_final,5_7_eco_route,6_final.odb,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc run RUN_SCRIPT=$(abspath flow/final.tcl) RUN_LOG_NAME_STEM=6_report,flow/final.tcl))
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
@@ -204,11 +233,9 @@ sources: $(RESULTS)/2_4_floorplan_pdn.odb
 	SOURCES_ODB=$(abspath $<) SOURCES_TOML=signoff/anhinga_dsm.sources.toml \
 	  openroad -exit -no_init -no_splash -threads 1 scripts/power_sources.tcl
 
-# Placement report and layout picture
-PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
-PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
-	$(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeram_256x64.lef
+# Placement report and layout pictures
+# The placed picture colours the standard cells by unit, and the routed one
+# draws the clock trees.
 PICTURE ?= runs/anhinga_dsm_place.png
 
 # REPORT_STAGE names the database that the report reads.
@@ -217,13 +244,23 @@ report: $(RESULTS)/$(REPORT_STAGE).odb
 	$(call stage,flow/place_report.tcl,$(REPORT_STAGE)_report) REPORT_STAGE=$(REPORT_STAGE)
 
 picture: $(RESULTS)/3_place.odb
-	klayout -zz -r flow/layout_image.py -rd layout=$(RESULTS)/3_place.def \
-	  -rd lefs="$(PICTURE_LEFS)" -rd out=$(PICTURE) -rd width=800
+	$(call stage,flow/layout_image.py,3_place_picture) PICTURE_ODB=$(abspath $<) \
+	  PICTURE_OUT=$(abspath $(PICTURE)) PICTURE_VIEW=units PICTURE_WIDTH=1000
 
 ROUTE_PICTURE ?= runs/anhinga_dsm_route.png
-route-picture: $(RESULTS)/6_final.gds
-	klayout -zz -r flow/route_image.py -rd gds=$(abspath $<) \
-	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$(ROUTE_PICTURE) -rd width=1000
+route-picture: $(RESULTS)/6_final.odb
+	$(call stage,flow/layout_image.py,6_final_picture) PICTURE_ODB=$(abspath $<) \
+	  PICTURE_OUT=$(abspath $(ROUTE_PICTURE)) PICTURE_VIEW=clocks PICTURE_WIDTH=1000
+
+# Worst path reports
+# One session for each mode and corner reads the routed database with the
+# sign-off run's parasitics, and writes one report for each to $(REPORTS)/paths.
+PATHS_SPEF_SS ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+PATHS_SPEF_FF ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+path-reports: $(RESULTS)/6_final.odb
+	$(call stage,scripts/path_reports.tcl,6_final_path_reports) PATHS_ODB=$(abspath $<) \
+	  PATHS_SPEF_SS=$(abspath $(PATHS_SPEF_SS)) PATHS_SPEF_FF=$(abspath $(PATHS_SPEF_FF)) \
+	  PATHS_DIR=$(abspath $(REPORTS))/paths
 
 # Checks
 # CHECK_STAGE names the database that the checks read.
@@ -262,10 +299,25 @@ SIGNOFF_OUT ?= build/signoff/full
 signoff: $(RESULTS)/6_final.gds
 	signoff run signoff/anhinga_dsm.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES); \
 	  status=$$?; \
-	  $(MAKE) --no-print-directory own-checks CHECK_STAGE=6_final || status=1; \
+	  $(MAKE) --no-print-directory own-checks CHECK_STAGE=6_final \
+	    CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
 	  exit $$status
 
-own-checks: reset-x scan-shift-cases scan-shift checks check-clocks
+own-checks: reset-x scan-shift-cases scan-shift checks check-clocks clock-ctrl clock-ctrl-netlist exceptions-table
+
+# Clock controllers
+# The netlist run takes the controllers as the final netlist has them, with
+# delays written from the sign-off run's parasitics.
+clock-ctrl:
+	BUILD_DIR=$(BUILD)/clock_ctrl sh tests/clock_ctrl/run.sh
+
+clock-ctrl-netlist: $(RESULTS)/6_final.odb
+	FINAL_ODB=$(abspath $(RESULTS)/6_final.odb) FINAL_NETLIST=$(abspath $(RESULTS)/6_final.v) \
+	  SPEF_SS=$(abspath $(SIGNOFF_OUT)/parasitics/SS.spef) SPEF_FF=$(abspath $(SIGNOFF_OUT)/parasitics/FF.spef) \
+	  BUILD_DIR=$(BUILD)/clock_ctrl_netlist THREADS=$(NUM_CORES) sh tests/clock_ctrl/run_netlist.sh
+
+exceptions-table:
+	python3 scripts/exceptions_table.py --check
 
 # Continuous integration
 # CI builds in a folder of its own, kept between runs, and stops at global
@@ -274,9 +326,10 @@ own-checks: reset-x scan-shift-cases scan-shift checks check-clocks
 # and taps in about half the time. Its steps are listed in scripts/ci.sh.
 CI_BUILD   ?= build/ci
 CI_CORES   ?= 8
+CI_SIDE_CORES ?= 6
 CI_SIGNOFF ?= build/signoff
 ci:
-	@scripts/ci.sh $(CI_BUILD) $(CI_CORES) $(CI_SIGNOFF)
+	@scripts/ci.sh $(CI_BUILD) $(CI_CORES) $(CI_SIGNOFF) $(CI_SIDE_CORES)
 
 ci-place: $(RESULTS)/3_3_place_gp.odb
 	$(call stage,scripts/check_constraints.tcl,3_3_check_constraints) CHECK_ODB=$(abspath $(RESULTS)/3_3_place_gp.odb)

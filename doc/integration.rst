@@ -3,110 +3,191 @@ Anhinga-DSM integration notes
 
 Anhinga-DSM is one hardened block, ``anhinga_dsm``, laid out flat on ASAP7
 with ``CONTEXTS`` = 3. It sits in the chip with the PHY's decoder output stage
-in the notch of its L-shaped outline and takes the four RF ports' decoder
-streams on the notch's inner edges. Its host streams leave on the far edge
-toward the host fabric. The behaviour at its ports is given in the Anhinga-DSM
-interface description, and its sizes and budgets in the Anhinga-DSM
-specification.
+in the notch of its L-shaped outline, takes the four RF ports' decoder
+streams on the notch's inner edges and sends its host streams from the far
+edge toward the host fabric. The behaviour at its ports is given in the
+Anhinga-DSM interface description, and its sizes and budgets in the
+Anhinga-DSM specification.
 
-These notes are written ahead of the routed layout. The routing, the views and the
-sign-off runs are not built yet, so no figure below is a measured result.
-Figures marked as trial values are recomputed from the first synthesis.
+Every figure below comes from run route-2 (the RTL of commit e02cb11, laid out
+by the flow of commit 2698d60) and its first sign-off run, unless the text
+names another source. That run ended SIGNOFF FAIL, so the block is not signed
+off, and the figures will change with the next run. The open items are
+listed under *What was not checked*.
+
+Outline and pins
+----------------
+
+The outline is an L inside a bounding square of side S = 280.26 um. The notch
+is the square of side N = 126.36 um at the lower left, so the L's corners are
+(0, 126.36), (0, 280.26), (280.26, 280.26), (280.26, 0), (126.36, 0) and the
+inner corner (126.36, 126.36). The core is inset by 1.08 um. In the table,
+x and y are in um from the lower left corner of the bounding square, and each
+range gives the pin centres from the first pin of the group to the last.
+
+==================================  ==============================  ======  ==========================
+Pins                                Edge                            Layer   Range (um)
+==================================  ==============================  ======  ==========================
+``phy0_*`` (80)                     notch's horizontal inner edge,  M5      x 2.36 to 62.80
+                                    y = 126.36
+``phy1_*`` (80)                     notch's horizontal inner edge   M5      x 63.56 to 124.00
+``cw_clk``                          inner corner of the notch       M5      x 125.34, y = 126.36
+``phy2_*`` (80)                     notch's vertical inner edge,    M4      y 124.00 down to 63.56
+                                    x = 126.36
+``phy3_*`` (80)                     notch's vertical inner edge     M4      y 62.80 down to 2.36
+``scan_clk``, ``ts_clk``            top edge, y = 280.26            M5      x 150.40 and 151.40
+``st_clk``                          top edge                        M5      x 174.92
+``host_rx_*`` (131)                 top edge                        M5, M7  x 175.64 to 226.67
+``host_tx_*`` (131)                 top edge                        M5, M7  x 227.02 to 278.10
+even ``scan_in`` and ``scan_out``,  left edge, x = 0 (outer end of  M4      y 132.11 to 274.52
+``cw_rst_n``, ``ts_rst_n``,         the top arm)
+``scan_mode``, ``scan_pulse_st``
+odd ``scan_in`` and ``scan_out``,   bottom edge, y = 0 (outer end   M5      x 132.30 to 274.33
+``st_rst_n``, ``scan_en``,          of the right arm)
+``scan_pulse_cw``
+``VDD``, ``VSS``                    M7 straps over the whole L      M7      26 straps each, 10.8 um
+                                                                            apart
+==================================  ==============================  ======  ==========================
+
+Each PHY port's pins run ``tvalid``, ``tdata[0]`` to ``tdata[63]``,
+``tkeep[0]`` to ``tkeep[7]``, ``tlast``, ``tuser`` and ``tid`` from the start of
+its range, so port 0 begins at the top arm's outer end and port 2 at the inner
+corner. This is the PHY's pin order, and its output stage must follow it.
+The host pins run ``host_rx_tvalid`` to ``host_tx_tlast`` in the same way and
+alternate between M5 and M7, except that 30 M7 pins beside an M7 supply strap
+were moved to M5. No pin other than the PHY ports and cw_clk is on a notch
+edge. Routing inside the block uses M1 to M7, so your routing over the block
+must stay above M7.
+
+Clocks and resets
+-----------------
+
+=========  =========  ======================================  ====================
+Clock      Frequency  Source                                  Domain root
+=========  =========  ======================================  ====================
+cw_clk     1.0 GHz    PHY                                     ``u_cw_clock``
+st_clk     800 MHz    host fabric                             ``u_st_clock``
+ts_clk     204.8 MHz  the instrument's clock recovery         ``u_ts_clock`` mux
+scan_clk   100 MHz    tester, test only                       all three roots
+=========  =========  ======================================  ====================
+
+The three functional clocks are asynchronous to each other, and every path
+between them inside the block is a synchronized crossing. No clock is divided
+or generated inside the block. Each clock controller, or the ts_clk mux, is
+the root of its domain's tree. The port budgets below count from the mean
+arrival of the clock at the block's port registers, so the PHY and the host
+fabric must launch and capture against the clock as it arrives there.
+
+==========  ======  ===============  ==============  ===============  ==============
+Clock       Port    Mean arrival,    Skew, SS        Mean arrival,    Skew, FF
+            regs    SS (ps)          (ps)            FF (ps)          (ps)
+==========  ======  ===============  ==============  ===============  ==============
+cw_clk      548     256.6            10.8            166.6            10.2
+st_clk      855     263.6            14.0            179.3            12.3
+==========  ======  ===============  ==============  ===============  ==============
+
+``cw_rst_n``, ``st_rst_n`` and ``ts_rst_n`` are active low, assert
+asynchronously and are released through a ``reset_sync`` in their own
+domain. You can assert and release them in any order, alone or together, and
+at any time. Hold each one low for at least 50 ns, and keep all three clocks
+running while any reset is low, because every register except the reset
+synchronizers takes its reset value on a clock edge and the crossings reset
+by a handshake. After a reset port rises, the ts_clk domain runs two cycles
+of its clock later and the cw_clk and st_clk domains three. While a domain is
+in reset, none of its ports accepts a transfer. ``host_rx_tready`` and
+``host_tx_tvalid`` stay low until st_rst_n has ended and the lanes have taken
+the configuration. The PHY ports have no ``tready``, so beats that arrive
+during cw_rst_n are lost. The specification states what each reset does alone
+and derives the 50 ns.
+
+Ports and timing budgets
+------------------------
+
+The budgets are the time that the logic outside the block may take, counted
+from the mean clock arrival above. The minimum delay of every input and
+output is 0 ps, every input is driven by a BUFx4_ASAP7_75t_R cell and every
+output drives 5 fF.
+
+============================================  =========  ===========  ============  ====================
+Ports                                         Clock      Input delay  Output delay  Modes
+============================================  =========  ===========  ============  ====================
+``phyN_*``                                    cw_clk     400 ps                     func, shift, capture
+``host_rx_tvalid``, ``host_rx_tdata``,        st_clk     680 ps                     func, shift, capture
+``host_rx_tlast``, ``host_tx_tready``
+``host_rx_tready``, ``host_tx_tvalid``,       st_clk                  680 ps        func, shift, capture
+``host_tx_tdata``, ``host_tx_tlast``
+``scan_in``, ``scan_en``, ``scan_pulse_cw``,  scan_clk   5 ns                       shift, capture
+``scan_pulse_st``
+``scan_out``                                  scan_clk                5 ns          shift, capture
+============================================  =========  ===========  ============  ====================
+
+The 400 ps of the PHY ports assume that its output stage sits in the notch
+next to the pins. ``scan_mode`` is static, the pulse selects are held through
+a pattern, and the resets are asynchronous. In shift and capture the PHY and host ports are
+timed on scan_clk with the same budgets. Setup meets in every mode at SS, TT
+and FF on route-2, with at least +17.5 ps.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, with no power domains. Its grid
+ends on M7, and the 26 M7 straps of each net are its supply pins along their
+whole length (VDD centred at x = 3.85 + 10.8 k um, VSS at x = 3.08 + 10.8 k
+um). Feed them from your M8 straps, which run across the block in rows 21.6 um
+apart, the first 10.8 um above the bottom edge, with a VDD and a VSS strap in
+each row. The drop is counted from the crossings of those rows with the M7
+straps of the same net, 266 on each rail.
+
+=======================================  ==============  =====================
+Figure                                   Limit           route-2 sign-off
+=======================================  ==============  =====================
+power at the workload, func, TT          none            103.4 mW
+static drop on VDD from the feed points  3% (21 mV)      0.76% (5.3 mV)
+static drop on VSS from the feed points  3% (21 mV)      0.89% (6.3 mV)
+=======================================  ==============  =====================
+
+The 3% is the block's own share. The chip's drop down to the M7 straps adds
+to it, so budget your grid to keep the sum within the chip's limit. The
+macros have an abstract model with 3 mW for each 256x128 macro and 2 mW for
+each 256x64 macro, and the workload's activity comes from a simulation
+without cell delays, so both power and drop are estimates.
 
 Hand-off views
 --------------
 
-The views below are planned. The flow reaches detailed placement today, so
-no make target writes them yet, and the routing and view steps are the next
-work.
+``make views`` writes the views into ``build/views/`` from the final
+database. It has not been run on route-2, so none of these files has been
+checked yet.
 
-=========  =================================  ==============================================
-View       File                               Content
-=========  =================================  ==============================================
-GDS        ``anhinga_dsm.gds``                routed layout, with the kit's cell and macro
-                                              layouts merged in
-LEF        ``anhinga_dsm.lef``                abstract: outline, signal pins, M7 supply pins
-                                              and routing obstructions
-Liberty    ``anhinga_dsm_SS.lib``,            timing model of the routed block, one corner
-           ``anhinga_dsm_FF.lib``,            per file, written from the functional
-           ``anhinga_dsm_TT.lib``             constraints
-netlist    ``anhinga_dsm.v``                  final netlist as routed, with scan chains
-                                              and clock trees
-SPEF       ``anhinga_dsm.spef``               parasitics extracted from the routed layout
-SDC        ``func.sdc``, ``shift.sdc``,       the block's constraints by mode, each
-           ``capture.sdc``                    exception with its reason, copied from
-                                              ``flow/constraints/``
-=========  =================================  ==============================================
+================================================  ============================================
+File                                              Content
+================================================  ============================================
+``anhinga_dsm.gds``                               routed layout with the kit's cell and macro
+                                                  layouts
+``anhinga_dsm.lef``                               abstract with the bounding square as its size,
+                                                  signal pins, M7 supply pins and obstructions
+                                                  cut to the L, so the notch stays free
+``anhinga_dsm.v``                                 final netlist with scan chains and clock trees,
+                                                  without fill and tap cells
+``anhinga_dsm_SS.lib``, ``anhinga_dsm_FF.lib``    timing model of the routed block per corner,
+                                                  written from the functional constraints
+``anhinga_dsm_SS.spef``, ``anhinga_dsm_FF.spef``  parasitics extracted from the routed layout
+``func.sdc``, ``shift.sdc``, ``capture.sdc``,     the constraints by mode with the files they
+``common.sdc``, ``crossings.sdc``                 read
+================================================  ============================================
 
-The capture simulation that shows each clock controller passing exactly two
-full-rate pulses per capture is handed over with the views (not run yet).
+The timing models leave out the ports' driving cell, so your own drivers
+time the inputs. The flow also writes ``scan_chains.tsv`` beside the final
+netlist, with the order of every chain from ``scan_in`` to ``scan_out``.
 
-Note that the LEF describes a square of side S. The notch is not part of the
-block and must stay free of the block's obstructions, so the PHY's decoder
-output stage can be placed there. Check this on the first abstract that the
-flow writes.
+Test
+----
 
-Clocks
-------
-
-=========  =========  ==================================  ===================================
-Clock      Frequency  Source                              Pin and root
-=========  =========  ==================================  ===================================
-cw_clk     1.0 GHz    PHY                                 inner corner of the notch; its own
-                                                          ``clock_ctrl`` in the joint
-st_clk     800 MHz    host fabric                         top edge beside the host pins; its
-                                                          own ``clock_ctrl`` in the joint
-ts_clk     204.8 MHz  the instrument's clock recovery     ``clock_mux`` that selects scan_clk
-                      (DOCSIS timestamp rate)             in scan mode
-scan_clk   100 MHz    tester, test only                   top edge, nearest both controllers
-=========  =========  ==================================  ===================================
-
-The three functional clocks are asynchronous to each other, and every path
-between them inside the block is a synchronized crossing. No clock is divided
-or generated inside the block. Each controller is the root of its tree, and
-the cw_clk and st_clk trees stay within 80 ps of skew and 350 ps of insertion
-delay from the clock port in every mode. The port budgets count from the mean
-arrival of the clock at the block's registers, so the PHY and the host fabric
-must launch and capture against the clock as it arrives there, up to 350 ps
-after the clock port.
-
-Resets
-------
-
-``cw_rst_n``, ``st_rst_n`` and ``ts_rst_n`` are active low, assert
-asynchronously and are released through a ``reset_sync`` in their own
-domain. You can assert each one alone or several together, in any order and
-at any time. Hold each one low for at least 50 ns. The specification states
-what a reset of one domain alone does and derives the 50 ns. While a domain is
-in reset, none of its ports accepts a transfer: ``host_rx_tready`` and
-``host_tx_tvalid`` stay low until st_rst_n has ended and the lanes have taken
-the configuration. The PHY ports have no ``tready``, so beats that arrive
-during cw_rst_n are lost. In scan mode the synchronized resets come straight
-from their ports, so the tester controls them.
-
-Scan and test
--------------
-
-The block has 16 scan chains, each within one clock domain and balanced within
-it, on ``scan_in[15:0]`` and ``scan_out[15:0]``. Clock gates are ICG cells
-with their test enable on ``scan_en``. ``scan_mode`` is 1 for the whole test.
-
-=====================  ========  ================================================
-Step                   scan_en   What happens
-=====================  ========  ================================================
-shift                  1         every domain runs on scan_clk at 100 MHz, and
-                                 every chain shifts
-capture of cw_clk      0         with ``scan_pulse_cw`` 1, the cw_clk controller
-                                 synchronizes the fall of ``scan_en`` and passes
-                                 two full-rate cw_clk pulses
-capture of st_clk      0         with ``scan_pulse_st`` 1, the st_clk controller
-                                 does the same with two st_clk pulses
-ts_clk domain          0         captures on scan_clk
-=====================  ========  ================================================
-
-The chains are stitched by location after global placement. Each domain's
-scan flops are ordered along bands 5.4 um high and cut into chains of equal
-length, so the chain count of a domain follows its flop count:
+The block has 16 scan chains, each within one clock domain and balanced
+within it. Hold ``scan_mode`` at 1 for the whole test. Clock gates are ICG
+cells with their test enable on ``scan_en``, except the gate inside each
+clock controller, and in scan mode each synchronized reset comes straight
+from its port.
 
 =======  ======  ===============  ===============
 Domain   Chains  Flops a chain    Chain numbers
@@ -116,72 +197,378 @@ st_clk   5       1,524 or 1,525   10 to 14
 ts_clk   1       356              15
 =======  ======  ===============  ===============
 
-The scan flop has only an inverted output, so each flop inverts the stream:
-a chain of odd length delivers the complement of what was shifted in. The
-flow writes the order of every chain, from ``scan_in`` to ``scan_out``, to
-``scan_chains.tsv`` beside the final netlist. The ten flops of the two clock
-controllers run on the raw fast clocks and are not in any chain. Chain ``i``
-has both its ports at the same arm end: even chains at the top arm's outer
-end, odd chains at the right arm's.
+A pattern runs as follows:
 
-Set exactly one of ``scan_pulse_cw`` and ``scan_pulse_st`` for each at-speed
-pattern and hold it steady through the pattern. cw_clk and st_clk must be
-running during capture. A controller never truncates a pulse and passes no
-fast-clock pulse while ``scan_en`` is 1. Paths between cw_clk and st_clk are
-not tested at speed, because each pattern pulses one domain. The time that a
-controller needs from the fall of ``scan_en`` to its second pulse is shown by
-the capture simulation, which is not run yet.
+1. Set exactly one of ``scan_pulse_cw`` and ``scan_pulse_st`` for an at-speed
+   pattern, or neither, and hold it until the pattern ends.
+2. Shift with ``scan_en`` at 1 and scan_clk at 100 MHz. Every domain runs on
+   scan_clk. The scan flop has only an inverted output, so a chain of odd
+   length delivers the complement of what was shifted in.
+3. Drop ``scan_en`` while scan_clk is low. The selected controller
+   synchronizes the fall into its fast clock and passes exactly two
+   full-rate pulses. cw_clk and st_clk must run throughout.
+4. Pulse scan_clk once for the ts_clk domain, which captures on it.
+5. Keep ``scan_en`` low for at least one scan_clk period, which covers the
+   second pulse of either controller (table below), then raise it while
+   scan_clk is low and shift the result out.
 
-Power
------
+Drive each reset on a scan_clk edge and hold it through the pattern. Paths
+between cw_clk and st_clk are not tested at speed, because each pattern
+pulses one domain. The ten flops of the two controllers run on the raw fast
+clocks and are in no chain.
 
-The block has one supply pair, VDD and VSS, with no power domains. Its grid
-ends on M7, and the M7 straps are its supply pins along their whole length.
-Feed the block from the chip's grid by vias onto those straps. The block's
-static drop is held to 3% of the supply on each rail, counted from the M7
-straps, with 3 mW for each 256x128 macro and 2 mW for each 256x64 macro.
-Because drops add through the levels, that 3% is the block's own share, and
-the chip's drop down to the M7 straps comes on top of it. Budget the chip's
-grid so that the sum stays within the chip's limit. The block's power at the
-workload is measured on its final netlist (not run yet).
+The clock controllers were simulated on the routed netlist
+(``tests/clock_ctrl/run_netlist.sh``) with delays that OpenSTA wrote from
+route-2's database and sign-off parasitics, 400 patterns at each corner with
+the early and the late delays. Every capture gave exactly two pulses, as wide
+and as far apart as the free-running clock's, and no fast pulse came during
+shift. The widths are at each controller's mux output, which drives its
+tree root.
 
-Outline and pins
-----------------
+==========  ======  =================  =================  =====================  =========================
+Root        Corner  Narrowest high     Narrowest low      Insertion from the     Second pulse ends after
+                    (ps)               (ps)               clock port (ps)        the fall of scan_en (ns)
+==========  ======  =================  =================  =====================  =========================
+cw_root     SS      500.6              499.1              79.6 to 85.2           at most 6.91
+cw_root     FF      500.6              498.4              47.6 to 50.7           at most 6.33
+st_root     SS      628.1              619.1              108.3 to 118.6         at most 9.17
+st_root     FF      630.6              618.4              70.4 to 80.5           at most 8.30
+==========  ======  =================  =================  =====================  =========================
 
-The outline is an L. Its bounding box is a square of side S, and the notch is
-a square of side N = 0.45 S at its lower left. With the trial cell area,
-S is about 228 um and N about 103 um. The specification gives the formula,
-the placement of the macros and the trial coordinates (section Floorplan and
-clocking).
+Icarus applies no conditional delay, so the second pulse of a capture, whose
+falling edge passes the clock gate after its enable has fallen, may be up to
+2.7 ps (st_clk) and 1.0 ps (cw_clk) narrower at SS than the table shows.
+The shift pulses at the roots are 5.010 to 5.021 ns wide.
 
-==================================  ===========================================
-Edge                                Pins
-==================================  ===========================================
-notch's horizontal inner edge       PHY ports 0 and 1, port 0 from the top
-                                    arm's outer end
-inner corner                        cw_clk
-notch's vertical inner edge         PHY ports 2 and 3, port 2 from the inner
-                                    corner
-top edge, right end                 host streams on M5 and M7, st_clk
-top edge, above the joint           scan_clk
-outer ends of the two arms          scan data, other test pins, resets
-==================================  ===========================================
+Timing exceptions
+-----------------
 
-Routing inside the block uses M1 to M7, so the chip's own routing over the
-block must stay above M7.
+Each exception has a reason in a comment above it, and an exception inside
+one clock needs a proof or a testbench assertion. The crossings are bounded
+to the period of the faster of their two clocks, measured from flop to flop
+without clock latency, and have no hold check because the clocks are
+asynchronous. The rows marked *none written* have no proof or assertion yet.
 
-PHY and host interfaces
------------------------
+.. Generated by scripts/exceptions_table.py; do not edit by hand.
 
-Each PHY port is a 64-bit AXI4-Stream on cw_clk with ``tkeep``, ``tlast``, a
-3-bit ``tuser`` and a 3-bit channel tag ``tid``, one beat per cycle and no
-``tready``. The PHY must meet an input delay of 400 ps at the block, which
-assumes that its output stage sits in the notch next to the pins. Channel tags
-0 to 3 are served on each port, and beats with other tags are dropped and
-counted.
+The two tables below are generated by ``scripts/exceptions_table.py`` from the reason
+comments in ``flow/constraints`` and from the entries of ``signoff/anhinga_dsm.toml``.
+Run it with ``--write`` after you change either, and CI runs it with ``--check``.
 
-The host interface is a pair of 128-bit AXI4-Streams on st_clk. Each command
-is one beat, and each answer is one beat, or six for a readout. The host
-fabric is across the die, so both directions have 680 ps of input and output
-delay. ``host_rx_tready`` can stay low for a while after st_rst_n and after
-each configuration write, until the lanes have taken the configuration.
+.. list-table:: Exceptions in the mode constraints
+   :header-rows: 1
+   :widths: 8 12 18 22 28 12
+
+   * - Modes
+     - Exception
+     - From
+     - To
+     - Reason
+     - Proof or assertion
+   * - shift, capture
+     - held at 1
+     - port ``scan_mode``
+     - not applicable
+     - Hold scan_mode high, so the ts_clk mux selects scan_clk and the resets bypass their synchronizers.
+     - none needed, mode setting
+   * - capture
+     - held at 0
+     - port ``scan_en``
+     - not applicable
+     - Hold scan_en low, so the controllers pass their gated fast clocks and every scan flop takes its D input.
+     - none needed, mode setting
+   * - capture
+     - held at 0
+     - ports ``scan_in*``
+     - not applicable
+     - Tie scan_in low through capture, since no flop takes it with scan_en low.
+     - none needed, mode setting
+   * - capture
+     - max delay 5000 ps, no clock latency; no hold check
+     - any
+     - ports ``scan_out*``
+     - Bound scan_out as a static output, because the tester strobes the chains only in the next shift.
+     - none written
+   * - shift, capture
+     - max delay 1000 ps, no clock latency; no hold check
+     - port ``scan_pulse_cw``
+     - any
+     - Bound each pulse select to one period of its fast clock, since it is static through a pattern and the controller samples it unsynchronized.
+     - the clock controller testbenches on the RTL and on the routed netlist, which hold each select through a pattern and assert two capture pulses, or none, at full width
+   * - shift, capture
+     - max delay 1250 ps, no clock latency; no hold check
+     - port ``scan_pulse_st``
+     - any
+     - Bound each pulse select to one period of its fast clock, since it is static through a pattern and the controller samples it unsynchronized.
+     - the clock controller testbenches on the RTL and on the routed netlist, which hold each select through a pattern and assert two capture pulses, or none, at full width
+   * - shift, capture
+     - max delay 10000 ps, no clock latency; no hold check
+     - port ``cw_rst_n``
+     - any
+     - The tester drives each reset on a scan_clk edge in scan mode, where it bypasses the synchronizer, and holds it through the pattern. Each reset is bounded to one scan_clk period from its port.
+     - none written
+   * - shift, capture
+     - max delay 10000 ps, no clock latency; no hold check
+     - port ``st_rst_n``
+     - any
+     - The tester drives each reset on a scan_clk edge in scan mode, where it bypasses the synchronizer, and holds it through the pattern. Each reset is bounded to one scan_clk period from its port.
+     - none written
+   * - shift, capture
+     - max delay 10000 ps, no clock latency; no hold check
+     - port ``ts_rst_n``
+     - any
+     - The tester drives each reset on a scan_clk edge in scan mode, where it bypasses the synchronizer, and holds it through the pattern. Each reset is bounded to one scan_clk period from its port.
+     - none written
+   * - func, capture
+     - max delay 1000 ps, no clock latency; no hold check
+     - any
+     - pins ``*u_fifo.u_wr_gray_sync.stage*/D``, ``*u_fifo.u_wr_req_sync.stage*/D``, ``*u_fifo.u_wr_ack_sync.stage*/D``
+     - Write pointer in Gray code and the write side's flush handshake, sampled on st_clk.
+     - none needed, asynchronous clocks
+   * - func, capture
+     - max delay 1000 ps, no clock latency; no hold check
+     - cells ``*u_fifo.storage*``
+     - cells ``*u_fifo.rd_data*``
+     - Stored records, read on st_clk only after the write pointer has passed its synchronizer.
+     - none needed, asynchronous clocks
+   * - func, capture
+     - max delay 1000 ps, no clock latency; no hold check
+     - any
+     - pins ``*u_fifo.u_rd_gray_sync.stage*/D``, ``*u_fifo.u_rd_req_sync.stage*/D``, ``*u_fifo.u_rd_ack_sync.stage*/D``
+     - Read pointer in Gray code and the read side's flush handshake, sampled on cw_clk.
+     - none needed, asynchronous clocks
+   * - func, capture
+     - max delay 1000 ps, no clock latency; no hold check
+     - any
+     - pins ``*u_count.u_gray_sync.stage*/D``, ``*u_drops_count.u_gray_sync.stage*/D``
+     - Free-running Gray counts of the lanes and of the FIFO drops, sampled bit by bit on st_clk.
+     - none needed, asynchronous clocks
+   * - func, capture
+     - max delay 1000 ps, no clock latency; no hold check
+     - any
+     - pins ``u_cfg_sync.u_cw_sync.stage*/D``
+     - Request of the configuration handshake, sampled on cw_clk.
+     - none needed, asynchronous clocks
+   * - func, capture
+     - max delay 1000 ps, no clock latency; no hold check
+     - cells ``u_cfg_sync.word_held*``
+     - cells ``u_cfg_sync.cfg_probe_en*``, ``u_cfg_sync.cfg_signature*``, ``u_cfg_sync.cfg_ethertype*``, ``u_cfg_sync.cfg_time_*``
+     - Configuration word, held steady on st_clk while the request is up and loaded on cw_clk after it has been synchronized.
+     - none needed, asynchronous clocks
+   * - func, capture
+     - max delay 1000 ps, no clock latency; no hold check
+     - any
+     - pins ``u_cfg_sync.u_st_sync.stage*/D``
+     - Acknowledge and the lanes' request for a new word, sampled on st_clk.
+     - none needed, asynchronous clocks
+   * - func, capture
+     - max delay 1000 ps, no clock latency; no hold check
+     - any
+     - pins ``u_time_import.u_time_sync.stage*/D``
+     - Tick count in Gray code and the guard, sampled on cw_clk once for all lanes.
+     - none needed, asynchronous clocks
+   * - func, capture
+     - max delay 1000 ps, no clock latency; no hold check
+     - any
+     - pins ``u_time_link.u_ack_sync.stage*/D``
+     - Acknowledge of the timestamp load, sampled on cw_clk.
+     - none needed, asynchronous clocks
+   * - func, capture
+     - max delay 1000 ps, no clock latency; no hold check
+     - any
+     - pins ``u_time_unit.u_req_sync.stage*/D``
+     - Request of the timestamp load, sampled on the ts_clk domain's clock.
+     - none needed, asynchronous clocks
+   * - func, capture
+     - max delay 1000 ps, no clock latency; no hold check
+     - cells ``u_time_link.load_time*``
+     - cells ``u_time_unit.message*``
+     - Timestamp message, held on cw_clk while the request is up and taken by the time unit after it has been synchronized.
+     - none needed, asynchronous clocks
+   * - func, capture
+     - max delay 1250 ps, no clock latency; no hold check
+     - any
+     - pins ``u_time_unit.u_snap_req_sync.stage*/D``
+     - Snapshot request, sampled on the ts_clk domain's clock.
+     - none needed, asynchronous clocks
+   * - func, capture
+     - max delay 1250 ps, no clock latency; no hold check
+     - any
+     - pins ``u_time_unit.u_st_sync.stage*/D``
+     - Snapshot acknowledge and the guard for TIME_VALID, sampled on st_clk.
+     - none needed, asynchronous clocks
+   * - func, capture
+     - max delay 1250 ps, no clock latency; no hold check
+     - cells ``u_time_unit.snap_hold*``
+     - cells ``u_time_unit.snap_time*``
+     - Snapshot time, held on the ts_clk side while the acknowledge is up and loaded on st_clk after it has been synchronized.
+     - none needed, asynchronous clocks
+   * - func, capture
+     - max delay 1250 ps, no clock latency; no hold check
+     - any
+     - pins ``u_loads_count.u_gray_sync.stage*/D``
+     - Free-running Gray count of the time loads, sampled bit by bit on st_clk.
+     - none needed, asynchronous clocks
+   * - func
+     - held at 0
+     - port ``scan_mode``
+     - not applicable
+     - Hold scan_mode low, so the controllers and the ts_clk mux pass the fast clocks and the reset synchronizers drive their domains.
+     - none needed, mode setting
+   * - func
+     - held at 0
+     - port ``scan_en``
+     - not applicable
+     - Hold scan_en low, so every scan flop takes its D input.
+     - none needed, mode setting
+   * - func
+     - held at 0
+     - ports ``scan_in*``
+     - not applicable
+     - Tie scan_in low as the chip does in functional use, since no flop takes it with scan_en low.
+     - none needed, mode setting
+   * - func
+     - max delay 5000 ps, no clock latency; no hold check
+     - any
+     - ports ``scan_out*``
+     - Bound scan_out as a static output, because nothing strobes it in functional use.
+     - none written
+   * - func
+     - max delay 1000 ps, no clock latency; no hold check
+     - port ``cw_rst_n``
+     - cells ``u_cw_reset.stage*``
+     - Bound each reset to its reset_sync as an asynchronous input within one period of its domain, since only its release is synchronized.
+     - the sign-off crossing check, which finds each reset released through the reset_sync of its own domain
+   * - func
+     - max delay 1250 ps, no clock latency; no hold check
+     - port ``st_rst_n``
+     - cells ``u_st_reset.stage*``
+     - Bound each reset to its reset_sync as an asynchronous input within one period of its domain, since only its release is synchronized.
+     - the sign-off crossing check, which finds each reset released through the reset_sync of its own domain
+   * - func
+     - max delay 4882.8125 ps, no clock latency; no hold check
+     - port ``ts_rst_n``
+     - cells ``u_ts_reset.stage*``
+     - Bound each reset to its reset_sync as an asynchronous input within one period of its domain, since only its release is synchronized.
+     - the sign-off crossing check, which finds each reset released through the reset_sync of its own domain
+   * - shift
+     - held at 1
+     - port ``scan_en``
+     - not applicable
+     - Hold scan_en high, so the controllers' muxes select scan_clk and every scan flop takes its SI input.
+     - none needed, mode setting
+
+.. list-table:: Entries of the sign-off configuration
+   :header-rows: 1
+   :widths: 12 8 30 12 38
+
+   * - Entry
+     - Modes
+     - From
+     - To
+     - Reason
+   * - ``[[allow]]`` unread_input
+     - every mode
+     - ``host_rx_tdata[63:32]``, ``host_rx_tdata[111:80]``
+     - not named
+     - Command bits 111 to 80 and 63 to 32 are zero and ignored, as the interface description's command layout states.
+   * - ``[[crossing]]`` synchroniser
+     - every mode
+     - ``g_lane*.u_fifo.wr_gray``, ``g_lane*.u_fifo.rd_gray``
+     - not named
+     - Record FIFO pointers in Gray code, each into a sync_2ff on the far side.
+   * - ``[[crossing]]`` synchroniser
+     - every mode
+     - ``g_lane*.u_fifo.wr_req``, ``g_lane*.u_fifo.wr_ack``, ``g_lane*.u_fifo.rd_req``, ``g_lane*.u_fifo.rd_ack``
+     - not named
+     - Record FIFO flush handshake, request and acknowledge levels.
+   * - ``[[crossing]]`` qualified
+     - every mode
+     - ``g_lane*.u_fifo.storage*``
+     - not named
+     - Records are read on st_clk only behind the synchronized write pointer.
+   * - ``[[crossing]]`` synchroniser
+     - every mode
+     - ``g_lane*.u_lane.beats_dropped_gray``, ``g_lane*.u_lane.codewords_errored_gray``, ``g_lane*.u_lane.probes_seen_gray``, ``g_lane*.u_lane.sync_losses_gray``, ``g_lane*.u_fifo.wr_drops_gray``, ``u_time_unit.time_loads_gray``
+     - not named
+     - free-running event counters held in one Gray-code register each, synchronized bit by bit into st_clk.
+   * - ``[[crossing]]`` synchroniser
+     - every mode
+     - ``u_cfg_sync.link_req``, ``u_cfg_sync.link_ack``, ``u_cfg_sync.want``
+     - not named
+     - Configuration handshake levels between st_clk and cw_clk.
+   * - ``[[crossing]]`` qualified
+     - every mode
+     - ``u_cfg_sync.word_held``
+     - not named
+     - Configuration word held while the request is up and loaded on cw_clk after its synchronizer.
+   * - ``[[crossing]]`` synchroniser
+     - every mode
+     - ``u_time_unit.time_gray``, ``u_time_unit.time_guard``
+     - not named
+     - Tick count in Gray code from a register that holds while the guard is high, and the guard level.
+   * - ``[[crossing]]`` synchroniser
+     - every mode
+     - ``u_time_link.load_req``, ``u_time_unit.load_ack``
+     - not named
+     - Timestamp load handshake levels between cw_clk and ts_clk.
+   * - ``[[crossing]]`` qualified
+     - every mode
+     - ``u_time_link.load_time``
+     - not named
+     - Timestamp message held while the request is up and taken on ts_clk after its synchronizer.
+   * - ``[[crossing]]`` synchroniser
+     - every mode
+     - ``u_time_unit.snap_link_req``, ``u_time_unit.snap_link_ack``
+     - not named
+     - Time snapshot handshake levels between st_clk and ts_clk.
+   * - ``[[crossing]]`` qualified
+     - every mode
+     - ``u_time_unit.snap_hold``
+     - not named
+     - Snapshot time held while the acknowledge is up and loaded on st_clk after its synchronizer.
+   * - ``[[crossing]]`` reset
+     - func
+     - ``cw_rst_n``, ``st_rst_n``, ``ts_rst_n``
+     - not named
+     - Each reset asserts asynchronously and is released through the reset_sync of its domain.
+   * - ``[[crossing]]`` other
+     - shift, capture
+     - ``cw_rst_n``, ``st_rst_n``, ``ts_rst_n``
+     - not named
+     - scan_mode bypasses the reset synchronizers, so the tester drives each domain's reset directly and holds it through a pattern.
+   * - ``[[crossing]]`` static
+     - shift, capture
+     - ``scan_pulse_cw``, ``scan_pulse_st``
+     - not named
+     - Capture pulse selects are set before scan_en falls and held through the pattern.
+   * - ``[[inserted]]`` layout
+     - every mode
+     - ``scan_in*``, ``scan_out*``
+     - scan_en held at 0
+     - Scan flops and chains are stitched after synthesis, and with scan_en low the chains are idle.
+
+.. End of the generated exception tables.
+
+What was not checked
+--------------------
+
+- The block is not signed off. Route-2's sign-off run failed on routing, DRC
+  and LVS at the notch edges (PHY pin access wires against the grid's M4
+  landings), on hold by up to 9.4 ps in shift at FF, on slew, on gate-level
+  simulation (counters without reset), and on cw_clk insertion in shift at
+  SS (367.6 ps against 350 ps).
+- ``make views`` and ``make signoff`` have not been run from a clean checkout.
+  No view has been read into a chip-level tool.
+- The mode constraints take the mean clock arrival from a helper of the
+  sign-off command (``at_mean_arrival``), which a chip-level tool does not
+  have. You must provide it, or replace its calls, before you read the SDC
+  in another tool.
+- The controller simulation runs no timing checks, because Icarus does not
+  support them, so setup and hold at the controllers' flops and clock gates
+  rest on the sign-off timing. The kit has Verilog models only for its RVT
+  cells, so the LVT and SLVT cells of the netlist run on their RVT twins'
+  logic with their own delays from the SDF. The SDF was written without the
+  mode constraints and without OCV derates.
+- The exceptions marked *none written* above: scan_out in func and capture,
+  and the resets in shift and capture, have no proof or assertion.

@@ -68,6 +68,7 @@ foreach {domain controller} {cw u_cw_clock st u_st_clock} {
   puts [format "Controller %s: %d cells to (%.1f, %.1f)" $controller $moved \
     [expr {[lindex $nearest 0] / double($dbu)}] [expr {[lindex $nearest 1] / double($dbu)}]]
 }
+source $::env(BLOCK_ROOT)/flow/clock_trunk.tcl
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
@@ -199,8 +200,13 @@ detailed_placement
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 source $::env(MODE_SDC)
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+source $::env(BLOCK_ROOT)/flow/repair_constants.tcl
+set tree_sdc [open $::env(RESULTS_DIR)/4_1_cts_repair.sdc w]
+puts $tree_sdc "set ::clock_tree_built 1\nsource $::env(MODE_SDC)"
+close $tree_sdc
+repair_design_with_constants $::env(RESULTS_DIR)/4_1_cts_repair.sdc
+unset_case_analysis [get_ports scan_en]
 report_clock_skew -setup
 report_clock_min_period
 

@@ -46,17 +46,26 @@ export SLOW_LIB_FILES  = $(call mended,$(WC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(call mended,$(BC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The L outline is computed by flow/floorplan.tcl from the synthesized area.
-export FLOOR_UTILIZATION = 0.52
-export NOTCH_RATIO       = 0.45
+# The L outline is held at the size that gave 52% utilization at RTL freeze.
+export OUTLINE_SIDE      = 280.26
+export OUTLINE_NOTCH     = 126.36
 export MACRO_HALO        = 2.0
 export MACRO_CHANNEL     = 23.96
+
+# Pin access bands
+# The grid keeps its shapes on each pin's layer and the two beside it out of a
+# band 2 um deep and 0.2 um to each side of the pin, which leaves the router a
+# clear way in past the first rows.
+export PIN_BAND_DEPTH    = 2.0
+export PIN_BAND_SIDE     = 0.2
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
+# Ports that scan stitching joins to a flop get their buffer after it.
+export PORT_BUF          = BUFx4_ASAP7_75t_R
 # The lane strips reach about 65% local density, so the target sits above the
 # 52% floorplan utilization with room for repair and hold buffers.
 export PLACE_DENSITY     = 0.62
@@ -73,9 +82,25 @@ export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE     = 60
 export CTS_SRAM_BUF         = BUFx8_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Clock trunks
+# A buffer at each clock port and a repeater every 60 um carry the clocks to
+# the controllers. In shift, RVT delay cells on the scan_clk branches bring the
+# three domains' mean register arrivals within 8 ps.
+export CLOCK_TRUNK_BUF      = BUFx12f_ASAP7_75t_SL
+export CLOCK_TRUNK_STEP     = 60
+export SCAN_BALANCE_BUF     = BUFx2_ASAP7_75t_R
+export SCAN_BALANCE_STEP_PS = 8
 export SETUP_SLACK_MARGIN   = 0
-export HOLD_SLACK_MARGIN    = 5
+# Route-2 repaired hold to 5 ps on placement parasitics and met 0.09 ps short
+# of it in func at sign-off, and 9.4 ps short in shift, where the unbalanced
+# scan_clk branches added to the loss. The margin covers the 5.1 ps seen in func
+# with room for the same again.
+export HOLD_SLACK_MARGIN    = 10
 
 # Routing and finishing
+# The ECO repairs hold on extracted wires to 3 ps, against small differences
+# from the sign-off extraction.
+export ECO_HOLD_MARGIN      = 3
 export SKIP_REPORT_METRICS  = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/flow/pin_access.tcl

@@ -41,20 +41,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the L
-# Core of the L: (S - 2m)^2 - N^2 = (cells + macros) / utilization, N = ratio * S.
-# The margin m keeps the core on the 0.54 um rail pair pitch.
-set util $::env(FLOOR_UTILIZATION)
-set ratio $::env(NOTCH_RATIO)
+# Take the outline fixed at RTL freeze
+# The outline was sized once for 52% utilization over the L and is now held, so
+# the utilization follows the netlist. The margin keeps the core on the 0.54 um
+# rail pair pitch.
+set side $::env(OUTLINE_SIDE)
+set notch $::env(OUTLINE_NOTCH)
 set margin 1.08
-set pitch 0.54
-set target [expr {($cell_area + $macro_area) / $util}]
-set a [expr {1.0 - $ratio * $ratio}]
-set b [expr {-4.0 * $margin}]
-set c [expr {4.0 * $margin * $margin - $target}]
-set side [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set side [expr {ceil($side / $pitch) * $pitch}]
-set notch [expr {round($ratio * $side / $pitch) * $pitch}]
 set core_area [expr {pow($side - 2 * $margin, 2) - $notch * $notch}]
 
 puts [format "Outline: S %.2f um, N %.2f um, flops %d" $side $notch $flops]

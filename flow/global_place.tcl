@@ -88,14 +88,16 @@ foreach inst $arbiter {
 
 # Stitch the scan chains by location
 source $::env(BLOCK_ROOT)/flow/scan_stitch.tcl
+source $::env(BLOCK_ROOT)/flow/port_buffers.tcl
 
 # Repair slew, capacitance and fanout on placement parasitics
 # The functional constraints hold scan_en at 0, which would leave its net of
 # 25,000 SE pins unbuffered. Freed here and in the later stages, it gets a
 # buffer tree, and the scan links are timed along with the functional paths.
-unset_case_analysis [get_ports scan_en]
+source $::env(BLOCK_ROOT)/flow/repair_constants.tcl
 estimate_parasitics -placement
-repair_design
+repair_design_with_constants $::env(RESULTS_DIR)/2_floorplan.sdc
+unset_case_analysis [get_ports scan_en]
 
 # Connect the supplies of new buffers
 global_connect

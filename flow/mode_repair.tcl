@@ -13,13 +13,25 @@ close $wrapper
 load_design $::env(REPAIR_FROM).odb $::env(REPAIR_TO).sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Balance the scan_clk branches
+# In shift every domain runs on scan_clk, so the functional paths between
+# domains (synchronizer first stages among them) are timed as paths inside one
+# clock. The ts_clk tree is much smaller than the others, so its registers are
+# clocked early and every path from them needed hold buffers. Delay on the
+# scan_clk branch of each faster domain brings the domains' mean register
+# arrivals together.
+if {$mode eq "shift"} {
+  source $::env(BLOCK_ROOT)/flow/scan_balance.tcl
+}
+
 # Repair on placement parasitics
 # Paths that only the test modes have, such as a reset port that bypasses its
 # synchronizer, get their slew and setup repair here too.
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+source $::env(BLOCK_ROOT)/flow/repair_constants.tcl
+repair_design_with_constants $::env(RESULTS_DIR)/$::env(REPAIR_TO).sdc
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
 

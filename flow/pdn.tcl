@@ -41,6 +41,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+source $::env(BLOCK_ROOT)/flow/pin_band.tcl
 
 # Check every supply net
 foreach net [$block getNets] {

@@ -211,6 +211,136 @@ foreach term [$block getBTerms] {
 }
 verdict pin_sides [expr {[llength $wrong] == 0}] "([llength $wrong] wrong [lrange $wrong 0 5])"
 
+# Check that the grid leaves every signal pin its way in
+# The band runs inward from the pin's die edge across the pin and its layer's
+# spacing on both sides. It must meet no VDD or VSS shape on the pin's layer or
+# the layers above and below, because the access wire and its first via stand
+# there. The default depth of 2 um covers the 1.08 um margin between the die
+# edge and the first row, where the grid's edge stripes and via stacks stand,
+# and room for the via and a jog onto a free track beyond it.
+set access_depth [expr {[info exists ::env(PIN_ACCESS_DEPTH)] ? $::env(PIN_ACCESS_DEPTH) : 2.0}]
+set band_depth [expr {round($access_depth * $dbu)}]
+set edges {}
+set corner_count [$polygon_points size]
+for {set index 0} {$index < $corner_count} {incr index} {
+  set first [$polygon_points get $index]
+  set second [$polygon_points get [expr {($index + 1) % $corner_count}]]
+  if {[$first getX] != [$second getX] || [$first getY] != [$second getY]} {
+    lappend edges [list [$first getX] [$first getY] [$second getX] [$second getY]]
+  }
+}
+
+# Collect the supply metal along the edges
+# A via counts by its metal landings, which are what an access wire meets.
+set reach [expr {$band_depth + $dbu}]
+set zones [lmap edge $edges {
+  lassign $edge x0 y0 x1 y1
+  list [expr {min($x0, $x1) - $reach}] [expr {min($y0, $y1) - $reach}] [expr {max($x0, $x1) + $reach}] [expr {max($y0, $y1) + $reach}]
+}]
+proc near_edge {box} {
+  foreach zone $::zones {
+    lassign $zone x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set supply [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![near_edge $box]} {
+        continue
+      }
+      if {![$box isVia]} {
+        dict lappend supply [[$box getTechLayer] getRoutingLevel] \
+          [list [$net getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      lassign [$box getViaXY] x y
+      foreach via_box [$via getBoxes] {
+        set layer [$via_box getTechLayer]
+        if {[$layer getType] eq "ROUTING"} {
+          dict lappend supply [$layer getRoutingLevel] [list [$net getName] [$layer getName] \
+            [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+        }
+      }
+    }
+  }
+}
+
+# Widen each pin into its band and look for supply shapes in it
+set signal_pins 0
+set blocked {}
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_pins
+  set hits {}
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      set spacing [$layer getSpacing]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      foreach edge $edges {
+        lassign $edge edge_x0 edge_y0 edge_x1 edge_y1
+        if {$edge_x0 == $edge_x1 && $edge_x0 in [list $x0 $x1] && $y0 >= min($edge_y0, $edge_y1) && $y1 <= max($edge_y0, $edge_y1)} {
+          set y0 [expr {$y0 - $spacing}]
+          set y1 [expr {$y1 + $spacing}]
+          if {$x0 == $edge_x0} {
+            set x1 [expr {max($x1, $edge_x0 + $band_depth)}]
+          } else {
+            set x0 [expr {min($x0, $edge_x0 - $band_depth)}]
+          }
+          break
+        } elseif {$edge_y0 == $edge_y1 && $edge_y0 in [list $y0 $y1] && $x0 >= min($edge_x0, $edge_x1) && $x1 <= max($edge_x0, $edge_x1)} {
+          set x0 [expr {$x0 - $spacing}]
+          set x1 [expr {$x1 + $spacing}]
+          if {$y0 == $edge_y0} {
+            set y1 [expr {max($y1, $edge_y0 + $band_depth)}]
+          } else {
+            set y0 [expr {min($y0, $edge_y0 - $band_depth)}]
+          }
+          break
+        }
+      }
+      set level [$layer getRoutingLevel]
+      foreach near [list $level [expr {$level - 1}] [expr {$level + 1}]] {
+        foreach shape [expr {[dict exists $supply $near] ? [dict get $supply $near] : {}}] {
+          lassign $shape net_name layer_name shape_x0 shape_y0 shape_x1 shape_y1
+          if {$x0 < $shape_x1 && $shape_x0 < $x1 && $y0 < $shape_y1 && $shape_y0 < $y1} {
+            lappend hits [list [expr {$near == $level}] [format "%s %s to %s %s at (%.3f, %.3f)" \
+              [$term getName] [$layer getName] $net_name $layer_name \
+              [um [expr {(max($x0, $shape_x0) + min($x1, $shape_x1)) / 2.0}]] \
+              [um [expr {(max($y0, $shape_y0) + min($y1, $shape_y1)) / 2.0}]]]]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $hits]} {
+    lappend blocked [list {*}[lindex [lsort -integer -decreasing -index 0 $hits] 0] [lindex [pin_place [$term getName]] 0]]
+  }
+}
+set blocked [lsort -integer -decreasing -index 0 $blocked]
+set own_layer [llength [lsearch -all -exact -index 0 $blocked 1]]
+verdict pin_access [expr {$signal_pins > 0 && [llength $blocked] == 0}] \
+  "([llength $blocked] of $signal_pins signal pins meet VDD or VSS within $access_depth um of their edge, $own_layer on their own layer)"
+foreach edge_name [lsort -unique [lmap hit $blocked {lindex $hit 2}]] {
+  set on_edge [lsearch -all -inline -exact -index 2 $blocked $edge_name]
+  puts "  $edge_name: [llength $on_edge] pins, [llength [lsearch -all -exact -index 0 $on_edge 1]] on their own layer;\
+    [join [lmap hit [lrange $on_edge 0 2] {lindex $hit 1}] {; }]"
+}
+
 # Check macros: legal, upright and in facing pairs
 set bad {}
 set macros {}
@@ -320,7 +450,8 @@ verdict scan_flops [expr {$scan_flops > 0 && [llength $plain] == 0}] \
 
 # Check the scan chains
 # Each chain is traced from its scan_in port through the SI pins, passing any
-# buffers and inverters that repair put on the links, to its scan_out port.
+# buffers and inverters that repair put on the links (hold repair strings up to
+# eight or more buffers on a scan input), to its scan_out port.
 source $::env(BLOCK_ROOT)/flow/scan_domain.tcl
 set chained [dict create]
 set lengths [dict create cw {} st {} ts {}]
@@ -341,7 +472,7 @@ for {set index 0} {$index < 16} {incr index} {
     # Find the next SI pin or the scan_out port behind this net
     set next NULL
     set frontier [list $net]
-    for {set depth 0} {$depth < 8 && $next eq "NULL" && [llength $frontier]} {incr depth} {
+    for {set depth 0} {$depth < 32 && $next eq "NULL" && [llength $frontier]} {incr depth} {
       set buffered {}
       foreach node $frontier {
         foreach term [$node getBTerms] {

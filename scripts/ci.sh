@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Continuous integration steps
 #
-# scripts/ci.sh BUILD_FOLDER THREADS SIGNOFF_FOLDER
+# scripts/ci.sh BUILD_FOLDER THREADS SIGNOFF_FOLDER SIDE_THREADS
 set -u
 build=${1:-build/ci}
 threads=${2:-8}
+side_threads=${4:-6}
 signoff_out=${3:-build/signoff}
 placed=$build/results/asap7/anhinga_dsm/base/3_3_place_gp.odb
 flow=(make --no-print-directory BUILD="$build" NUM_CORES="$threads" GPL_TIMING_DRIVEN=0)
@@ -37,13 +38,43 @@ need_placed() {
     "$@"
 }
 
-step function signoff run signoff/anhinga_dsm.toml --only lock,design,bench,mutants,coverage \
-    --out "$signoff_out/ci-function" -j "$threads"
+# Run a step beside the others
+# Its log is printed when it ends, and its verdict joins the count after wait.
+side_step() {
+    local name=$1
+    shift
+    (
+        passed=0
+        failed=0
+        step "$name" "$@" > "$build/side_$name.log" 2>&1
+        [ "$failed" -eq 0 ]
+    ) &
+    side_pids+=("$!")
+    side_names+=("$name")
+}
+side_pids=()
+side_names=()
+mkdir -p "$build"
+
+# The function step takes its own cores beside the placement steps.
+side_step function signoff run signoff/anhinga_dsm.toml --only lock,design,bench,mutants,coverage,faults \
+    --out "$signoff_out/ci-function" -j "$side_threads"
 step own_simulations "${flow[@]}" reset-x scan-shift-cases
+step exceptions_table python3 scripts/exceptions_table.py --check
 step global_placement "${flow[@]}" ci-place
 step early_signoff need_placed signoff run signoff/anhinga_dsm.toml --early "$placed" \
     --out "$signoff_out/ci-early" -j 4
 step floorplan_checks need_placed "${flow[@]}" ci-checks
+
+for index in "${!side_pids[@]}"; do
+    name=${side_names[$index]}
+    if wait "${side_pids[$index]}"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+    cat "$build/side_$name.log"
+done
 
 echo "ci: total $(($(date +%s) - ci_start)) s"
 echo "$passed passed, $failed failed"

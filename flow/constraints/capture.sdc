@@ -48,6 +48,7 @@ if {[llength $chain_ends]} {
 
 # Capture pulse selects
 # Bound each pulse select to one period of its fast clock, since it is static through a pattern and the controller samples it unsynchronized.
+# Covered by the clock controller testbenches on the RTL and on the routed netlist, which hold each select through a pattern and assert two capture pulses, or none, at full width.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_pulse_cw]
 set_false_path -hold -from [get_ports scan_pulse_cw]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports scan_pulse_st]

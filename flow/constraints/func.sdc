@@ -46,6 +46,7 @@ if {[llength $chain_ends]} {
 
 # Resets
 # Bound each reset to its reset_sync as an asynchronous input within one period of its domain, since only its release is synchronized.
+# Covered by the sign-off crossing check, which finds each reset released through the reset_sync of its own domain.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports cw_rst_n] -to [get_cells u_cw_reset.stage*]
 set_false_path -hold -from [get_ports cw_rst_n] -to [get_cells u_cw_reset.stage*]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports st_rst_n] -to [get_cells u_st_reset.stage*]
