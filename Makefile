@@ -219,7 +219,7 @@ $(STAMPS)/5_7_eco_route: $(STAMPS)/5_6_eco_func FORCE
 	$(call stamp,$(STAMPS)/5_6_eco_func,flow/eco_route.tcl,$(ROUTE_SETTINGS))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/5_7_eco_route | $(RESULTS)/5_6_eco_func.odb
-	$(call stage,flow/eco_route.tcl,5_7_eco_route) ECO_FROM=5_6_eco_func ECO_TO=5_route
+	$(call stage,flow/eco_route.tcl,5_7_eco_route) ECO_FROM=5_6_eco_func ECO_BASE=5_3_fillcell ECO_TO=5_route
 DATABASE_5_7_eco_route := 5_route.odb
 $(eval $(call flow_stage,6_final,5_7_eco_route,6_final.odb,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc run RUN_SCRIPT=$(abspath flow/final.tcl) RUN_LOG_NAME_STEM=6_report,flow/final.tcl))
 

@@ -167,3 +167,108 @@ scan_clk insertion delay to the farther clock controller was estimated at 70 to
 150 ps of wire from an arm end, so scan_clk now enters on the top edge nearest
 both controllers, within the clock tree budget given in the specification
 (section Floorplan and clocking).
+
+Later findings
+--------------
+
+The review of run route-2 (the first full pass to GDS and sign-off) found
+the faults below. Each is closed by the run named in the last column, or
+stays open in ``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 35 22
+
+   * - ID
+     - Finding
+     - Fix
+     - Closed by
+   * - F1
+     - Gate-level simulation from random and all-ones starts read TIME_LOADS
+       as 58884 and counted 7 records untimed. The time unit and the record
+       FIFO kept a binary count beside its Gray copy with no reset, so the
+       two started apart, and the lanes' split points, which choose each
+       byte's segment time, had no reset either. The four-state reset
+       simulation had a hand-written register list that classed the
+       counters as data.
+     - Each crossing count lives in one Gray register and stays
+       free-running, as the Counters section states. The split points reset
+       with the remainder count. The four-state simulation derives its list
+       from the netlist's reset flops and the register table, and its fault
+       case fails on the old time unit.
+     - commit cdc95ea (RTL), 4663f90 (checks); route-3 sign-off
+   * - F2
+     - The PHY pins' access wires met the M4 and M5 landings of the strap
+       pair that pdngen draws in the margin along both notch edges: 15
+       shorts to VDD, 6 router markers, an LVS short and 22 DRC markers.
+     - Supply shapes on a pin's layer and the layers beside it stay out of a
+       band 2 um deep and 0.2 um to each side of every signal pin. The
+       floorplan check's pin_access item fails on route-2's floorplan (369
+       of 625 pins) and passes on route-3's.
+     - route-3
+   * - F3
+     - The controllers' registers hung on the unbuffered clock port wires
+       (89.1 ps of clock slew at TT against 60 ps).
+     - A buffer at each clock port and a repeater every 60 um to the
+       controllers.
+     - route-3
+   * - F4
+     - scan_clk reached the three muxes over an unbuffered wire of about
+       170 um, so cw_clk insertion in shift was 367.6 ps against 350 ps.
+     - A buffered scan_clk trunk with one branch a mux.
+     - route-3
+   * - F5
+     - Hold missed by 9.4 ps in shift at FF and 0.09 ps in func. The ts_clk
+       tree is far smaller than the others, so in shift its registers were
+       clocked about 200 ps before the other domains', and every functional
+       path from them needed hold buffers.
+     - Delay cells on the scan_clk branch of each faster domain bring the
+       domains' mean arrivals within one cell (7 cells on ts in route-3).
+       The repair margin before routing is 10 ps, and an ECO stage repairs
+       what is left on extracted parasitics in each mode.
+     - route-3
+   * - F6
+     - 118 pins over the 0.32 ns slew limit, worst on the inverted
+       scan_mode net, which repair passed over because case analysis held
+       it constant. Three scan ports met logic with no buffer.
+     - Design repair lifts the case-analysis holds while it runs, and every
+       signal port gets a buffer after scan stitching.
+     - route-3
+   * - F7
+     - The specification's floorplan section still showed the trial outline
+       (S about 228 um).
+     - The section states the held outline and utilization.
+     - commit of route-3's record
+   * - F8
+     - runs/ had no full path report, and the layout pictures showed nothing
+       useful.
+     - Path reports of every clock's worst setup and hold path in each mode
+       at SS and FF, and a placed picture coloured by unit.
+     - route-3
+   * - F9
+     - The reset sweep ran minimum-length resets at spread phases only.
+     - reset_sweep and reset_steps step each reset, alone and all together,
+       through every cycle of each crossing's handshake. This found F13.
+     - commit 4663f90
+   * - F10
+     - CI took about 30 minutes.
+     - The function step runs beside the placement steps.
+     - commit 4b8b0e3
+   * - F11
+     - The lock gained the shift uncertainty of cw_clk and st_clk and the
+       die area goal.
+     - The limits were copied and the project's own shift entries removed;
+       the floorplan holds the outline.
+     - commit cdc95ea
+   * - F12
+     - Four mutants survived.
+     - +test=wrap and a longer counts run kill the two counter mutants. The
+       equivalent one is no longer drawn, and the one that needs a reset
+       shorter than the minimum survives, as argued in runs/README.rst.
+     - commit 4663f90 (29 of 30, control 19 of 20)
+   * - F13
+     - A timestamp load request raised just before ts_rst_n stayed up
+       through the reset and was loaded after it with a stale time.
+     - The time unit acknowledges a request met in reset and does not load
+       it.
+     - commit 4663f90 (RTL); not yet laid out

@@ -27,8 +27,41 @@ Name               Value    Meaning
 ``FIFO_DEPTH``     16       entries of each record FIFO
 =================  =======  ==============================================
 
-The first synthesis at ``CONTEXTS`` = 4 gave 160,628 cells, against a planned
-size of about 50,000, so the default is the smallest accepted value, 3.
+The block was first planned at about 50,000 cells. Synthesis at
+``CONTEXTS`` = 4 gave 160,628 cells, so the default is the smallest accepted
+value, 3, and the planned size is about 130,000 cells. The flat synthesis of
+the RTL of commit cdc95ea (run route-3) gives 128,538 cells.
+
+The RTL is frozen at commit 4663f90, which differs from route-3's RTL only in
+the time unit's acknowledge of a timestamp load met in ts_rst_n. A later RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit.
+
+The table below splits that size by unit. The counts come from a second
+synthesis of the same RTL with the same script, libraries and excluded cells,
+which keeps one level of hierarchy for each unit. It gives 131,082 cells, 2.0%
+more than the flat netlist, because constants and unused outputs are not
+propagated across the unit boundaries. The statistics engine count includes its
+ten ``stat_bank`` instances and the ten SRAM macros.
+
+=======================================  =========  ================  ===========
+Unit                                     Instances  Cells each        Cells total
+=======================================  =========  ================  ===========
+Port lane (``port_lane``)                4          12,973 to 13,395  52,848
+Record FIFO (``record_fifo``)            4          8,595             34,380
+Statistics engine (``stat_engine``)      1          22,911            22,911
+Packet engine (``packet_engine``)        1          6,400             6,400
+Time unit (``time_unit``)                1          5,588             5,588
+Time link (``time_link``)                1          721               721
+Time import (``time_import``)            1          635               635
+Configuration sync (``cfg_sync``)        1          530               530
+Counter synchronizer (``count_sync``)    21         330               6,930
+Reset synchronizer (``reset_sync``)      3          7 to 43           86
+Clock controller (``clock_ctrl``)        2          17                34
+ts_clk mux (``clock_mux``)               1          2                 2
+Top-level glue                                                         17
+Total                                                                 131,082
+=======================================  =========  ================  ===========
 
 Clocks and resets
 -----------------
@@ -576,18 +609,14 @@ left. In this section x and y run from 0 to S, and the notch is where both are
 below N. The PHY ports enter on the notch's two inner edges, and the host
 streams on the top edge, the far side from the PHY.
 
-The core of the L, S² - N² = 0.7975 S², holds the cells and the macros at the
-starting utilization of 52%::
-
-   A = (A_cells + 12,640 um²) / 0.52
-   S = sqrt(A / 0.7975)
-   N = 0.45 S
-
-A_cells is the synthesized cell area with scan flops. The macros are
-eight 256x128 macros of 16.72 um x 84 um and two 256x64 macros of
-16.72 um x 42 um, 12,640 um² together. With the trial estimate of 9,000 um² of
-cells, A is about 41,600 um², S about 228 um and N about 103 um. These
-figures, and every coordinate below, are recomputed from the first synthesis.
+The outline was sized once for the RTL at freeze and is now held: S =
+280.26 um and N = 126.36 um (N/S = 0.451), a bounding box of 78,545.7 um²
+and a die of 62,578.8 um² over the L. The core keeps 1.08 um from every edge
+of the L, a multiple of the 0.54 um rail pair pitch, which gives 61,372.8 um².
+The synthesis of run route-3 gives 19,190 um² of cells with every flop at its
+scan twin, and the macros add 12,640 um², so the utilization over the L is
+51.9% at the floorplan. The macros are eight 256x128 macros of 16.72 um x
+84 um and two 256x64 macros of 16.72 um x 42 um.
 
 Macros
 ~~~~~~
@@ -603,26 +632,30 @@ and the delay cells that the macros' 50 ps hold time calls for, about three
 on each macro input.
 
 ==============================  ====================================================
-Region (trial, um)              Contents
+Region (um)                     Contents
 ==============================  ====================================================
-x 0 to 172, y 144 to 228        bins pairs 0, 1 and 2 (banks 0 to 5), along the top
-                                edge
-x 171 to 228, y 60 to 144       bins pair 3 (banks 6 and 7), on the right edge
-x 171 to 228, y 18 to 60        the 64-bit pair (bytes and max banks)
-x 172 to 228, y 144 to 228      packet engine, under the host pins
-x 0 to 103, y 103 to 144        top arm strip: lane 0 at the outer end, lane 1 near
+x 1 to 175, y 195 to 279        bins pairs 2, 1 and 0 (banks 4 and 5, 2 and 3,
+                                0 and 1), along the top edge
+x 222 to 279, y 110 to 194      bins pair 3 (banks 6 and 7), on the right edge
+x 222 to 279, y 67 to 109       the 64-bit pair (bytes and max banks)
+x 176 to 279, y 195 to 279      packet engine, under the host pins
+x 0 to 126, y 126 to 195        top arm strip: lane 0 at the outer end, lane 1 near
                                 the inner corner
-x 103 to 171, y 0 to 103        right arm strip: lane 2 near the inner corner, lane 3
+x 126 to 222, y 0 to 126        right arm strip: lane 2 near the inner corner, lane 3
                                 at the outer end
-x 103 to 171, y 103 to 144      joint: record FIFOs, arbiter, Gray time synchronizer,
-                                ``time_unit``, both ``clock_ctrl`` instances
+x 126 to 222, y 126 to 195      joint: record FIFOs, arbiter, Gray time synchronizer,
+                                ``time_unit``
 ==============================  ====================================================
+
+The clock controllers are moved after placement to the register nearest the
+mean of their domain's registers, since each mux is its tree's root (cw at
+about (156, 116) and st at about (183, 216) in route-3).
 
 The records cross the corner of the L from the lanes to the joint on the
 registered path of L6 and L7. The farthest macro pins are about 220 um from
-the arbiter, which is why each pair has its own register stage. The lane
-strips reach about 65% local density with the trial estimate, and you should
-check that figure again after synthesis.
+the arbiter, which is why each pair has its own register stage. Placement
+runs at a target density of 0.62, above the 52% floorplan utilization, which
+leaves room for the repair and hold buffers.
 
 Pins
 ~~~~
@@ -641,9 +674,9 @@ cw_clk                          the inner corner, next to the lanes' tree root
 ``phy2_*``, ``phy3_*``          notch's vertical inner edge (x = N), port 2 from the
                                 inner corner, then port 3 toward the right arm's
                                 outer end
-``host_rx_*``, ``host_tx_*``    top edge over the packet engine, x 172 to 228, on the
-                                vertical layers M5 and M7 (about 263 pins with
-                                st_clk in 56 um)
+``host_rx_*``, ``host_tx_*``    top edge over the packet engine, x 176 to 278, on the
+                                vertical layers M5 and M7 (263 pins with st_clk),
+                                M7 pins beside a supply strap moved to M5
 st_clk                          top edge, beside the host pins
 scan_clk                        top edge, at the point nearest both clock controllers
 scan data, other test pins,     the outer ends of the two arms (x = 0 and y = 0)

@@ -102,5 +102,8 @@ export HOLD_SLACK_MARGIN    = 10
 # The ECO repairs hold on extracted wires to 3 ps, against small differences
 # from the sign-off extraction.
 export ECO_HOLD_MARGIN      = 3
+# ECO routing is off until the router can route the touched nets alone; the
+# repair sessions still report what they would change.
+export ECO_ROUTE            = 0
 export SKIP_REPORT_METRICS  = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/flow/pin_access.tcl

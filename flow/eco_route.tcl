@@ -5,6 +5,22 @@
 # global route marks them for new guides, and the detailed router then routes
 # them beside the wires that stayed.
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# Keep the routed database when ECO routing is off
+# On route-3 the detailed router, started on the repaired database, routed the
+# whole block again (2.5 million markers after 11 minutes, 45 GB), so with
+# ECO_ROUTE = 0 the repairs are only reported and the routed database goes on
+# unchanged.
+if {!$::env(ECO_ROUTE)} {
+  load_design $::env(ECO_BASE).odb $::env(ECO_FROM).sdc
+  set list_file [open $::env(RESULTS_DIR)/eco_nets.txt r]
+  set listed [llength [lsort -unique [split [string trim [read $list_file]] "\n"]]]
+  close $list_file
+  puts "ECO routing is off: $listed nets that the repair sessions touched are left as routed before them"
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TO).odb
+  orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_TO).sdc
+  exit
+}
 load_design $::env(ECO_FROM).odb $::env(ECO_FROM).sdc
 set block [ord::get_db_block]
 
