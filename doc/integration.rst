@@ -9,10 +9,11 @@ edge toward the host fabric. The behaviour at its ports is given in the
 Anhinga-DSM interface description, and its sizes and budgets in the
 Anhinga-DSM specification.
 
-Every figure below comes from run route-2 (the RTL of commit e02cb11, laid out
-by the flow of commit 2698d60) and its first sign-off run, unless the text
-names another source. That run ended SIGNOFF FAIL, so the block is not signed
-off, and the figures will change with the next run. The open items are
+Figures come from run route-3 (the RTL of commit cdc95ea, laid out by the flow
+of commit 4b8b0e3) and its sign-off run where the text or table says route-3,
+and from run route-2 (the RTL of commit e02cb11, flow of commit 2698d60)
+elsewhere. Both runs ended SIGNOFF FAIL, so the block is not signed off, and
+the figures will change with the next run. The open items are
 listed under *What was not checked*.
 
 Outline and pins
@@ -124,8 +125,8 @@ Ports                                         Clock      Input delay  Output del
 The 400 ps of the PHY ports assume that its output stage sits in the notch
 next to the pins. ``scan_mode`` is static, the pulse selects are held through
 a pattern, and the resets are asynchronous. In shift and capture the PHY and host ports are
-timed on scan_clk with the same budgets. Setup meets in every mode at SS, TT
-and FF on route-2, with at least +17.5 ps.
+timed on scan_clk with the same budgets. On route-3, setup misses by 25.8 ps
+at SS inside lane 2 (no port path is involved), and meets at TT and FF.
 
 Power
 -----
@@ -139,11 +140,11 @@ each row. The drop is counted from the crossings of those rows with the M7
 straps of the same net, 266 on each rail.
 
 =======================================  ==============  =====================
-Figure                                   Limit           route-2 sign-off
+Figure                                   Limit           route-3 sign-off
 =======================================  ==============  =====================
-power at the workload, func, TT          none            103.4 mW
-static drop on VDD from the feed points  3% (21 mV)      0.76% (5.3 mV)
-static drop on VSS from the feed points  3% (21 mV)      0.89% (6.3 mV)
+power at the workload, func, TT          none            103.5 mW
+static drop on VDD from the feed points  3% (21 mV)      0.89% (6.2 mV)
+static drop on VSS from the feed points  3% (21 mV)      0.87% (6.1 mV)
 =======================================  ==============  =====================
 
 The 3% is the block's own share. The chip's drop down to the M7 straps adds
@@ -156,8 +157,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views/`` from the final
-database. It has not been run on route-2, so none of these files has been
-checked yet.
+database. It has not been run on route-2 or route-3, so none of these files
+has been checked yet.
 
 ================================================  ============================================
 File                                              Content

@@ -4,7 +4,7 @@ Anhinga-DSM runs
 Each row is one run of the flow on the full design. Timing is the flow's
 own, at the SS corner in the functional mode on placement parasitics: with
 ideal clocks for the placement runs, and after the clock tree for the route
-runs. The sign-off run of route-2 is recorded below it.
+runs. The sign-off runs of route-2 and route-3 are recorded below them.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +59,16 @@ runs. The sign-off run of route-2 is recorded below it.
      - 0
      - 6 router markers (M4)
      - 19,305 before the tree
+   * - route-3
+     - RTL of cdc95ea, flow of 4b8b0e3
+     - GDS, ECO routing off
+     - 128,538 (synthesis), 135,563 placed
+     - +0.1 after the tree (both clocks)
+     - see cw_clk
+     - +10.0 after the tree, placement parasitics
+     - 0
+     - 0 router markers
+     - 20,061 routed
 
 place-1: first synthesis and placement
 --------------------------------------
@@ -342,3 +352,117 @@ the notch edges, where the PHY pins' access wires meet the grid's M4
 landings, and at the controllers' raw clock wires, which the trees no longer
 buffer. Both, the shift-mode hold and slew misses and the counter resets are
 the next work; the counter resets call for a new run from synthesis.
+
+route-3: counters in one Gray register, pin bands, clock trunks
+---------------------------------------------------------------
+
+Route-3 takes the RTL of cdc95ea (each crossing count in one Gray register,
+the lanes' split points reset) through the flow of 4b8b0e3: the outline held
+at S = 280.26 um and N = 126.36 um (51.9% over the L at the floorplan), pin
+access bands in the power grid, port buffers after scan stitching, design
+repair with the case-analysis holds lifted, clock trunks to the controllers,
+balanced scan_clk branches, and a hold margin of 10 ps. Synthesis gave
+128,538 cells, and the routed block has 135,563 (20,061 um2).
+
+The floorplan check's new pin_access item fails on route-2's floorplan and
+passes on route-3's (``route-3_floorplan_check.txt``)::
+
+    FAIL: pin_access (369 of 625 signal pins meet VDD or VSS within 2.0 um of their edge, 39 on their own layer)
+    PASS: pin_access (0 of 625 signal pins meet VDD or VSS within 2.0 um of their edge, 0 on their own layer)
+
+The grid lost 170 vias and 67 strap pieces to the bands, and every rail
+stayed connected. The detailed router ended with 0 markers in 76 minutes
+(822,480 um of wire, 40 GB at 8 threads), and sign-off finds 0 shorts, 0
+opens and a clean LVS trace.
+
+In shift the three domains run on scan_clk. On placement parasitics the ts
+domain's registers were clocked 203 ps before the cw domain's mean (ts_clk
+has 343 sinks against 16,987), which is why route-2 needed hold buffers on
+every path out of it. Seven delay cells on the ts branch brought it within
+8 ps; st stayed 28 ps early, less than one cell::
+
+    Scan clock arrivals, round 0: cw 5450.7 st 5422.2 ts 5247.3 ps, target 5450.7 ps
+    Scan clock arrivals, round 2: cw 5450.7 st 5422.2 ts 5443.4 ps, target 5450.7 ps
+
+A first version of the balance aimed at the latest domain of each round,
+overshot, and added 51 cells, 390 ps on every branch; it was replaced before
+routing.
+
+Hold buffers by stage, with the 10 ps margin:
+
+===========================  =======  ===========
+stage                        buffers  area (um2)
+===========================  =======  ===========
+after the tree, func         6,957    about 320
+shift repair                 4,023    about 180
+capture repair               32       about 1
+routed block, all hold*      11,115   810
+===========================  =======  ===========
+
+The shift repair placed 4,023 buffers against route-2's 4,138. The endpoints
+that its log names are mostly scan links (Q to SI) and the scan inputs; a
+count by kind was not made.
+
+The ECO stage repaired every mode on extracted wires: 313 cells in shift
+(worst -116.9 ps, scan_in[15] to the ts chain's first flop), 86 in capture
+(-14.7 ps at an SRAM write enable) and none in func (+3.3 ps). Its routing
+session routed the whole block again, with 2,506,314 markers and 45 GB after
+11 minutes, and was stopped. ECO routing is off (``ECO_ROUTE`` = 0), so the
+final database is the routed one without the repairs.
+
+The sign-off run (``route-3_worst_paths.txt`` has every clock's worst setup
+and hold path in each mode at SS and FF)::
+
+    PASS  crossings    18 of 18 items passed
+    PASS  power        5 of 5 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  electrical   13 of 19 items passed
+            fail slew/func/SS: 2 pins over; worst _201533_/B 0.3201 ns (at most 0.32)
+    OPEN  slack        58 of 63 items passed
+            fail setup/func/SS: -0.025805 ns (at least 0), g_lane[2].u_lane.keep0[2]$_DFF_P_/QN to g_lane[2].u_lane.remainder_data_bank[1][19]$_DFFE_PP_/D; 49 of 51145 endpoints miss
+            fail hold/shift/SS: -0.036213 ns (at least 0), u_time_unit.snap_link_req$_SDFFE_PN0P_/QN to u_time_unit.u_snap_req_sync.stage$_DFF_P_/D; 40 of 51167 endpoints miss
+    OPEN  rtl          4 of 6 items passed
+            fail outputs: 128 of 131 outputs differ from the RTL
+    SIGNOFF FAIL anhinga_dsm (not signed off): 21 passed; failed: gatesim, routing, drc, lvs, clocks, record; open: rtl, slack, electrical
+
+Gatesim, routing, drc, lvs and clocks failed only on their stale route-2
+rows in ``signoff/pending``: every item of theirs passed. Gate-level
+simulation passes all 20 runs on the synthesized and the final netlist from
+three random starts and all ones, which closes F1. The clock slew at the
+controllers is within 60 ps, and every port meets a buffer.
+
+========================  ==========================  ==========================
+figure                    route-2                     route-3
+========================  ==========================  ==========================
+setup, least              +17.5 ps                    -25.8 ps (func, SS)
+hold, least               -9.4 ps (shift, FF)         -36.2 ps (shift, SS)
+slew over 0.32 ns (SS)    118 pins, worst 1.42 ns     2 pins, worst 0.3201 ns
+shorts / router markers   15 / 6                      0 / 0
+DRC markers               22                          0
+LVS                       1 short                     clean
+cw insertion in shift     367.6 ps                    346.1 ps
+st skew, func, SS         43.8 ps                     67.9 ps
+power                     103.4 mW                    103.5 mW
+IR drop VDD / VSS         0.76% / 0.89%               0.89% / 0.87%
+gate-level simulation     fails                       passes
+========================  ==========================  ==========================
+
+Setup lost 43 ps against route-2. The tree stage left +0.1 ps on placement
+parasitics against route-2's +10.0, after 6,957 hold buffers at the 10 ps
+margin against 4,801 at 5 ps, and the lane's remainder path is again the
+worst. The next run needs a setup margin in the tree stage's repair. The
+shift hold misses are the paths that the ECO fixed and that stayed out of
+the layout. The rtl check still finds 128 differing outputs with the
+counters fixed, so they were not its cause; 1,367 RTL registers have no
+partner in the netlist and start from random values only in the RTL, which
+is the likely cause and is not yet shown.
+
+Own checks on route-3: the scan shift simulation passes all 16 chains
+(``route-3_scan_shift.txt``), the floorplan and chain check passes every
+item on the final database, the clock tree check passes in every mode at SS
+and FF (``route-3_clock_tree.txt``), and the four-state reset simulation and
+the RTL clock controller simulation pass. ``make signoff`` was not run as one
+command: the stages, the sign-off run and the own checks were run one by one,
+and the final database was written from the routed one by hand once the ECO
+routing session was stopped. The clock controller simulation on the routed
+netlist and ``make views`` were not run on route-3.

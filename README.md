@@ -10,101 +10,87 @@ host's 128-bit streams. A time unit at 204.8 MHz keeps DOCSIS extended time
 from PLC timestamp messages. The block is one flat level, `anhinga_dsm`, on
 ASAP7, with an L-shaped outline around the PHY's decoder output stage.
 
-![Routed layout](runs/anhinga_dsm_route.png)
+![Placed cells of run route-3, coloured by unit](runs/anhinga_dsm_place.png)
 
-The design is **not signed off**. Run route-2 has taken it through scan
-stitching, clock trees, routing and GDS, and its first full sign-off run ended with
-SIGNOFF FAIL (the rows of `signoff/pending` and the record in
-runs/README.rst). Setup meets in every mode at every corner; the misses are
-listed in `signoff/pending`. The largest is gate-level simulation, which
-fails on both netlists because the time loads count and the lanes' event
-counts have no reset while the interface description gives them a reset
-value of 0. That calls for an RTL change, so RTL freeze is **not** declared.
+The design is **not signed off**. Run route-3 took the RTL of commit cdc95ea
+through the flow of commits 4b8b0e3 and 67c6f6c to GDS, and its full sign-off
+run ended SIGNOFF FAIL on setup (-25.8 ps), shift-mode hold (-36.2 ps), slew at
+two pins (0.3201 ns against 0.32 ns) and the random comparison of RTL and
+netlist (the rows of `signoff/pending` and the record in runs/README.rst).
+Routing, DRC, LVS, clocks, crossings, power, IR drop and gate-level simulation
+pass. **RTL freeze** is declared at commit 4663f90, which differs from
+route-3's RTL only in the time unit's acknowledge of a timestamp load met in
+ts_rst_n; the outline is held at the locked size. Later RTL changes need a
+reason from a report, a review or a failing test, named in the commit.
 
 ## Targets and results
 
-Figures come from run route-2 (runs/README.rst): the RTL of commit e02cb11,
-laid out by the flow of commit 2698d60. Flow figures are the flow's own
-timing on placement parasitics; sign-off figures are marked as such.
+Figures come from run route-3 (runs/README.rst): the RTL of commit cdc95ea,
+laid out by the flow of commit 4b8b0e3 with the final database written from
+the routed one (ECO routing off, commit 67c6f6c). Sign-off figures are from
+the full sign-off run on it; own-check figures use that run's parasitics.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| hold, 10 ps uncertainty | slack at least 0, SS and FF | -0.09 ps func and capture at FF (1 endpoint); shift -0.3 ps SS, -3.9 ps TT, -9.4 ps FF (30 endpoints) | route-2 sign-off |
-| setup in every mode and corner | slack at least 0 | met everywhere; least +17.5 ps (func and capture, SS, lane 1 segment bank) | route-2 sign-off |
-| slew | 0.32 ns | 118 pins over at SS, worst 1.42 ns; 5 ports without a buffer | route-2 sign-off |
-| gate-level simulation | every run on both netlists | fails: counters without reset read random values | route-2 sign-off |
-| cw_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 42.4 / 299.3 ps func and capture; 42.4 / 367.6 ps in shift (missed) | route-2, own check on sign-off parasitics |
-| st_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 43.8 / 309.3 ps func and capture; 43.8 / 343.1 ps in shift | route-2, own check on sign-off parasitics |
-| SLVT share | at most 35% | 5.6% of cells after global placement | route-1 |
-| utilization over the L | 52% at the floorplan | 52.1% of 61,373 um2 | route-2 |
-| outline | L, notch 0.45 S | S = 280.26 um, N = 126.36 um | route-2 |
-| routing | M1 to M7, no violation | 0 overflow; 6 spacing markers and 15 shorts to VDD at PHY pins on the notch edges | route-2 sign-off |
-| DRC | no class beyond a stock block's | 22 markers at the notch edges (M4.AUX.3, M4.S.1, M5.S.1) | route-2 sign-off |
-| power | workload | 103.4 mW | route-2 sign-off |
-| LVS | clean | 1 short, VDD to three PHY pins at the notch edge | route-2 sign-off |
-| scan | 16 chains, per domain, balanced | cw 10 x 1,704-1,705, st 5 x 1,524-1,525, ts 1 x 356 | route-2 |
-| static IR drop per rail | 3% | VDD 0.76%, VSS 0.89% (5.4 and 6.3 mV) from the 266 feed points of each rail | route-2 sign-off |
-| size | about 50,000 cells | 129,387 cells at CONTEXTS = 3 | route-2 |
+| setup in every mode and corner | slack at least 0 | -25.8 ps in func and capture at SS (49 endpoints, lane 2 remainder path); met at TT and FF and in shift | route-3 sign-off |
+| hold, 10 ps uncertainty | slack at least 0, SS and FF | met in func and capture; shift -36.2 ps SS, -20.7 ps TT, -8.6 ps FF (40 endpoints, time snapshot request into ts_clk) | route-3 sign-off |
+| slew | 0.32 ns | 2 pins at 0.3201 ns (SS), 4 at 0.321 ns (FF); every port meets a buffer | route-3 sign-off |
+| gate-level simulation | every run on both netlists | passes, 20 of 20, random and all-ones starts | route-3 sign-off |
+| RTL against final netlist | equal | 128 of 131 outputs differ in random simulation (open) | route-3 sign-off |
+| cw_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 42.7 / 306.5 ps func and capture; 42.7 / 346.1 ps in shift | route-3, own check |
+| st_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 67.9 / 327.7 ps func and capture; 67.9 / 311.7 ps in shift | route-3, own check |
+| clock pin slew at TT | 60 ps | met | route-3 sign-off |
+| SLVT share | at most 35% | 4.6% of the routed cells | route-3, own check |
+| utilization over the L | 52% at the floorplan | 51.9% of 61,373 um2 | route-3 |
+| outline | L, notch 0.45 S, die area at most 78,546 um2 | S = 280.26 um, N = 126.36 um, bounding box 78,546 um2 | route-3 sign-off |
+| routing | M1 to M7, no violation | 0 overflow, 0 markers, 0 shorts, 0 opens | route-3 sign-off |
+| DRC | no class beyond a stock block's | clean | route-3 sign-off |
+| LVS | clean | clean (traced; the kit has no LVS deck) | route-3 sign-off |
+| power | workload | 103.5 mW | route-3 sign-off |
+| static IR drop per rail | 3% | VDD 0.89%, VSS 0.87% | route-3 sign-off |
+| scan | 16 chains, per domain, balanced | cw 10 x 1,698-1,699, st 5 x 1,524-1,525, ts 1 x 341; shift simulation passes | route-3 |
+| size | about 130,000 cells | 128,538 cells at synthesis | route-3 |
 | records lost at full line rate | 0 | 0 | bench, workload run |
 | records per st_clk cycle | at least 0.30 | 0.311 | bench, workload run |
-| coverage | 90% of lines and branches | 99.4% / 98.5% | sign-off coverage check |
-| mutants | bar of 26 of 30 | 26 of 30, control logic 19 of 20 | sign-off mutant check |
-
+| coverage | 90% of lines and branches | 99.6% / 99.0% | sign-off coverage check, commit 4b8b0e3 |
+| mutants | 85% of all, 70% of control | 29 of 30, control 19 of 20 | sign-off mutant check, commit 4b8b0e3 |
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification, the interface description, the design review table
-  and the integration notes.
-- The full RTL at CONTEXTS = 3 and the self-checking testbench of ten runs,
-  which passes on the RTL; coverage and mutants meet their bars.
-- Sign-off checks that pass on route-2: lock, size, design, structure,
-  equiv, bench, coverage, mutants, crossings, placement, macros, grid,
-  antenna (the kit has no rules), power, static IR drop, parasitics and
-  corners.
-- The own checks: the four-state reset simulation passes; the scan shift
-  simulation shifts a random stream through all 16 chains of the final
-  netlist without a wrong bit; the floorplan and scan chain check passes on
-  the placed database; the clock tree check passes in func and capture.
-- Crossings: the sign-off crossing check passes on the final netlist.
-- The flow from RTL to GDS: synthesis, the L floorplan, macros in pairs, pins
-  on their tracks, the power grid on M1 to M7, scan swap and stitching,
-  placement, clock trees with the controller muxes at their roots, repair in
-  every mode, routing, fill, GDS, and the hand-off views target.
-- The power feed points on the M7 straps, stated in the specification and in
-  the sign-off configuration.
+- RTL freeze at 4663f90: the counters that cross into st_clk each live in one
+  Gray register, the lanes' split points reset, and a timestamp load met in
+  ts_rst_n is acknowledged and dropped. The testbench passes its twelve runs
+  from zero, random and all-ones starts, and steps every reset through every
+  cycle of each crossing's handshake.
+- Layout classes of route-2: notch-edge shorts, DRC and LVS (pin access
+  bands), raw clocks (trunks and port buffers), scan_clk insertion (346.1 ps),
+  slew from case-analysis holds, port buffers.
+- Sign-off checks that pass on route-3: lock, size, design, structure, equiv,
+  bench, coverage, mutants, faults, gatesim, crossings, placement, macros,
+  grid, routing, power, IR drop, DRC, LVS, clocks, corners, parasitics, sdc,
+  constrained, exceptions and goals.
+- Own checks on route-3: scan shift through all 16 chains, the floorplan and
+  chain check (pin access bands included), the clock tree check in every mode
+  at SS and FF, the four-state reset simulation, the clock controller
+  simulation on the RTL, and the generated exceptions tables.
 
 Open (each is a row in `signoff/pending`):
 
-- Gate-level simulation fails on the synthesized and the final netlist from
-  random starts: TIME_LOADS reads 58884 where 1 is expected, and the workload
-  bins 833 of 840 records. The time loads count and the lanes' event counts
-  have no reset, against the interface description's reset value of 0; RTL
-  simulation passes only because Verilator starts them at 0. The four-state
-  reset simulation had taken these counters as data and left them out.
-- The sign-off comparison of the RTL with the final netlist by random
-  simulation finds 128 of 131 outputs and 940 registers differing; the
-  registers without reset are the likely cause, which is not yet shown.
-- Hold misses of up to 9.4 ps in shift at FF, mostly at synchronizer first
-  stages that shift times across domains on scan_clk, and of 0.09 ps in func
-  and capture at FF; 118 pins over the slew limit; five ports without a
-  buffer.
-
-- Routing, DRC and LVS at the notch edges: the PHY pins' access wires meet
-  the power grid's M4 landings along both notch edges (6 spacing markers, 15
-  shorts to VDD, 22 DRC markers). An ECO on the routed database, or pins kept
-  clear of the grid's landings, is the next step.
-- Clocks: the controllers' own registers hang on the raw clock wires with no
-  buffer, which gives them 89 ps of clock slew at TT against 60 ps.
-- cw_clk insertion in shift at SS is 367.6 ps from scan_clk against 350 ps:
-  scan_clk reaches the cw_clk mux over an unbuffered wire from the top edge.
-  Every other domain, mode and corner meets the skew and insertion limits on
-  the routed database.
-- Size: 129,387 cells against a planned 50,000.
-- Four mutants survive: one equivalent, one that needs a reset shorter than
-  the specified minimum, and two that need 2^15 and 2^16 events on one
-  counter.
+- Setup: -25.8 ps in func and capture at SS; the tree stage's repair left
+  +0.1 ps on placement parasitics after 6,957 hold buffers.
+- Hold in shift: -36.2 ps at SS; the ECO stage fixes every hold miss on
+  extracted wires, but its routing session routed the whole block again, so
+  it is off and its repairs are not in the layout.
+- Slew: 2 pins 0.1 ps over at SS.
+- The random comparison of RTL and netlist: 128 outputs differ; the unreset
+  counters were not the cause.
+- `runs/signoff.csv` holds route-2's figures until a run with `--record`.
+- Route-3 predates the RTL freeze by one register's reset behaviour, so the
+  next run starts from synthesis. `make signoff` has not been run as one
+  command from a clean checkout, and `make views` has not been run on the
+  routed block.
 
 
 ## Building and testing
@@ -120,11 +106,12 @@ The test command is
     bash .ci/run
 
 which installs what it needs and runs `make ci`: `signoff run
-signoff/anhinga_dsm.toml --only lock,design,bench,mutants,coverage`, the
-four-state reset simulation and the scan shift simulation's own cases, the
-flow from synthesis through global placement and scan stitching on the L
-floorplan, `signoff run --early` on the placed database, and the floorplan,
-scan chain and SLVT checks. It ends with a line `N passed, M failed`.
+signoff/anhinga_dsm.toml --only lock,design,bench,mutants,coverage,faults`
+beside the other steps, the four-state reset simulation and the scan shift
+simulation's own cases, the generated exceptions tables, the flow from
+synthesis through global placement and scan stitching on the L floorplan,
+`signoff run --early` on the placed database, and the floorplan, scan chain
+and SLVT checks. It ends with a line `N passed, M failed`.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the whole
 sign-off command on it, and then the project's own checks (`make own-checks`),
@@ -133,15 +120,18 @@ which cover what the command does not measure:
 | check | target | what it judges |
 |---|---|---|
 | `scripts/scan_shift_sim.sh` | `make scan-shift` | a random stream through every one of the 16 chains of the final netlist, with each chain's length and inversion |
-| `tests/reset_x/run.sh` | `make reset-x` | four-state RTL simulation in Icarus: no control output or listed control register unknown after reset |
+| `tests/reset_x/run.sh` | `make reset-x` | four-state RTL simulation in Icarus: no output, reset register or register of the interface description unknown or off its reset value after reset |
 | `scripts/check_clock_tree.tcl` | `make check-clocks` | cw_clk and st_clk skew (80 ps) and insertion (350 ps) over registers and SRAM clock pins, in func, shift and capture, at SS and FF |
 | `scripts/check_floorplan.tcl` | `make checks` | L outline and notch, utilization over the L, pins, macros, keep-outs, scan flops and chains, SLVT share, routing layers, supplies |
 | `scripts/check_vt_share.py` | `make checks` | SLVT share of the synthesized cells (35%) |
 | `scripts/check_constraints.tcl` | `make check-constraints` | every endpoint constrained, every exception matched |
+| `tests/clock_ctrl/run.sh`, `run_netlist.sh` | `make clock-ctrl`, `make clock-ctrl-netlist` | two full-rate capture pulses, none in shift, on the RTL and on the routed netlist with SDF |
+| `scripts/exceptions_table.py` | `make exceptions-table` | the generated exceptions tables of the integration notes match the constraint files |
+| `scripts/path_reports.tcl` | `make path-reports` | full path reports of each clock's worst setup and hold path, each mode, SS and FF |
 
 Each of them has been seen to fail on a bad input (runs/README.rst says how).
 The stages, the sign-off run and these checks have been run one by one on
-route-2; `make signoff` as one command from a clean checkout has not been run
+route-3; `make signoff` as one command from a clean checkout has not been run
 yet, nor has `make views` on the routed block.
 The block has one level, so its flat timing is the sign-off command's own
 timing; no separate flat timing run exists.
@@ -154,7 +144,7 @@ Other targets:
 | `make floorplan` | L outline, macros, pins, power grid, scan flop swap |
 | `make place` | global placement with scan stitching, repair, detailed placement |
 | `make cts` | clock trees, functional repair, then shift and capture repair |
-| `make route` | global and detailed routing, fill |
+| `make route` | global and detailed routing, fill, then the ECO stage (`make eco`: repair sessions in each mode; routing of their changes is off) |
 | `make final` | final database, netlist and GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC |
 | `make sources` | the power feed points of the sign-off configuration |
