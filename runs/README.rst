@@ -457,6 +457,23 @@ counters fixed, so they were not its cause; 1,367 RTL registers have no
 partner in the netlist and start from random values only in the RTL, which
 is the likely cause and is not yet shown.
 
+The path reports show the setup miss in two clocks at SS: cw_clk -25.8 ps in
+lane 2's remainder path and st_clk -3.2 ps from a bank's forward flag to its
+SRAM write data (bins pair 3).
+
+The clock controller simulation on route-3's netlist with SDF from the
+sign-off parasitics gives exactly two full-rate capture pulses and none in
+shift at SS and FF; the narrowest pulse at cw_root is 499.8 ps high and
+497.5 ps low, and at st_root 627.6 ps high and 620.5 ps low. One of its four
+runs fails its own consistency item: at SS with minimum delays the simulated
+ts_clk insertion from scan_clk is 256.9 ps where the SDF sums to 254.8 ps. The
+ts branch now has seven more cells, and each delay is rounded to the
+simulator's 1 ps step; the item stays failing and listed here::
+
+    ts_root scan_rise: insertion 256.9 ps, the SDF gives 254.8 ps
+    1 of 4 runs failed
+    clock_ctrl_netlist: FAIL
+
 Own checks on route-3: the scan shift simulation passes all 16 chains
 (``route-3_scan_shift.txt``), the floorplan and chain check passes every
 item on the final database, the clock tree check passes in every mode at SS
@@ -464,5 +481,4 @@ and FF (``route-3_clock_tree.txt``), and the four-state reset simulation and
 the RTL clock controller simulation pass. ``make signoff`` was not run as one
 command: the stages, the sign-off run and the own checks were run one by one,
 and the final database was written from the routed one by hand once the ECO
-routing session was stopped. The clock controller simulation on the routed
-netlist and ``make views`` were not run on route-3.
+routing session was stopped. ``make views`` was not run on route-3.

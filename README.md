@@ -74,7 +74,9 @@ Closed:
 - Own checks on route-3: scan shift through all 16 chains, the floorplan and
   chain check (pin access bands included), the clock tree check in every mode
   at SS and FF, the four-state reset simulation, the clock controller
-  simulation on the RTL, and the generated exceptions tables.
+  simulation on the RTL, and the generated exceptions tables. The clock
+  controller simulation on the routed netlist gives two full pulses per
+  capture but fails one consistency item at SS (listed in runs/README.rst).
 
 Open (each is a row in `signoff/pending`):
 
