@@ -474,6 +474,14 @@ simulator's 1 ps step; the item stays failing and listed here::
     1 of 4 runs failed
     clock_ctrl_netlist: FAIL
 
+A second full sign-off run on route-3, with ``--record``, wrote its figures to
+``signoff.csv`` (setup -25.8 ps, hold -36.2 ps, power 103.5 mW, 822,480 um of
+wire) and gave the same verdicts. It ran from a copy of the checkout without
+the lock folder beside it, so lock was not applicable there, and its faults
+check failed the lane-lock case of the four-state reset simulation on
+route-3's RTL (the command failed without the expected line); the faults
+check of the first run and of CI passed all three cases.
+
 Own checks on route-3: the scan shift simulation passes all 16 chains
 (``route-3_scan_shift.txt``), the floorplan and chain check passes every
 item on the final database, the clock tree check passes in every mode at SS

@@ -88,7 +88,6 @@ Open (each is a row in `signoff/pending`):
 - Slew: 2 pins 0.1 ps over at SS.
 - The random comparison of RTL and netlist: 128 outputs differ; the unreset
   counters were not the cause.
-- `runs/signoff.csv` holds route-2's figures until a run with `--record`.
 - Route-3 predates the RTL freeze by one register's reset behaviour, so the
   next run starts from synthesis. `make signoff` has not been run as one
   command from a clean checkout, and `make views` has not been run on the
