@@ -90,6 +90,10 @@ module anhinga_dsm #(
   logic                         time_untimed;
   logic [1:0]                   time_epoch;
   logic [31:0]                  time_reference;
+  logic [31:0]                  lane_ticks;
+  logic                         lane_untimed;
+  logic [1:0]                   lane_epoch;
+  logic [31:0]                  lane_reference;
   logic [31:0]                  time_gray;
   logic                         time_guard;
   logic [15:0]                  time_loads_gray;
@@ -238,6 +242,14 @@ module anhinga_dsm #(
     .time_reference(time_reference)
   );
 
+  // Sample the time once for all lanes
+  always_ff @(posedge cw_root) begin
+    lane_ticks <= time_ticks;
+    lane_untimed <= time_untimed;
+    lane_epoch <= time_epoch;
+    lane_reference <= time_reference;
+  end
+
   // Port lanes and record FIFOs
   for (genvar p = 0; p < LANES; p++) begin : g_lane
     port_lane #(
@@ -252,10 +264,10 @@ module anhinga_dsm #(
       .in_tlast              (phy_tlast[p]),
       .in_tuser              (phy_tuser[p]),
       .in_tid                (phy_tid[p]),
-      .time_ticks            (time_ticks),
-      .time_untimed          (time_untimed),
-      .time_epoch            (time_epoch),
-      .time_reference        (time_reference),
+      .time_ticks            (lane_ticks),
+      .time_untimed          (lane_untimed),
+      .time_epoch            (lane_epoch),
+      .time_reference        (lane_reference),
       .cfg_valid             (cfg_valid),
       .cfg_probe_en          (cfg_probe_en),
       .cfg_signature         (cfg_signature),

@@ -53,6 +53,7 @@ module port_lane #(
   logic            drop0;
   logic [7:0][7:0] data0;
   logic [7:0]      keep0;
+  logic [7:1]      reach0;
   logic            last0;
   logic [1:0]      type0;
   logic            errored0;
@@ -80,20 +81,37 @@ module port_lane #(
     end
   end
 
+  // Compare the byte count with each remainder count at the pins
+  // The emission decision selects about 160 remainder bits, so whether a beat
+  // reaches 8 - r bytes is registered with the beat, and only the choice by
+  // the remainder count r is left to stage 0. Reaching 8 bytes is keep0[7]
+  // itself, which is not registered twice.
+  logic [7:1] in_reach;
+
+  always_comb begin
+    for (int r = 1; r < 8; r++) begin
+      in_reach[r] = |(in_tkeep >> (7 - r));
+    end
+  end
+
   // Sample beat and arrival time
   always_ff @(posedge clk) begin
     data0 <= in_tdata;
     keep0 <= in_tkeep;
+    reach0 <= in_reach;
     last0 <= in_tlast;
     type0 <= in_tuser[1:0];
     errored0 <= in_tuser[2];
     for (int c = 0; c < CONTEXTS; c++) begin
       channel1[c] <= in_tid == 3'(c);
     end
-    stamp0 <= {time_untimed, time_ticks};
-    epoch0 <= time_epoch;
-    reference0 <= time_reference;
   end
+
+  // The top registers the time once for all four lanes, so that no lane
+  // holds a copy that could start apart from the others
+  assign stamp0 = {time_untimed, time_ticks};
+  assign epoch0 = time_epoch;
+  assign reference0 = time_reference;
 
   // Hold arrival times as the untimed flag, the load count and the low 24 tick bits
   assign held0 = {stamp0[32], epoch0, stamp0[23:0]};
@@ -257,8 +275,8 @@ module port_lane #(
 
   // Join MAC bytes behind the remainder
   logic [3:0]      mac_first;
-  logic [7:0]      emit_first;
   logic [7:0]      emit_next;
+  logic [7:0]      emit_first;
   logic [2:0]      mac_count;
   logic [2:0]      total_count;
   logic            emit;
@@ -272,15 +290,12 @@ module port_lane #(
   logic [7:0]      combined_bad;
   logic            remainder_push;
 
-  // Decide emission per remainder count, ahead of the bank read
-  always_comb begin
-    mac_first = valid_count > 4'd2 ? valid_count - 4'd2 : 4'd0;
-    for (int r = 0; r < 8; r++) begin
-      emit_first[r] = 4'(r) + mac_first >= 4'd8;
-      emit_next[r] = 4'(r) + valid_count >= 4'd8;
-    end
-  end
-
+  // Decide emission per remainder count
+  // A later beat emits when r + bytes >= 8. The first beat's MAC bytes are two
+  // fewer, so its decision at r is the later beats' at r - 2.
+  assign mac_first = valid_count > 4'd2 ? valid_count - 4'd2 : 4'd0;
+  assign emit_next = {reach0, keep0[7]};
+  assign emit_first = {emit_next[5:0], 2'b00};
   assign emit = first_beat ? emit_first[remainder_count_read] : emit_next[remainder_count_read];
   assign mac_count = first_beat ? mac_first[2:0] : valid_count[2:0];
   assign total_count = remainder_count_read + mac_count;
@@ -667,6 +682,7 @@ module port_lane #(
 
   logic                walk_valid;
   logic [CONTEXTS-1:0] walk_channel;
+  logic [10:0][7:0]    walk_window;
   logic [7:0][7:0]     walk_data;
   logic [7:0]          walk_stuff;
   logic [7:0]          walk_hunt;
@@ -674,6 +690,7 @@ module port_lane #(
   logic [7:0]          walk_high_ok;
   logic [7:0]          walk_bad;
   logic                walk_any_bad;
+  logic [7:0][13:0]    walk_step_high;
   logic [7:0][13:0]    walk_next_high;
   logic [7:0]          walk_next_near;
   logic [7:0][7:0]     walk_next_after;
@@ -693,7 +710,7 @@ module port_lane #(
 
   always_ff @(posedge clk) begin
     walk_channel <= check_channel;
-    walk_data <= check_window[7:0];
+    walk_window <= check_window[10:0];
     walk_stuff <= stuff_byte;
     walk_hunt <= hunt_start;
     walk_start_ok <= start_ok;
@@ -701,17 +718,30 @@ module port_lane #(
     walk_bad <= check_window_bad[7:0];
     walk_any_bad <= |check_window_bad[7:0];
     walk_segment <= check_segment;
-    walk_length <= length_field;
     for (int o = 0; o < 8; o++) begin
-      walk_parm[o] <= check_window[o+1];
       walk_first_mask[o] <= 3'(o) < check_split[0];
       walk_second_mask[o] <= 3'(o) < check_split[1];
-      walk_next_high[o] <= next_gap[o][16:3];
+      if (o != 2) begin
+        walk_step_high[o] <= next_gap[o][16:3];
+      end
       walk_next_near[o] <= next_gap[o][16:3] == 14'd0;
       for (int i = 0; i < 8; i++) begin
         walk_next_after[o][i] <= 3'(i) >= next_gap[o][2:0];
       end
     end
+  end
+
+  // Read the data, parameter and length bytes from one window register, so
+  // that no byte is held twice. At offset 2 the step adds nothing, so its high
+  // part is the length field's own.
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      walk_data[o] = walk_window[o];
+      walk_parm[o] = walk_window[o+1];
+      walk_length[o] = {walk_window[o+2], walk_window[o+3]};
+      walk_next_high[o] = walk_step_high[o];
+    end
+    walk_next_high[2] = {1'b0, walk_length[2][15:3]};
   end
 
   // ===================================================================

@@ -21,6 +21,7 @@ module record_fifo #(
   logic [WIDTH-1:0] storage [DEPTH];
 
   logic [ADDR:0]    wr_bin;
+  logic [ADDR-1:0]  wr_bin_low;
   logic [ADDR:0]    wr_bin_next;
   logic [ADDR:0]    wr_gray;
   logic             wr_req;
@@ -35,6 +36,7 @@ module record_fifo #(
   logic             wr_clear;
 
   logic [ADDR:0]    rd_bin;
+  logic [ADDR-1:0]  rd_bin_low;
   logic [ADDR:0]    rd_bin_next;
   logic [ADDR:0]    rd_gray;
   logic             rd_req;
@@ -105,6 +107,10 @@ module record_fifo #(
   assign wr_clear = rd_req_sync || (wr_req && rd_ack_sync);
   assign wr_bin_next = wr_bin + 1'b1;
 
+  // Take the binary top bit from the Gray pointer, where it is the same bit.
+  // A second copy would start apart from the first at power-up.
+  assign wr_bin = {wr_gray[ADDR], wr_bin_low};
+
   // Request a flush from reset until both pointers are zero on this side.
   // The request stays up for the whole reset, so a stale acknowledge from an
   // earlier exchange has died away before it can end the new one.
@@ -125,10 +131,10 @@ module record_fifo #(
   // exchange is the reset of the pointers.
   always_ff @(posedge wr_clk) begin
     if (wr_clear) begin
-      wr_bin <= '0;
+      wr_bin_low <= '0;
       wr_gray <= '0;
     end else if (wr_push) begin
-      wr_bin <= wr_bin_next;
+      wr_bin_low <= wr_bin_next[ADDR-1:0];
       wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
     end
   end
@@ -154,6 +160,7 @@ module record_fifo #(
   assign rd_load = !rd_block && !rd_empty && (!rd_valid || rd_ready);
   assign rd_clear = wr_req_sync || (rd_req && wr_ack_sync);
   assign rd_bin_next = rd_bin + 1'b1;
+  assign rd_bin = {rd_gray[ADDR], rd_bin_low};
 
   // Request a flush from reset until both pointers are zero on this side
   always_ff @(posedge rd_clk) begin
@@ -172,10 +179,10 @@ module record_fifo #(
   // Clear the read pointer only while the write side is blocked
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
-      rd_bin <= '0;
+      rd_bin_low <= '0;
       rd_gray <= '0;
     end else if (rd_load) begin
-      rd_bin <= rd_bin_next;
+      rd_bin_low <= rd_bin_next[ADDR-1:0];
       rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
     end
   end

@@ -56,8 +56,10 @@ module stat_bank #(
   logic                 s5_clear;
   logic                 s5_invalid;
   logic                 s5_forward;
+  logic [LANES-1:0]     s5_forward_word;
   logic [7:0]           s5_row;
   logic [LANE_BITS-1:0] s5_lane;
+  logic [LANE_BITS-1:0] s5_lane_write;
   logic                 s5_half;
   logic [31:0]          s5_operand;
   logic [WIDTH-1:0]     read_word;
@@ -126,6 +128,7 @@ module stat_bank #(
     s5_invalid <= s4_invalid;
     s5_row <= s4_row;
     s5_lane <= s4_lane;
+    s5_lane_write <= s4_lane;
     s5_half <= s4_half;
   end
 
@@ -158,23 +161,43 @@ module stat_bank #(
   end
 
   // Compare with the pending write one stage early
+  // The forward select is copied for the lane operand and for each 32-bit
+  // lane of the word, so that no one register selects all of the bank's bits.
   (* keep *)
   always_ff @(posedge clk) begin
     s5_forward <= last_valid && last_row == s4_row;
   end
 
-  // Choose the current word: invalid row, pending write or macro
-  always_comb begin
-    if (s5_invalid) begin
-      base = '0;
-    end else if (s5_forward) begin
-      base = sram_wdata;
-    end else begin
-      base = read_word;
+  for (genvar l = 0; l < LANES; l++) begin : g_forward
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s5_forward_word[l] <= last_valid && last_row == s4_row;
     end
   end
 
-  assign lane_value = base[32*s5_lane +: 32];
+  // Choose the current word: invalid row, pending write or macro
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      if (s5_invalid) begin
+        base[32*l +: 32] = '0;
+      end else if (s5_forward_word[l]) begin
+        base[32*l +: 32] = sram_wdata[32*l +: 32];
+      end else begin
+        base[32*l +: 32] = read_word[32*l +: 32];
+      end
+    end
+  end
+
+  // Choose the lane operand the same way, from the lane's own sources
+  always_comb begin
+    if (s5_invalid) begin
+      lane_value = '0;
+    end else if (s5_forward) begin
+      lane_value = sram_wdata[32*s5_lane +: 32];
+    end else begin
+      lane_value = read_word[32*s5_lane +: 32];
+    end
+  end
 
   // Increment with a two-level carry lookahead, written out because mapping
   // otherwise chains the carry through the lane
@@ -232,7 +255,7 @@ module stat_bank #(
       end
     end
     for (int l = 0; l < LANES; l++) begin
-      if (s5_record && s5_lane == l) begin
+      if (s5_record && s5_lane_write == l) begin
         next_word[32*l +: 32] = lane_next;
       end
     end

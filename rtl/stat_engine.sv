@@ -169,6 +169,9 @@ module stat_engine (
 
   // Host command register
   logic       command_valid;
+  // Keep the kind as written. Recoded as a state machine, it would lose code
+  // 3, which a power-up state can hold.
+  (* fsm_encoding = "none" *)
   logic [1:0] command_kind;
   logic [8:0] command_stream;
 
@@ -413,21 +416,21 @@ module stat_engine (
   );
 
   // Drain the hold registers over the return bus
-  logic [4:0] readout_delay;
+  logic [3:0] readout_delay;
   logic [2:0] beats_left;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       readout_delay <= '0;
     end else begin
-      readout_delay <= {readout_delay[3:0], issue_readout};
+      readout_delay <= {readout_delay[2:0], slot_readout};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beats_left <= '0;
-    end else if (readout_delay[4]) begin
+    end else if (readout_delay[3]) begin
       beats_left <= 3'd5;
     end else if (beats_left != 0) begin
       beats_left <= beats_left - 3'd1;

@@ -27,6 +27,8 @@ module port_lane_tb;
   logic [2:0]  in_tid = '0;
   logic [31:0] time_ticks = 32'hFFFF_F800;
   logic        time_untimed = 1'b0;
+  logic [31:0] lane_ticks;
+  logic        lane_untimed;
   logic        rec_valid;
   logic [94:0] rec_data;
   logic        plc_valid;
@@ -50,8 +52,8 @@ module port_lane_tb;
     .in_tlast(in_tlast),
     .in_tuser(in_tuser),
     .in_tid(in_tid),
-    .time_ticks(time_ticks),
-    .time_untimed(time_untimed),
+    .time_ticks(lane_ticks),
+    .time_untimed(lane_untimed),
     .time_epoch(2'd0),
     .time_reference(32'd0),
     .cfg_valid(1'b1),
@@ -620,6 +622,12 @@ module port_lane_tb;
         void'(plc_expected.pop_front());
       end
     end
+  end
+
+  // Register the time for the lane, as the top does
+  always @(posedge clk) begin
+    lane_ticks <= time_ticks;
+    lane_untimed <= time_untimed;
   end
 
   // Count ticks, with one forward jump to 16 ticks before a wrap of the low
