@@ -125,17 +125,20 @@ modes = ["shift", "capture"]
 reason = "capture pulse selects are set before scan_en falls and held through the pattern"
 
 # Project faults
+# Each case builds in a temporary folder of its own. A copy of the checkout
+# can reach the shared build area through its build link, and cases that run
+# side by side would then elaborate into one folder and judge each other's RTL.
 [[fault]]
 patch = "tests/faults/clock_ctrl_three_pulses.patch"
-command = "bash tests/clock_ctrl/run.sh"
+command = 'build=$(mktemp -d) && trap "rm -rf $build" EXIT && BUILD_DIR=$build bash tests/clock_ctrl/run.sh'
 says = "3 capture pulses, expected 2"
 
 [[fault]]
 patch = "tests/faults/reset_x_time_loads_binary.patch"
-command = "sh tests/reset_x/run.sh"
+command = 'build=$(mktemp -d) && trap "rm -rf $build" EXIT && BUILD_DIR=$build sh tests/reset_x/run.sh'
 says = "TIME_LOADS is 0000xxxx, expected 00000001"
 
 [[fault]]
 patch = "tests/faults/reset_x_lane_lock.patch"
-command = "sh tests/reset_x/run.sh"
+command = 'build=$(mktemp -d) && trap "rm -rf $build" EXIT && BUILD_DIR=$build sh tests/reset_x/run.sh'
 says = "LANE_COUNTERS_p3_k2 is 0000xxxx"
