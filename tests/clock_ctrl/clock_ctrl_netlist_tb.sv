@@ -1,20 +1,19 @@
 // Clock controller testbench on the routed netlist
 
-`timescale 1ns / 1ps
+`timescale 1ns / 1fs
 
 module clock_ctrl_netlist_tb;
 
-  // Every time below is in ps and stretched by STRETCH, as the SDF delays
-  // are. The testbench keeps ns as its unit, because Icarus reads the SDF
-  // wire delays in the unit of the module above the netlist.
-  localparam int STRETCH = 10;
+  // Every time below is in ps. The testbench keeps ns as its unit, because
+  // Icarus reads the SDF wire delays in the unit of the module above the
+  // netlist.
   localparam real PS = 0.001;
-  localparam int CW_PERIOD = 1000 * STRETCH;
-  localparam int ST_PERIOD = 1250 * STRETCH;
-  localparam int TS_PERIOD = 4883 * STRETCH;
-  localparam int SCAN_PERIOD = 10000 * STRETCH;
+  localparam int CW_PERIOD = 1000;
+  localparam int ST_PERIOD = 1250;
+  localparam int TS_PERIOD = 4883;
+  localparam int SCAN_PERIOD = 10000;
   localparam int SHIFT_PULSES = 3;
-  localparam int TOLERANCE = 2 * STRETCH;
+  localparam int TOLERANCE = 2;
 
   localparam int MODE_FUNC = 0;
   localparam int MODE_SHIFT = 1;
@@ -38,20 +37,19 @@ module clock_ctrl_netlist_tb;
   int    passed = 0;
   int    failed = 0;
   int    mode = MODE_IDLE;
-  int    stretch = 0;
   string sdf_file;
 
   initial begin
-    #(137 * STRETCH * PS);
+    #(137 * PS);
     forever #((CW_PERIOD / 2) * PS) cw_clk = ~cw_clk;
   end
 
   initial begin
-    #(411 * STRETCH * PS);
+    #(411 * PS);
     forever #((ST_PERIOD / 2) * PS) st_clk = ~st_clk;
   end
 
-  always #((TS_PERIOD / 2) * PS) ts_clk = ~ts_clk;
+  always #((TS_PERIOD / 2.0) * PS) ts_clk = ~ts_clk;
 
   clock_ctrl_netlist u_dut (
     .cw_clk       (cw_clk),
@@ -329,8 +327,8 @@ module clock_ctrl_netlist_tb;
       for (int path = 0; path < 4; path++) begin
         if (insertion[clock][path] < expected[clock][path] - TOLERANCE ||
             insertion[clock][path] > expected[clock][path] + TOLERANCE) begin
-          $display("  %s %s: insertion %.1f ps, the SDF gives %.1f ps", root_name[clock],
-                   path_name[path], insertion[clock][path] / STRETCH, expected[clock][path] / STRETCH);
+          $display("  %s %s: insertion %.2f ps, the SDF gives %.2f ps", root_name[clock],
+                   path_name[path], insertion[clock][path], expected[clock][path]);
           failed++;
         end else begin
           passed++;
@@ -339,24 +337,20 @@ module clock_ctrl_netlist_tb;
     end
   endtask
 
-  function automatic real in_ps(real stretched);
-    return stretched / STRETCH;
-  endfunction
-
   task automatic report();
     string modes [3] = '{"functional", "shift", "capture"};
     for (int clock = 0; clock < 3; clock++) begin
-      $display("%s insertion from its fast clock %.1f ps rise, %.1f ps fall; from scan_clk %.1f ps rise, %.1f ps fall",
-               root_name[clock], in_ps(insertion[clock][0]), in_ps(insertion[clock][1]),
-               in_ps(insertion[clock][2]), in_ps(insertion[clock][3]));
+      $display("%s insertion from its fast clock %.2f ps rise, %.2f ps fall; from scan_clk %.2f ps rise, %.2f ps fall",
+               root_name[clock], insertion[clock][0], insertion[clock][1],
+               insertion[clock][2], insertion[clock][3]);
       for (int m = 0; m < 3; m++) begin
         $display("%s %s: narrowest high %.1f ps, widest high %.1f ps, narrowest low %.1f ps",
-                 root_name[clock], modes[m], in_ps(narrowest_high[4 * clock + m]),
-                 in_ps(widest_high[4 * clock + m]), in_ps(narrowest_low[4 * clock + m]));
+                 root_name[clock], modes[m], narrowest_high[4 * clock + m],
+                 widest_high[4 * clock + m], narrowest_low[4 * clock + m]);
       end
       if (clock < 2) begin
         $display("%s capture: second pulse ends at most %.1f ps after scan_en falls", root_name[clock],
-                 in_ps(capture_end[clock]));
+                 capture_end[clock]);
       end
       if (late_capture[clock] != 0) begin
         $display("  %s: %0d second pulses end more than one scan_clk period after scan_en falls",
@@ -376,12 +370,8 @@ module clock_ctrl_netlist_tb;
     real  delay;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("patterns=%d", patterns));
-    if (!$value$plusargs("sdf=%s", sdf_file) || !$value$plusargs("stretch=%d", stretch)) begin
-      $display("FAIL: +sdf and +stretch must be given");
-      $finish(1);
-    end
-    if (stretch != STRETCH) begin
-      $display("FAIL: the SDF is stretched by %0d, the testbench by %0d", stretch, STRETCH);
+    if (!$value$plusargs("sdf=%s", sdf_file)) begin
+      $display("FAIL: +sdf must be given");
       $finish(1);
     end
     for (int clock = 0; clock < 3; clock++) begin

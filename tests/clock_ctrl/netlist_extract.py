@@ -18,12 +18,6 @@ KIT_MODELS = (
 )
 COLUMNS = {"min": 0, "max": 1}
 
-# The kit's cell models fix a precision of 10 ps, and Icarus reads SDF values
-# in the units of the annotated module. Every delay is therefore written in ns
-# and stretched by this factor, and the testbench stretches its clocks alike,
-# so that 10 ps of simulation resolve 1 ps of the layout.
-STRETCH = 10
-
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
@@ -136,7 +130,7 @@ def write_netlist(path, instances, kept, ports):
         nets.update(net for net in instances[name][1].values() if net and "'b" not in net)
     with open(path, "w") as out:
         out.write("// Clock controllers as routed, extracted by tests/clock_ctrl/netlist_extract.py\n\n")
-        out.write("`timescale 1ns / 1ps\n\n")
+        out.write("`timescale 1ns / 1fs\n\n")
         port_list = sorted(ports) + list(ROOTS)
         out.write(f"module {MODULE} (\n  " + ",\n  ".join(port_list) + "\n);\n\n")
         for port in sorted(ports):
@@ -169,7 +163,7 @@ def scale(match, column):
     value = pick(match.group(1), column)
     if value is None:
         return "()"
-    return "(%.6f)" % (value * STRETCH / 1000.0)
+    return "(%.9f)" % (value / 1000.0)
 
 
 # Keep the cone's cells and wires from the full SDF
@@ -383,15 +377,15 @@ def main():
             stem = f"{corner}_{column}"
             write_sdf(os.path.join(out_dir, f"{stem}.sdf"), interconnects, cells, instances, COLUMNS[column])
 
-            # Expected insertion of each root, rise and fall, in stretched ps
-            arguments = [f"+sdf={os.path.join(out_dir, stem + '.sdf')}", f"+stretch={STRETCH}"]
+            # Expected insertion of each root, rise and fall, in ps
+            arguments = [f"+sdf={os.path.join(out_dir, stem + '.sdf')}"]
             for root, clock in (("cw_root", "cw_clk"), ("st_root", "st_clk"), ("ts_root", "ts_clk")):
                 for source, label in ((clock, "fast"), ("scan_clk", "scan")):
                     delays = insertion(source, root, drivers, instances, interconnects, cells, COLUMNS[column])
                     if None in delays:
                         fail(f"no path from {source} to {root} through the default arcs")
-                    arguments.append(f"+{root}_{label}_rise={round(delays[0] * STRETCH)}")
-                    arguments.append(f"+{root}_{label}_fall={round(delays[1] * STRETCH)}")
+                    arguments.append(f"+{root}_{label}_rise={delays[0]:.3f}")
+                    arguments.append(f"+{root}_{label}_fall={delays[1]:.3f}")
             with open(os.path.join(out_dir, f"{stem}.args"), "w") as out:
                 out.write("\n".join(arguments) + "\n")
 

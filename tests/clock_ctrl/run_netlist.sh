@@ -55,16 +55,31 @@ python3 tests/clock_ctrl/netlist_extract.py "$netlist" "$build_dir" \
   > "$build_dir/extract.log" 2>&1 || { cat "$build_dir/extract.log"; fail "extraction failed"; }
 grep -v '^  [A-Z]' "$build_dir/extract.log"
 
-# Compile against the kit's cell models, read in place. The models give one
-# "sorry: ifnone" line for each conditional clock path of a clock gate, and a
-# warning for each timing check, which Icarus does not run.
+# Copy the kit's cell models at a 1 fs precision. Their own 10 ps precision
+# rounds every annotated delay, and the rounding adds up along a clock branch.
+# Every delay of the models comes from the SDF, so nothing else changes.
+echo "copying the kit's cell models at 1 fs precision"
+mkdir -p "$build_dir/models"
+models=
+for model in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020; do
+  file=$kit/asap7sc7p5t_$model.v
+  copy=$build_dir/models/asap7sc7p5t_$model.v
+  [ -f "$file" ] || fail "missing kit model: $file"
+  sed 's|^`timescale 1ns/10ps$|`timescale 1ns/1fs|' "$file" > "$copy"
+  if grep '`timescale' "$copy" | grep -qv '^`timescale 1ns/1fs$'; then
+    fail "$file: a timescale other than 1ns/10ps"
+  fi
+  models="$models $copy"
+done
+
+# Compile. The models give one "sorry: ifnone" line for each conditional
+# clock path of a clock gate, and a warning for each timing check, which
+# Icarus does not run.
 echo "compiling"
 status=0
 iverilog -g2012 -gspecify -ginterconnect -o "$build_dir/clock_ctrl_netlist_tb.vvp" -s clock_ctrl_netlist_tb \
-  tests/clock_ctrl/clock_ctrl_netlist_tb.sv "$build_dir/clock_ctrl_netlist.v" \
-  "$kit/asap7sc7p5t_AO_RVT_TT_201020.v" "$kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
-  "$kit/asap7sc7p5t_OA_RVT_TT_201020.v" "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
-  "$kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" > "$build_dir/compile.log" 2>&1 || status=$?
+  tests/clock_ctrl/clock_ctrl_netlist_tb.sv "$build_dir/clock_ctrl_netlist.v" $models \
+  > "$build_dir/compile.log" 2>&1 || status=$?
 grep -v 'sorry: ifnone with an edge-sensitive path\|Timing checks are not supported' "$build_dir/compile.log" | head -n 40 || true
 [ $status -eq 0 ] || fail "iverilog failed with status $status"
 
