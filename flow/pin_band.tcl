@@ -49,23 +49,35 @@ proc overlaps {a b} {
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
+proc supply_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc box_via {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  return $via
+}
+
 # Find the supply shapes in the bands
 set removed_vias 0
 set removed_straps 0
 set cut_straps 0
 set removed_rects {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    continue
-  }
+foreach net [supply_nets $block] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$box getTechVia]
-        }
+        set via [box_via $box]
         set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
       } else {
         set layers [list [[$box getTechLayer] getName]]
@@ -136,17 +148,11 @@ set stack_parts 0
 set grown 1
 while {$grown} {
   set grown 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      continue
-    }
+  foreach net [supply_nets $block] {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia]} {
-          set via [$box getBlockVia]
-          if {$via eq "NULL"} {
-            set via [$box getTechVia]
-          }
+          set via [box_via $box]
           set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
         } elseif {max([$box getDX], [$box getDY]) < $dbu} {
           set levels [list [[$box getTechLayer] getRoutingLevel]]
@@ -176,18 +182,12 @@ puts "Pin bands: removed $stack_parts further parts of broken via stacks"
 # A landing whose vias fell in a band, though it lies outside one itself, would
 # otherwise float.
 set floating 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    continue
-  }
+foreach net [supply_nets $block] {
   set vias {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$box getTechVia]
-        }
+        set via [box_via $box]
         set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         lappend vias [list $rect [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
       }
