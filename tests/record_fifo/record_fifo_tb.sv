@@ -233,8 +233,7 @@ module record_fifo_tb;
 
     // Start the free-running drop counter from an arbitrary value, as the
     // silicon does
-    dut.drop_bin = 16'($urandom());
-    dut.wr_drops_gray = dut.drop_bin ^ (dut.drop_bin >> 1);
+    dut.wr_drops_gray = 16'($urandom());
 
     // Power up with both sides in reset
     #(RESET_LENGTH);

@@ -338,8 +338,7 @@ module time_unit_tb;
 
     // Start the free-running load counter from an arbitrary value, as the
     // silicon does
-    dut.loads_bin = 16'($urandom());
-    dut.time_loads_gray = dut.loads_bin ^ (dut.loads_bin >> 1);
+    dut.time_loads_gray = 16'($urandom());
 
     #(RESET_LENGTH);
     cw_rst_port_n = 1'b1;
