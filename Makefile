@@ -30,11 +30,16 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	MODE_SDC=$(MODE_SDC) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
+# Stage start times
+# Each stage appends its start to the build's stage_times.log, and
+# scripts/stage_times.py takes each end from the stage's own log.
+started = mkdir -p $(BUILD) && date '+%s $(1)' >> $(BUILD)/stage_times.log &&
+
 # Own stage: $(call stage,SCRIPT,LOG)
-stage = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
+stage = $(call started,$(2)) $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global repair place cts eco route final sources signoff own-checks clock-ctrl clock-ctrl-netlist exceptions-table path-reports route-picture reset-x scan-shift scan-shift-cases check-clocks report picture check-constraints checks ci ci-place ci-checks clean-flow FORCE
+.PHONY: all synth floorplan global repair place cts eco route final sources signoff own-checks clock-ctrl clock-ctrl-netlist exceptions-table path-reports route-picture reset-x scan-shift scan-shift-cases check-clocks report picture check-constraints checks check-shift-exclusions unit-tests hold-report ci ci-place ci-checks clean-flow FORCE
 all: place
 
 $(abspath $(BUILD))/clocks.sdc:
@@ -98,7 +103,7 @@ $(STAMPS)/1_synth: $(SEQ_LIBS) FORCE
 # ORFS judges its own steps by date, so its synthesis results are removed first.
 $(RESULTS)/1_synth.odb: $(STAMPS)/1_synth | $(FUNC_SDC)
 	rm -f $(RESULTS)/1_* $(REPORTS)/synth_*
-	$(ORFS) synth
+	$(call started,1_2_yosys) $(ORFS) synth
 	python3 scripts/check_vt_share.py $(REPORTS)/synth_stat.txt
 
 # Own stages: $(eval $(call own_stage,NAME,PREVIOUS,SCRIPTS,SETTINGS))
@@ -156,7 +161,7 @@ $(eval $(call own_stage,4_1_cts,3_5_place_dp,flow/clock_tree.tcl flow/clock_trun
 # $(eval $(call mode_stage,NAME,PREVIOUS,MODE))
 define mode_stage
 $(STAMPS)/$(1): $(STAMPS)/$(2) FORCE
-	$$(call stamp,$(STAMPS)/$(2),flow/mode_repair.tcl flow/repair_constants.tcl flow/scan_balance.tcl flow/scan_domain.tcl $(SDC_FILES),$$(CTS_SETTINGS))
+	$$(call stamp,$(STAMPS)/$(2),flow/mode_repair.tcl flow/mode_load.tcl flow/repair_constants.tcl flow/scan_balance.tcl flow/scan_domain.tcl $(SDC_FILES),$$(CTS_SETTINGS))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1) | $(RESULTS)/$(2).odb
 	$$(call stage,flow/mode_repair.tcl,$(1)) REPAIR_MODE=$(3) REPAIR_FROM=$(2) REPAIR_TO=$(1)
@@ -164,7 +169,20 @@ endef
 $(eval $(call mode_stage,4_2_cts_shift,4_1_cts,shift))
 $(eval $(call mode_stage,4_3_cts_capture,4_2_cts_shift,capture))
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/4_3_cts_capture.odb
+# Each test mode is repaired again on global routing parasitics, and the
+# flow's global routing stage then repairs the functional mode.
+# $(eval $(call grt_stage,NAME,PREVIOUS,MODE))
+define grt_stage
+$(STAMPS)/$(1): $(STAMPS)/$(2) FORCE
+	$$(call stamp,$(STAMPS)/$(2),flow/grt_repair.tcl flow/mode_load.tcl flow/pin_access.tcl flow/repair_constants.tcl $(SDC_FILES),$$(CTS_SETTINGS))
+
+$(RESULTS)/$(1).odb: $(STAMPS)/$(1) | $(RESULTS)/$(2).odb
+	$$(call stage,flow/grt_repair.tcl,$(1)) REPAIR_MODE=$(3) REPAIR_FROM=$(2) REPAIR_TO=$(1)
+endef
+$(eval $(call grt_stage,4_4_grt_shift,4_3_cts_capture,shift))
+$(eval $(call grt_stage,4_5_grt_capture,4_4_grt_shift,capture))
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/4_5_grt_capture.odb
 	printf 'set ::clock_tree_built 1\nsource %s\nunset_case_analysis [get_ports scan_en]\n' $(MODE_SDC) > $(RESULTS)/4_cts.sdc
 	cp $< $@
 
@@ -180,13 +198,13 @@ $(STAMPS)/$(1): $(STAMPS)/$(2) FORCE
 	$$(call stamp,$(STAMPS)/$(2),$(5),$$(ROUTE_SETTINGS))
 
 $(RESULTS)/$(3): $(STAMPS)/$(1) | $(RESULTS)/$(DATABASE_$(2))
-	$$(ORFS) $(4)
+	$$(call started,$(1)) $$(ORFS) $(4)
 endef
 DATABASE_5_1_grt   := 5_1_grt.odb
 DATABASE_5_2_route := 5_2_route.odb
 
 DATABASE_6_final   := 6_final.odb
-$(STAMPS)/4_cts: $(STAMPS)/4_3_cts_capture
+$(STAMPS)/4_cts: $(STAMPS)/4_5_grt_capture
 	@cp $< $@
 DATABASE_4_cts := 4_cts.odb
 $(eval $(call flow_stage,5_1_grt,4_cts,5_1_grt.odb,do-5_1_grt,flow/pin_access.tcl))
@@ -195,9 +213,8 @@ $(eval $(call flow_stage,5_3_fill,5_2_route,5_3_fillcell.odb,do-5_3_fillcell))
 
 # ECO on the routed database
 # Each mode gets a repair session of its own on extracted parasitics, and one
-# routing session then routes the nets that they touched.
+# routing session then routes the nets that they touched and fills the rows.
 eco: $(RESULTS)/5_route.odb
-DATABASE_5_3_fill := 5_3_fillcell.odb
 DATABASE_5_4_eco_shift := 5_4_eco_shift.odb
 DATABASE_5_5_eco_capture := 5_5_eco_capture.odb
 DATABASE_5_6_eco_func := 5_6_eco_func.odb
@@ -205,13 +222,13 @@ DATABASE_5_6_eco_func := 5_6_eco_func.odb
 # $(eval $(call eco_stage,NAME,PREVIOUS,MODE))
 define eco_stage
 $(STAMPS)/$(1): $(STAMPS)/$(2) FORCE
-	$$(call stamp,$(STAMPS)/$(2),flow/eco.tcl flow/repair_constants.tcl $(SDC_FILES),$$(ROUTE_SETTINGS))
+	$$(call stamp,$(STAMPS)/$(2),flow/eco.tcl flow/mode_load.tcl flow/repair_constants.tcl $(SDC_FILES),$$(ROUTE_SETTINGS))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1) | $(RESULTS)/$(DATABASE_$(2))
 	$(if $(filter shift,$(3)),rm -f $(RESULTS)/eco_nets.txt)
 	$$(call stage,flow/eco.tcl,$(1)) ECO_MODE=$(3) ECO_FROM=$(basename $(DATABASE_$(2))) ECO_TO=$(1)
 endef
-$(eval $(call eco_stage,5_4_eco_shift,5_3_fill,shift))
+$(eval $(call eco_stage,5_4_eco_shift,5_2_route,shift))
 $(eval $(call eco_stage,5_5_eco_capture,5_4_eco_shift,capture))
 $(eval $(call eco_stage,5_6_eco_func,5_5_eco_capture,func))
 
@@ -219,12 +236,12 @@ $(STAMPS)/5_7_eco_route: $(STAMPS)/5_6_eco_func FORCE
 	$(call stamp,$(STAMPS)/5_6_eco_func,flow/eco_route.tcl,$(ROUTE_SETTINGS))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/5_7_eco_route | $(RESULTS)/5_6_eco_func.odb
-	$(call stage,flow/eco_route.tcl,5_7_eco_route) ECO_FROM=5_6_eco_func ECO_BASE=5_3_fillcell ECO_TO=5_route
+	$(call stage,flow/eco_route.tcl,5_7_eco_route) ECO_FROM=5_6_eco_func ECO_BASE=5_2_route ECO_TO=5_route
 DATABASE_5_7_eco_route := 5_route.odb
 $(eval $(call flow_stage,6_final,5_7_eco_route,6_final.odb,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc run RUN_SCRIPT=$(abspath flow/final.tcl) RUN_LOG_NAME_STEM=6_report,flow/final.tcl))
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
-	$(ORFS) do-gds
+	$(call started,6_1_merge) $(ORFS) do-gds
 
 # Power feed points
 # The sign-off configuration reads them from a generated table, written from
@@ -262,6 +279,13 @@ path-reports: $(RESULTS)/6_final.odb
 	  PATHS_SPEF_SS=$(abspath $(PATHS_SPEF_SS)) PATHS_SPEF_FF=$(abspath $(PATHS_SPEF_FF)) \
 	  PATHS_DIR=$(abspath $(REPORTS))/paths
 
+# Hold buffers by stage and by the kind of load they reach
+HOLD_STAGE_FILES = $(addprefix $(RESULTS)/,4_1_cts.odb 4_2_cts_shift.odb 4_3_cts_capture.odb \
+	4_4_grt_shift.odb 4_5_grt_capture.odb 5_1_grt.odb 5_4_eco_shift.odb 5_5_eco_capture.odb 5_6_eco_func.odb 6_final.odb)
+hold-report: $(RESULTS)/6_final.odb
+	HOLD_STAGES="$(abspath $(HOLD_STAGE_FILES))" HOLD_ODB=$(abspath $<) HOLD_REPORT=$(abspath $(REPORTS))/hold_buffers.txt \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/hold_buffers.tcl
+
 # Checks
 # CHECK_STAGE names the database that the checks read.
 CHECK_STAGE ?= 3_place
@@ -280,6 +304,13 @@ check-clocks: $(RESULTS)/$(CLOCK_CHECK_STAGE).odb
 	$(call stage,scripts/check_clock_tree.tcl,$(CLOCK_CHECK_STAGE)_check_clocks) CHECK_ODB=$(abspath $<) \
 	  $(foreach corner,SLOW FAST,$(if $(CHECK_SPEF_$(corner)),CHECK_SPEF_$(corner)=$(abspath $(CHECK_SPEF_$(corner)))))
 
+# Shift exclusion check
+# Every D pin that shift.sdc cuts must sit on a scan flop whose SE is scan_en
+# through buffers, held at 1 in shift, with D and SI apart.
+check-shift-exclusions: $(RESULTS)/$(CHECK_STAGE).odb
+	$(call stage,scripts/check_shift_exclusions.tcl,$(CHECK_STAGE)_check_shift_exclusions) DB=$(abspath $<) \
+	  SHIFT_SDC=$(abspath flow/constraints/shift.sdc)
+
 # Own simulations
 # The reset simulation reads the RTL; the scan shift simulation reads the final
 # netlist and the chain list that stitching wrote.
@@ -292,18 +323,26 @@ scan-shift: $(RESULTS)/6_final.odb
 scan-shift-cases:
 	BUILD_DIR=$(BUILD)/scan_shift_cases sh tests/scan_shift/run.sh
 
+# Unit simulations of the port lane, the record FIFO and the time unit
+unit-tests:
+	BUILD_DIR=$(BUILD)/unit sh tests/unit/run.sh
+	BUILD_DIR=$(BUILD)/record_fifo sh tests/record_fifo/run.sh
+	BUILD_DIR=$(BUILD)/time_unit sh tests/time_unit/run.sh
+
 # Sign-off
 # Rebuilds the level to GDS, runs the sign-off command on it, and then the
 # project's own checks of what the command does not measure.
 SIGNOFF_OUT ?= build/signoff/full
 signoff: $(RESULTS)/6_final.gds
-	signoff run signoff/anhinga_dsm.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES); \
+	$(call started,signoff_run) signoff run signoff/anhinga_dsm.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES); \
 	  status=$$?; \
-	  $(MAKE) --no-print-directory own-checks CHECK_STAGE=6_final \
+	  $(call started,own_checks) $(MAKE) --no-print-directory own-checks CHECK_STAGE=6_final \
 	    CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
+	  date '+%s end' >> $(BUILD)/stage_times.log; \
+	  python3 scripts/stage_times.py $(BUILD); \
 	  exit $$status
 
-own-checks: reset-x scan-shift-cases scan-shift checks check-clocks clock-ctrl clock-ctrl-netlist exceptions-table
+own-checks: reset-x unit-tests scan-shift-cases scan-shift checks check-clocks check-shift-exclusions clock-ctrl clock-ctrl-netlist exceptions-table
 
 # Clock controllers
 # The netlist run takes the controllers as the final netlist has them, with
@@ -344,28 +383,99 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Hand-off views
-# The abstract and the netlist come from one session, and each corner's
-# timing model and parasitics from a session of its own. The mode constraints
-# are copied with the files that they source.
-VIEWS := $(BUILD)/views
-VIEW_SDC_FILES := $(addprefix $(VIEWS)/,$(notdir $(SDC_FILES)))
+# The abstract and the netlists come from one session, and each corner's
+# timing model and parasitics from a session of its own. The GDS is the flow's
+# with the SRAM abstracts filled in, and the mode constraints are copied with
+# the files that they source. Each view is then read back by another tool.
+# VIEW_ODB and VIEW_GDS name the routed database and its GDS.
+VIEWS    ?= $(BUILD)/views
+VIEW_ODB ?= $(RESULTS)/6_final.odb
+VIEW_GDS ?= $(RESULTS)/6_final.gds
+VIEW_CORNERS := SS FF
 view_corner_SS := slow
 view_corner_FF := fast
+VIEW_MODES := func shift capture
+VIEW_SDC_FILES := $(addprefix $(VIEWS)/,$(notdir $(SDC_FILES)))
+VIEW_CHECKS := gds lef netlist $(foreach corner,$(VIEW_CORNERS),spef_$(corner) ports_$(corner)) ports \
+	$(addprefix sdc_,$(VIEW_MODES))
+
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+SRAM_LEFS := $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+PYTHON_EXE ?= python3
+view_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+
+# Libraries of one corner as the flow reads them: $(call view_libs,SS)
+view_libs = $(foreach vt,$(VTS),$(addprefix $(KIT_LIB)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(BUILD)/lib/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram_256x64.lib
+
+# The models may read a port at most this many ps better than the block does.
+VIEW_TOLERANCE ?= 5
+
+# Log a check and keep its log only when it passes: $(call view_check,COMMAND)
+view_check = mkdir -p $(@D); { ( $(1) ) 2>&1; echo $$? > $@.status; } | tee $@.tmp; \
+	status=$$(cat $@.status); rm -f $@.status; [ "$$status" = 0 ] && mv $@.tmp $@
 
 .PHONY: views
-views: $(VIEWS)/anhinga_dsm.gds $(VIEWS)/anhinga_dsm.lef $(VIEWS)/anhinga_dsm.v $(VIEW_SDC_FILES) \
-	$(foreach corner,SS FF,$(VIEWS)/anhinga_dsm_$(corner).lib $(VIEWS)/anhinga_dsm_$(corner).spef)
+views: $(VIEWS)/anhinga_dsm.gds $(VIEWS)/anhinga_dsm.lef $(VIEWS)/anhinga_dsm.v $(VIEWS)/anhinga_dsm.pg.v $(VIEW_SDC_FILES) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/anhinga_dsm_$(corner).lib $(VIEWS)/anhinga_dsm_$(corner).spef) \
+	$(addprefix $(VIEWS)/checks/,$(addsuffix .log,$(VIEW_CHECKS)))
 
-$(VIEWS)/anhinga_dsm.gds: $(RESULTS)/6_final.gds
+# Writers
+$(VIEWS)/anhinga_dsm.gds: $(VIEW_GDS) scripts/views_gds.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(PYTHON_EXE) scripts/views_gds.py --gds $< --top anhinga_dsm --out $@ \
+	  --tech $(KIT_DIR)/KLayout/asap7.lyt --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --lef $(SRAM_LEFS)
 
-$(VIEWS)/anhinga_dsm.lef $(VIEWS)/anhinga_dsm.v &: $(RESULTS)/6_final.odb flow/views.tcl
-	$(call stage,flow/views.tcl,6_views_abstract) VIEW_DIR=$(abspath $(VIEWS)) VIEW_CORNER=
+$(VIEWS)/anhinga_dsm.lef $(VIEWS)/anhinga_dsm.v $(VIEWS)/anhinga_dsm.pg.v &: $(VIEW_ODB) flow/views.tcl $(SEQ_LIBS)
+	$(call stage,flow/views.tcl,6_views_abstract) VIEW_DIR=$(abspath $(VIEWS)) VIEW_ODB=$(abspath $(VIEW_ODB)) VIEW_CORNER=
 
-$(VIEWS)/anhinga_dsm_%.lib $(VIEWS)/anhinga_dsm_%.spef: $(RESULTS)/6_final.odb flow/views.tcl $(SDC_FILES) $(SEQ_LIBS)
-	$(call stage,flow/views.tcl,6_views_$*) VIEW_DIR=$(abspath $(VIEWS)) VIEW_CORNER=$(view_corner_$*)
+$(VIEWS)/anhinga_dsm_%.lib $(VIEWS)/anhinga_dsm_%.spef &: $(VIEW_ODB) flow/views.tcl $(SDC_FILES) $(SEQ_LIBS)
+	$(call stage,flow/views.tcl,6_views_$*) VIEW_DIR=$(abspath $(VIEWS)) VIEW_ODB=$(abspath $(VIEW_ODB)) \
+	  VIEW_CORNER=$(view_corner_$*)
 
 $(VIEWS)/%.sdc: flow/constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(VIEWS)/views_top.v: $(VIEWS)/anhinga_dsm.v scripts/views_top.py
+	python3 scripts/views_top.py $< --block anhinga_dsm --out $@
+
+# Read-backs
+$(VIEWS)/checks/gds.log: $(VIEWS)/anhinga_dsm.gds scripts/views_check_gds.py
+	$(call view_check,$(PYTHON_EXE) scripts/views_check_gds.py $< --top anhinga_dsm \
+	  --side $(call view_setting,OUTLINE_SIDE) --notch $(call view_setting,OUTLINE_NOTCH))
+
+$(VIEWS)/checks/lef.log: $(VIEWS)/anhinga_dsm.lef $(VIEWS)/views_top.v scripts/views_check_lef.tcl
+	$(call view_check,VIEW_LEF=$< VIEW_TOP_V=$(VIEWS)/views_top.v VIEW_BLOCK=anhinga_dsm \
+	  VIEW_SIDE=$(call view_setting,OUTLINE_SIDE) VIEW_NOTCH=$(call view_setting,OUTLINE_NOTCH) \
+	  VIEW_TECH_LEF=$(KIT_DIR)/lef/asap7_tech_1x_201209.lef VIEW_CELL_LEF=$(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  VIEW_SITE=asap7sc7p5t VIEW_TRACKS=$(KIT_DIR)/openRoad/make_tracks.tcl \
+	  VIEW_MIN_LAYER=$(call view_setting,MIN_ROUTING_LAYER) VIEW_MAX_LAYER=$(call view_setting,MAX_ROUTING_LAYER) \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/views_check_lef.tcl)
+
+$(VIEWS)/checks/netlist.log: $(VIEWS)/anhinga_dsm.v $(VIEWS)/anhinga_dsm.pg.v scripts/views_check_netlist.sh $(SEQ_LIBS)
+	$(call view_check,sh scripts/views_check_netlist.sh anhinga_dsm $(VIEWS)/anhinga_dsm.v $(VIEWS)/anhinga_dsm.pg.v $(call view_libs,SS))
+
+$(VIEWS)/checks/spef_%.log: $(VIEWS)/anhinga_dsm_%.spef $(VIEWS)/anhinga_dsm.v scripts/views_check_spef.tcl $(SEQ_LIBS)
+	$(call view_check,VIEW_LIBS="$(call view_libs,$*)" VIEW_NETLIST=$(VIEWS)/anhinga_dsm.v VIEW_BLOCK=anhinga_dsm \
+	  VIEW_SPEF_FILES=$< sta -no_splash -threads $(NUM_CORES) -exit scripts/views_check_spef.tcl)
+
+# Each mode's constraints are read from the views folder, as the copies stand.
+$(VIEWS)/checks/sdc_%.log: $(VIEW_SDC_FILES) $(VIEWS)/anhinga_dsm.v $(VIEWS)/anhinga_dsm_SS.spef scripts/views_check_sdc.tcl $(SEQ_LIBS)
+	$(call view_check,VIEW_LIBS="$(call view_libs,SS)" VIEW_NETLIST=$(VIEWS)/anhinga_dsm.v VIEW_BLOCK=anhinga_dsm \
+	  VIEW_SPEF=$(VIEWS)/anhinga_dsm_SS.spef VIEW_SDC=$(VIEWS)/$*.sdc sta -no_splash -threads $(NUM_CORES) -exit scripts/views_check_sdc.tcl)
+
+# Port timing of each model against the block
+$(VIEWS)/checks/ports_%.log: $(VIEWS)/anhinga_dsm_%.lib $(VIEWS)/anhinga_dsm_%.spef $(VIEWS)/anhinga_dsm.v $(VIEWS)/views_top.v \
+	  scripts/views_port_timing.tcl $(SDC_FILES) $(SEQ_LIBS)
+	$(call view_check,VIEW_ROLE=block VIEW_CORNER_NAME=$* VIEW_LIBS="$(call view_libs,$*)" VIEW_NETLIST=$(VIEWS)/anhinga_dsm.v \
+	  VIEW_BLOCK=anhinga_dsm VIEW_SPEF=$(VIEWS)/anhinga_dsm_$*.spef VIEW_SDC=flow/constraints/func.sdc \
+	  VIEW_REPORT=$(VIEWS)/checks/ports_block_$*.tsv sta -no_splash -threads $(NUM_CORES) -exit scripts/views_port_timing.tcl && \
+	  VIEW_ROLE=model VIEW_CORNER_NAME=$* VIEW_LIBS=$< VIEW_TOP_V=$(VIEWS)/views_top.v \
+	  VIEW_BLOCK_REPORT=$(VIEWS)/checks/ports_block_$*.tsv VIEW_REPORT=$(VIEWS)/checks/ports_model_$*.tsv \
+	  sta -no_splash -exit scripts/views_port_timing.tcl)
+
+$(VIEWS)/checks/ports.log: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/checks/ports_$(corner).log) scripts/views_compare.py
+	$(call view_check,python3 scripts/views_compare.py --tolerance $(VIEW_TOLERANCE) --out $(VIEWS)/checks/ports.md \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEWS)/checks/ports_block_$(corner).tsv $(VIEWS)/checks/ports_model_$(corner).tsv))

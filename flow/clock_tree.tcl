@@ -211,7 +211,7 @@ report_clock_skew -setup
 report_clock_min_period
 
 # Repair setup, then hold
-repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $::env(TREE_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
 
 # Legalize

@@ -91,12 +91,21 @@ export CLOCK_TRUNK_BUF      = BUFx12f_ASAP7_75t_SL
 export CLOCK_TRUNK_STEP     = 60
 export SCAN_BALANCE_BUF     = BUFx2_ASAP7_75t_R
 export SCAN_BALANCE_STEP_PS = 8
-export SETUP_SLACK_MARGIN   = 0
-# Route-2 repaired hold to 5 ps on placement parasitics and met 0.09 ps short
-# of it in func at sign-off, and 9.4 ps short in shift, where the unbalanced
-# scan_clk branches added to the loss. The margin covers the 5.1 ps seen in func
-# with room for the same again.
+
+# Repair margins
+# Setup on placement parasitics after the tree read 7.5 ps pessimistic against
+# sign-off on route-2 and 25.9 ps optimistic on route-3, so the tree stages
+# repair to 30 ps. Global routing parasitics lie closer to the extracted ones,
+# and the repairs on them (the test modes' and the flow's own) take 15 ps.
+# Route-2 repaired hold to 5 ps and met 0.09 ps short of it in func at sign-off.
+# Route-3 repaired to 10 ps and met hold in func and capture at sign-off, so the
+# hold margin stays. Slew and capacitance are repaired 10% below their limits,
+# since route-3 ended with two pins 0.1 ps over the 320 ps slew limit.
+export TREE_SETUP_MARGIN    = 30
+export SETUP_SLACK_MARGIN   = 15
 export HOLD_SLACK_MARGIN    = 10
+export SLEW_MARGIN          = 10
+export CAP_MARGIN           = 10
 
 # Routing and finishing
 # The ECO repairs hold on extracted wires to 3 ps, against small differences

@@ -1,17 +1,11 @@
 # ECO repair on the routed database, one mode a session
 
-# ECO_MODE names the mode, and ECO_FROM and ECO_TO the databases. Slew and hold
-# are repaired on extracted parasitics. Only new and resized cells move, and
-# the wires of every net that they touch are removed and listed for the
-# routing session (flow/eco_route.tcl).
+# ECO_MODE names the mode, and ECO_FROM and ECO_TO the databases. The touched
+# nets lose their wires and are listed in eco_nets.txt for flow/eco_route.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(BLOCK_ROOT)/flow/mode_load.tcl
 set mode $::env(ECO_MODE)
-set wrapper [open $::env(RESULTS_DIR)/$::env(ECO_TO).sdc w]
-puts $wrapper "set ::clock_tree_built 1"
-puts $wrapper "source $::env(BLOCK_ROOT)/flow/constraints/$mode.sdc"
-close $wrapper
-load_design $::env(ECO_FROM).odb $::env(ECO_TO).sdc
-set_dont_use $::env(DONT_USE_CELLS)
+load_mode_design $mode $::env(ECO_FROM) $::env(ECO_TO)
 set block [ord::get_db_block]
 
 # Extract the routed wires
@@ -26,27 +20,39 @@ report_worst_slack -min
 report_checks -path_delay min -format full_clock_expanded -digits 1
 report_check_types -max_slew -violators
 
-# Take out the fill
-# The rows are filled with decap cells as well as spacers, and # takes only the spacers, so every instance of a fill master goes.
-set fill_removed 0
+# Record cells and connections
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set cells [dict create]
+set connections [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
-    odb::dbInst_destroy $inst
-    incr fill_removed
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set connections [$net getName] [net_pins $net]
   }
 }
-puts "Fill cells removed: $fill_removed"
 
 # Hold every placed cell
-set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
 
 # Repair slew, then hold, then any setup that hold cost
+# The repairs run inside an incremental global route, which gives every net
+# whose pins change new guides.
+global_route -start_incremental
 source $::env(BLOCK_ROOT)/flow/repair_constants.tcl
 repair_design_with_constants $::env(RESULTS_DIR)/$::env(ECO_TO).sdc
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
@@ -62,15 +68,17 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Remove the wires of the touched nets
+# Find the touched nets
+# A net is touched when its pins changed, or when one of its cells is new,
+# resized or moved.
 set touched [dict create]
-set changed 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
-  incr changed
+  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -78,18 +86,111 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $touched $name]} {
+    continue
+  }
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+
+# Add the nets whose wires cross a changed pin
+# The routing session holds every other wire in place, so a wire on M1 or M2
+# over a pin of a changed cell would block it for good. Such a net is routed
+# again too, and keeps its guides, because its own pins did not change.
+set margin 100
+set bucket 2000
+set pin_boxes {}
+set buckets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    lappend pin_boxes [list $x0 $y0 $x1 $y1]
+    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+      for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+        dict lappend buckets $i,$j [expr {[llength $pin_boxes] - 1}]
+      }
+    }
+  }
+}
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set path_itr [odb::new_dbWirePathItr]
+set crossing 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set hit 0
+  $path_itr begin $wire
+  while {!$hit && [$path_itr getNextPath $path]} {
+    while {!$hit && [$path_itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set level [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+      }
+      if {$level > 2} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      for {set i [expr {$x0 / $bucket}]} {!$hit && $i <= $x1 / $bucket} {incr i} {
+        for {set j [expr {$y0 / $bucket}]} {!$hit && $j <= $y1 / $bucket} {incr j} {
+          if {![dict exists $buckets $i,$j]} {
+            continue
+          }
+          foreach index [dict get $buckets $i,$j] {
+            lassign [lindex $pin_boxes $index] px0 py0 px1 py1
+            if {$x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  if {$hit} {
+    dict set touched [$net getName] 1
+    incr crossing
+  }
+}
+
+# Remove their wires and give them new guides
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_TO).rpt
+
+# List them for the routing session
 set list_file [open $::env(RESULTS_DIR)/eco_nets.txt a]
 foreach name [dict keys $touched] {
   puts $list_file $name
 }
 close $list_file
-puts "ECO $mode: $changed new or resized cells, [dict size $touched] nets to route again"
+puts "ECO $mode: [llength $changed] new, resized or moved cells, [dict size $touched] nets to route again, $crossing of them crossing changed pins"
 
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TO).odb

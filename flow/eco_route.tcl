@@ -1,22 +1,21 @@
 # ECO routing
 
-# The repair sessions removed the wires of every net that they touched and
-# listed them. Reconnecting each pin of those nets inside an incremental
-# global route marks them for new guides, and the detailed router then routes
-# them beside the wires that stayed.
+# The repair sessions removed the wires of every net that they touched, gave
+# those nets new guides and listed them. The detailed router routes exactly
+# those nets here, and every other wire is held unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # Keep the routed database when ECO routing is off
-# On route-3 the detailed router, started on the repaired database, routed the
-# whole block again (2.5 million markers after 11 minutes, 45 GB), so with
-# ECO_ROUTE = 0 the repairs are only reported and the routed database goes on
-# unchanged.
+# The repairs are then only reported, and the routed database is filled and
+# goes on unchanged.
 if {!$::env(ECO_ROUTE)} {
   load_design $::env(ECO_BASE).odb $::env(ECO_FROM).sdc
   set list_file [open $::env(RESULTS_DIR)/eco_nets.txt r]
   set listed [llength [lsort -unique [split [string trim [read $list_file]] "\n"]]]
   close $list_file
   puts "ECO routing is off: $listed nets that the repair sessions touched are left as routed before them"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
   orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TO).odb
   orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_TO).sdc
   exit
@@ -24,46 +23,122 @@ if {!$::env(ECO_ROUTE)} {
 load_design $::env(ECO_FROM).odb $::env(ECO_FROM).sdc
 set block [ord::get_db_block]
 
-set names {}
+# Read the touched nets
+set touched [dict create]
 set list_file [open $::env(RESULTS_DIR)/eco_nets.txt r]
 foreach name [split [read $list_file] "\n"] {
-  if {$name ne "" && [$block findNet $name] ne "NULL"} {
-    lappend names $name
+  set net [$block findNet $name]
+  if {$name ne "" && $net ne "NULL" && [$net getWire] eq "NULL"} {
+    dict set touched $name 1
   }
 }
 close $list_file
-set names [lsort -unique $names]
-puts "ECO routing: [llength $names] nets"
+puts "ECO routing: [dict size $touched] nets"
 
 # Route only when a repair session touched a net
-if {[llength $names] == 0} {
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TO).odb
-  orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_TO).sdc
-  exit
-}
+if {[dict size $touched] > 0} {
 
-# Give the touched nets new guides
-global_route -start_incremental
-foreach name $names {
-  set net [$block findNet $name]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
+  # Keep the guides of the touched nets alone
+  # The track assigner works on every net that has guides and lays tracks
+  # over routed wires too, which left the whole block to route again.
+  set unguided 0
+  foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]]} {
+      $net clearGuides
+    } elseif {[llength [$net getGuides]] == 0 && [$net getTermCount] > 1} {
+      puts "No guides on touched net [$net getName]"
+      incr unguided
+    }
   }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  if {$unguided} {
+    error "ECO routing: $unguided touched nets have no guides"
+  }
 
-# Route them
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} {
-  error "ECO routing left nets unrouted"
+  # Hold every other wire as special wiring
+  # Even without guides, the first pass of the detailed router takes every
+  # routed net in each window into its workers, and on this block that needs
+  # over 40 GB. A special net is a fixed obstacle instead. Its own wire is
+  # detached, because the router rewrites the wire of every net at its end.
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set path_itr [odb::new_dbWirePathItr]
+  set held {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y COREWIRE
+          continue
+        }
+        set x1 [$shape xMax]
+        # The router reads a box as a centre line and a width, and stops on a
+        # box whose sides are both odd, so such a patch is widened by a unit.
+        if {([$shape xMax] - [$shape xMin]) % 2 && ([$shape yMax] - [$shape yMin]) % 2} {
+          incr x1
+        }
+        odb::dbSBox_create $swire [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] $x1 [$shape yMax] COREWIRE
+      }
+    }
+    $net setSpecial
+    $wire detach
+    lappend held $net $wire
+  }
+  puts "ECO routing: [expr {[llength $held] / 2}] routed nets held"
+
+  # Drop the stored pin access
+  # The access points in the database were found with every net routable.
+  # Left in place, the router rewrites some that its own loaded copies still
+  # point to, and stops when it writes them back.
+  set top 0
+  foreach inst [$block getInsts] {
+    set top [expr {max($top, [$inst getPinAccessIdx])}]
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      for {set index 0} {$index <= $top} {incr index} {
+        $master clearPinAccess $index
+      }
+    }
+  }
+
+  # Route the touched nets
+  set_propagated_clock [all_clocks]
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
+  set violations [detailed_route_num_drvs]
+
+  # Give the held nets their wires back
+  foreach {net wire} $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $wire attach $net
+  }
+  puts "ECO routing: [dict size $touched] nets routed, $violations violations left"
+  if {![design_is_routed]} {
+    error "ECO routing left nets unrouted"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log
 }
 
-# Fill the rows again
+# Fill the rows
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

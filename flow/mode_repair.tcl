@@ -5,13 +5,9 @@
 # session of its own on the built tree. REPAIR_MODE names the mode, and
 # REPAIR_FROM and REPAIR_TO the databases.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(BLOCK_ROOT)/flow/mode_load.tcl
 set mode $::env(REPAIR_MODE)
-set wrapper [open $::env(RESULTS_DIR)/$::env(REPAIR_TO).sdc w]
-puts $wrapper "set ::clock_tree_built 1"
-puts $wrapper "source $::env(BLOCK_ROOT)/flow/constraints/$mode.sdc"
-close $wrapper
-load_design $::env(REPAIR_FROM).odb $::env(REPAIR_TO).sdc
-set_dont_use $::env(DONT_USE_CELLS)
+load_mode_design $mode $::env(REPAIR_FROM) $::env(REPAIR_TO)
 
 # Balance the scan_clk branches
 # In shift every domain runs on scan_clk, so the functional paths between
@@ -32,7 +28,7 @@ report_worst_slack -max
 report_worst_slack -min
 source $::env(BLOCK_ROOT)/flow/repair_constants.tcl
 repair_design_with_constants $::env(RESULTS_DIR)/$::env(REPAIR_TO).sdc
-repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $::env(TREE_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
 
 # Legalize

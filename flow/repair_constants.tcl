@@ -7,6 +7,6 @@
 # repair and read again from the mode's constraints after it.
 proc repair_design_with_constants {sdc_file} {
   unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
-  repair_design
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   read_sdc $sdc_file
 }

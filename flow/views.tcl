@@ -1,10 +1,12 @@
 # Hand-off views
 
 # VIEW_CORNER names the corner whose timing model and parasitics the session
-# writes. Without it the session writes the abstract and the netlist.
+# writes. Without it the session writes the abstract and the two netlists.
+# VIEW_ODB names the database, the routed one unless given.
 source $::env(SCRIPTS_DIR)/load.tcl
 set design $::env(DESIGN_NAME)
 set view_dir $::env(VIEW_DIR)
+set view_odb [expr {[env_var_exists_and_non_empty VIEW_ODB] ? $::env(VIEW_ODB) : "$::env(RESULTS_DIR)/6_final.odb"}]
 set view_corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 set corner_names {slow SS fast FF}
 if {$view_corner ne "" && ![dict exists $corner_names $view_corner]} {
@@ -20,7 +22,7 @@ file mkdir $view_dir
 source_env_var_if_exists PLATFORM_TCL
 set ::env(CORNERS) [expr {$view_corner eq "" ? "slow" : $view_corner}]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $::env(RESULTS_DIR)/6_final.odb
+log_cmd read_db $view_odb
 set block [ord::get_db_block]
 
 if {$view_corner ne ""} {
@@ -168,5 +170,7 @@ close $lef
 file delete $stock_lef
 puts "Abstract: $cut obstructions cut to the L, layers left out above $::env(MAX_ROUTING_LAYER): $dropped"
 
-# Write the netlist without fill, tap and other physical-only cells
-log_cmd write_verilog -remove_cells [find_physical_only_masters] $view_dir/$design.v
+# Write the netlists without fill, tap and other physical-only cells
+set physical_only [find_physical_only_masters]
+log_cmd write_verilog -remove_cells $physical_only $view_dir/$design.v
+log_cmd write_verilog -include_pwr_gnd -remove_cells $physical_only $view_dir/$design.pg.v

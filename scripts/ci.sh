@@ -59,7 +59,7 @@ mkdir -p "$build"
 # The function step takes its own cores beside the placement steps.
 side_step function signoff run signoff/anhinga_dsm.toml --only lock,design,bench,mutants,coverage,faults \
     --out "$signoff_out/ci-function" -j "$side_threads"
-step own_simulations "${flow[@]}" reset-x scan-shift-cases
+step own_simulations "${flow[@]}" reset-x unit-tests scan-shift-cases
 step exceptions_table python3 scripts/exceptions_table.py --check
 step global_placement "${flow[@]}" ci-place
 step early_signoff need_placed signoff run signoff/anhinga_dsm.toml --early "$placed" \

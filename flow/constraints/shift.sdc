@@ -33,6 +33,44 @@ set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 5000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
+# Scan flop data inputs
+# With scan_en held high every scan flop loads SI, so its D input is never
+# captured in shift, but the kit's scan flops keep their D checks whatever SE
+# is. Those checks would time the functional paths, and the crossings among
+# them, as paths of one clock, so they are cut for every flop whose SE comes
+# from scan_en through buffers. The controllers' flops share D and SI, and
+# stay timed with the SI paths and the ports.
+set enable_nets [get_nets scan_en]
+set enable_loads {}
+while {[llength $enable_nets]} {
+  set next_nets {}
+  foreach pin [get_pins -of_objects $enable_nets -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      lappend next_nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    } else {
+      lappend enable_loads $pin
+    }
+  }
+  set enable_nets $next_nets
+}
+
+set shifted_data_pins {}
+foreach pin $enable_loads {
+  if {[get_property $pin lib_pin_name] ne "SE"} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  set data [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+  set scan [get_pins -of_objects $cell -filter "lib_pin_name == SI"]
+  if {[get_name [get_nets -of_objects $data]] ne [get_name [get_nets -of_objects $scan]]} {
+    lappend shifted_data_pins $data
+  }
+}
+
+# Shifted scan flops never capture D, proved by the flow's shift exclusion check.
+set_false_path -to $shifted_data_pins
+
 # Capture pulse selects
 # Bound each pulse select to one period of its fast clock, since it is static through a pattern and the controller samples it unsynchronized.
 # Covered by the clock controller testbenches on the RTL and on the routed netlist, which hold each select through a pattern and assert two capture pulses, or none, at full width.
