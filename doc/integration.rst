@@ -458,6 +458,12 @@ Run it with ``--write`` after you change either, and CI runs it with ``--check``
      - not applicable
      - Hold scan_en high, so the controllers' muxes select scan_clk and every scan flop takes its SI input.
      - none needed, mode setting
+   * - shift
+     - false path
+     - any
+     - ``$shifted_data_pins``
+     - Shifted scan flops never capture D.
+     - the shift exclusion check, which proves each pin's SE is scan_en through buffers and held at 1, and by the scan shift simulation of the final netlist
 
 .. list-table:: Entries of the sign-off configuration
    :header-rows: 1

@@ -68,7 +68,8 @@ foreach pin $enable_loads {
   }
 }
 
-# Shifted scan flops never capture D, proved by the flow's shift exclusion check.
+# Shifted scan flops never capture D.
+# Covered by the shift exclusion check, which proves each pin's SE is scan_en through buffers and held at 1, and by the scan shift simulation of the final netlist.
 set_false_path -to $shifted_data_pins
 
 # Capture pulse selects
