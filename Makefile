@@ -209,7 +209,6 @@ $(STAMPS)/4_cts: $(STAMPS)/4_5_grt_capture
 DATABASE_4_cts := 4_cts.odb
 $(eval $(call flow_stage,5_1_grt,4_cts,5_1_grt.odb,do-5_1_grt,flow/pin_access.tcl))
 $(eval $(call flow_stage,5_2_route,5_1_grt,5_2_route.odb,do-5_2_route))
-$(eval $(call flow_stage,5_3_fill,5_2_route,5_3_fillcell.odb,do-5_3_fillcell))
 
 # ECO on the routed database
 # Each mode gets a repair session of its own on extracted parasitics, and one

@@ -111,8 +111,10 @@ export CAP_MARGIN           = 10
 # The ECO repairs hold on extracted wires to 3 ps, against small differences
 # from the sign-off extraction.
 export ECO_HOLD_MARGIN      = 3
-# ECO routing is off until the router can route the touched nets alone; the
-# repair sessions still report what they would change.
+# The ECO routing session routes only the touched nets and holds every other
+# wire. It routed one inserted buffer in 50 s and 5.3 GB, but a spread of
+# about 1,250 touched nets needs over 14 GB in the router's first pass, so it
+# is off beside a full layout run and the repair sessions only report.
 export ECO_ROUTE            = 0
 export SKIP_REPORT_METRICS  = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/flow/pin_access.tcl

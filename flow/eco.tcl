@@ -185,6 +185,13 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_TO).rpt
 
 # List them for the routing session
+# The incremental global route can also reroute nets that the repairs left
+# alone, and removes their wires, so every net left without a wire is listed.
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" && [$net getTermCount] > 1 && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched [$net getName] 1
+  }
+}
 set list_file [open $::env(RESULTS_DIR)/eco_nets.txt a]
 foreach name [dict keys $touched] {
   puts $list_file $name

@@ -23,17 +23,21 @@ if {!$::env(ECO_ROUTE)} {
 load_design $::env(ECO_FROM).odb $::env(ECO_FROM).sdc
 set block [ord::get_db_block]
 
-# Read the touched nets
-set touched [dict create]
+# Find the nets to route
+# The incremental global routes of the repair sessions can also reroute nets
+# that the repairs left alone, and remove their wires, so every signal net
+# without a wire is routed, not only the listed ones.
 set list_file [open $::env(RESULTS_DIR)/eco_nets.txt r]
-foreach name [split [read $list_file] "\n"] {
-  set net [$block findNet $name]
-  if {$name ne "" && $net ne "NULL" && [$net getWire] eq "NULL"} {
-    dict set touched $name 1
+set listed [lsort -unique [split [string trim [read $list_file]] "\n"]]
+close $list_file
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getTermCount] > 1
+      && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched [$net getName] 1
   }
 }
-close $list_file
-puts "ECO routing: [dict size $touched] nets"
+puts "ECO routing: [dict size $touched] nets without wires, [llength $listed] listed by the repair sessions"
 
 # Route only when a repair session touched a net
 if {[dict size $touched] > 0} {
@@ -132,7 +136,7 @@ if {[dict size $touched] > 0} {
     $wire attach $net
   }
   puts "ECO routing: [dict size $touched] nets routed, $violations violations left"
-  if {![design_is_routed]} {
+  if {![design_is_routed -verbose]} {
     error "ECO routing left nets unrouted"
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log
