@@ -32,10 +32,12 @@ The block was first planned at about 50,000 cells. Synthesis at
 value, 3, and the planned size is about 130,000 cells. The flat synthesis of
 the RTL of commit cdc95ea (run route-3) gives 128,538 cells.
 
-The RTL is frozen at commit 4663f90, which differs from route-3's RTL only in
-the time unit's acknowledge of a timestamp load met in ts_rst_n. A later RTL
-change needs a reason from a report, a review or a failing test, named in its
-commit.
+The RTL is frozen at commit 539c6b8. It moved there from 4663f90 for two
+reasons from route-3's reports: the lane's emission decision and a bins bank's
+forward select were the worst setup paths, and the comparison of RTL and
+netlist differed because synthesis merged duplicated RTL registers. A later
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit.
 
 The table below splits that size by unit. The counts come from a second
 synthesis of the same RTL with the same script, libraries and excluded cells,

@@ -490,3 +490,108 @@ the RTL clock controller simulation pass. ``make signoff`` was not run as one
 command: the stages, the sign-off run and the own checks were run one by one,
 and the final database was written from the routed one by hand once the ECO
 routing session was stopped. ``make views`` was not run on route-3.
+
+Review of route-3: findings F14 to F24
+--------------------------------------
+
+Each finding keeps its name here and in the later findings of the design
+review, with the run or commit that closed it.
+
+F14, setup at SS. Route-3's worst cw_clk path ran from
+``g_lane[2].u_lane.keep0[2]`` through 12 levels to ``emit``, which then selects
+about 160 remainder bits through two placement buffers (78 and 83 loads, 240 ps
+of slew at the second). Whether a beat reaches 8 - r bytes is now registered
+with the beat (``reach0``), so stage 0 only picks the decision by the remainder
+count. The worst st_clk path had the same shape: ``s5_forward`` of a bins bank
+selected all 128 write-data bits. Each 32-bit lane of the word, the lane
+operand and the write-lane select now take a kept copy of their own (commit
+539c6b8). At placement with ideal clocks the worst paths moved to other
+logic (``route-4_place_summary.txt``)::
+
+    cw_clk worst: g_lane[3].u_lane.rec_valid$_SDFF_PN0_/QN -> g_lane[3].u_fifo.storage[0][36]$_DFFE_PP_/D, slack 60.4 ps, 12 stages
+    st_clk worst: u_stat_engine.g_bins[6].u_bank.s5_lane[0]$_DFF_P_/QN -> u_stat_engine.g_bins[6].u_bank.sram_wdata[14]$_DFFE_PP_/D, slack 71.3 ps, 25 stages
+
+F18, RTL against the final netlist. The first differing register is not a
+constant one. ``g_lane[0].u_fifo.rd_gray[3]`` reads ``rd_bin[4]``, and
+``rd_bin[4]`` and ``rd_gray[4]`` load the same value under the same clear and
+load, so synthesis kept one flop and the netlist drives ``rd_bin[4]`` from
+``rd_gray[4]``'s QN. The RTL's own ``rd_bin[4]`` has no partner and starts on
+its own in the comparison. ``u_stat_engine.clear_done`` decodes
+``command_kind``, which has no reset and only loads 0, 1 or 2; synthesis
+recoded it as a three-state machine, and the RTL's code 3 has no image. The
+class is RTL state that synthesis merged or recoded: 364 netlist flops held
+934 RTL flops (the FIFOs' binary top bits, each lane's copy of the time, the
+frame walk's parameter and length bytes, ``slot_readout``). Each duplicate was
+removed so that the RTL holds the state the netlist has, and ``command_kind``
+keeps its encoding (commit 539c6b8). On route-4's synthesized netlist the rtl
+check passes every item; its only failure was the stale pending row::
+
+    FAIL  rtl          7 of 8 items passed, 514 s
+            fail pending/*: nothing fails under the pending row anhinga_dsm:rtl: remove the row
+
+F15, shift hold at the crossings' D pins. Route-3's shift hold buffers and
+endpoints by the kind of load they reach (``make hold-report`` and an endpoint
+count on the final database with the sign-off parasitics):
+
+=====================================  =========  ==========  ========  ========
+kind                                   buffers    area (um2)  SS < 0    FF < 0
+=====================================  =========  ==========  ========  ========
+D of a scan flop with SE on scan_en    783        57.0        39        1
+SI                                     1,472      107.3       1         3
+SRAM inputs                            46         3.4         0         0
+logic between (not yet an endpoint)    1,721      125.5       0         0
+scan ports, controller flops           1          0.1         0         0
+=====================================  =========  ==========  ========  ========
+
+All 39 SS misses on D pins were crossings' first stages (``snap_link_req``
+-36.2 ps, ``load_req`` -13.6 ps, 37 ``load_time`` bits into the time unit's
+message). A scan flop whose SE is held at 1 never takes D, so shift.sdc now
+cuts the D checks of the 24,947 scan flops whose SE is scan_en through
+buffers; the ten controller flops (D on SI), the ports and every SI path stay
+timed. On route-3 with the sign-off parasitics this left shift hold at
+-0.82 ps at SS, a real path from ``scan_in[15]`` to the ts chain. Sign-off's
+constrained, exceptions and sdc checks pass with the cut, and exceptions notes
+that a false path inside one clock needs the project's proof. The proof is
+``make check-shift-exclusions``, which passes on route-3 (24,947 pins) and
+fails on a copy whose excluded flop has its SE on a tie cell and on a list
+that names a controller flop::
+
+    FAIL: u_stat_engine.u_max.s5_invalid$_DFF_P_/D: SE comes from tamper_tie (TIELOx1_ASAP7_75t_R), not from scan_en through buffers; SE is '0' in shift, not 1
+    FAIL: u_cw_clock.armed$_DFF_P_/D: D and SI share net _043006_, so the D path is a shift path; flop belongs to a clock controller
+
+together with the scan shift simulation of the final netlist. The scan_clk
+balance cells stay: the port budgets of shift are set at the mean arrival of
+the scan_clk registers, and the ts chain's scan_in and scan_out registers
+would otherwise sit 200 ps from it.
+
+F19, the faults check's lane-lock case. Route-3's second sign-off run ran from
+a copy of the checkout whose build link reached the shared build area, so the
+lane-lock and time-loads cases, run side by side, elaborated into one reset_x
+folder, and the lane-lock case judged the other case's RTL (its log counts 108
+reset memory words, the unpatched count, and fails on TIME_LOADS). Each case
+now builds in a temporary folder of its own (commit 7dbde7d). Three faults
+runs passed all three cases, one from a copy linked to the shared area as the
+failing run was, and each case printed its expected failure line.
+
+F20, clock controller simulation precision. The kit's cell models declare
+1ns/10ps and the run stretched time tenfold to make up for it, so each SDF
+delay was rounded to 1 ps. The run now compiles copies of the models at
+1ns/1fs with the SDF unscaled (commit ae2ff8e). On route-3's netlist every
+insertion item agrees with the SDF within 0.01 ps and all four runs pass; an
+expected value 2.5 ps low still fails the item::
+
+    ts_root scan_rise: insertion 254.83 ps, the SDF gives 252.30 ps
+    1217 passed, 1 failed
+
+F24, repeated passages. ``duplicates --change --base cdc95ea^`` listed 24
+pairs; the bench's snapshot and reset-step helpers and pin_band's supply-net
+and via walks were factored (commit 95e4b26), and the ECO and mode repair
+sessions share ``flow/mode_load.tcl``. The twelve bench runs give the same
+log and the same count of checks, and pin_band writes a byte-identical DEF on
+route-3's floorplan. The pairs left are declaration blocks of separate
+testbenches, generated netlists under tests/cases, and pairs across files
+whose sharing would need a common include.
+
+Two unit testbenches did not compile, since cdc95ea had folded the binary
+counts that they preset: the record FIFO's and the time unit's. Both were
+mended and now run in CI with the port lane's (``make unit-tests``).
