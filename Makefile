@@ -384,8 +384,9 @@ clean-flow:
 # Hand-off views
 # The abstract and the netlists come from one session, and each corner's
 # timing model and parasitics from a session of its own. The GDS is the flow's
-# with the SRAM abstracts filled in, and the mode constraints are copied with
-# the files that they source. Each view is then read back by another tool.
+# with the SRAM abstracts filled in. Each mode's constraints are evaluated on
+# the routed database and written out by the tool, so that they read without
+# this machine's files. Each view is then read back by another tool.
 # VIEW_ODB and VIEW_GDS name the routed database and its GDS.
 VIEWS    ?= $(BUILD)/views
 VIEW_ODB ?= $(RESULTS)/6_final.odb
@@ -394,7 +395,7 @@ VIEW_CORNERS := SS FF
 view_corner_SS := slow
 view_corner_FF := fast
 VIEW_MODES := func shift capture
-VIEW_SDC_FILES := $(addprefix $(VIEWS)/,$(notdir $(SDC_FILES)))
+VIEW_SDC_FILES := $(addprefix $(VIEWS)/,$(addsuffix .sdc,$(VIEW_MODES)))
 VIEW_CHECKS := gds lef netlist $(foreach corner,$(VIEW_CORNERS),spef_$(corner) ports_$(corner)) ports \
 	$(addprefix sdc_,$(VIEW_MODES))
 
@@ -433,9 +434,12 @@ $(VIEWS)/anhinga_dsm_%.lib $(VIEWS)/anhinga_dsm_%.spef &: $(VIEW_ODB) flow/views
 	$(call stage,flow/views.tcl,6_views_$*) VIEW_DIR=$(abspath $(VIEWS)) VIEW_ODB=$(abspath $(VIEW_ODB)) \
 	  VIEW_CORNER=$(view_corner_$*)
 
-$(VIEWS)/%.sdc: flow/constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# The port delays count from reference registers that the flow's SDC picks on
+# the routed clock trees, so the SS parasitics are read before it.
+$(VIEW_SDC_FILES): $(VIEWS)/%.sdc: flow/constraints/%.sdc $(VIEW_ODB) $(VIEWS)/anhinga_dsm_SS.spef scripts/views_sdc.tcl \
+	  $(SDC_FILES) $(SEQ_LIBS)
+	VIEW_LIBS="$(call view_libs,SS)" VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEWS)/anhinga_dsm_SS.spef VIEW_SDC=$< VIEW_OUT=$@ \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/views_sdc.tcl
 
 $(VIEWS)/views_top.v: $(VIEWS)/anhinga_dsm.v scripts/views_top.py
 	python3 scripts/views_top.py $< --block anhinga_dsm --out $@
@@ -460,10 +464,15 @@ $(VIEWS)/checks/spef_%.log: $(VIEWS)/anhinga_dsm_%.spef $(VIEWS)/anhinga_dsm.v s
 	$(call view_check,VIEW_LIBS="$(call view_libs,$*)" VIEW_NETLIST=$(VIEWS)/anhinga_dsm.v VIEW_BLOCK=anhinga_dsm \
 	  VIEW_SPEF_FILES=$< sta -no_splash -threads $(NUM_CORES) -exit scripts/views_check_spef.tcl)
 
-# Each mode's constraints are read from the views folder, as the copies stand.
-$(VIEWS)/checks/sdc_%.log: $(VIEW_SDC_FILES) $(VIEWS)/anhinga_dsm.v $(VIEWS)/anhinga_dsm_SS.spef scripts/views_check_sdc.tcl $(SEQ_LIBS)
-	$(call view_check,VIEW_LIBS="$(call view_libs,SS)" VIEW_NETLIST=$(VIEWS)/anhinga_dsm.v VIEW_BLOCK=anhinga_dsm \
-	  VIEW_SPEF=$(VIEWS)/anhinga_dsm_SS.spef VIEW_SDC=$(VIEWS)/$*.sdc sta -no_splash -threads $(NUM_CORES) -exit scripts/views_check_sdc.tcl)
+# Each mode's view against the flow's constraints, on the same netlist and
+# parasitics
+view_sdc_session = VIEW_LIBS="$(call view_libs,SS)" VIEW_NETLIST=$(VIEWS)/anhinga_dsm.v VIEW_BLOCK=anhinga_dsm \
+	  VIEW_SPEF=$(VIEWS)/anhinga_dsm_SS.spef sta -no_splash -threads $(NUM_CORES) -exit scripts/views_check_sdc.tcl
+
+$(VIEWS)/checks/sdc_%.log: $(VIEWS)/%.sdc $(VIEWS)/anhinga_dsm.v $(VIEWS)/anhinga_dsm_SS.spef scripts/views_check_sdc.tcl \
+	  $(SDC_FILES) $(SEQ_LIBS)
+	$(call view_check,VIEW_ROLE=flow VIEW_SDC=flow/constraints/$*.sdc VIEW_REPORT=$(VIEWS)/checks/sdc_flow_$*.txt $(view_sdc_session) && \
+	  VIEW_ROLE=view VIEW_SDC=$< VIEW_FLOW_REPORT=$(VIEWS)/checks/sdc_flow_$*.txt $(view_sdc_session))
 
 # Port timing of each model against the block
 $(VIEWS)/checks/ports_%.log: $(VIEWS)/anhinga_dsm_%.lib $(VIEWS)/anhinga_dsm_%.spef $(VIEWS)/anhinga_dsm.v $(VIEWS)/views_top.v \

@@ -1,5 +1,40 @@
 # Mode constraints read-back from the views folder
 
+# VIEW_ROLE is flow (the mode's flow SDC, whose slacks go to VIEW_REPORT) or
+# view (the written view, held to the flow's slacks in VIEW_FLOW_REPORT).
+set role $::env(VIEW_ROLE)
+set sdc $::env(VIEW_SDC)
+if {$role ni {flow view}} {
+  error "VIEW_ROLE is $role, expected flow or view"
+}
+
+# Scan the view's text
+# The view must read without this machine's files, so it may neither source
+# a file nor name one under /opt.
+if {$role eq "view"} {
+  set stream [open $sdc r]
+  set text [read $stream]
+  close $stream
+  set found {}
+  set line_number 0
+  foreach line [split $text "\n"] {
+    incr line_number
+    if {[regexp {(^|[;\[])\s*source\s} $line] || [string match */opt/* $line]} {
+      lappend found "$line_number: [string range $line 0 119]"
+    }
+  }
+  if {[llength $found]} {
+    puts "check_sdc: $sdc sources a file or names /opt on [llength $found] lines:"
+    foreach entry $found {
+      puts "  $entry"
+    }
+    puts "check_sdc: FAIL"
+    exit 1
+  }
+  puts "check_sdc: $sdc sources no file and names no /opt path"
+}
+
+# Read the design
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
@@ -8,7 +43,6 @@ link_design $::env(VIEW_BLOCK)
 read_spef $::env(VIEW_SPEF)
 
 # Read the mode's constraints with the tree built
-set sdc $::env(VIEW_SDC)
 puts "check_sdc: reading $sdc"
 set ::clock_tree_built 1
 sta::redirect_string_begin
@@ -29,4 +63,81 @@ if {$warnings || ![llength $clocks]} {
   puts "check_sdc: FAIL"
   exit 1
 }
+
+# Measure the slacks
+# Beside the worst and total slack, each port's worst slack is kept, because
+# a port delay, load or drive lost from the view seldom moves the worst path.
+# Unconstrained slacks are written as inf.
+proc slack_value {value} {
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return inf
+  }
+  return [format %.4f $value]
+}
+
+set slacks {}
+dict set slacks setup [slack_value [worst_slack -max]]
+dict set slacks hold [slack_value [worst_slack -min]]
+dict set slacks setup_total [slack_value [total_negative_slack -max]]
+dict set slacks hold_total [slack_value [total_negative_slack -min]]
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  dict set slacks "$name setup" [slack_value [get_property $port slack_max]]
+  dict set slacks "$name hold" [slack_value [get_property $port slack_min]]
+}
+puts "check_sdc: worst setup [dict get $slacks setup] ps, hold [dict get $slacks hold] ps,\
+  total [dict get $slacks setup_total] and [dict get $slacks hold_total] ps, [llength [get_ports *]] ports"
+
+if {$role eq "flow"} {
+  set stream [open $::env(VIEW_REPORT) w]
+  dict for {key value} $slacks {
+    puts $stream [list $key $value]
+  }
+  close $stream
+  puts "check_sdc: wrote $::env(VIEW_REPORT)"
+  exit 0
+}
+
+# Compare with the flow's constraints
+set tolerance 0.5
+set stream [open $::env(VIEW_FLOW_REPORT) r]
+set reference {}
+while {[gets $stream line] >= 0} {
+  if {[llength $line] != 2} {
+    error "unread line in $::env(VIEW_FLOW_REPORT): $line"
+  }
+  dict set reference {*}$line
+}
+close $stream
+
+set differ {}
+foreach key [lsort -unique [concat [dict keys $reference] [dict keys $slacks]]] {
+  set flow_value missing
+  set view_value missing
+  if {[dict exists $reference $key]} {
+    set flow_value [dict get $reference $key]
+  }
+  if {[dict exists $slacks $key]} {
+    set view_value [dict get $slacks $key]
+  }
+  if {$flow_value eq $view_value} {
+    continue
+  }
+  if {"inf" in [list $flow_value $view_value] || "missing" in [list $flow_value $view_value]
+      || abs($flow_value - $view_value) > $tolerance} {
+    lappend differ [format "  %-32s flow %12s view %12s" $key $flow_value $view_value]
+  }
+}
+foreach key {setup hold} {
+  puts [format "check_sdc: worst %-5s flow %10s ps, view %10s ps" $key [dict get $reference $key] [dict get $slacks $key]]
+}
+if {[llength $differ]} {
+  puts "check_sdc: [llength $differ] slacks differ from the flow's by more than $tolerance ps:"
+  foreach line [lrange $differ 0 19] {
+    puts $line
+  }
+  puts "check_sdc: FAIL"
+  exit 1
+}
+puts "check_sdc: [dict size $slacks] slacks within $tolerance ps of the flow's"
 puts "check_sdc: PASS"
