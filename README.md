@@ -108,8 +108,8 @@ The test command is
 
 which installs what it needs and runs `make ci`: `signoff run
 signoff/anhinga_dsm.toml --only lock,design,bench,mutants,coverage,faults`
-beside the other steps, the four-state reset simulation and the scan shift
-simulation's own cases, the generated exceptions tables, the flow from
+beside the other steps, the four-state reset simulation, the unit tests and
+the scan shift simulation's own cases, the generated exceptions tables, the flow from
 synthesis through global placement and scan stitching on the L floorplan,
 `signoff run --early` on the placed database, and the floorplan, scan chain
 and SLVT checks. It ends with a line `N passed, M failed`.
@@ -126,6 +126,8 @@ which cover what the command does not measure:
 | `scripts/check_floorplan.tcl` | `make checks` | L outline and notch, utilization over the L, pins, macros, keep-outs, scan flops and chains, SLVT share, routing layers, supplies |
 | `scripts/check_vt_share.py` | `make checks` | SLVT share of the synthesized cells (35%) |
 | `scripts/check_constraints.tcl` | `make check-constraints` | every endpoint constrained, every exception matched |
+| `scripts/check_shift_exclusions.tcl` | `make check-shift-exclusions` | every D pin that shift.sdc cuts sits on a scan flop whose SE is scan_en through buffers, held at 1 in shift, with D and SI apart |
+| `tests/unit/run.sh`, `tests/record_fifo/run.sh`, `tests/time_unit/run.sh` | `make unit-tests` | the port lane's records against a model, the record FIFO across two clocks with resets in mid-traffic, the time unit's loads, guard and snapshots |
 | `tests/clock_ctrl/run.sh`, `run_netlist.sh` | `make clock-ctrl`, `make clock-ctrl-netlist` | two full-rate capture pulses, none in shift, on the RTL and on the routed netlist with SDF |
 | `scripts/exceptions_table.py` | `make exceptions-table` | the generated exceptions tables of the integration notes match the constraint files |
 | `scripts/path_reports.tcl` | `make path-reports` | full path reports of each clock's worst setup and hold path, each mode, SS and FF |
@@ -144,15 +146,14 @@ Other targets:
 | `make synth` | synthesized netlist in `build/flow/results/asap7/anhinga_dsm/base/` |
 | `make floorplan` | L outline, macros, pins, power grid, scan flop swap |
 | `make place` | global placement with scan stitching, repair, detailed placement |
-| `make cts` | clock trees, functional repair, then shift and capture repair |
-| `make route` | global and detailed routing, fill, then the ECO stage (`make eco`: repair sessions in each mode; routing of their changes is off) |
+| `make cts` | clock trees, functional repair, shift and capture repair, then each test mode's repair on global routing parasitics |
+| `make route` | global routing with the functional repair, detailed routing, then the ECO stage (`make eco`: repair sessions in each mode, then routing of the touched nets with every other wire held, and fill; the routing is off with `ECO_ROUTE` = 0) |
+| `make hold-report` | hold buffers by stage and by the kind of load they reach |
 | `make final` | final database, netlist and GDS |
-| `make views` | hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC |
+| `make views` | hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, netlists with and without supplies, one SDC per mode written by the timer, each read back by another tool |
 | `make sources` | the power feed points of the sign-off configuration |
 | `make picture`, `make route-picture` | placed and routed layout pictures in `runs/` |
 | `bash tests/clock_ctrl/run.sh` | clock controller simulation: two full-rate pulses per capture |
-| `bash tests/record_fifo/run.sh` | record FIFO across two clocks, resets in mid-traffic |
-| `bash tests/time_unit/run.sh` | time unit loads, tolerance, guard order and snapshots |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
