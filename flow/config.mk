@@ -111,10 +111,17 @@ export CAP_MARGIN           = 10
 # The ECO repairs hold on extracted wires to 3 ps, against small differences
 # from the sign-off extraction.
 export ECO_HOLD_MARGIN      = 3
+# Route-4's sign-off found one hold miss, 4.1 ps at SS in shift from scan_in[15]
+# to the ts chain's first flop. Two buffers go before that pin in the shift
+# session, and the other sessions repair nothing.
+export ECO_HOLD_MODE        = shift
+export ECO_HOLD_PINS        = u_time_unit.time_gray[12]$$_DFFE_PP_/SI
+export ECO_HOLD_CELL        = BUFx2_ASAP7_75t_R
+export ECO_HOLD_CELLS       = 2
 # The ECO routing session routes only the touched nets and holds every other
-# wire. It routed one inserted buffer in 50 s and 5.3 GB, but a spread of
-# about 1,250 touched nets needs over 14 GB in the router's first pass, so it
-# is off beside a full layout run and the repair sessions only report.
-export ECO_ROUTE            = 0
+# wire. It routed one inserted buffer in 50 s and 5.3 GB. A spread of about
+# 1,250 touched nets needs over 14 GB in the router's first pass, which the
+# pin-targeted ECO above stays far below.
+export ECO_ROUTE            = 1
 export SKIP_REPORT_METRICS  = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/flow/pin_access.tcl

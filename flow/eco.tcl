@@ -53,10 +53,44 @@ foreach inst [$block getInsts] {
 # The repairs run inside an incremental global route, which gives every net
 # whose pins change new guides.
 global_route -start_incremental
-source $::env(BLOCK_ROOT)/flow/repair_constants.tcl
-repair_design_with_constants $::env(RESULTS_DIR)/$::env(ECO_TO).sdc
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
-repair_timing -setup -skip_pin_swap -setup_margin 0 -verbose
+# ECO_HOLD_PINS names load pins that sign-off found short of hold. Each gets
+# ECO_HOLD_CELLS buffers in front of it in place of the repairs, because the
+# sessions here load both corners and misjudge a port path whose budget
+# counts from one corner's mean register arrival.
+if {[info exists ::env(ECO_HOLD_PINS)] && $::env(ECO_HOLD_PINS) ne ""} {
+  set delay_master [[ord::get_db] findMaster $::env(ECO_HOLD_CELL)]
+  set index 0
+  set pin_names [expr {$mode eq $::env(ECO_HOLD_MODE) ? $::env(ECO_HOLD_PINS) : {}}]
+  foreach pin_name $pin_names {
+    set pin [get_pins $pin_name]
+    if {[llength $pin] != 1} {
+      error "ECO: $pin_name is not one pin"
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    lassign [$inst getLocation] x y
+    for {set count 0} {$count < $::env(ECO_HOLD_CELLS)} {incr count} {
+      set buffer [odb::dbInst_create $block $delay_master "eco_hold_${index}_$count"]
+      set out [odb::dbNet_create $block "eco_hold_net_${index}_$count"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $out
+    }
+    $iterm disconnect
+    $iterm connect $net
+    puts "ECO: $::env(ECO_HOLD_CELLS) $::env(ECO_HOLD_CELL) before $pin_name"
+    incr index
+  }
+  global_connect
+} else {
+  source $::env(BLOCK_ROOT)/flow/repair_constants.tcl
+  repair_design_with_constants $::env(RESULTS_DIR)/$::env(ECO_TO).sdc
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
+  repair_timing -setup -skip_pin_swap -setup_margin 0 -verbose
+}
 
 # Legalize the new and resized cells
 set_placement_padding -global -left 0 -right 0
