@@ -5,11 +5,31 @@
 # those nets here, and every other wire is held unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 
+# Swap cells for another flavour of the same footprint
+# ECO_SWAP_CELLS lists instance and master pairs. The pins keep their shapes,
+# so every wire stays as routed.
+proc swap_cells {} {
+  foreach {name master_name} $::env(ECO_SWAP_CELLS) {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "ECO: cannot swap $name to $master_name"
+    }
+    set old [$inst getMaster]
+    if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+      error "ECO: $master_name does not share the footprint of [$old getName]"
+    }
+    $inst swapMaster $master
+    puts "ECO: $name from [$old getName] to $master_name"
+  }
+}
+
 # Keep the routed database when ECO routing is off
 # The repairs are then only reported, and the routed database is filled and
 # goes on unchanged.
 if {!$::env(ECO_ROUTE)} {
   load_design $::env(ECO_BASE).odb $::env(ECO_FROM).sdc
+  swap_cells
   set list_file [open $::env(RESULTS_DIR)/eco_nets.txt r]
   set listed [llength [lsort -unique [split [string trim [read $list_file]] "\n"]]]
   close $list_file
@@ -21,6 +41,7 @@ if {!$::env(ECO_ROUTE)} {
   exit
 }
 load_design $::env(ECO_FROM).odb $::env(ECO_FROM).sdc
+swap_cells
 set block [ord::get_db_block]
 
 # Find the nets to route
