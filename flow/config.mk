@@ -112,8 +112,8 @@ export CAP_MARGIN           = 10
 # from the sign-off extraction.
 export ECO_HOLD_MARGIN      = 3
 # Route-4's sign-off found one hold miss, 4.1 ps at SS in shift from scan_in[15]
-# to the ts chain's first flop. Two buffers before that pin, routed by the ECO
-# routing session, met it, but the GDS then lacked 14 wire pieces of the
+# to the ts chain's first flop. Two buffers before that pin, which the ECO
+# routing session routed with 0 violations, left a GDS that lacked 14 wire pieces of the
 # database (sign-off lvs), so no pin is buffered. Two of the seven RVT delay
 # cells on the ts branch of scan_clk take their SLVT flavour instead, which
 # clocks the ts domain earlier in shift with every wire kept (-4.1 ps to
