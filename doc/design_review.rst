@@ -172,7 +172,7 @@ Later findings
 --------------
 
 The review of run route-2 (the first full pass to GDS and sign-off) found
-the faults below. Each is closed by the run named in the last column, or
+F1 to F13 below, and the review of route-3 found F14 to F24. Each is closed by the run named in the last column, or
 stays open in ``signoff/pending`` with its figure.
 
 .. list-table::
@@ -271,4 +271,74 @@ stays open in ``signoff/pending`` with its figure.
        through the reset and was loaded after it with a stale time.
      - The time unit acknowledges a request met in reset and does not load
        it.
-     - commit 4663f90 (RTL); not yet laid out
+     - commit 4663f90 (RTL); laid out in route-4
+   * - F14
+     - Setup missed by 25.8 ps at SS. The lane's emission decision came 12
+       levels after the byte enables and then selected about 160 remainder
+       bits across three contexts; a bins bank's forward flag selected all
+       128 bits of its write data.
+     - The reach of each beat is registered with it, so only the choice by
+       the remainder count is left to stage 0. Each 32-bit lane of a bins
+       word, the lane operand and the write-lane select take a kept copy of
+       the forward flag and lane.
+     - commit 539c6b8; route-4 (setup +41.3 ps at SS)
+   * - F15
+     - In shift, the D checks of scan flops held in shift by scan_en timed
+       functional paths and crossings as paths of scan_clk, which gave
+       route-3's -36.2 ps hold miss and about 800 hold buffers.
+     - shift.sdc cuts the D checks of every scan flop whose SE is scan_en
+       through buffers. The shift exclusion check proves the structure,
+       and the scan shift simulation the chains.
+     - commit b5a3ed2; route-4 (no shift hold buffer on a D pin; one SI port path closed by the ECO of b529b5d)
+   * - F16
+     - Repair before routing had no setup margin and repaired the test modes
+       only on placement parasitics. The ECO's routing session routed the
+       whole block again.
+     - Setup margin of 30 ps in the tree stages and 15 ps on global routing,
+       where each test mode now has a repair session of its own. The ECO
+       routes only the touched nets while every other wire is held.
+     - route-4 for the margins and the repairs on global routing. The routed ECO works on one net but left route-4's GDS 14 wire pieces short, so it is off (open)
+   * - F17
+     - Two pins ended 0.1 ps over the 0.32 ns slew limit at SS.
+     - Slew and capacitance are repaired 10% below their limits.
+     - route-4 (electrical passes)
+   * - F18
+     - The RTL and the final netlist differed on 128 outputs from matching
+       starts. Synthesis had merged RTL registers that duplicated another's
+       next state and recoded a register whose code 3 a power-up state can
+       hold.
+     - Each duplicate is removed from the RTL, and the register keeps its
+       encoding.
+     - commit 539c6b8; route-4 (rtl passes)
+   * - F19
+     - The faults check's lane-lock case failed in one sign-off run and
+       passed in others: two cases shared one build folder.
+     - Each case builds in a temporary folder of its own.
+     - commit 7dbde7d
+   * - F20
+     - The clock controller simulation on the routed netlist rounded each SDF
+       delay to 1 ps and failed its insertion item by 2.1 ps.
+     - The simulation runs at 1 fs with the kit's models copied at that
+       precision.
+     - commit ae2ff8e
+   * - F21
+     - cw_clk insertion in shift was 346.1 ps against 350 ps, and the st_clk
+       spread of late arrivals 67.9 ps against 80 ps.
+     - Earliest and latest sinks are listed by the clock tree check. The st spread fell to 54.3 ps; a scan_clk pin nearer the cw mux and an st root nearer the joint's centre are proposed.
+     - open: st_clk insertion 336.6 ps, cw_clk in shift 347.2 ps (route-4)
+   * - F22
+     - Route-3 held 11,115 hold buffers (810 um2).
+     - Counted by stage and kind (make hold-report); F15 removes the shift
+       buffers of the D pins.
+     - route-4: 9,184 buffers, 669.5 um2, none in shift on a D pin
+   * - F23
+     - Route-3's final database was written by hand after the ECO routing
+       session was stopped.
+     - make signoff runs from a clean clone as one command, with stage times
+       in the build's stage_times.log.
+     - route-4 (243 minutes as one command; its ECO and sign-off runs followed it)
+   * - F24
+     - 24 repeated passages in route-3's additions.
+     - The bench helpers, pin_band's walks and the mode sessions' loading
+       are factored.
+     - commit 95e4b26

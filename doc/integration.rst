@@ -9,12 +9,9 @@ edge toward the host fabric. The behaviour at its ports is given in the
 Anhinga-DSM interface description, and its sizes and budgets in the
 Anhinga-DSM specification.
 
-Figures come from run route-3 (the RTL of commit cdc95ea, laid out by the flow
-of commit 4b8b0e3) and its sign-off run where the text or table says route-3,
-and from run route-2 (the RTL of commit e02cb11, flow of commit 2698d60)
-elsewhere. Both runs ended SIGNOFF FAIL, so the block is not signed off, and
-the figures will change with the next run. The open items are
-listed under *What was not checked*.
+Figures come from run route-4 (the RTL of commit 539c6b8, laid out by the
+flow of commit b5a3ed2, with the ECO of commit 9f5d00b) and its sign-off runs.
+The open items are listed under *What was not checked*.
 
 Outline and pins
 ----------------
@@ -83,8 +80,8 @@ fabric must launch and capture against the clock as it arrives there.
 Clock       Port    Mean arrival,    Skew, SS        Mean arrival,    Skew, FF
             regs    SS (ps)          (ps)            FF (ps)          (ps)
 ==========  ======  ===============  ==============  ===============  ==============
-cw_clk      548     256.6            10.8            166.6            10.2
-st_clk      855     263.6            14.0            179.3            12.3
+cw_clk      576     267.4            11.8            176.5            11.3
+st_clk      855     284.2            15.3            194.0            15.5
 ==========  ======  ===============  ==============  ===============  ==============
 
 ``cw_rst_n``, ``st_rst_n`` and ``ts_rst_n`` are active low, assert
@@ -125,8 +122,9 @@ Ports                                         Clock      Input delay  Output del
 The 400 ps of the PHY ports assume that its output stage sits in the notch
 next to the pins. ``scan_mode`` is static, the pulse selects are held through
 a pattern, and the resets are asynchronous. In shift and capture the PHY and host ports are
-timed on scan_clk with the same budgets. On route-3, setup misses by 25.8 ps
-at SS inside lane 2 (no port path is involved), and meets at TT and FF.
+timed on scan_clk with the same budgets. On route-4, setup is met in every mode
+at every corner (+41.3 ps at SS), and hold in every mode once the ECO has
+clocked the ts chain earlier in shift.
 
 Power
 -----
@@ -140,11 +138,11 @@ each row. The drop is counted from the crossings of those rows with the M7
 straps of the same net, 266 on each rail.
 
 =======================================  ==============  =====================
-Figure                                   Limit           route-3 sign-off
+Figure                                   Limit           route-4 sign-off
 =======================================  ==============  =====================
-power at the workload, func, TT          none            103.5 mW
-static drop on VDD from the feed points  3% (21 mV)      0.89% (6.2 mV)
-static drop on VSS from the feed points  3% (21 mV)      0.87% (6.1 mV)
+power at the workload, func, TT          none            103.7 mW
+static drop on VDD from the feed points  3% (21 mV)      0.83% (5.8 mV)
+static drop on VSS from the feed points  3% (21 mV)      0.86% (6.0 mV)
 =======================================  ==============  =====================
 
 The 3% is the block's own share. The chip's drop down to the M7 straps adds
@@ -156,30 +154,44 @@ without cell delays, so both power and drop are estimates.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views/`` from the final
-database. It has not been run on route-2 or route-3, so none of these files
-has been checked yet.
+``make views`` writes the views into ``build/flow/views/`` from the final
+database, and reads each one back with another tool. On route-4's routed
+database before its ECO, which differs from the final one only in the flavour
+of two delay cells on the scan_clk branch of ts_clk, every read-back passed.
 
 ================================================  ============================================
-File                                              Content
+File                                              Content and read-back
 ================================================  ============================================
-``anhinga_dsm.gds``                               routed layout with the kit's cell and macro
-                                                  layouts
+``anhinga_dsm.gds``                               routed layout with the kit's cell layouts and
+                                                  the SRAM abstracts; KLayout finds one top,
+                                                  no empty or missing cell, and the L outline
 ``anhinga_dsm.lef``                               abstract with the bounding square as its size,
                                                   signal pins, M7 supply pins and obstructions
-                                                  cut to the L, so the notch stays free
-``anhinga_dsm.v``                                 final netlist with scan chains and clock trees,
-                                                  without fill and tap cells
+                                                  on M1 to M7 cut to the L, so the notch stays
+                                                  free; OpenROAD places it in a small top and
+                                                  finds all 625 pins on their edges
+``anhinga_dsm.v``, ``anhinga_dsm.pg.v``           final netlist without and with supplies;
+                                                  Yosys reads both with no unknown cell
 ``anhinga_dsm_SS.lib``, ``anhinga_dsm_FF.lib``    timing model of the routed block per corner,
-                                                  written from the functional constraints
-``anhinga_dsm_SS.spef``, ``anhinga_dsm_FF.spef``  parasitics extracted from the routed layout
-``func.sdc``, ``shift.sdc``, ``capture.sdc``,     the constraints by mode with the files they
-``common.sdc``, ``crossings.sdc``                 read
+                                                  each written in a session of its own from the
+                                                  functional constraints
+``anhinga_dsm_SS.spef``, ``anhinga_dsm_FF.spef``  parasitics; every net with a load is annotated
+``func.sdc``, ``shift.sdc``, ``capture.sdc``      each mode's constraints as the timer resolves
+                                                  them, with no file sourced; their slacks equal
+                                                  the flow's within 0.5 ps at every port
 ================================================  ============================================
 
-The timing models leave out the ports' driving cell, so your own drivers
-time the inputs. The flow also writes ``scan_chains.tsv`` beside the final
-netlist, with the order of every chain from ``scan_in`` to ``scan_out``.
+The timing models leave out the ports' driving cell, so your own drivers time
+the inputs. Against the block's own timing, with the same parasitics, they
+agree within 0.4 ps without derates, but they carry no on-chip variation
+inside the block, so input checks read up to 34 ps optimistic at SS and 19 ps
+at FF. Each clock-to-output arc holds the longest path, so output hold reads
+up to 245 ps optimistic at SS. Time hold at the host outputs with the netlist
+and SPEF, not with the models (``runs/route-4_view_ports.md`` has the table).
+The port delays of the SDC views keep their reference pin, a register of the
+block whose clock arrival follows the corner. The flow also writes
+``scan_chains.tsv`` beside the final netlist, with the order of every chain
+from ``scan_in`` to ``scan_out``.
 
 Test
 ----
@@ -193,9 +205,9 @@ from its port.
 =======  ======  ===============  ===============
 Domain   Chains  Flops a chain    Chain numbers
 =======  ======  ===============  ===============
-cw_clk   10      1,704 or 1,705   0 to 9
-st_clk   5       1,524 or 1,525   10 to 14
-ts_clk   1       356              15
+cw_clk   10      1,701 or 1,702   0 to 9
+st_clk   5       1,534 or 1,535   10 to 14
+ts_clk   1       341              15
 =======  ======  ===============  ===============
 
 A pattern runs as follows:
@@ -560,17 +572,17 @@ Run it with ``--write`` after you change either, and CI runs it with ``--check``
 What was not checked
 --------------------
 
-- The block is not signed off. Route-2's sign-off run failed on routing, DRC
-  and LVS at the notch edges (PHY pin access wires against the grid's M4
-  landings), on hold by up to 9.4 ps in shift at FF, on slew, on gate-level
-  simulation (counters without reset), and on cw_clk insertion in shift at
-  SS (367.6 ps against 350 ps).
-- ``make views`` and ``make signoff`` have not been run from a clean checkout.
-  No view has been read into a chip-level tool.
-- The mode constraints take the mean clock arrival from a helper of the
-  sign-off command (``at_mean_arrival``), which a chip-level tool does not
-  have. You must provide it, or replace its calls, before you read the SDC
-  in another tool.
+- Route-4 is signed off (SIGNOFF PASS) only with its ECO. Its worst hold is
+  +4.9 ps at FF, under the 10 ps margin that the flow repairs to, and clock
+  insertion is close to the 350 ps limit (cw_clk 347.2 ps in shift, st_clk
+  336.6 ps in func at SS).
+- ``make signoff`` took route-4 from a clean clone to its first sign-off run
+  as one command. The ECO that followed, and the sign-off runs on its result,
+  were run as scripted steps on a copy of that build.
+- The views were read back on route-4's database before its ECO. No view has
+  been read into a chip-level tool.
+- The timing models carry no on-chip variation inside the block and read
+  output hold on the longest path (*Hand-off views*).
 - The controller simulation runs no timing checks, because Icarus does not
   support them, so setup and hold at the controllers' flops and clock gates
   rest on the sign-off timing. The kit has Verilog models only for its RVT

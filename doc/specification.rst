@@ -30,7 +30,8 @@ Name               Value    Meaning
 The block was first planned at about 50,000 cells. Synthesis at
 ``CONTEXTS`` = 4 gave 160,628 cells, so the default is the smallest accepted
 value, 3, and the planned size is about 130,000 cells. The flat synthesis of
-the RTL of commit cdc95ea (run route-3) gives 128,538 cells.
+the frozen RTL (run route-4) gives 131,005 cells, and the routed block holds
+135,927.
 
 The RTL is frozen at commit 539c6b8. It moved there from 4663f90 for two
 reasons from route-3's reports: the lane's emission decision and a bins bank's
@@ -615,9 +616,9 @@ The outline was sized once for the RTL at freeze and is now held: S =
 280.26 um and N = 126.36 um (N/S = 0.451), a bounding box of 78,545.7 um²
 and a die of 62,578.8 um² over the L. The core keeps 1.08 um from every edge
 of the L, a multiple of the 0.54 um rail pair pitch, which gives 61,372.8 um².
-The synthesis of run route-3 gives 19,190 um² of cells with every flop at its
-scan twin, and the macros add 12,640 um², so the utilization over the L is
-51.9% at the floorplan. The macros are eight 256x128 macros of 16.72 um x
+The synthesis of the frozen RTL (run route-4) gives about 19,400 um² of cells with
+every flop at its scan twin, and the macros add 12,640 um², so the
+utilization over the L is 52.2% at the floorplan and 53.4% once routed. The macros are eight 256x128 macros of 16.72 um x
 84 um and two 256x64 macros of 16.72 um x 42 um.
 
 Macros

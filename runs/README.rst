@@ -69,6 +69,16 @@ runs. The sign-off runs of route-2 and route-3 are recorded below them.
      - 0
      - 0 router markers
      - 20,061 routed
+   * - route-4
+     - RTL of 539c6b8, flow of b5a3ed2, ECO of 9f5d00b
+     - GDS, ECO by cell swap, SIGNOFF PASS
+     - 131,005 (synthesis), 135,927 routed
+     - +60.4 placed, ideal clocks; +34.7 after the tree
+     - +71.3 placed, ideal clocks
+     - -3.0 after the tree in func; +10.0 in shift and capture on global routing
+     - 0
+     - 0 router markers
+     - 20,116 routed
 
 place-1: first synthesis and placement
 --------------------------------------
@@ -595,3 +605,135 @@ whose sharing would need a common include.
 Two unit testbenches did not compile, since cdc95ea had folded the binary
 counts that they preset: the record FIFO's and the time unit's. Both were
 mended and now run in CI with the port lane's (``make unit-tests``).
+
+route-4: frozen RTL, shift data-pin exclusion, repairs on global routing
+-----------------------------------------------------------------------
+
+Route-4 takes the RTL of 539c6b8 (F14, F18) through the flow of b5a3ed2,
+built by ``make signoff NUM_CORES=8`` as one command from a clean clone. The
+flow adds the shift data-pin exclusion (F15), a 30 ps setup margin at the
+tree stages, a repair session for each test mode on global routing
+parasitics ahead of the flow's own repair of func (F16), and a 10% slew and
+capacitance margin (F17). Synthesis gave 131,005 cells, and the routed block
+has 135,927 (20,116 um2). ``route-4_stage_times.txt`` has the wall time of
+each stage: 160 minutes from synthesis to GDS, 82 of them in detailed
+routing (0 markers, 41 GB at 8 threads), 53 in the sign-off run and about 40
+in the own checks, 243 minutes in all.
+
+The repairs, worst slack in ps as each session reports it (SS setup, FF
+hold, both corners loaded):
+
+=============================  ================  =================  ===========
+stage                          setup after       hold after         hold cells
+=============================  ================  =================  ===========
+tree, func, placement RC       +34.7             -3.0               6,202
+shift, placement RC            +629.9            +1.9               2,086
+capture, placement RC          +21.5             +9.6               591
+shift, global routing RC       +643.8            +10.0              131
+capture, global routing RC     +15.0 (from +2.4) +10.0              6
+func, global routing RC        met at 15         repaired           168
+=============================  ================  =================  ===========
+
+The shift stage took 6 minutes against route-3's 37, and placed 2,086
+buffers against 4,023, none of them on a D pin (``route-4_hold_buffers.txt``).
+In all the block holds 9,184 hold buffers (669.5 um2) against route-3's
+11,115 (810.3 um2), which answers F22:
+
+============================  ========  ==========
+first load the buffer drives  buffers   area (um2)
+============================  ========  ==========
+SI                            3,738     272.6
+D (func and capture)          1,497     109.3
+macro inputs                  1,230     89.6
+other logic                   2,719     198.3
+============================  ========  ==========
+
+The sign-off run (``route-4_signoff.txt``) passed 27 checks and failed two::
+
+    FAIL  slack        62 of 63 items passed, 1379 s
+            fail hold/shift/SS: -0.004123 ns (at least 0), scan_in[15] to u_time_unit.time_gray[12]$_DFFE_PP_/SI; 1 of 26301 endpoints miss, by 0.004123 ns in all
+    FAIL  record       12 of 18 items passed, 0 s
+    SIGNOFF FAIL anhinga_dsm (not signed off): 27 passed; failed: slack, record; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Setup passes in every mode at every corner (+41.3 ps, func and capture at
+SS), and electrical (F17), rtl (F18), gatesim, routing, DRC, LVS, clocks,
+crossings, constrained and exceptions pass. Record failed because route-4's
+figures differ from route-3's in runs/signoff.csv. Lock was not applicable
+in the clone, which stands outside the folder that holds the lock; lock
+passes on the same limits in the main checkout.
+
+The one hold miss is a real shift path: ``scan_in[15]`` through its port
+buffer to the ts chain's first flop. Its budget counts from the mean arrival
+of all scan_clk registers at SS, while the ts registers are clocked through
+the seven RVT delay cells of the scan_clk balance, which are slower at SS than
+the SLVT tree cells that they balance. The flow's sessions load both corners,
+and there the port's reference arrival takes fast-corner delays (the ECO
+session read this path at -116.5 ps), so its repair did not aim at the miss
+that sign-off sees. Three ECOs were tried on the routed database:
+
+1. The ECO stage's repair sessions on extracted wires (the routed ECO is off
+   in route-4's flow) reported 303 shift hold endpoints, this path among
+   them at -116.5 ps; that view is the two-corner one above, and its repair
+   was not applied.
+2. Two BUFx2 cells before the SI pin (``ECO_HOLD_PINS``), with the 9 touched
+   nets routed by the ECO routing session while every other wire was held:
+   0 violations in 4.1 minutes and 8.9 GB. Its sign-off run failed lvs: the
+   GDS lacked 14 wire pieces of the database (``gds/wires``, on M2 at
+   224.574 21.483 um and 13 more), so it was dropped.
+3. Two of the seven balance cells swapped from RVT to SLVT, the same
+   footprint with every wire kept (``ECO_SWAP_CELLS``). A one-corner timing
+   session with the sign-off parasitics gives the path -4.1 ps to +14.3 ps
+   at SS (LVT would give +7.8 ps), scan_out[15] 409.4 to 393.4 ps, and FF
+   unchanged at +4.9 ps.
+
+The third ECO went into the layout (``make`` settings ``ECO_SWAP_CELLS`` with
+``ECO_ROUTE`` = 0, run as scripted steps on a copy of route-4's build: swap,
+fill, final database and GDS in 8 minutes). Its sign-off run, with
+``--record``, from a clean clone of 9f5d00b beside the lock folder
+(``route-4_eco_signoff.txt``)::
+
+    PASS  lvs          7 of 7 items passed, 609 s
+    PASS  slack        63 of 63 items passed, 1588 s
+    PASS  routing      6 of 6 items passed, 2973 s
+    SIGNOFF PASS anhinga_dsm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    figures: ... cell_area_um2=20116 wire_length_um=8.4023e+05 power_mw=103.73 period_ns=1 setup_slack_ns=0.041311 hold_slack_ns=0.004928 ...
+
+Its figures are in ``signoff.csv``. Record is not applicable in a run that
+writes the figures; a later run compares with them.
+
+The own checks of ``make signoff`` on the database before the ECO passed, but
+for the exceptions table of b5a3ed2, which lacked the new shift row (fixed in
+9fa29ba): reset_x, the unit tests, the scan shift simulation of all 16 chains
+(``route-4_scan_shift.txt``), the floorplan and chain check, the constraint
+check, the shift exclusion check (25,028 pins), the clock tree check in every
+mode at SS and FF (``route-4_clock_tree.txt``) and both clock controller
+simulations.
+
+F21, the own clock limits. The spread of st_clk's late arrivals at SS fell
+from 67.9 to 54.3 ps, which leaves 25.7 ps to the 80 ps limit. The earliest
+st sinks are bins bank 2's write data and read word registers, next to the
+st mux, and the latest are lane 1's FIFO read data and the engine's slot
+registers, at the far side of the joint. Insertion has less room: st_clk
+336.6 ps in func at SS, and cw_clk 347.2 ps in shift, against 350 ps. The
+cw figure is the func insertion (312.7 ps, latest at lane 3's counters in the
+far corner of the right arm) plus the scan_clk trunk from the top edge to the
+cw mux, three repeaters over about 165 um, 35 ps more than cw_clk's own port
+beside the mux. Neither was given room in route-4. The fixes for the next
+layout are a scan_clk pin nearer the cw controller, or one repeater less on
+that branch, and for st_clk a tree root moved toward the joint's centre.
+
+The mutant check passed at 27 of 30 (control 19 of 20), against route-3's
+29 of 30. Two new survivors come from 539c6b8: ``lane_epoch[0]`` inverted in
+the top's time register, and ``in_tkeep[5]`` stuck at 0 in lane 0's reach
+logic, which matters only for a beat of exactly six bytes at a decisive
+remainder. Commit ebb5251 adds a time load in mid-frame to +test=time, which kills the
+first (stream 240 bin 3 is 0, expected 1), and six-byte final beats at every
+remainder in lane 0 to +test=lanes. The second survivor is the reach term of
+remainder 4, ``|in_tkeep[7:3]``, which bit 5 cannot change while tkeep is
+contiguous, as the interface description's Port streams section requires, so
+no legal input reaches it and it stays listed. The codeword state's reset
+(control) needs a reset shorter than the 50 ns minimum, as argued for
+route-3. The acknowledge synchronizer stuck at 1 in lane 3's FIFO matters,
+by a reading of the record FIFO that was not simulated, only when the read
+side's flush request ends within about 6 ns of the write side's reset; no
+test was written for it.

@@ -10,89 +10,89 @@ host's 128-bit streams. A time unit at 204.8 MHz keeps DOCSIS extended time
 from PLC timestamp messages. The block is one flat level, `anhinga_dsm`, on
 ASAP7, with an L-shaped outline around the PHY's decoder output stage.
 
-![Placed cells of run route-3, coloured by unit](runs/anhinga_dsm_place.png)
+![Placed cells of run route-4, coloured by unit](runs/anhinga_dsm_place.png)
 
-The design is **not signed off**. Run route-3 took the RTL of commit cdc95ea
-through the flow of commits 4b8b0e3 and 67c6f6c to GDS, and its full sign-off
-run ended SIGNOFF FAIL on setup (-25.8 ps), shift-mode hold (-36.2 ps), slew at
-two pins (0.3201 ns against 0.32 ns) and the random comparison of RTL and
-netlist (the rows of `signoff/pending` and the record in runs/README.rst).
-Routing, DRC, LVS, clocks, crossings, power, IR drop and gate-level simulation
-pass. **RTL freeze** is declared at commit 4663f90, which differs from
-route-3's RTL only in the time unit's acknowledge of a timestamp load met in
-ts_rst_n; the outline is held at the locked size. Later RTL changes need a
-reason from a report, a review or a failing test, named in the commit.
+The design is **signed off: SIGNOFF PASS** for `anhinga_dsm` in func, shift
+and capture at SS, TT and FF, on run route-4 with its ECO. Route-4 took the
+RTL of commit 539c6b8 through `make signoff` from a clean clone of commit
+b5a3ed2, which ended SIGNOFF FAIL on one shift hold path (-4.1 ps at SS) and
+on the record of figures. The ECO of commit 9f5d00b swaps two scan_clk delay
+cells to their SLVT flavour, with every wire kept, and its sign-off run from a
+clean clone of 9f5d00b ended `SIGNOFF PASS anhinga_dsm: 29 passed` and wrote
+`runs/signoff.csv`. The ECO was run as scripted steps on a copy of route-4's
+build, not inside one `make signoff`; the settings that reproduce it are in
+`flow/config.mk` (runs/README.rst has the record). **RTL freeze** is at commit
+539c6b8; a later RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 ## Targets and results
 
-Figures come from run route-3 (runs/README.rst): the RTL of commit cdc95ea,
-laid out by the flow of commit 4b8b0e3 with the final database written from
-the routed one (ECO routing off, commit 67c6f6c). Sign-off figures are from
-the full sign-off run on it; own-check figures use that run's parasitics.
+Figures come from run route-4 (runs/README.rst): the RTL of commit 539c6b8,
+the flow of commit b5a3ed2 and the ECO of commit 9f5d00b. Sign-off figures
+are from the sign-off run after the ECO; own-check figures use the
+parasitics of route-4's sign-off runs, on the database before the ECO where
+the table says so (the ECO touches only two delay cells of scan_clk's ts
+branch).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup in every mode and corner | slack at least 0 | -25.8 ps in func and capture at SS (49 endpoints, lane 2 remainder path); met at TT and FF and in shift | route-3 sign-off |
-| hold, 10 ps uncertainty | slack at least 0, SS and FF | met in func and capture; shift -36.2 ps SS, -20.7 ps TT, -8.6 ps FF (40 endpoints, time snapshot request into ts_clk) | route-3 sign-off |
-| slew | 0.32 ns | 2 pins at 0.3201 ns (SS), 4 at 0.321 ns (FF); every port meets a buffer | route-3 sign-off |
-| gate-level simulation | every run on both netlists | passes, 20 of 20, random and all-ones starts | route-3 sign-off |
-| RTL against final netlist | equal | 128 of 131 outputs differ in random simulation (open) | route-3 sign-off |
-| cw_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 42.7 / 306.5 ps func and capture; 42.7 / 346.1 ps in shift | route-3, own check |
-| st_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 67.9 / 327.7 ps func and capture; 67.9 / 311.7 ps in shift | route-3, own check |
-| clock pin slew at TT | 60 ps | met | route-3 sign-off |
-| SLVT share | at most 35% | 4.6% of the routed cells | route-3, own check |
-| utilization over the L | 52% at the floorplan | 51.9% of 61,373 um2 | route-3 |
-| outline | L, notch 0.45 S, die area at most 78,546 um2 | S = 280.26 um, N = 126.36 um, bounding box 78,546 um2 | route-3 sign-off |
-| routing | M1 to M7, no violation | 0 overflow, 0 markers, 0 shorts, 0 opens | route-3 sign-off |
-| DRC | no class beyond a stock block's | clean | route-3 sign-off |
-| LVS | clean | clean (traced; the kit has no LVS deck) | route-3 sign-off |
-| power | workload | 103.5 mW | route-3 sign-off |
-| static IR drop per rail | 3% | VDD 0.89%, VSS 0.87% | route-3 sign-off |
-| scan | 16 chains, per domain, balanced | cw 10 x 1,698-1,699, st 5 x 1,524-1,525, ts 1 x 341; shift simulation passes | route-3 |
-| size | about 130,000 cells | 128,538 cells at synthesis | route-3 |
+| setup in every mode and corner | slack at least 0 | +41.3 ps (func and capture, SS) | route-4 sign-off |
+| hold, 10 ps uncertainty | slack at least 0, SS and FF | +4.9 ps (FF, every mode); shift at SS +13.9 ps after the ECO, -4.1 ps before it | route-4 sign-off |
+| slew, capacitance | 0.32 ns, Liberty | met, every port meets a buffer | route-4 sign-off |
+| gate-level simulation | every run on both netlists | passes, 24 of 24, random and all-ones starts | route-4 sign-off |
+| RTL against final netlist | equal | passes (random comparison and proof) | route-4 sign-off |
+| cw_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 38.0 / 312.7 ps func and capture; 38.0 / 347.2 ps in shift | route-4 before the ECO, own check |
+| st_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 54.3 / 336.6 ps func and capture | route-4 before the ECO, own check |
+| clock pin slew at TT | 60 ps | 58.7 ps | route-4 sign-off |
+| utilization over the L | 52% at the floorplan | 52.2% of 61,373 um2 | route-4, own check |
+| outline | L, notch 0.45 S, die area at most 78,546 um2 | S = 280.26 um, N = 126.36 um, bounding box 78,546 um2 | route-4 sign-off |
+| routing | M1 to M7, no violation | 0 overflow, 0 markers, 0 shorts, 0 opens | route-4 sign-off |
+| DRC | no class beyond a stock block's | clean | route-4 sign-off |
+| LVS | clean | clean (traced; the kit has no LVS deck) | route-4 sign-off |
+| power | workload | 103.7 mW | route-4 sign-off |
+| static IR drop per rail | 3% | VDD 0.83%, VSS 0.86% | route-4 sign-off |
+| scan | 16 chains, per domain, balanced | cw 10 x 1,701-1,702, st 5 x 1,534-1,535, ts 1 x 341; shift simulation passes | route-4, own check |
+| size | about 130,000 cells | 131,005 cells at synthesis, 135,927 routed | route-4 |
+| hold buffers | none set | 9,184 (669.5 um2), none in shift on a D pin | route-4, make hold-report |
 | records lost at full line rate | 0 | 0 | bench, workload run |
 | records per st_clk cycle | at least 0.30 | 0.311 | bench, workload run |
-| coverage | 90% of lines and branches | 99.6% / 99.0% | sign-off coverage check, commit 4b8b0e3 |
-| mutants | 85% of all, 70% of control | 29 of 30, control 19 of 20 | sign-off mutant check, commit 4b8b0e3 |
+| coverage | 90% of lines and branches | 99.6% / 99.1% | route-4 sign-off |
+| mutants | 85% of all, 70% of control | 27 of 30, control 19 of 20 (one more killed by the bench of ebb5251, not yet in a mutant run) | route-4 sign-off |
 
 ## What is closed and what is open
 
 Closed:
 
-- RTL freeze at 4663f90: the counters that cross into st_clk each live in one
-  Gray register, the lanes' split points reset, and a timestamp load met in
-  ts_rst_n is acknowledged and dropped. The testbench passes its twelve runs
-  from zero, random and all-ones starts, and steps every reset through every
-  cycle of each crossing's handshake.
-- Layout classes of route-2: notch-edge shorts, DRC and LVS (pin access
-  bands), raw clocks (trunks and port buffers), scan_clk insertion (346.1 ps),
-  slew from case-analysis holds, port buffers.
-- Sign-off checks that pass on route-3: lock, size, design, structure, equiv,
-  bench, coverage, mutants, faults, gatesim, crossings, placement, macros,
-  grid, routing, power, IR drop, DRC, LVS, clocks, corners, parasitics, sdc,
-  constrained, exceptions and goals.
-- Own checks on route-3: scan shift through all 16 chains, the floorplan and
-  chain check (pin access bands included), the clock tree check in every mode
-  at SS and FF, the four-state reset simulation, the clock controller
-  simulation on the RTL, and the generated exceptions tables. The clock
-  controller simulation on the routed netlist gives two full pulses per
-  capture but fails one consistency item at SS (listed in runs/README.rst).
+- Sign-off of route-4 with its ECO: every check of the sign-off command
+  passes; frozen, antenna, rebuilt and levels do not apply, and record does
+  not apply in the run that wrote the figures.
+- Route-3's misses: setup (the lane's emission decision and the bins forward
+  select, F14), shift hold at the crossings' D pins (F15), slew (F17) and the
+  RTL comparison (merged RTL registers, F18).
+- Own checks: reset_x, unit tests, scan shift through all 16 chains, the
+  floorplan and chain check, the constraint check, the shift exclusion check,
+  the clock tree check in every mode at SS and FF, both clock controller
+  simulations, the exceptions tables. The first five ran on the database
+  after the ECO too.
+- `make views` on route-4 before the ECO: every view read back by another
+  tool.
 
-Open (each is a row in `signoff/pending`):
+Open:
 
-- Setup: -25.8 ps in func and capture at SS; the tree stage's repair left
-  +0.1 ps on placement parasitics after 6,957 hold buffers.
-- Hold in shift: -36.2 ps at SS; the ECO stage fixes every hold miss on
-  extracted wires, but its routing session routed the whole block again, so
-  it is off and its repairs are not in the layout.
-- Slew: 2 pins 0.1 ps over at SS.
-- The random comparison of RTL and netlist: 128 outputs differ; the unreset
-  counters were not the cause.
-- Route-3 predates the RTL freeze by one register's reset behaviour, so the
-  next run starts from synthesis. `make signoff` has not been run as one
-  command from a clean checkout, and `make views` has not been run on the
-  routed block.
-
+- F21: cw_clk insertion in shift is 347.2 ps and st_clk's in func 336.6 ps,
+  against 350 ps, so the next layout change can tip them.
+- F16: the routed ECO works on one net, but on route-4 its GDS lacked 14 wire
+  pieces of the database, so it is off; the ECO that closed route-4 swaps
+  cells only.
+- `make signoff` as one command ended before the ECO; the ECO's settings are
+  committed, but the whole chain has not been run as one command since.
+- Mutant survivors: `in_tkeep[5]` in the reach term of remainder 4, which no
+  contiguous tkeep reaches; a FIFO acknowledge synchronizer stuck at 1 and
+  the codeword state's reset, which need resets shorter than the minimum.
+- The timing models carry no on-chip variation inside the block and read
+  output hold on the longest path (doc/integration.rst).
+- Release 1.0 is not stated: the release run from a clean clone has not been
+  made.
 
 ## Building and testing
 
@@ -127,15 +127,16 @@ which cover what the command does not measure:
 | `scripts/check_vt_share.py` | `make checks` | SLVT share of the synthesized cells (35%) |
 | `scripts/check_constraints.tcl` | `make check-constraints` | every endpoint constrained, every exception matched |
 | `scripts/check_shift_exclusions.tcl` | `make check-shift-exclusions` | every D pin that shift.sdc cuts sits on a scan flop whose SE is scan_en through buffers, held at 1 in shift, with D and SI apart |
-| `tests/unit/run.sh`, `tests/record_fifo/run.sh`, `tests/time_unit/run.sh` | `make unit-tests` | the port lane's records against a model, the record FIFO across two clocks with resets in mid-traffic, the time unit's loads, guard and snapshots |
+| `tests/unit/run.sh`, `tests/record_fifo/run.sh`, `tests/time_unit/run.sh` | `make unit-tests` | the port lane's records against the values its testbench expects, the record FIFO across two clocks with resets in mid-traffic, the time unit's loads, guard and snapshots |
 | `tests/clock_ctrl/run.sh`, `run_netlist.sh` | `make clock-ctrl`, `make clock-ctrl-netlist` | two full-rate capture pulses, none in shift, on the RTL and on the routed netlist with SDF |
 | `scripts/exceptions_table.py` | `make exceptions-table` | the generated exceptions tables of the integration notes match the constraint files |
 | `scripts/path_reports.tcl` | `make path-reports` | full path reports of each clock's worst setup and hold path, each mode, SS and FF |
 
 Each of them has been seen to fail on a bad input (runs/README.rst says how).
-The stages, the sign-off run and these checks have been run one by one on
-route-3; `make signoff` as one command from a clean checkout has not been run
-yet, nor has `make views` on the routed block.
+On route-4, `make signoff NUM_CORES=8` ran from a clean clone as one
+command in 243 minutes (synthesis to GDS in 160), and wrote each stage's start
+to `build/flow/stage_times.log` (`scripts/stage_times.py` prints the wall
+times).
 The block has one level, so its flat timing is the sign-off command's own
 timing; no separate flat timing run exists.
 
