@@ -737,3 +737,14 @@ route-3. The acknowledge synchronizer stuck at 1 in lane 3's FIFO matters,
 by a reading of the record FIFO that was not simulated, only when the read
 side's flush request ends within about 6 ns of the write side's reset; no
 test was written for it.
+
+Own checks on the database after the ECO, with the parasitics of its sign-off
+run, called as scripts on the copied build: reset_x, the unit tests, the scan
+shift cases and the scan shift simulation of all 16 chains, the SLVT share,
+the constraint check, the shift exclusion check, the clock tree check in every
+mode at SS and FF (``route-4_eco_clock_tree.txt``, the same figures as before
+the ECO for cw_clk and st_clk) and the clock controller simulation on the
+routed netlist, whose four runs pass (1,218 items each; the ts branch from
+scan_clk now inserts 237.8 ps at SS against 254.6 ps before the ECO). The
+floorplan and chain check first failed there because the copied build lacked
+the floorplan database that it reads; with that database copied it passes.
