@@ -748,3 +748,11 @@ routed netlist, whose four runs pass (1,218 items each; the ts branch from
 scan_clk now inserts 237.8 ps at SS against 254.6 ps before the ECO). The
 floorplan and chain check first failed there because the copied build lacked
 the floorplan database that it reads; with that database copied it passes.
+
+The path reports after the ECO (``route-4_worst_paths.txt``) put the worst
+setup path at a PHY input, ``phy0_tid[1]`` to lane 0's ``pointer_left_read[10]``
+(+41.3 ps at SS, within the port's 400 ps budget), and st_clk's at a bins
+bank's lane select into its write data (+45.7 ps), so neither of route-3's
+worst paths is among them. The worst hold path in every mode at FF is
++4.9 ps inside the statistics engine's readout shift (bins bank 0's row into
+bank 3's hold register), and +5.9 ps in lane 0 at cw_clk.
