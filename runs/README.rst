@@ -756,3 +756,10 @@ bank's lane select into its write data (+45.7 ps), so neither of route-3's
 worst paths is among them. The worst hold path in every mode at FF is
 +4.9 ps inside the statistics engine's readout shift (bins bank 0's row into
 bank 3's hold register), and +5.9 ps in lane 0 at cw_clk.
+
+A second sign-off run on the same database, without ``--record``, from a
+clean clone of 607125b (its ``signoff.csv`` holds the figures above, and its
+bench carries ebb5251's new stimuli), ended ``SIGNOFF PASS anhinga_dsm: 30
+passed`` in 47 minutes, record included (``route-4_final_signoff.txt``). Its
+mutant check caught 28 of 30 (control 19 of 20): the ``lane_epoch[0]``
+survivor is killed, and the three listed above remain.

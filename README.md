@@ -19,7 +19,8 @@ b5a3ed2, which ended SIGNOFF FAIL on one shift hold path (-4.1 ps at SS) and
 on the record of figures. The ECO of commit 9f5d00b swaps two scan_clk delay
 cells to their SLVT flavour, with every wire kept, and its sign-off run from a
 clean clone of 9f5d00b ended `SIGNOFF PASS anhinga_dsm: 29 passed` and wrote
-`runs/signoff.csv`. The ECO was run as scripted steps on a copy of route-4's
+`runs/signoff.csv`. A second run on the same database from a clean clone of
+commit 607125b ended `SIGNOFF PASS anhinga_dsm: 30 passed`, record included. The ECO was run as scripted steps on a copy of route-4's
 build, not inside one `make signoff`; the settings that reproduce it are in
 `flow/config.mk` (runs/README.rst has the record). **RTL freeze** is at commit
 539c6b8; a later RTL change needs a reason from a report, a review or a
@@ -57,7 +58,7 @@ branch).
 | records lost at full line rate | 0 | 0 | bench, workload run |
 | records per st_clk cycle | at least 0.30 | 0.311 | bench, workload run |
 | coverage | 90% of lines and branches | 99.6% / 99.1% | route-4 sign-off |
-| mutants | 85% of all, 70% of control | 27 of 30, control 19 of 20 (one more killed by the bench of ebb5251, not yet in a mutant run) | route-4 sign-off |
+| mutants | 85% of all, 70% of control | 28 of 30, control 19 of 20 (bench of ebb5251) | route-4 second sign-off run |
 
 ## What is closed and what is open
 
