@@ -330,13 +330,15 @@ unit-tests:
 
 # Sign-off
 # Rebuilds the level to GDS, runs the sign-off command on it, and then the
-# project's own checks of what the command does not measure.
+# project's own checks of what the command does not measure, and then writes
+# the hand-off views and reads each back.
 SIGNOFF_OUT ?= build/signoff/full
 signoff: $(RESULTS)/6_final.gds
 	$(call started,signoff_run) signoff run signoff/anhinga_dsm.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES); \
 	  status=$$?; \
 	  $(call started,own_checks) $(MAKE) --no-print-directory own-checks CHECK_STAGE=6_final \
 	    CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
+	  $(call started,views) $(MAKE) --no-print-directory views || status=1; \
 	  date '+%s end' >> $(BUILD)/stage_times.log; \
 	  python3 scripts/stage_times.py $(BUILD); \
 	  exit $$status

@@ -116,8 +116,9 @@ synthesis through global placement and scan stitching on the L floorplan,
 and SLVT checks. It ends with a line `N passed, M failed`.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the whole
-sign-off command on it, and then the project's own checks (`make own-checks`),
-which cover what the command does not measure:
+sign-off command on it, then the project's own checks (`make own-checks`),
+which cover what the command does not measure, and last writes the hand-off
+views and reads each back (`make views`, listed in the integration notes):
 
 | check | target | what it judges |
 |---|---|---|
