@@ -324,8 +324,24 @@ stays open in ``signoff/pending`` with its figure.
    * - F21
      - cw_clk insertion in shift was 346.1 ps against 350 ps, and the st_clk
        spread of late arrivals 67.9 ps against 80 ps.
-     - Earliest and latest sinks are listed by the clock tree check. The st spread fell to 54.3 ps; a scan_clk pin nearer the cw mux and an st root nearer the joint's centre are proposed.
-     - open: st_clk insertion 336.6 ps, cw_clk in shift 347.2 ps (route-4)
+     - Earliest and latest sinks are listed by the clock tree check, and
+       traced on route-4's final database. st_clk: the latest sinks (lane
+       1's FIFO read data and the slot registers, near (187, 199) um) lie
+       72 um from the st root at (148, 166) um, but the tree reaches them
+       through five levels whose wire runs about 257 um, north to a level-3
+       buffer at (151, 258) um and back south, because the tree builder's
+       partition put them in an upper branch; the earliest (bins bank 2's
+       write data) sit beside their level-3 buffer. cw_clk in shift: the
+       scan_clk pin on the top edge at (150, 280) um is 143 um from the cw
+       mux at (134, 137) um, while the cw_clk pin is 12 um from it, so shift
+       adds about 35 ps of trunk to the func insertion (312.7 ps). The st
+       spread fell to 54.3 ps. Proposed for the next layout: a scan_clk
+       pin nearer the cw mux or one trunk repeater less, and a tree
+       partition that keeps the sinks near the st root on a short branch
+       (root nearer the joint's centre or smaller clusters there). Not
+       tried, because any of them needs a new run from the floorplan.
+     - open: st_clk insertion 336.6 ps, cw_clk in shift 347.2 ps (route-4);
+       both within the 350 ps limit
    * - F22
      - Route-3 held 11,115 hold buffers (810 um2).
      - Counted by stage and kind (make hold-report); F15 removes the shift
@@ -336,7 +352,9 @@ stays open in ``signoff/pending`` with its figure.
        session was stopped.
      - make signoff runs from a clean clone as one command, with stage times
        in the build's stage_times.log.
-     - route-4 (243 minutes as one command; its ECO and sign-off runs followed it)
+     - release-1: ``make signoff`` from a clean clone of e96e3b5, one
+       command through the ECO stage, the sign-off run (SIGNOFF PASS), the
+       own checks and the views
    * - F24
      - 24 repeated passages in route-3's additions.
      - The bench helpers, pin_band's walks and the mode sessions' loading

@@ -9,8 +9,10 @@ edge toward the host fabric. The behaviour at its ports is given in the
 Anhinga-DSM interface description, and its sizes and budgets in the
 Anhinga-DSM specification.
 
-Figures come from run route-4 (the RTL of commit 539c6b8, laid out by the
-flow of commit b5a3ed2, with the ECO of commit 9f5d00b) and its sign-off runs.
+Figures come from run release-1, the release run of release 1.0: ``make
+signoff`` from a clean clone of commit e96e3b5, with the RTL of commit
+539c6b8. Its final database is the same as route-4's after its ECO, so
+figures marked route-4 hold for it.
 The open items are listed under *What was not checked*.
 
 Outline and pins
@@ -154,10 +156,9 @@ without cell delays, so both power and drop are estimates.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/flow/views/`` from the final
-database, and reads each one back with another tool. On route-4's routed
-database before its ECO, which differs from the final one only in the flavour
-of two delay cells on the scan_clk branch of ts_clk, every read-back passed.
+``make views``, the last step of ``make signoff``, writes the views into
+``build/flow/views/`` from the final database, and reads each one back with
+another tool. On release-1's final database every read-back passed.
 
 ================================================  ============================================
 File                                              Content and read-back
@@ -231,27 +232,28 @@ pulses one domain. The ten flops of the two controllers run on the raw fast
 clocks and are in no chain.
 
 The clock controllers were simulated on the routed netlist
-(``tests/clock_ctrl/run_netlist.sh``) with delays that OpenSTA wrote from
-route-2's database and sign-off parasitics, 400 patterns at each corner with
-the early and the late delays. Every capture gave exactly two pulses, as wide
-and as far apart as the free-running clock's, and no fast pulse came during
-shift. The widths are at each controller's mux output, which drives its
-tree root.
+(``tests/clock_ctrl/run_netlist.sh``, part of ``make signoff``) with delays
+that OpenSTA wrote from release-1's final database and sign-off parasitics,
+at each corner with the early and the late delays; each of the four runs
+passed its 1,218 items. Every capture gave exactly two pulses, as wide and as
+far apart as the free-running clock's, and no fast pulse came during shift.
+The widths are at each controller's mux output, which drives its tree root;
+each figure spans the early and the late run.
 
 ==========  ======  =================  =================  =====================  =========================
 Root        Corner  Narrowest high     Narrowest low      Insertion from the     Second pulse ends after
-                    (ps)               (ps)               clock port (ps)        the fall of scan_en (ns)
+                    (ps)               (ps)               clock port, rise (ps)  the fall of scan_en (ns)
 ==========  ======  =================  =================  =====================  =========================
-cw_root     SS      500.6              499.1              79.6 to 85.2           at most 6.91
-cw_root     FF      500.6              498.4              47.6 to 50.7           at most 6.33
-st_root     SS      628.1              619.1              108.3 to 118.6         at most 9.17
-st_root     FF      630.6              618.4              70.4 to 80.5           at most 8.30
+cw_root     SS      502.0              497.8              91.1 to 95.7           at most 6.89
+cw_root     FF      499.5              500.2              57.8 to 60.1           at most 6.43
+st_root     SS      629.1              620.6              126.1 to 131.3         at most 9.03
+st_root     FF      627.2              622.4              82.9 to 85.6           at most 8.35
 ==========  ======  =================  =================  =====================  =========================
 
 Icarus applies no conditional delay, so the second pulse of a capture, whose
 falling edge passes the clock gate after its enable has fallen, may be up to
 2.7 ps (st_clk) and 1.0 ps (cw_clk) narrower at SS than the table shows.
-The shift pulses at the roots are 5.010 to 5.021 ns wide.
+In shift, the high phase at cw_root and st_root is 5.004 to 5.009 ns.
 
 Timing exceptions
 -----------------
@@ -572,15 +574,13 @@ Run it with ``--write`` after you change either, and CI runs it with ``--check``
 What was not checked
 --------------------
 
-- Route-4 is signed off (SIGNOFF PASS) only with its ECO. Its worst hold is
-  +4.9 ps at FF, under the 10 ps margin that the flow repairs to, and clock
-  insertion is close to the 350 ps limit (cw_clk 347.2 ps in shift, st_clk
-  336.6 ps in func at SS).
-- ``make signoff`` took route-4 from a clean clone to its first sign-off run
-  as one command. The ECO that followed, and the sign-off runs on its result,
-  were run as scripted steps on a copy of that build.
-- The views were read back on route-4's database before its ECO. No view has
-  been read into a chip-level tool.
+- The worst hold slack is +4.9 ps at FF, under the 10 ps margin that the
+  flow repairs to. Flat timing of a chip that holds a block can read hold
+  inside the block a few ps worse than the block alone, so time hold flat
+  with the netlist and SPEF. Clock insertion is close to the 350 ps limit
+  (cw_clk 347.2 ps in shift, st_clk 336.6 ps in func at SS).
+- No view has been read into a chip-level tool other than the small top of
+  the LEF read-back.
 - The timing models carry no on-chip variation inside the block and read
   output hold on the longest path (*Hand-off views*).
 - The controller simulation runs no timing checks, because Icarus does not

@@ -79,6 +79,16 @@ runs. The sign-off runs of route-2 and route-3 are recorded below them.
      - 0
      - 0 router markers
      - 20,116 routed
+   * - release-1
+     - RTL of 539c6b8, release commit e96e3b5
+     - GDS with the ECO stage, SIGNOFF PASS, one ``make signoff``
+     - 131,005 (synthesis), 135,927 routed
+     - the same as route-4 (every stage database equal)
+     - the same as route-4
+     - the same as route-4
+     - 0
+     - 0 router markers
+     - 20,116 routed
 
 place-1: first synthesis and placement
 --------------------------------------
@@ -607,7 +617,7 @@ counts that they preset: the record FIFO's and the time unit's. Both were
 mended and now run in CI with the port lane's (``make unit-tests``).
 
 route-4: frozen RTL, shift data-pin exclusion, repairs on global routing
------------------------------------------------------------------------
+------------------------------------------------------------------------
 
 Route-4 takes the RTL of 539c6b8 (F14, F18) through the flow of b5a3ed2,
 built by ``make signoff NUM_CORES=8`` as one command from a clean clone. The
@@ -623,16 +633,16 @@ in the own checks, 243 minutes in all.
 The repairs, worst slack in ps as each session reports it (SS setup, FF
 hold, both corners loaded):
 
-=============================  ================  =================  ===========
-stage                          setup after       hold after         hold cells
-=============================  ================  =================  ===========
-tree, func, placement RC       +34.7             -3.0               6,202
-shift, placement RC            +629.9            +1.9               2,086
-capture, placement RC          +21.5             +9.6               591
-shift, global routing RC       +643.8            +10.0              131
-capture, global routing RC     +15.0 (from +2.4) +10.0              6
-func, global routing RC        met at 15         repaired           168
-=============================  ================  =================  ===========
+=============================  =================  =================  ===========
+stage                          setup after        hold after         hold cells
+=============================  =================  =================  ===========
+tree, func, placement RC       +34.7              -3.0               6,202
+shift, placement RC            +629.9             +1.9               2,086
+capture, placement RC          +21.5              +9.6               591
+shift, global routing RC       +643.8             +10.0              131
+capture, global routing RC     +15.0 (from +2.4)  +10.0              6
+func, global routing RC        met at 15          repaired           168
+=============================  =================  =================  ===========
 
 The shift stage took 6 minutes against route-3's 37, and placed 2,086
 buffers against 4,023, none of them on a D pin (``route-4_hold_buffers.txt``).
@@ -763,3 +773,61 @@ bench carries ebb5251's new stimuli), ended ``SIGNOFF PASS anhinga_dsm: 30
 passed`` in 47 minutes, record included (``route-4_final_signoff.txt``). Its
 mutant check caught 28 of 30 (control 19 of 20): the ``lane_epoch[0]``
 survivor is killed, and the three listed above remain.
+
+release-1: release 1.0 from one ``make signoff``
+------------------------------------------------
+
+Release-1 is the release run of commit e96e3b5, which adds the hand-off
+views to ``make signoff``. From a clean clone of that commit, cloned beside
+the lock folder with an empty build folder, ``make signoff NUM_CORES=8`` ran
+as one command: synthesis to GDS with the ECO stage, the sign-off run, every
+own check and the views. ``release-1_stage_times.txt`` has each stage's wall
+time: 159 minutes from synthesis to GDS (88 of them in detailed routing), 58
+in the sign-off run, 29 in the own checks and 24 in the views, 269 in all. The ``--release`` run below started when the own
+checks did, so the two shared the machine for their last part.
+
+Every stage database from the floorplan to detailed routing, and the final
+database after the ECO stage, is byte for byte the one of route-4 and its
+scripted ECO (MD5 compared; the synthesized netlist differs only in its
+header). The ECO stage swapped ``scan_balance_ts_0_0`` and ``_0_1`` to
+BUFx2_ASAP7_75t_SL as ``ECO_SWAP_CELLS`` names them, so F23 is met: the
+signed-off layout comes from one command. Route-4's path reports, pictures
+and hold buffer counts therefore stand for release-1 too.
+
+The sign-off run (``release-1_signoff.txt``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        63 of 63 items passed, 1358 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS anhinga_dsm: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    figures: ... cell_area_um2=20116 wire_length_um=8.4023e+05 power_mw=103.73 period_ns=1 setup_slack_ns=0.041311 hold_slack_ns=0.004928 ...
+
+The mutant check caught 28 of 30 (control 19 of 20), with the three
+survivors listed under route-4. Every own check passed on the final
+database: reset_x, the unit tests, the scan shift cases (each bad case
+caught) and the scan shift simulation of all 16 chains, the SLVT share, the
+constraint check, the floorplan and chain check, the clock tree check in
+every mode at SS and FF (``release-1_clock_tree.txt``: cw_clk 312.7 ps in
+func and 347.2 ps in shift, st_clk 336.6 ps in func, at SS), the shift
+exclusion check, both clock controller simulations (four netlist runs of
+1,218 items each) and the exceptions tables.
+
+``make views`` then wrote every view from the final database and read each
+back (``release-1_views.txt``): the GDS in KLayout (209 cells under the top,
+the L outline), the LEF placed in a small top in OpenROAD, both netlists in
+Yosys (135,927 known cells), each corner's SPEF against the netlist in
+OpenSTA (0 partly annotated nets; the 258 unannotated drivers have no load),
+the timing models against the block's own port timing
+(``release-1_view_ports.md``, the same figures as route-4's) and each mode's
+SDC view against the flow's constraints (1,254 slacks within 0.5 ps).
+
+The release run, ``signoff run signoff/anhinga_dsm.toml --release --out
+build/signoff/release -j 8`` on the same build, started with the own checks
+and ended in 54 minutes (``release-1_release_signoff.txt``)::
+
+    SIGNOFF PASS anhinga_dsm: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures equal the sign-off run's and the README's targets table, so the
+README was not corrected. CI on a clean clone of e96e3b5 with an empty HOME
+(CI_CORES = 4, beside the run's synthesis and placement): 6 passed, 0
+failed, 1,163 s.

@@ -10,90 +10,87 @@ host's 128-bit streams. A time unit at 204.8 MHz keeps DOCSIS extended time
 from PLC timestamp messages. The block is one flat level, `anhinga_dsm`, on
 ASAP7, with an L-shaped outline around the PHY's decoder output stage.
 
-![Placed cells of run route-4, coloured by unit](runs/anhinga_dsm_place.png)
+![Placed cells of run route-4, the placement that release-1 rebuilt unchanged, coloured by unit](runs/anhinga_dsm_place.png)
 
 The design is **signed off: SIGNOFF PASS** for `anhinga_dsm` in func, shift
-and capture at SS, TT and FF, on run route-4 with its ECO. Route-4 took the
-RTL of commit 539c6b8 through `make signoff` from a clean clone of commit
-b5a3ed2, which ended SIGNOFF FAIL on one shift hold path (-4.1 ps at SS) and
-on the record of figures. The ECO of commit 9f5d00b swaps two scan_clk delay
-cells to their SLVT flavour, with every wire kept, and its sign-off run from a
-clean clone of 9f5d00b ended `SIGNOFF PASS anhinga_dsm: 29 passed` and wrote
-`runs/signoff.csv`. A second run on the same database from a clean clone of
-commit 607125b ended `SIGNOFF PASS anhinga_dsm: 30 passed`, record included. The ECO was run as scripted steps on a copy of route-4's
-build, not inside one `make signoff`; the settings that reproduce it are in
-`flow/config.mk` (runs/README.rst has the record). **RTL freeze** is at commit
-539c6b8; a later RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+and capture at SS, TT and FF, and **release 1.0 is commit e96e3b5**
+(doc/release.rst). Run release-1 built it from a clean clone of that commit
+with `make signoff NUM_CORES=8` as one command: synthesis to GDS with the ECO
+stage in 159 minutes, then the sign-off run, which ended `SIGNOFF PASS
+anhinga_dsm: 30 passed` with lock and record included, then every own check
+and the hand-off views, which all passed. `signoff run signoff/anhinga_dsm.toml
+--release` on the same build then ended `SIGNOFF PASS anhinga_dsm: 30 passed` with the release bars
+applied, in 54 minutes. The whole `make signoff` took 269 minutes. The final database
+is the same, byte for byte, as route-4's after its ECO (runs/README.rst).
+**RTL freeze** is at commit 539c6b8; a later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures come from run route-4 (runs/README.rst): the RTL of commit 539c6b8,
-the flow of commit b5a3ed2 and the ECO of commit 9f5d00b. Sign-off figures
-are from the sign-off run after the ECO; own-check figures use the
-parasitics of route-4's sign-off runs, on the database before the ECO where
-the table says so (the ECO touches only two delay cells of scan_clk's ts
-branch).
+Figures come from run release-1 (runs/README.rst): `make signoff` from a clean
+clone of commit e96e3b5, with the RTL of commit 539c6b8. Its final database is
+byte for byte route-4's after the ECO, so the hold buffer count of route-4
+stands for it.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup in every mode and corner | slack at least 0 | +41.3 ps (func and capture, SS) | route-4 sign-off |
-| hold, 10 ps uncertainty | slack at least 0, SS and FF | +4.9 ps (FF, every mode); shift at SS +13.9 ps after the ECO, -4.1 ps before it | route-4 sign-off |
-| slew, capacitance | 0.32 ns, Liberty | met, every port meets a buffer | route-4 sign-off |
-| gate-level simulation | every run on both netlists | passes, 24 of 24, random and all-ones starts | route-4 sign-off |
-| RTL against final netlist | equal | passes (random comparison and proof) | route-4 sign-off |
-| cw_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 38.0 / 312.7 ps func and capture; 38.0 / 347.2 ps in shift | route-4 before the ECO, own check |
-| st_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 54.3 / 336.6 ps func and capture | route-4 before the ECO, own check |
-| clock pin slew at TT | 60 ps | 58.7 ps | route-4 sign-off |
-| utilization over the L | 52% at the floorplan | 52.2% of 61,373 um2 | route-4, own check |
-| outline | L, notch 0.45 S, die area at most 78,546 um2 | S = 280.26 um, N = 126.36 um, bounding box 78,546 um2 | route-4 sign-off |
-| routing | M1 to M7, no violation | 0 overflow, 0 markers, 0 shorts, 0 opens | route-4 sign-off |
-| DRC | no class beyond a stock block's | clean | route-4 sign-off |
-| LVS | clean | clean (traced; the kit has no LVS deck) | route-4 sign-off |
-| power | workload | 103.7 mW | route-4 sign-off |
-| static IR drop per rail | 3% | VDD 0.83%, VSS 0.86% | route-4 sign-off |
-| scan | 16 chains, per domain, balanced | cw 10 x 1,701-1,702, st 5 x 1,534-1,535, ts 1 x 341; shift simulation passes | route-4, own check |
-| size | about 130,000 cells | 131,005 cells at synthesis, 135,927 routed | route-4 |
-| hold buffers | none set | 9,184 (669.5 um2), none in shift on a D pin | route-4, make hold-report |
-| records lost at full line rate | 0 | 0 | bench, workload run |
-| records per st_clk cycle | at least 0.30 | 0.311 | bench, workload run |
-| coverage | 90% of lines and branches | 99.6% / 99.1% | route-4 sign-off |
-| mutants | 85% of all, 70% of control | 28 of 30, control 19 of 20 (bench of ebb5251) | route-4 second sign-off run |
+| setup in every mode and corner | slack at least 0 | +41.3 ps (func and capture, SS) | release-1 sign-off |
+| hold, 10 ps uncertainty | slack at least 0, SS and FF | +4.9 ps (FF, every mode); shift at SS +13.9 ps | release-1 sign-off |
+| slew, capacitance | 0.32 ns, Liberty | met, every port meets a buffer | release-1 sign-off |
+| gate-level simulation | every run on both netlists | passes, 24 of 24, random and all-ones starts | release-1 sign-off |
+| RTL against final netlist | equal | passes (random comparison and proof) | release-1 sign-off |
+| cw_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 38.0 / 312.7 ps func and capture; 38.0 / 347.2 ps in shift | release-1, own check |
+| st_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 54.3 / 336.6 ps func and capture; 54.3 / 318.1 ps in shift | release-1, own check |
+| clock pin slew at TT | 60 ps | 58.7 ps | release-1 sign-off |
+| utilization over the L | 52% at the floorplan | 52.2% of 61,373 um2 | release-1, own check |
+| outline | L, notch 0.45 S, die area at most 78,546 um2 | S = 280.26 um, N = 126.36 um, bounding box 78,546 um2 | release-1 sign-off |
+| routing | M1 to M7, no violation | 0 overflow, 0 markers, 0 shorts, 0 opens | release-1 sign-off |
+| DRC | no class beyond a stock block's | clean | release-1 sign-off |
+| LVS | clean | clean (traced; the kit has no LVS deck) | release-1 sign-off |
+| power | workload | 103.7 mW | release-1 sign-off |
+| static IR drop per rail | 3% | VDD 0.83%, VSS 0.86% | release-1 sign-off |
+| scan | 16 chains, per domain, balanced | cw 10 x 1,701-1,702, st 5 x 1,534-1,535, ts 1 x 341; shift simulation passes | release-1, own check |
+| size | about 130,000 cells | 131,005 cells at synthesis, 135,927 routed | release-1 |
+| hold buffers | none set | 9,184 (669.5 um2), none in shift on a D pin | route-4, make hold-report (same database) |
+| records lost at full line rate | 0 | 0 | release-1 sign-off, workload run |
+| records per st_clk cycle | at least 0.30 | 0.311 | release-1 sign-off, workload run |
+| coverage | 90% of lines and branches | 99.6% / 99.1% | release-1 sign-off |
+| mutants | 85% of all, 70% of control | 28 of 30, control 19 of 20 | release-1 sign-off |
 
 ## What is closed and what is open
 
 Closed:
 
-- Sign-off of route-4 with its ECO: every check of the sign-off command
-  passes; frozen, antenna, rebuilt and levels do not apply, and record does
-  not apply in the run that wrote the figures.
+- Release 1.0 (doc/release.rst): `make signoff` from a clean clone of
+  e96e3b5 ran as one command through the ECO stage to SIGNOFF PASS, with lock
+  and record passing, every own check passing and every view read back;
+  `signoff run --release` on its build ended SIGNOFF PASS, 30 passed.
 - Route-3's misses: setup (the lane's emission decision and the bins forward
   select, F14), shift hold at the crossings' D pins (F15), slew (F17) and the
-  RTL comparison (merged RTL registers, F18).
-- Own checks: reset_x, unit tests, scan shift through all 16 chains, the
-  floorplan and chain check, the constraint check, the shift exclusion check,
-  the clock tree check in every mode at SS and FF, both clock controller
-  simulations, the exceptions tables. The first five ran on the database
-  after the ECO too.
-- `make views` on route-4 before the ECO: every view read back by another
-  tool.
+  RTL comparison (merged RTL registers, F18), and one command from a clean
+  clone to the signed-off layout (F23).
+- Own checks, all on release-1's final database: reset_x, unit tests, scan
+  shift cases and scan shift through all 16 chains, the floorplan and chain
+  check, the constraint check, the shift exclusion check, the clock tree
+  check in every mode at SS and FF, both clock controller simulations, the
+  exceptions tables.
+- `make views` on release-1's final database: every view read back by
+  another tool.
 
-Open:
+Open (doc/release.rst lists each with its cause):
 
 - F21: cw_clk insertion in shift is 347.2 ps and st_clk's in func 336.6 ps,
-  against 350 ps, so the next layout change can tip them.
+  against 350 ps, so the next layout change can tip them. The cause is
+  traced (design review), and the fixes need a run from the floorplan.
+- Worst hold is +4.9 ps at FF, under the flow's 10 ps aim.
 - F16: the routed ECO works on one net, but on route-4 its GDS lacked 14 wire
-  pieces of the database, so it is off; the ECO that closed route-4 swaps
-  cells only.
-- `make signoff` as one command ended before the ECO; the ECO's settings are
-  committed, but the whole chain has not been run as one command since.
+  pieces of the database, so it is off; the ECO stage swaps cells only.
 - Mutant survivors: `in_tkeep[5]` in the reach term of remainder 4, which no
-  contiguous tkeep reaches; a FIFO acknowledge synchronizer stuck at 1 and
-  the codeword state's reset, which need resets shorter than the minimum.
+  contiguous tkeep reaches; the codeword state's reset, which needs a reset
+  shorter than the minimum; a FIFO acknowledge synchronizer stuck at 1, for
+  which no test was written.
 - The timing models carry no on-chip variation inside the block and read
   output hold on the longest path (doc/integration.rst).
-- Release 1.0 is not stated: the release run from a clean clone has not been
-  made.
 
 ## Building and testing
 
@@ -135,10 +132,10 @@ views and reads each back (`make views`, listed in the integration notes):
 | `scripts/path_reports.tcl` | `make path-reports` | full path reports of each clock's worst setup and hold path, each mode, SS and FF |
 
 Each of them has been seen to fail on a bad input (runs/README.rst says how).
-On route-4, `make signoff NUM_CORES=8` ran from a clean clone as one
-command in 243 minutes (synthesis to GDS in 160), and wrote each stage's start
-to `build/flow/stage_times.log` (`scripts/stage_times.py` prints the wall
-times).
+On release-1, `make signoff NUM_CORES=8` ran from a clean clone as one
+command in 269 minutes (synthesis to GDS in 159), and wrote each stage's
+start to `build/flow/stage_times.log` (`scripts/stage_times.py` prints the wall
+times; runs/release-1_stage_times.txt).
 The block has one level, so its flat timing is the sign-off command's own
 timing; no separate flat timing run exists.
 
@@ -167,6 +164,7 @@ committed files.
 - `doc/interface.rst`: ports, registers, commands and answers
 - `doc/design_review.rst`: faults found in the plan and their fixes
 - `doc/integration.rst`: notes for chip integration
+- `doc/release.rst`: release 1.0, its run, figures and open items
 - `runs/README.rst`: the table of runs and a record of each run that decided
   something
 - `signoff/pending`: every open sign-off item with its figure
