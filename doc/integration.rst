@@ -124,9 +124,9 @@ Ports                                         Clock      Input delay  Output del
 The 400 ps of the PHY ports assume that its output stage sits in the notch
 next to the pins. ``scan_mode`` is static, the pulse selects are held through
 a pattern, and the resets are asynchronous. In shift and capture the PHY and host ports are
-timed on scan_clk with the same budgets. On route-4, setup is met in every mode
-at every corner (+41.3 ps at SS), and hold in every mode once the ECO has
-clocked the ts chain earlier in shift.
+timed on scan_clk with the same budgets. On release-1, setup is met in every mode
+at every corner (+41.3 ps at SS), and hold in every mode, with the ECO stage
+clocking the ts chain earlier in shift.
 
 Power
 -----
@@ -140,7 +140,7 @@ each row. The drop is counted from the crossings of those rows with the M7
 straps of the same net, 266 on each rail.
 
 =======================================  ==============  =====================
-Figure                                   Limit           route-4 sign-off
+Figure                                   Limit           release-1 sign-off
 =======================================  ==============  =====================
 power at the workload, func, TT          none            103.7 mW
 static drop on VDD from the feed points  3% (21 mV)      0.83% (5.8 mV)
@@ -188,7 +188,7 @@ agree within 0.4 ps without derates, but they carry no on-chip variation
 inside the block, so input checks read up to 34 ps optimistic at SS and 19 ps
 at FF. Each clock-to-output arc holds the longest path, so output hold reads
 up to 245 ps optimistic at SS. Time hold at the host outputs with the netlist
-and SPEF, not with the models (``runs/route-4_view_ports.md`` has the table).
+and SPEF, not with the models (``runs/release-1_view_ports.md`` has the table).
 The port delays of the SDC views keep their reference pin, a register of the
 block whose clock arrival follows the corner. The flow also writes
 ``scan_chains.tsv`` beside the final netlist, with the order of every chain
