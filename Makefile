@@ -384,11 +384,12 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Hand-off views
-# The abstract and the netlists come from one session, and each corner's
-# timing model and parasitics from a session of its own. The GDS is the flow's
-# with the SRAM abstracts filled in. Each mode's constraints are evaluated on
-# the routed database and written out by the tool, so that they read without
-# this machine's files. Each view is then read back by another tool.
+# The abstract and the netlists come from one session, and each corner's max
+# and min timing models and parasitics from a session of its own. The GDS is
+# the flow's with the SRAM abstracts filled in. Each mode's constraints are
+# evaluated on the routed database and written out by the tool, so that they
+# read without this machine's files. Each view is then read back by another
+# tool.
 # VIEW_ODB and VIEW_GDS name the routed database and its GDS.
 VIEWS    ?= $(BUILD)/views
 VIEW_ODB ?= $(RESULTS)/6_final.odb
@@ -398,8 +399,15 @@ view_corner_SS := slow
 view_corner_FF := fast
 VIEW_MODES := func shift capture
 VIEW_SDC_FILES := $(addprefix $(VIEWS)/,$(addsuffix .sdc,$(VIEW_MODES)))
-VIEW_CHECKS := gds lef netlist $(foreach corner,$(VIEW_CORNERS),spef_$(corner) ports_$(corner)) ports \
+VIEW_CHECKS := gds lef netlist $(foreach corner,$(VIEW_CORNERS),spef_$(corner) ports_block_$(corner)) \
 	$(addprefix sdc_,$(VIEW_MODES))
+
+# The port read-back times the Liberty views in VIEW_MODEL_DIR and writes its
+# reports into VIEW_PORTS, so that other models can be timed against the same
+# block reports.
+VIEW_MODEL_DIR ?= $(VIEWS)
+VIEW_PORTS     ?= $(VIEWS)/checks
+VIEW_PORT_CHECKS := $(addprefix $(VIEW_PORTS)/,$(addsuffix .log,$(addprefix ports_,$(VIEW_CORNERS)) ports))
 
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 SRAM_LEFS := $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef
@@ -412,7 +420,7 @@ view_libs = $(foreach vt,$(VTS),$(addprefix $(KIT_LIB)/asap7sc7p5t_,AO_$(vt)_$(1
 	$(BUILD)/lib/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram_256x64.lib
 
 # The models may read a port at most this many ps better than the block does.
-VIEW_TOLERANCE ?= 5
+VIEW_TOLERANCE ?= 1
 
 # Log a check and keep its log only when it passes: $(call view_check,COMMAND)
 view_check = mkdir -p $(@D); { ( $(1) ) 2>&1; echo $$? > $@.status; } | tee $@.tmp; \
@@ -420,8 +428,9 @@ view_check = mkdir -p $(@D); { ( $(1) ) 2>&1; echo $$? > $@.status; } | tee $@.t
 
 .PHONY: views
 views: $(VIEWS)/anhinga_dsm.gds $(VIEWS)/anhinga_dsm.lef $(VIEWS)/anhinga_dsm.v $(VIEWS)/anhinga_dsm.pg.v $(VIEW_SDC_FILES) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/anhinga_dsm_$(corner).lib $(VIEWS)/anhinga_dsm_$(corner).spef) \
-	$(addprefix $(VIEWS)/checks/,$(addsuffix .log,$(VIEW_CHECKS)))
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/anhinga_dsm_$(corner)_max.lib $(VIEWS)/anhinga_dsm_$(corner)_min.lib \
+	  $(VIEWS)/anhinga_dsm_$(corner).spef) \
+	$(addprefix $(VIEWS)/checks/,$(addsuffix .log,$(VIEW_CHECKS))) $(VIEW_PORT_CHECKS)
 
 # Writers
 $(VIEWS)/anhinga_dsm.gds: $(VIEW_GDS) scripts/views_gds.py
@@ -432,7 +441,8 @@ $(VIEWS)/anhinga_dsm.gds: $(VIEW_GDS) scripts/views_gds.py
 $(VIEWS)/anhinga_dsm.lef $(VIEWS)/anhinga_dsm.v $(VIEWS)/anhinga_dsm.pg.v &: $(VIEW_ODB) flow/views.tcl $(SEQ_LIBS)
 	$(call stage,flow/views.tcl,6_views_abstract) VIEW_DIR=$(abspath $(VIEWS)) VIEW_ODB=$(abspath $(VIEW_ODB)) VIEW_CORNER=
 
-$(VIEWS)/anhinga_dsm_%.lib $(VIEWS)/anhinga_dsm_%.spef &: $(VIEW_ODB) flow/views.tcl $(SDC_FILES) $(SEQ_LIBS)
+$(VIEWS)/anhinga_dsm_%_max.lib $(VIEWS)/anhinga_dsm_%_min.lib $(VIEWS)/anhinga_dsm_%.spef &: $(VIEW_ODB) flow/views.tcl \
+	  flow/views_model.tcl $(SDC_FILES) $(SEQ_LIBS)
 	$(call stage,flow/views.tcl,6_views_$*) VIEW_DIR=$(abspath $(VIEWS)) VIEW_ODB=$(abspath $(VIEW_ODB)) \
 	  VIEW_CORNER=$(view_corner_$*)
 
@@ -477,15 +487,22 @@ $(VIEWS)/checks/sdc_%.log: $(VIEWS)/%.sdc $(VIEWS)/anhinga_dsm.v $(VIEWS)/anhing
 	  VIEW_ROLE=view VIEW_SDC=$< VIEW_FLOW_REPORT=$(VIEWS)/checks/sdc_flow_$*.txt $(view_sdc_session))
 
 # Port timing of each model against the block
-$(VIEWS)/checks/ports_%.log: $(VIEWS)/anhinga_dsm_%.lib $(VIEWS)/anhinga_dsm_%.spef $(VIEWS)/anhinga_dsm.v $(VIEWS)/views_top.v \
-	  scripts/views_port_timing.tcl $(SDC_FILES) $(SEQ_LIBS)
-	$(call view_check,VIEW_ROLE=block VIEW_CORNER_NAME=$* VIEW_LIBS="$(call view_libs,$*)" VIEW_NETLIST=$(VIEWS)/anhinga_dsm.v \
-	  VIEW_BLOCK=anhinga_dsm VIEW_SPEF=$(VIEWS)/anhinga_dsm_$*.spef VIEW_SDC=flow/constraints/func.sdc \
-	  VIEW_REPORT=$(VIEWS)/checks/ports_block_$*.tsv sta -no_splash -threads $(NUM_CORES) -exit scripts/views_port_timing.tcl && \
-	  VIEW_ROLE=model VIEW_CORNER_NAME=$* VIEW_LIBS=$< VIEW_TOP_V=$(VIEWS)/views_top.v \
-	  VIEW_BLOCK_REPORT=$(VIEWS)/checks/ports_block_$*.tsv VIEW_REPORT=$(VIEWS)/checks/ports_model_$*.tsv \
+# The block is timed on the final database, and the model in a test top that
+# reads the max and the min library of the corner.
+$(VIEWS)/checks/ports_block_%.log: $(VIEW_ODB) $(VIEWS)/anhinga_dsm_%.spef scripts/views_port_timing.tcl $(SDC_FILES) \
+	  $(SEQ_LIBS)
+	$(call view_check,VIEW_ROLE=block VIEW_CORNER_NAME=$* VIEW_LIBS="$(call view_libs,$*)" VIEW_ODB=$(VIEW_ODB) \
+	  VIEW_SPEF=$(VIEWS)/anhinga_dsm_$*.spef VIEW_SDC=flow/constraints/func.sdc VIEW_REPORT=$(VIEWS)/checks/ports_block_$*.tsv \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/views_port_timing.tcl)
+
+$(VIEW_PORTS)/ports_%.log: $(VIEW_MODEL_DIR)/anhinga_dsm_%_max.lib $(VIEW_MODEL_DIR)/anhinga_dsm_%_min.lib \
+	  $(VIEWS)/views_top.v $(VIEWS)/checks/ports_block_%.log scripts/views_port_timing.tcl
+	$(call view_check,VIEW_ROLE=model VIEW_CORNER_NAME=$* VIEW_MAX_LIB=$(VIEW_MODEL_DIR)/anhinga_dsm_$*_max.lib \
+	  VIEW_MIN_LIB=$(VIEW_MODEL_DIR)/anhinga_dsm_$*_min.lib VIEW_TOP_V=$(VIEWS)/views_top.v \
+	  VIEW_BLOCK_REPORT=$(VIEWS)/checks/ports_block_$*.tsv VIEW_REPORT=$(VIEW_PORTS)/ports_model_$*.tsv \
 	  sta -no_splash -exit scripts/views_port_timing.tcl)
 
-$(VIEWS)/checks/ports.log: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/checks/ports_$(corner).log) scripts/views_compare.py
-	$(call view_check,python3 scripts/views_compare.py --tolerance $(VIEW_TOLERANCE) --out $(VIEWS)/checks/ports.md \
-	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEWS)/checks/ports_block_$(corner).tsv $(VIEWS)/checks/ports_model_$(corner).tsv))
+$(VIEW_PORTS)/ports.log: $(foreach corner,$(VIEW_CORNERS),$(VIEW_PORTS)/ports_$(corner).log) scripts/views_compare.py
+	$(call view_check,python3 scripts/views_compare.py --tolerance $(VIEW_TOLERANCE) --out $(VIEW_PORTS)/ports.md \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEWS)/checks/ports_block_$(corner).tsv \
+	  $(VIEW_PORTS)/ports_model_$(corner).tsv))

@@ -360,3 +360,37 @@ stays open in ``signoff/pending`` with its figure.
      - The bench helpers, pin_band's walks and the mode sessions' loading
        are factored.
      - commit 95e4b26
+   * - F25
+     - Release-1's timing models read host-output hold up to 245.4 ps
+       optimistic at SS, since each clock-to-output arc held the longest
+       path, and the PHY and host input checks up to 34.0 ps, since the arcs
+       carried none of the block's OCV. The port comparison printed these as
+       not judged and passed.
+     - Each corner gets a max and a min library, measured on the derated
+       block, with the shortest clock-to-output paths in the min library.
+       The port comparison times the models with no derate of their own and
+       fails on any port that reads more than 1 ps optimistic. Release-1's
+       models fail it on 13 items.
+     - make views on release-1's final database: every PHY and host port
+       within 0.2 ps
+   * - F27
+     - Survivor 15 of the mutant check, lane 3's record FIFO with its write
+       side's acknowledge synchronizer stuck at 1, had no test. It was
+       thought to show when the read side's flush request ends within about
+       6 ns of the write side's reset.
+     - +test=reset_sweep moves each edge of cw_rst_n from 3 ns before to
+       12 ns after the release of st_rst_n in 0.25 ns steps (122 steps) and
+       checks every lane's counters and records exactly. A scratch FIFO
+       whose flush leaves the read pointer set fails it. The mutant passes
+       it: the acknowledge is high whenever the read side reads it, unless
+       st_rst_n is held low for less than about 5 ns. A side-by-side
+       simulation of the correct and the mutant FIFO (not kept) found no
+       difference under legal resets and a difference for every st_rst_n
+       pulse up to 5.0 ns, below the 50 ns minimum, so the survivor stays.
+     - commit 050fbbd; gatesim passes on release-1's netlists; mutants 28 of
+       30, survivor 15 listed
+   * - F28
+     - ``rtl/port_lane.sv.orig``, an older port lane, had stood beside the
+       RTL since the RTL freeze commit.
+     - It is removed. design.json and no script named it.
+     - commit e502b88

@@ -173,22 +173,61 @@ File                                              Content and read-back
                                                   finds all 625 pins on their edges
 ``anhinga_dsm.v``, ``anhinga_dsm.pg.v``           final netlist without and with supplies;
                                                   Yosys reads both with no unknown cell
-``anhinga_dsm_SS.lib``, ``anhinga_dsm_FF.lib``    timing model of the routed block per corner,
-                                                  each written in a session of its own from the
-                                                  functional constraints
+``anhinga_dsm_SS_max.lib``                        timing model of the routed block at SS for
+                                                  late analysis, with the block's OCV in its
+                                                  arcs; each corner's pair is written in a
+                                                  session of its own from the functional
+                                                  constraints
+``anhinga_dsm_SS_min.lib``                        the same for early analysis
+``anhinga_dsm_FF_max.lib``                        the same at FF for late analysis
+``anhinga_dsm_FF_min.lib``                        the same at FF for early analysis
 ``anhinga_dsm_SS.spef``, ``anhinga_dsm_FF.spef``  parasitics; every net with a load is annotated
 ``func.sdc``, ``shift.sdc``, ``capture.sdc``      each mode's constraints as the timer resolves
                                                   them, with no file sourced; their slacks equal
                                                   the flow's within 0.5 ps at every port
 ================================================  ============================================
 
-The timing models leave out the ports' driving cell, so your own drivers time
-the inputs. Against the block's own timing, with the same parasitics, they
-agree within 0.4 ps without derates, but they carry no on-chip variation
-inside the block, so input checks read up to 34 ps optimistic at SS and 19 ps
-at FF. Each clock-to-output arc holds the longest path, so output hold reads
-up to 245 ps optimistic at SS. Time hold at the host outputs with the netlist
-and SPEF, not with the models (``runs/release-1_view_ports.md`` has the table).
+Read the two timing models of a corner together, the max library for late
+analysis and the min library for early analysis. Both hold the cell
+``anhinga_dsm`` with the same pins and arcs. In OpenSTA, for SS:
+
+.. code-block:: tcl
+
+   read_liberty -max anhinga_dsm_SS_max.lib
+   read_liberty -min anhinga_dsm_SS_min.lib
+
+Read FF's pair in the same way, in a session of its own. The arcs carry the
+block's on-chip variation, 5% on its cells and nets and 10% on the SRAM
+macros. Each setup constraint comes from the longest path behind the input,
+with the late derate on the data and the early derate on the capturing
+clock, and each hold constraint from the shortest path with the opposite
+derates. The max library's clock-to-output arcs come from the longest path to
+each output with the late derate, and the min library's from the shortest
+path with the early derate. The two libraries have the same setup and hold
+constraints and the same clock tree path arcs, and differ only in the
+clock-to-output arcs. Do not derate the block again: where your level sets a
+derate for all cells, set the block's instance back to 1.0 with
+``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0``.
+
+The clock tree path arcs give the clock's latency from each clock pin to the
+block's registers. ``max_clock_tree_path`` is the latest, with the late
+derate, and ``min_clock_tree_path`` the earliest, with the early derate
+(302.6 ps and 31.7 ps for cw_clk at SS). OpenSTA uses them in no check,
+because every constraint and clock-to-output arc already counts the tree
+inside the block, and they serve your clock tree builder and latency reports.
+The earliest arrivals are at the clock controllers' own flops beside the tree
+roots, so balance your tree to the mean arrival at the port registers
+(*Clocks and resets*), not to these arcs.
+
+The models leave out the ports' driving cell, so your own drivers time the
+inputs. Each clock-to-output table was measured on the block at every load of
+its axis, which counts the output's net inside the block (the pin's
+capacitance in the model) as part of the load. On release-1's final
+database, against the block's own timing with the same parasitics and
+derates, the PHY and host ports agree within 0.2 ps in setup and hold at both
+corners (``runs/f25_view_ports.md`` has the table). The resets read 10 to 26
+ps and ``scan_out`` 128 to 306 ps pessimistic, because the block bounds them
+without clock latency and a Liberty arc always counts it.
 The port delays of the SDC views keep their reference pin, a register of the
 block whose clock arrival follows the corner. The flow also writes
 ``scan_chains.tsv`` beside the final netlist, with the order of every chain
@@ -579,10 +618,13 @@ What was not checked
   inside the block a few ps worse than the block alone, so time hold flat
   with the netlist and SPEF. Clock insertion is close to the 350 ps limit
   (cw_clk 347.2 ps in shift, st_clk 336.6 ps in func at SS).
-- No view has been read into a chip-level tool other than the small top of
-  the LEF read-back.
-- The timing models carry no on-chip variation inside the block and read
-  output hold on the longest path (*Hand-off views*).
+- No view has been read into a chip-level tool other than the small tops of
+  the LEF and timing model read-backs.
+- The timing models were compared with the block only at the 5 fF output
+  load of the functional constraints. At the largest loads of their axes the
+  measured clock-to-output tables read up to 20 ps more delay than
+  write_timing_model's estimate, because they count the resistance of the
+  block's output wire.
 - The controller simulation runs no timing checks, because Icarus does not
   support them, so setup and hold at the controllers' flops and clock gates
   rest on the sign-off timing. The kit has Verilog models only for its RVT

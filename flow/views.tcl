@@ -1,6 +1,6 @@
 # Hand-off views
 
-# VIEW_CORNER names the corner whose timing model and parasitics the session
+# VIEW_CORNER names the corner whose timing models and parasitics the session
 # writes. Without it the session writes the abstract and the two netlists.
 # VIEW_ODB names the database, the routed one unless given.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -49,13 +49,27 @@ if {$view_corner ne ""} {
   log_cmd write_spef $view_dir/${design}_$suffix.spef
   log_cmd read_spef $view_dir/${design}_$suffix.spef
 
-  # Write the timing model
-  # The model is written ahead of any report, because a timing update between
-  # read_spef and write_timing_model leaves the OCV derates in the model's arcs.
+  # Write the stock timing model
+  # write_timing_model leaves the OCV derates out of every arc, whatever comes
+  # before it, and gives each output only its longest clock-to-output path.
+  # Its library is kept beside the checks, as the arcs and the reference that
+  # views_model.tcl works from. It is written ahead of any report, because a
+  # timing update after read_spef keeps each output net's reduced model with
+  # the SDC's 5 fF load, which write_timing_model then counts twice (10 to 15
+  # ps more on every clock-to-output arc at SS).
+  file mkdir $view_dir/checks
+  set view_stock $view_dir/checks/${design}_${suffix}_stock.lib
   log_cmd write_timing_model -scene $view_corner -library_name ${design}_$suffix \
-    -cell_name $design $view_dir/${design}_$suffix.lib
+    -cell_name $design $view_stock
   report_worst_slack -max
   report_worst_slack -min
+
+  # Write the max and the min library
+  set view_spef $view_dir/${design}_$suffix.spef
+  set view_output_spef $view_dir/checks/${design}_${suffix}_outputs.spef
+  set view_max $view_dir/${design}_${suffix}_max.lib
+  set view_min $view_dir/${design}_${suffix}_min.lib
+  source $::env(BLOCK_ROOT)/flow/views_model.tcl
   exit
 }
 

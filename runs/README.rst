@@ -831,3 +831,63 @@ Its figures equal the sign-off run's and the README's targets table, so the
 README was not corrected. CI on a clean clone of e96e3b5 with an empty HOME
 (CI_CORES = 4, beside the run's synthesis and placement): 6 passed, 0
 failed, 1,163 s.
+
+F25: timing models for late and early analysis
+----------------------------------------------
+
+Release-1's timing models read host-output hold up to 245.4 ps optimistic at
+SS and 170.6 ps at FF, and the PHY and host input checks up to 34.0 ps and
+19.4 ps optimistic (``release-1_view_ports.md``). write_timing_model leaves
+every OCV derate out of its arcs, whatever runs before it: written in a fresh
+session, after a timing update or after ``unset_timing_derate``, its setup,
+hold and clock tree arcs were the same to 0.01 ps. A timing update between
+``read_spef`` and write_timing_model changes only the clock-to-output arcs,
+by +9.8 to +14.8 ps at SS, because OpenSTA keeps each output net's reduced
+model with the SDC's 5 fF and misses the later change of load, so the model
+counts the load twice. Each clock-to-output arc also holds only the longest
+path.
+
+Each corner's session now keeps write_timing_model's library as the stock
+one, measures every arc again on the derated block and writes a max and a
+min library with the stock library's arcs (``flow/views_model.tcl``). The
+setup and hold constraints come from the path ends of each input, the
+clock-to-output tables from the latest and the earliest arrival and slew at
+each output at every load of the table's axis, and the clock tree arcs from
+the register clock pins. Measured again without derates, the method gives
+write_timing_model's setup, hold and clock tree arcs within 0.01 ps. Its
+clock-to-output delays agree within 0.5 ps at the first point of each axis
+and 1.6 ps at 5.76 fF, and read up to 19.6 ps more at 92 and 184 fF (100 ps
+more slew), where the measurement counts the resistance of the block's output
+wire and write_timing_model's lumped estimate leaves it out.
+
+The port read-back now times the block on the final database with the views'
+SPEF and the functional SDC, and the models in a test top that reads the max
+and the min library of the corner and sets no derate. It fails on any port
+that a model reads more than 1 ps optimistic. The column of errors without
+derates is gone: the models' arcs hold the block's derates, so timing them
+without derates would compare nothing that a chip team reads. Read back
+against the same block reports, release-1's models fail 13 items
+(``f25_old_models_fail.txt``, each read as both the max and the min library)
+and the new ones pass (``f25_view_ports.md``). The largest optimism, in ps:
+
+=====================  ====================  ====================
+Port group and check   release-1, SS / FF    max and min, SS / FF
+=====================  ====================  ====================
+PHY inputs, setup      34.0 / 19.4           0.0 / 0.0
+PHY inputs, hold       21.7 / 12.8           0.0 / 0.0
+Host inputs, setup     31.8 / 18.6           0.0 / 0.0
+Host inputs, hold      23.9 / 14.4           0.0 / 0.0
+Host outputs, setup    36.2 / 23.4           0.2 / 0.1
+Host outputs, hold     268.0 / 184.8         0.0 / 0.0
+=====================  ====================  ====================
+
+Release-1's models also read the statistics reset 1.7 ps optimistic at FF.
+The resets read 10 to 26 ps and ``scan_out`` 128 to 306 ps pessimistic in the
+new models, because the block bounds them without clock latency and a Liberty
+arc always counts it.
+
+``make views -j2`` on release-1's final database took 26 minutes. Each
+corner's session took 14 minutes side by side on 4 threads (release-1's took
+7): 3 to the stock model and 11 measuring, half of that with the derates and
+half without. The block's port timing in openroad took about 4 minutes a
+corner.

@@ -24,8 +24,7 @@ GROUPS = [
     ("Scan outputs", ["scan_out*"]),
     ("Test inputs", ["scan_*"]),
 ]
-COLUMNS = ["setup_ocv", "hold_ocv", "setup", "hold"]
-OUTPUT_GROUPS = ["Host outputs", "Scan outputs"]
+COLUMNS = ["setup", "hold"]
 
 
 def group_of(port):
@@ -53,7 +52,6 @@ def number(text):
 
 
 failures = []
-limits = []
 lines = []
 for corner, block_path, model_path in args.corner:
     arrivals, block = read_report(block_path)
@@ -71,7 +69,7 @@ for corner, block_path, model_path in args.corner:
                  + ", ".join(f"{name} {float(value):.1f} ps" for name, value in zip(pairs[::2], pairs[1::2])))
     lines.append("")
     lines.append("| Port group | Ports timed | Clocks in model | Setup block | Setup model | Hold block | Hold model "
-                 "| Setup error | Hold error | Without derates |")
+                 "| Setup error | Hold error | Largest pessimism |")
     lines.append("|---|---|---|---|---|---|---|---|---|---|")
     clocks_seen = set()
 
@@ -95,7 +93,7 @@ for corner, block_path, model_path in args.corner:
                         key = (column, side)
                         worst[key] = min(worst.get(key, value), value)
                 if block_slack is not None and model_slack is not None:
-                    errors[column].append(model_slack - block_slack)
+                    errors[column].append((model_slack - block_slack, port))
                 elif block_slack is not None and name != "Test inputs":
                     untimed.append(f"{port} {column}")
         clocks_seen.update(clocks)
@@ -104,46 +102,43 @@ for corner, block_path, model_path in args.corner:
             value = worst.get((column, side))
             return "-" if value is None else f"{value:.1f}"
 
-        def spread(column_list):
-            values = [value for column in column_list for value in errors[column]]
+        def spread(column):
+            values = [value for value, _ in errors[column]]
             if not values:
                 return "-"
             return f"{min(values):+.1f} to {max(values):+.1f}"
 
+        # Find the largest pessimism
+        judged = [(value, port, column) for column in COLUMNS for value, port in errors[column]]
+        pessimism = "-"
+        if judged:
+            value, port, column = min(judged)
+            pessimism = f"{-value:.1f} ({port} {column})" if value <= -0.05 else "0.0"
         timed = sum(1 for port in ports if any(number(block[port][column]) is not None for column in COLUMNS))
         lines.append(f"| {name} | {timed} of {len(ports)} | {', '.join(sorted(clocks)) or '-'} "
-                     f"| {cell('setup_ocv', 'block')} | {cell('setup_ocv', 'model')} "
-                     f"| {cell('hold_ocv', 'block')} | {cell('hold_ocv', 'model')} "
-                     f"| {spread(['setup_ocv'])} | {spread(['hold_ocv'])} | {spread(['setup', 'hold'])} |")
+                     f"| {cell('setup', 'block')} | {cell('setup', 'model')} "
+                     f"| {cell('hold', 'block')} | {cell('hold', 'model')} "
+                     f"| {spread('setup')} | {spread('hold')} | {pessimism} |")
         if untimed:
             failures.append(f"{corner}: {len(untimed)} checks timed in the block have no arc in the model, "
                             f"first {untimed[0]}")
-        # Judge the model without derates
-        # Liberty arcs carry neither the block's own OCV nor a shortest
-        # clock-to-output delay, so the derated columns and hold at outputs
-        # are reported as found and left unjudged.
-        for column in ("setup", "hold"):
-            if column == "hold" and name in OUTPUT_GROUPS:
-                if errors[column]:
-                    limits.append(f"{corner}: {name} hold reads up to {max(errors[column]):+.1f} ps optimistic "
-                                  "in the model, whose clock-to-output arcs carry the longest path")
-                continue
-            optimistic = [value for value in errors[column] if value > args.tolerance]
+        # Judge every port that both time
+        # The model's arcs carry the block's OCV and the top applies none, so
+        # a port may read at most the tolerance better than the block.
+        for column in COLUMNS:
+            optimistic = sorted((value, port) for value, port in errors[column] if value > args.tolerance)
             if optimistic:
-                failures.append(f"{corner}: {name} {column} reads up to {max(optimistic):+.1f} ps optimistic in the model")
-        ocv = [value for column in ("setup_ocv", "hold_ocv") for value in errors[column]]
-        if ocv and max(ocv) > args.tolerance and name not in OUTPUT_GROUPS:
-            limits.append(f"{corner}: {name} reads up to {max(ocv):+.1f} ps optimistic in the model with OCV, "
-                          "which it does not carry inside the block")
+                value, port = optimistic[-1]
+                failures.append(f"{corner}: {name} {column} reads up to {value:+.1f} ps optimistic in the model "
+                                f"({port}, {len(optimistic)} of {len(errors[column])} ports over {args.tolerance:g} ps)")
     lines.append("")
     missing = {"cw_clk", "st_clk", "ts_clk"} - clocks_seen
     if missing:
         failures.append(f"{corner}: no port of the model counts against {', '.join(sorted(missing))}")
 
 # Report
-lines.append("Slacks are the worst of each group in ps with OCV, and an error is the model's slack less the block's,")
-lines.append("so a positive error reads optimistic.")
-lines.extend(f"Not judged: {limit}" for limit in limits)
+lines.append("Slacks are the worst of each group in ps with the block's OCV, and an error is the model's slack less")
+lines.append("the block's, so a positive error reads optimistic. The largest pessimism is the most negative error.")
 with open(args.out, "w") as out:
     out.write("\n".join(lines) + "\n")
 print("\n".join(lines))

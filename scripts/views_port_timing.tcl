@@ -1,23 +1,25 @@
 # Port timing of the block and of its timing model
 
-# VIEW_ROLE is block (netlist and parasitics under the functional SDC) or
-# model (the Liberty view in a test top). Each writes one line for each port:
-# its worst setup and hold slack with the OCV derates and without them, and
-# the clocks that its checks count against.
+# VIEW_ROLE is block (the final database and its parasitics under the
+# functional SDC, in openroad) or model (the max and min Liberty views in a
+# test top, in sta). Each writes one line for each port: its worst setup and
+# hold slack with the block's OCV, and the clocks that its checks count
+# against.
 set role $::env(VIEW_ROLE)
 set report_file $::env(VIEW_REPORT)
 set clock_names {cw_clk st_clk ts_clk}
 puts "port_timing: $role at $::env(VIEW_CORNER_NAME)"
 
 # Read the design
-foreach lib $::env(VIEW_LIBS) {
-  read_liberty $lib
-}
 if {$role eq "block"} {
-  read_verilog $::env(VIEW_NETLIST)
-  link_design $::env(VIEW_BLOCK)
+  foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+  }
+  read_db $::env(VIEW_ODB)
   read_spef $::env(VIEW_SPEF)
 } elseif {$role eq "model"} {
+  read_liberty -max $::env(VIEW_MAX_LIB)
+  read_liberty -min $::env(VIEW_MIN_LIB)
   read_verilog $::env(VIEW_TOP_V)
   link_design views_top
 } else {
@@ -52,21 +54,8 @@ if {$role eq "block"} {
 # The clocks are propagated, as at a top after its tree. With ideal clocks
 # OpenSTA takes the model's clock tree path out of every arc, which moves
 # input hold by the whole insertion delay. Port delays count from the block's
-# reference registers, as the block's own SDC counts them.
-proc model_port_delays {anchors} {
-  lassign [dict get $anchors cw_clk] cw_late cw_early
-  set_input_delay -clock cw_clk -max [expr {400 + $cw_late}] [get_ports phy*]
-  set_input_delay -clock cw_clk -min $cw_early [get_ports phy*]
-
-  lassign [dict get $anchors st_clk] st_late st_early
-  set host_inputs [get_ports {host_rx_tvalid host_rx_tdata* host_rx_tlast host_tx_tready}]
-  set host_outputs [get_ports {host_rx_tready host_tx_tvalid host_tx_tdata* host_tx_tlast}]
-  set_input_delay -clock st_clk -max [expr {680 + $st_late}] $host_inputs
-  set_input_delay -clock st_clk -min $st_early $host_inputs
-  set_output_delay -clock st_clk -max [expr {680 - $st_late}] $host_outputs
-  set_output_delay -clock st_clk -min [expr {-$st_early}] $host_outputs
-}
-
+# reference registers, as the block's own SDC counts them. The top sets no
+# derate, because the model's arcs carry the block's own.
 if {$role eq "model"} {
   set source [open $::env(VIEW_BLOCK_REPORT) r]
   set arrivals [string range [gets $source] 2 end]
@@ -79,11 +68,21 @@ if {$role eq "model"} {
   set_clock_uncertainty -setup 37.5 [get_clocks st_clk]
   set_clock_uncertainty -setup 146.5 [get_clocks ts_clk]
   set_clock_uncertainty -hold 10 [all_clocks]
-  set_timing_derate -early 0.95
-  set_timing_derate -late 1.05
   set_case_analysis 0 [get_ports {scan_mode scan_en scan_in*}]
   set_load 5 [all_outputs]
-  model_port_delays [dict get $arrivals ocv]
+
+  # Port delays
+  lassign [dict get $arrivals ocv cw_clk] cw_late cw_early
+  set_input_delay -clock cw_clk -max [expr {400 + $cw_late}] [get_ports phy*]
+  set_input_delay -clock cw_clk -min $cw_early [get_ports phy*]
+
+  lassign [dict get $arrivals ocv st_clk] st_late st_early
+  set host_inputs [get_ports {host_rx_tvalid host_rx_tdata* host_rx_tlast host_tx_tready}]
+  set host_outputs [get_ports {host_rx_tready host_tx_tvalid host_tx_tdata* host_tx_tlast}]
+  set_input_delay -clock st_clk -max [expr {680 + $st_late}] $host_inputs
+  set_input_delay -clock st_clk -min $st_early $host_inputs
+  set_output_delay -clock st_clk -max [expr {680 - $st_late}] $host_outputs
+  set_output_delay -clock st_clk -min [expr {-$st_early}] $host_outputs
 
   # Scan outputs
   set_max_delay 5000 -ignore_clock_latency -to [get_ports scan_out*]
@@ -121,36 +120,30 @@ proc slack_text {port side clocks} {
   return [expr {$clocks eq "-" || $slack eq "INF" || $slack eq "" ? "-" : [format %.2f $slack]}]
 }
 
-# Time the ports with the derates
-set rows {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {$name in $clock_names || $name eq "scan_clk"} {
-    continue
-  }
-  set clocks [port_clocks $port]
-  dict set rows $name [list [get_property $port direction] $clocks [slack_text $port max $clocks] [slack_text $port min $clocks]]
-}
-puts "port_timing: worst setup [format %.2f [worst_slack -max]], hold [format %.2f [worst_slack -min]] with OCV"
-
-# Time them again without
-unset_timing_derate
+# Time the ports
+# The database lists the supply pins as ports too, which the model lacks.
+set skipped [concat $clock_names scan_clk]
 if {$role eq "block"} {
-  foreach clock {cw_clk st_clk} {
-    dict set arrivals none $clock [anchor $clock]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      lappend skipped [$bterm getName]
+    }
   }
-} else {
-  model_port_delays [dict get $arrivals none]
 }
 set report [open $report_file w]
 puts $report "# $arrivals"
-puts $report "port\tdirection\tsetup_ocv\thold_ocv\tsetup\thold\tclocks"
-dict for {name row} $rows {
-  lassign $row direction clocks setup hold
-  set port [get_ports $name]
-  puts $report [join [list $name $direction $setup $hold [slack_text $port max $clocks] [slack_text $port min $clocks] $clocks] \t]
+puts $report "port\tdirection\tsetup\thold\tclocks"
+set count 0
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in $skipped} {
+    continue
+  }
+  set clocks [port_clocks $port]
+  puts $report [join [list $name [get_property $port direction] [slack_text $port max $clocks] [slack_text $port min $clocks] $clocks] \t]
+  incr count
 }
 close $report
-puts "port_timing: worst setup [format %.2f [worst_slack -max]], hold [format %.2f [worst_slack -min]] without"
+puts "port_timing: worst setup [format %.2f [worst_slack -max]], hold [format %.2f [worst_slack -min]] with OCV"
 puts "port_timing: clock arrivals $arrivals"
-puts "port_timing: wrote [dict size $rows] ports to $report_file"
+puts "port_timing: wrote $count ports to $report_file"
