@@ -22,6 +22,11 @@ and the hand-off views, which all passed. `signoff run signoff/anhinga_dsm.toml
 --release` on the same build then ended `SIGNOFF PASS anhinga_dsm: 30 passed` with the release bars
 applied, in 54 minutes. The whole `make signoff` took 269 minutes. The final database
 is the same, byte for byte, as route-4's after its ECO (runs/README.rst).
+Commit fff9fd1, the candidate for release 1.0.1, keeps the RTL and the
+layout flow of 1.0 and adds timing models for late and early analysis with
+the block's own OCV (F25), a flush window case in the bench (F27), and removes
+a superseded RTL file (F28). Until its release run is recorded in
+doc/release.rst, release 1.0 stands.
 **RTL freeze** is at commit 539c6b8; a later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
@@ -75,7 +80,10 @@ Closed:
   check in every mode at SS and FF, both clock controller simulations, the
   exceptions tables.
 - `make views` on release-1's final database: every view read back by
-  another tool.
+  another tool. On main since fff9fd1, each corner has a max and a min timing
+  model with the block's OCV in its arcs, and every PHY and host port of the
+  models times within 0.2 ps of the block (F25, runs/f25_view_ports.md);
+  release-1's models fail that comparison.
 
 Open (doc/release.rst lists each with its cause):
 
@@ -87,10 +95,10 @@ Open (doc/release.rst lists each with its cause):
   pieces of the database, so it is off; the ECO stage swaps cells only.
 - Mutant survivors: `in_tkeep[5]` in the reach term of remainder 4, which no
   contiguous tkeep reaches; the codeword state's reset, which needs a reset
-  shorter than the minimum; a FIFO acknowledge synchronizer stuck at 1, for
-  which no test was written.
-- The timing models carry no on-chip variation inside the block and read
-  output hold on the longest path (doc/integration.rst).
+  shorter than the minimum; a record FIFO's write-side acknowledge
+  synchronizer stuck at 1, which shows only when st_rst_n is held low for
+  less than about 5 ns, against the 50 ns minimum (F27: the bench's flush
+  window case passes with it).
 
 ## Building and testing
 
