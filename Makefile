@@ -221,10 +221,11 @@ DATABASE_5_6_eco_func := 5_6_eco_func.odb
 # $(eval $(call eco_stage,NAME,PREVIOUS,MODE))
 define eco_stage
 $(STAMPS)/$(1): $(STAMPS)/$(2) FORCE
-	$$(call stamp,$(STAMPS)/$(2),flow/eco.tcl flow/mode_load.tcl flow/repair_constants.tcl $(SDC_FILES),$$(ROUTE_SETTINGS))
+	$$(call stamp,$(STAMPS)/$(2),flow/eco_extract.tcl flow/eco.tcl flow/mode_load.tcl flow/repair_constants.tcl $(SDC_FILES),$$(ROUTE_SETTINGS))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1) | $(RESULTS)/$(DATABASE_$(2))
 	$(if $(filter shift,$(3)),rm -f $(RESULTS)/eco_nets.txt)
+	$$(call stage,flow/eco_extract.tcl,$(1)_extract) ECO_FROM=$(basename $(DATABASE_$(2))) ECO_TO=$(1)
 	$$(call stage,flow/eco.tcl,$(1)) ECO_MODE=$(3) ECO_FROM=$(basename $(DATABASE_$(2))) ECO_TO=$(1)
 endef
 $(eval $(call eco_stage,5_4_eco_shift,5_2_route,shift))

@@ -297,7 +297,7 @@ stays open in ``signoff/pending`` with its figure.
      - Setup margin of 30 ps in the tree stages and 15 ps on global routing,
        where each test mode now has a repair session of its own. The ECO
        routes only the touched nets while every other wire is held.
-     - route-4 for the margins and the repairs on global routing. The routed ECO works on one net but left route-4's GDS 14 wire pieces short, so it is off (open)
+     - route-4 for the margins and the repairs on global routing. The routed ECO left route-4's GDS 14 wire pieces short (F26); with F26's fix it passes sign-off, and the swap ECO stays
    * - F17
      - Two pins ended 0.1 ps over the 0.32 ns slew limit at SS.
      - Slew and capacitance are repaired 10% below their limits.
@@ -373,6 +373,17 @@ stays open in ``signoff/pending`` with its figure.
        models fail it on 13 items.
      - make views on release-1's final database: every PHY and host port
        within 0.2 ps
+   * - F26
+     - Route-4's routed ECO left a GDS that lacked 14 wire pieces of the
+       database (6 nm each on M2), so it was off.
+     - The ECO session's extraction ordered every wire of the database that
+       it wrote, which dropped the router's patches and joined segments into
+       paths that the GDS merge draws short. The extraction runs in a
+       session of its own and hands the ECO session a SPEF, and the ECO
+       routing session stops on an ordered wire. The repeat of route-4's ECO
+       also failed drc with 40,495 markers.
+     - scripted on release-1's routed database: lvs, drc, routing and slack
+       pass; the swap ECO stays, since FF hold is the same
    * - F27
      - Survivor 15 of the mutant check, lane 3's record FIFO with its write
        side's acknowledge synchronizer stuck at 1, had no test. It was

@@ -112,21 +112,21 @@ export CAP_MARGIN           = 10
 # from the sign-off extraction.
 export ECO_HOLD_MARGIN      = 3
 # Route-4's sign-off found one hold miss, 4.1 ps at SS in shift from scan_in[15]
-# to the ts chain's first flop. Two buffers before that pin, which the ECO
-# routing session routed with 0 violations, left a GDS that lacked 14 wire pieces of the
-# database (sign-off lvs), so no pin is buffered. Two of the seven RVT delay
-# cells on the ts branch of scan_clk take their SLVT flavour instead, which
-# clocks the ts domain earlier in shift with every wire kept (-4.1 ps to
-# +14.3 ps at SS, scan_out[15] 409.4 to 393.4 ps, FF unchanged at +4.9 ps).
+# to the ts chain's first flop. Two of the seven RVT delay cells on the ts
+# branch of scan_clk take their SLVT flavour, which clocks the ts domain
+# earlier in shift with every wire kept (-4.1 ps to +14.3 ps at SS,
+# scan_out[15] 409.4 to 393.4 ps, FF unchanged at +4.9 ps). Two buffers
+# before that pin, routed by the ECO routing session, pass sign-off too and
+# give shift 11 ps more at SS, but FF hold is the same, so the swap stays.
 export ECO_HOLD_MODE        = shift
 export ECO_HOLD_PINS        =
 export ECO_HOLD_CELL        = BUFx2_ASAP7_75t_R
 export ECO_HOLD_CELLS       = 2
 export ECO_SWAP_CELLS       = scan_balance_ts_0_0 BUFx2_ASAP7_75t_SL scan_balance_ts_0_1 BUFx2_ASAP7_75t_SL
 # The ECO routing session routes only the touched nets and holds every other
-# wire. It routed one inserted buffer in 50 s and 5.3 GB, and a spread of
-# about 1,250 touched nets needs over 14 GB. It is off, since its GDS lost
-# wire pieces on route-4.
+# wire. Two inserted buffers took 3.7 minutes and 9.0 GB. It stops on a
+# database whose wires an extraction has ordered, since those lose the
+# router's patches and pieces of wire in the GDS.
 export ECO_ROUTE            = 0
 export SKIP_REPORT_METRICS  = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/flow/pin_access.tcl

@@ -8,13 +8,11 @@ set mode $::env(ECO_MODE)
 load_mode_design $mode $::env(ECO_FROM) $::env(ECO_TO)
 set block [ord::get_db_block]
 
-# Extract the routed wires
-# The cut layers take the platform's via resistances (setRC.tcl, in ohms).
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Read the routed wires' parasitics
+# flow/eco_extract.tcl writes them in a session of its own, because the
+# extraction rewrites every wire of the database that it runs on. Timing sees
+# extracted parasitics only through a SPEF.
+read_spef $::env(RESULTS_DIR)/$::env(ECO_TO).spef
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -format full_clock_expanded -digits 1

@@ -44,6 +44,19 @@ load_design $::env(ECO_FROM).odb $::env(ECO_FROM).sdc
 swap_cells
 set block [ord::get_db_block]
 
+# Stop on wires that an extraction ordered
+# An ordered wire has lost the router's patch rectangles, and the GDS merge
+# reads some of its paths shorter than the database holds them.
+set ordered 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && [$net isWireOrdered]} {
+    incr ordered
+  }
+}
+if {$ordered} {
+  error "ECO routing: $ordered routed nets of $::env(ECO_FROM) have ordered wires"
+}
+
 # Find the nets to route
 # The incremental global routes of the repair sessions can also reroute nets
 # that the repairs left alone, and remove their wires, so every signal net
