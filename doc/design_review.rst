@@ -371,8 +371,8 @@ stays open in ``signoff/pending`` with its figure.
        The port comparison times the models with no derate of their own and
        fails on any port that reads more than 1 ps optimistic. Release-1's
        models fail it on 13 items.
-     - make views on release-1's final database: every PHY and host port
-       within 0.2 ps
+     - make views on release-1's final database, then release-2: every PHY
+       and host port within 0.2 ps
    * - F26
      - Route-4's routed ECO left a GDS that lacked 14 wire pieces of the
        database (6 nm each on M2), so it was off.

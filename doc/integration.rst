@@ -9,10 +9,10 @@ edge toward the host fabric. The behaviour at its ports is given in the
 Anhinga-DSM interface description, and its sizes and budgets in the
 Anhinga-DSM specification.
 
-Figures come from run release-1, the release run of release 1.0: ``make
-signoff`` from a clean clone of commit e96e3b5, with the RTL of commit
-539c6b8. Its final database is the same as route-4's after its ECO, so
-figures marked route-4 hold for it.
+Figures come from run release-2, the release run of release 1.0.1: ``make
+signoff`` from a clean clone of commit fff9fd1, with the RTL of commit
+539c6b8. Its final database is the same as release-1's and route-4's after
+its ECO, so figures marked release-1 or route-4 hold for it.
 The open items are listed under *What was not checked*.
 
 Outline and pins
@@ -158,7 +158,7 @@ Hand-off views
 
 ``make views``, the last step of ``make signoff``, writes the views into
 ``build/flow/views/`` from the final database, and reads each one back with
-another tool. On release-1's final database every read-back passed.
+another tool. On release-2's final database every read-back passed.
 
 ================================================  ============================================
 File                                              Content and read-back
@@ -222,10 +222,10 @@ roots, so balance your tree to the mean arrival at the port registers
 The models leave out the ports' driving cell, so your own drivers time the
 inputs. Each clock-to-output table was measured on the block at every load of
 its axis, which counts the output's net inside the block (the pin's
-capacitance in the model) as part of the load. On release-1's final
+capacitance in the model) as part of the load. On release-2's final
 database, against the block's own timing with the same parasitics and
 derates, the PHY and host ports agree within 0.2 ps in setup and hold at both
-corners (``runs/f25_view_ports.md`` has the table). The resets read 10 to 26
+corners (``runs/release-2_view_ports.md`` has the table). The resets read 10 to 26
 ps and ``scan_out`` 128 to 306 ps pessimistic, because the block bounds them
 without clock latency and a Liberty arc always counts it.
 The port delays of the SDC views keep their reference pin, a register of the

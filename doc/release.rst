@@ -1,12 +1,85 @@
-Anhinga-DSM release 1.0
-=======================
+Anhinga-DSM releases
+====================
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit fff9fd1. It keeps the RTL, the floorplan and the
+layout flow of 1.0, so its final database is release-1's byte for byte, and it
+changes what a chip team receives and how the bench reads the record FIFO's
+flush.
+
+- F25, timing models: each corner has a max and a min library
+  (``anhinga_dsm_SS_max.lib``, ``anhinga_dsm_SS_min.lib`` and the same at
+  FF) with the block's OCV in their arcs, the longest clock-to-output paths
+  in the max library and the shortest in the min library. Read them with
+  ``read_liberty -max`` and ``-min``, and do not derate them again (the
+  integration notes' *Hand-off views*). The port comparison of ``make views``
+  now fails on any port that a model reads more than 1 ps optimistic. 1.0's
+  models fail it on 13 items, with host-output hold up to 268.0 ps optimistic
+  at SS; the new ones agree with the block within 0.2 ps at every PHY and host
+  port. The advice to time host-output hold with the netlist is withdrawn.
+- F27, bench: +test=reset_sweep sweeps each edge of cw_rst_n through the end
+  of the read side's flush request in 0.25 ns steps and checks every lane's
+  records exactly. The acknowledge synchronizer's survivor stays, because it
+  shows only with st_rst_n held low for less than about 5 ns.
+- F28: ``rtl/port_lane.sv.orig``, a superseded file, is removed.
+
+F26's fix of the routed ECO came after 1.0.1 (commit 2004733). 1.0.1's ECO
+stage swaps cells as 1.0's did, and its repair sessions still extract in the
+session that they time (their databases are not used, since ``ECO_ROUTE`` is
+0).
+
+The release run, release-2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean clone of fff9fd1 beside the lock folder, with an empty build
+folder:
+
+1. ``make signoff NUM_CORES=8``, one command: synthesis to GDS with the ECO
+   stage in 156 minutes, then the sign-off run, which ended ``SIGNOFF PASS
+   anhinga_dsm: 30 passed; not applicable: frozen, antenna, rebuilt,
+   levels`` in 60 minutes, with lock and record passing. Every own check
+   passed, and every view was written and read back, the port comparison of
+   the new models included (runs/release-2_views.txt,
+   runs/release-2_view_ports.md). The command took 280 minutes and ended
+   with status 0.
+2. ``signoff run signoff/anhinga_dsm.toml --release``, on the same build,
+   started when the own checks did, ended ``SIGNOFF PASS anhinga_dsm: 30
+   passed; not applicable: frozen, antenna, rebuilt, levels`` in 53
+   minutes; its report gives release = true, and no check was left unrun
+   (runs/release-2_release_signoff.txt).
+
+The final database is release-1's byte for byte (MD5
+db240e49887ca8b32f0134c570f6fe0a), and every figure of the sign-off run
+equals release-1's, so the figures table under 1.0 stands for 1.0.1 and the
+README's targets table was not corrected. The mutant check gives 28 of 30
+and 19 of 20, as before.
+
+Open items of 1.0.1
+~~~~~~~~~~~~~~~~~~~
+
+- F21, room at the 350 ps insertion limit, unchanged (cw_clk 347.2 ps in
+  shift, st_clk 336.6 ps in func at SS); it needs a layout run from the
+  floorplan.
+- Hold margin: +4.9 ps at FF against the flow's 10 ps aim. Flat timing of a
+  chip that holds the block can read hold inside it a few ps worse.
+- Mutant survivors: ``in_tkeep[5]`` in the reach term of remainder 4, which
+  no contiguous tkeep reaches; the codeword state's reset and a record
+  FIFO's acknowledge synchronizer stuck at 1, which both need a reset below
+  the 50 ns minimum.
+- The timing models were compared with the block only at the functional
+  constraints' 5 fF output load.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit e96e3b5. Every figure below comes from its release
 run, release-1, made from a clean clone of that commit; runs/README.rst has
 the run's record.
 
 What 1.0 holds
---------------
+~~~~~~~~~~~~~~
 
 - The RTL frozen at commit 539c6b8: four port lanes at 1.0 GHz, the
   statistics engine with ten SRAM macros at 800 MHz, the time unit at
@@ -22,7 +95,7 @@ What 1.0 holds
   design review and the run records.
 
 The release run
----------------
+~~~~~~~~~~~~~~~
 
 From a clean clone of e96e3b5 beside the lock folder, with an empty build
 folder:
@@ -45,7 +118,7 @@ The figures below match the README's targets table, which was not changed by
 the run.
 
 Figures
--------
+~~~~~~~
 
 =================================  ===========================  =====================================
 Target                             Specification                release-1
@@ -68,7 +141,7 @@ mutants, all / control             85% / 70%                    28 of 30 / 19 of
 =================================  ===========================  =====================================
 
 Open items
-----------
+~~~~~~~~~~
 
 ``signoff/pending`` has no row: nothing of the sign-off is open. These items
 are open outside it, each with its figure, cause and the work done on it:
@@ -98,7 +171,7 @@ are open outside it, each with its figure, cause and the work done on it:
   is optimistic.
 
 What a chip team must know
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The integration notes give the outline, pins, clocks and their arrivals,
   port budgets, resets, test modes, exceptions, power and the views.

@@ -10,80 +10,87 @@ host's 128-bit streams. A time unit at 204.8 MHz keeps DOCSIS extended time
 from PLC timestamp messages. The block is one flat level, `anhinga_dsm`, on
 ASAP7, with an L-shaped outline around the PHY's decoder output stage.
 
-![Placed cells of run route-4, the placement that release-1 rebuilt unchanged, coloured by unit](runs/anhinga_dsm_place.png)
+![Placed cells of run route-4, the placement that release-1 and release-2 rebuilt unchanged, coloured by unit](runs/anhinga_dsm_place.png)
 
 The design is **signed off: SIGNOFF PASS** for `anhinga_dsm` in func, shift
-and capture at SS, TT and FF, and **release 1.0 is commit e96e3b5**
-(doc/release.rst). Run release-1 built it from a clean clone of that commit
+and capture at SS, TT and FF, and **release 1.0.1 is commit fff9fd1**
+(doc/release.rst). Run release-2 built it from a clean clone of that commit
 with `make signoff NUM_CORES=8` as one command: synthesis to GDS with the ECO
-stage in 159 minutes, then the sign-off run, which ended `SIGNOFF PASS
+stage in 156 minutes, then the sign-off run, which ended `SIGNOFF PASS
 anhinga_dsm: 30 passed` with lock and record included, then every own check
-and the hand-off views, which all passed. `signoff run signoff/anhinga_dsm.toml
---release` on the same build then ended `SIGNOFF PASS anhinga_dsm: 30 passed` with the release bars
-applied, in 54 minutes. The whole `make signoff` took 269 minutes. The final database
-is the same, byte for byte, as route-4's after its ECO (runs/README.rst).
-Commit fff9fd1, the candidate for release 1.0.1, keeps the RTL and the
-layout flow of 1.0 and adds timing models for late and early analysis with
-the block's own OCV (F25), a flush window case in the bench (F27), and removes
-a superseded RTL file (F28). Until its release run is recorded in
-doc/release.rst, release 1.0 stands.
+and the hand-off views, which all passed. The whole `make signoff` took
+280 minutes. `signoff run signoff/anhinga_dsm.toml --release` on the same
+build ended `SIGNOFF PASS anhinga_dsm: 30 passed` with the release bars
+applied, in 53 minutes. The final database is release-1's and
+route-4's after its ECO, byte for byte (runs/README.rst). Release 1.0.1 keeps
+1.0's RTL and layout flow, and adds timing models for late and early analysis
+with the block's own OCV (F25), a flush window case in the bench (F27), and
+removes a superseded RTL file (F28). Main after fff9fd1 adds F26's fix of the
+routed ECO, which the release's ECO stage does not use (`ECO_ROUTE` = 0), and
+the records.
 **RTL freeze** is at commit 539c6b8; a later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures come from run release-1 (runs/README.rst): `make signoff` from a clean
-clone of commit e96e3b5, with the RTL of commit 539c6b8. Its final database is
-byte for byte route-4's after the ECO, so the hold buffer count of route-4
-stands for it.
+Figures come from run release-2 (runs/README.rst): `make signoff` from a clean
+clone of commit fff9fd1, with the RTL of commit 539c6b8. Its final database is
+byte for byte release-1's and route-4's after the ECO, so the hold buffer
+count of route-4 stands for it.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup in every mode and corner | slack at least 0 | +41.3 ps (func and capture, SS) | release-1 sign-off |
-| hold, 10 ps uncertainty | slack at least 0, SS and FF | +4.9 ps (FF, every mode); shift at SS +13.9 ps | release-1 sign-off |
-| slew, capacitance | 0.32 ns, Liberty | met, every port meets a buffer | release-1 sign-off |
-| gate-level simulation | every run on both netlists | passes, 24 of 24, random and all-ones starts | release-1 sign-off |
-| RTL against final netlist | equal | passes (random comparison and proof) | release-1 sign-off |
-| cw_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 38.0 / 312.7 ps func and capture; 38.0 / 347.2 ps in shift | release-1, own check |
-| st_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 54.3 / 336.6 ps func and capture; 54.3 / 318.1 ps in shift | release-1, own check |
-| clock pin slew at TT | 60 ps | 58.7 ps | release-1 sign-off |
-| utilization over the L | 52% at the floorplan | 52.2% of 61,373 um2 | release-1, own check |
-| outline | L, notch 0.45 S, die area at most 78,546 um2 | S = 280.26 um, N = 126.36 um, bounding box 78,546 um2 | release-1 sign-off |
-| routing | M1 to M7, no violation | 0 overflow, 0 markers, 0 shorts, 0 opens | release-1 sign-off |
-| DRC | no class beyond a stock block's | clean | release-1 sign-off |
-| LVS | clean | clean (traced; the kit has no LVS deck) | release-1 sign-off |
-| power | workload | 103.7 mW | release-1 sign-off |
-| static IR drop per rail | 3% | VDD 0.83%, VSS 0.86% | release-1 sign-off |
-| scan | 16 chains, per domain, balanced | cw 10 x 1,701-1,702, st 5 x 1,534-1,535, ts 1 x 341; shift simulation passes | release-1, own check |
-| size | about 130,000 cells | 131,005 cells at synthesis, 135,927 routed | release-1 |
+| setup in every mode and corner | slack at least 0 | +41.3 ps (func and capture, SS) | release-2 sign-off |
+| hold, 10 ps uncertainty | slack at least 0, SS and FF | +4.9 ps (FF, every mode); shift at SS +13.9 ps | release-2 sign-off |
+| slew, capacitance | 0.32 ns, Liberty | met, every port meets a buffer | release-2 sign-off |
+| gate-level simulation | every run on both netlists | passes, 24 of 24, random and all-ones starts | release-2 sign-off |
+| RTL against final netlist | equal | passes (random comparison and proof) | release-2 sign-off |
+| cw_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 38.0 / 312.7 ps func and capture; 38.0 / 347.2 ps in shift | release-2, own check |
+| st_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 54.3 / 336.6 ps func and capture; 54.3 / 318.1 ps in shift | release-2, own check |
+| clock pin slew at TT | 60 ps | 58.7 ps | release-2 sign-off |
+| utilization over the L | 52% at the floorplan | 52.2% of 61,373 um2 | release-2, own check |
+| outline | L, notch 0.45 S, die area at most 78,546 um2 | S = 280.26 um, N = 126.36 um, bounding box 78,546 um2 | release-2 sign-off |
+| routing | M1 to M7, no violation | 0 overflow, 0 markers, 0 shorts, 0 opens | release-2 sign-off |
+| DRC | no class beyond a stock block's | clean | release-2 sign-off |
+| LVS | clean | clean (traced; the kit has no LVS deck) | release-2 sign-off |
+| power | workload | 103.7 mW | release-2 sign-off |
+| static IR drop per rail | 3% | VDD 0.83%, VSS 0.86% | release-2 sign-off |
+| scan | 16 chains, per domain, balanced | cw 10 x 1,701-1,702, st 5 x 1,534-1,535, ts 1 x 341; shift simulation passes | release-2, own check |
+| size | about 130,000 cells | 131,005 cells at synthesis, 135,927 routed | release-2 |
 | hold buffers | none set | 9,184 (669.5 um2), none in shift on a D pin | route-4, make hold-report (same database) |
-| records lost at full line rate | 0 | 0 | release-1 sign-off, workload run |
-| records per st_clk cycle | at least 0.30 | 0.311 | release-1 sign-off, workload run |
-| coverage | 90% of lines and branches | 99.6% / 99.1% | release-1 sign-off |
-| mutants | 85% of all, 70% of control | 28 of 30, control 19 of 20 | release-1 sign-off |
+| records lost at full line rate | 0 | 0 | release-2 sign-off, workload run |
+| records per st_clk cycle | at least 0.30 | 0.311 | release-2 sign-off, workload run |
+| coverage | 90% of lines and branches | 99.6% / 99.1% | release-2 sign-off |
+| mutants | 85% of all, 70% of control | 28 of 30, control 19 of 20 | release-2 sign-off |
 
 ## What is closed and what is open
 
 Closed:
 
-- Release 1.0 (doc/release.rst): `make signoff` from a clean clone of
-  e96e3b5 ran as one command through the ECO stage to SIGNOFF PASS, with lock
+- Release 1.0.1 (doc/release.rst): `make signoff` from a clean clone of
+  fff9fd1 ran as one command through the ECO stage to SIGNOFF PASS, with lock
   and record passing, every own check passing and every view read back;
   `signoff run --release` on its build ended SIGNOFF PASS, 30 passed.
+  Release 1.0 (e96e3b5, run release-1) had done the same.
 - Route-3's misses: setup (the lane's emission decision and the bins forward
   select, F14), shift hold at the crossings' D pins (F15), slew (F17) and the
   RTL comparison (merged RTL registers, F18), and one command from a clean
   clone to the signed-off layout (F23).
-- Own checks, all on release-1's final database: reset_x, unit tests, scan
+- Own checks, all on release-2's final database: reset_x, unit tests, scan
   shift cases and scan shift through all 16 chains, the floorplan and chain
   check, the constraint check, the shift exclusion check, the clock tree
   check in every mode at SS and FF, both clock controller simulations, the
   exceptions tables.
-- `make views` on release-1's final database: every view read back by
-  another tool. On main since fff9fd1, each corner has a max and a min timing
-  model with the block's OCV in its arcs, and every PHY and host port of the
-  models times within 0.2 ps of the block (F25, runs/f25_view_ports.md);
-  release-1's models fail that comparison.
+- `make views` on release-2's final database: every view read back by
+  another tool. Each corner has a max and a min timing model with the
+  block's OCV in its arcs, and the models time every PHY and host port within
+  0.2 ps of the block (F25, runs/release-2_view_ports.md). 1.0's models
+  fail that comparison on 13 items (runs/f25_old_models_fail.txt).
+- F26: the routed ECO's lost wire pieces came from the ECO session's
+  extraction, which ordered every wire that it wrote. On main since 2004733
+  the extraction has a session of its own, and the routed ECO passes lvs,
+  drc, routing and slack on release-1's database. The swap ECO stays, since
+  FF hold is the same with either.
 
 Open (doc/release.rst lists each with its cause):
 
@@ -91,8 +98,8 @@ Open (doc/release.rst lists each with its cause):
   against 350 ps, so the next layout change can tip them. The cause is
   traced (design review), and the fixes need a run from the floorplan.
 - Worst hold is +4.9 ps at FF, under the flow's 10 ps aim.
-- F16: the routed ECO works on one net, but on route-4 its GDS lacked 14 wire
-  pieces of the database, so it is off; the ECO stage swaps cells only.
+- The routed ECO (F16, F26) is proven only by scripted steps and four
+  sign-off checks on release-1's database; the ECO stage swaps cells.
 - Mutant survivors: `in_tkeep[5]` in the reach term of remainder 4, which no
   contiguous tkeep reaches; the codeword state's reset, which needs a reset
   shorter than the minimum; a record FIFO's write-side acknowledge
@@ -140,10 +147,10 @@ views and reads each back (`make views`, listed in the integration notes):
 | `scripts/path_reports.tcl` | `make path-reports` | full path reports of each clock's worst setup and hold path, each mode, SS and FF |
 
 Each of them has been seen to fail on a bad input (runs/README.rst says how).
-On release-1, `make signoff NUM_CORES=8` ran from a clean clone as one
-command in 269 minutes (synthesis to GDS in 159), and wrote each stage's
+On release-2, `make signoff NUM_CORES=8` ran from a clean clone as one
+command in 280 minutes (synthesis to GDS in 156), and wrote each stage's
 start to `build/flow/stage_times.log` (`scripts/stage_times.py` prints the wall
-times; runs/release-1_stage_times.txt).
+times; runs/release-2_stage_times.txt).
 The block has one level, so its flat timing is the sign-off command's own
 timing; no separate flat timing run exists.
 
@@ -172,7 +179,7 @@ committed files.
 - `doc/interface.rst`: ports, registers, commands and answers
 - `doc/design_review.rst`: faults found in the plan and their fixes
 - `doc/integration.rst`: notes for chip integration
-- `doc/release.rst`: release 1.0, its run, figures and open items
+- `doc/release.rst`: releases 1.0.1 and 1.0, their runs, figures and open items
 - `runs/README.rst`: the table of runs and a record of each run that decided
   something
 - `signoff/pending`: every open sign-off item with its figure
