@@ -106,6 +106,10 @@ Open (doc/release.rst lists each with its cause):
   synchronizer stuck at 1, which shows only when st_rst_n is held low for
   less than about 5 ns, against the 50 ns minimum (F27: the bench's flush
   window case passes with it).
+- The timing models were compared with the block only at the functional
+  constraints' 5 fF output load; at their largest loads the measured
+  clock-to-output tables read up to 20 ps more than write_timing_model's
+  lumped estimate (doc/integration.rst).
 
 ## Building and testing
 
