@@ -7,7 +7,7 @@ module clock_gate (
   output logic gclk
 );
 
-  ICGx2_ASAP7_75t_R u_icg (
+  ICGx2_ASAP7_75t_SL u_icg (
     .CLK (clk),
     .ENA (enable),
     .SE  (test_enable),
