@@ -63,6 +63,10 @@ foreach pin $enable_loads {
   set cell [get_cells -of_objects $pin]
   set data [get_pins -of_objects $cell -filter "lib_pin_name == D"]
   set scan [get_pins -of_objects $cell -filter "lib_pin_name == SI"]
+  # Pass over the clock gates, whose SE opens the gate and which have no D or SI.
+  if {[llength $data] == 0 || [llength $scan] == 0} {
+    continue
+  }
   if {[get_name [get_nets -of_objects $data]] ne [get_name [get_nets -of_objects $scan]]} {
     lappend shifted_data_pins $data
   }

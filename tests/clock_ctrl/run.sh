@@ -11,6 +11,7 @@ mkdir -p "$build_dir"
 echo "compiling the clock controller testbench"
 iverilog -g2012 -Wall -Wno-timescale -o "$build_dir/clock_ctrl_tb.vvp" \
   -s clock_ctrl_tb \
+  tests/common/icg_cell.v \
   tests/clock_ctrl/asap7_cells.v \
   rtl/sync_2ff.sv \
   rtl/clock_gate.sv \

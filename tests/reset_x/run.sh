@@ -56,6 +56,12 @@ for macro in fakeram_256x128 fakeram_256x64; do
   sed '/^ *specify/,/^ *endspecify/d' "$kit/$macro.v" > "$build_dir/models/$macro.v"
 done
 
+# Give the SLVT clock gate its RVT twin's logic, since the kit models only
+# the RVT cells
+sed -n '/^module ICGx2_ASAP7_75t_R /,/^endmodule/p' "$kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" |
+  sed 's/ICGx2_ASAP7_75t_R/ICGx2_ASAP7_75t_SL/' > "$build_dir/models/icg_slvt.v"
+grep -q '^module ICGx2_ASAP7_75t_SL ' "$build_dir/models/icg_slvt.v" || fail "no ICGx2 model in the kit"
+
 # Icarus 13 reads neither the packed arrays indexed in loops of port_lane nor
 # the case inside ranges of packet_engine, so yosys elaborates the RTL into
 # plain Verilog first (read_slang and proc, no optimization). The kit cells
@@ -70,6 +76,7 @@ for file in $rtl_files; do
 done
 yosys -q -l "$build_dir/yosys.log" -p "
   read_liberty -lib $lib/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+  read_liberty -lib $lib/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib
   read_liberty -lib $lib/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz
   read_liberty -lib $lib/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
   read_verilog -lib $build_dir/models/fakeram_256x128.v $build_dir/models/fakeram_256x64.v
@@ -93,6 +100,7 @@ echo "compiling the reset testbench"
 status=0
 iverilog -g2012 -Wno-timescale -I "$build_dir" -o "$build_dir/reset_x_tb.vvp" -s reset_x_tb \
   $cells \
+  "$build_dir/models/icg_slvt.v" \
   "$build_dir/models/fakeram_256x128.v" \
   "$build_dir/models/fakeram_256x64.v" \
   "$build_dir/anhinga_dsm.v" \
