@@ -168,6 +168,76 @@ scan_clk insertion delay to the farther clock controller was estimated at 70 to
 both controllers, within the clock tree budget given in the specification
 (section Floorplan and clocking).
 
+Clock gating review
+-------------------
+
+Release 1.1 gates the clocks of register groups that are idle most cycles.
+That plan was reviewed in the same way before its RTL was written, and R15
+to R18 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - R15
+     - A bins bank's readout hold register loads in the readout slot and then
+       shifts toward pair 0 for four cycles while ``drain_count`` is not
+       zero. With the readout load alone as its gate enable, the gate is shut
+       during the drain, so return beats 2 to 5 repeat bins 0 to 3, and
+       bins 4 to 15, the byte count and the maximum are lost, already cleared
+       in the SRAMs by the read and clear.
+     - high
+     - A gate's enable is the OR of every condition under which release 1.0
+       loads any register of its group. For the bins banks that is the
+       readout load or ``drain_count`` not zero.
+     - ``stats``, ``workload`` and every other run that reads out streams
+       (each bin, byte count and maximum compared with the model), on the
+       RTL and both netlists
+   * - R16
+     - The lane banks' registered channel selects (``channel1``,
+       ``walk_channel``, ``channel3``) are ``tid`` compares without valid or
+       block type. With a select alone as an enable and the hold muxes
+       removed, channel 0's NCP beat between two payload beats loads the
+       walk bank, decrements the frame's bytes left, misses the next header
+       and drops probes.
+     - high
+     - Each bank's enable is its 1.0 write condition for the context
+       (``payload1[c]``, ``channel1[c]`` with ``is_ncp`` or ``is_plc``,
+       ``walk_valid`` with ``walk_channel[c]``, ``valid2`` with
+       ``channel3[c]``) or the lane's reset. A select alone is never an
+       enable.
+     - ``framing``, ``lanes`` and ``workload``, with NCP and PLC beats
+       between one channel's payload beats, and no record lost
+   * - R17
+     - An RVT ICG takes about 65 ps at SS (90 ps at 23 fF) against 33 ps for
+       the SLVT buffer that it replaces, so lane 3's gated banks reach about
+       343 ps in func and 377 ps in shift against 350 ps. It also speeds up
+       from SS to FF more than the SLVT tree, which costs about 10 ps of hold
+       against a margin of 4.9 ps. Moving the scan_clk pin onto the notch is
+       no cure, since that edge is the PHY's.
+     - high
+     - The ``clock_gate`` wrapper holds an SLVT ICG, which takes the place of
+       a buffer level. Pins stay, and the shift room comes from the
+       controllers' placement, the scan_clk trunk and the first branches. A
+       group that cannot fit 330 ps stays ungated and is listed.
+     - clock tree check on the clock tree trial and on the final database,
+       every mode, SS and FF; hold at FF in sign-off
+   * - R18
+     - The shift constraints walk the loads of ``scan_en`` and compare the
+       nets on each SE pin's cell's D and SI. A datapath ICG's SE is on
+       ``scan_en`` and it has neither pin, so the constraints stop with an
+       error, and shift timing, the shift exclusion check and sign-off in
+       shift fail.
+     - medium
+     - The search passes over cells without D and SI. No exception is added.
+     - the shift constraints read on the gated netlist, the shift exclusion
+       check, and sign-off timing in shift
+
 Later findings
 --------------
 
