@@ -258,6 +258,7 @@ module anhinga_dsm #(
     ) u_lane (
       .clk                   (cw_root),
       .rst_n                 (cw_rst_local_n[CW_LANE+p]),
+      .scan_en               (scan_en),
       .in_tvalid             (phy_tvalid[p]),
       .in_tdata              (phy_tdata[p]),
       .in_tkeep              (phy_tkeep[p]),

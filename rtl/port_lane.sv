@@ -6,6 +6,7 @@ module port_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_tvalid,
   input  logic [63:0] in_tdata,
   input  logic [7:0]  in_tkeep,
@@ -486,110 +487,182 @@ module port_lane #(
     previous_ok_read <= control_bypass ? previous_ok_post : previous_ok_ahead;
   end
 
-  // Write codeword state
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CONTEXTS; c++) begin
+  // Write the alignment bank on gated clocks
+  // The codeword gate opens for the context's beats of every block type and
+  // in reset, so each field under it keeps its own write condition.
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_align
+    logic                      codeword_enable;
+    logic                      codeword_clk;
+    logic                      payload_clk;
+    logic                      ncp_ok_stored;
+    logic [10:0]               ncp_last_beat_stored;
+    logic [2:0]                ncp_last_byte_stored;
+    logic                      ncp_single_stored;
+    logic                      in_codeword_stored;
+    logic [2:0]                remainder_count_stored;
+    logic                      previous_ok_stored;
+    logic [1:0]                plc_state_stored;
+    logic [2:0]                remainder_split_stored;
+    logic [1:0][2:0]           previous_split_stored;
+    logic [10:0]               limit_left_stored;
+    logic                      limit_here_stored;
+    logic [2:0]                limit_byte_stored;
+    logic                      codeword_bad_stored;
+    logic                      pointer_ok_stored;
+    logic [10:0]               pointer_left_stored;
+    logic                      pointer_here_stored;
+    logic [2:0]                pointer_byte_stored;
+    logic [6:0][7:0]           remainder_data_stored;
+    logic [6:0]                remainder_mark_stored;
+    logic [6:0]                remainder_bad_stored;
+    logic [1:0][HELD_BITS-1:0] remainder_segment_stored;
+    logic [7:0][7:0]           previous_data_stored;
+    logic [7:0]                previous_mark_stored;
+    logic [7:0]                previous_bad_stored;
+    logic [2:0][HELD_BITS-1:0] previous_segment_stored;
+
+    assign codeword_enable = !rst_n || payload1[c] || (channel1[c] && (is_ncp || is_plc));
+
+    clock_gate u_codeword_gate (
+      .clk        (clk),
+      .enable     (codeword_enable),
+      .test_enable(scan_en),
+      .gclk       (codeword_clk)
+    );
+
+    clock_gate u_payload_gate (
+      .clk        (clk),
+      .enable     (payload1[c]),
+      .test_enable(scan_en),
+      .gclk       (payload_clk)
+    );
+
+    // Write codeword state
+    always_ff @(posedge codeword_clk) begin
       if (!rst_n) begin
-        ncp_ok_bank[c] <= 1'b0;
-        in_codeword_bank[c] <= 1'b0;
-        remainder_count_bank[c] <= 3'd0;
-        previous_ok_bank[c] <= 1'b0;
-        plc_state_bank[c] <= PLC_IDLE;
+        ncp_ok_stored <= 1'b0;
+        in_codeword_stored <= 1'b0;
+        remainder_count_stored <= 3'd0;
+        previous_ok_stored <= 1'b0;
+        plc_state_stored <= PLC_IDLE;
       end else begin
         if (channel1[c] && is_ncp) begin
-          ncp_ok_bank[c] <= ncp_good;
+          ncp_ok_stored <= ncp_good;
         end else if (payload1[c] && first_beat) begin
-          ncp_ok_bank[c] <= 1'b0;
+          ncp_ok_stored <= 1'b0;
         end
         if (payload1[c]) begin
-          in_codeword_bank[c] <= !last0;
-          remainder_count_bank[c] <= total_count;
+          in_codeword_stored <= !last0;
+          remainder_count_stored <= total_count;
         end
         if (payload1[c] && emit) begin
-          previous_ok_bank[c] <= 1'b1;
+          previous_ok_stored <= 1'b1;
         end
         if (channel1[c] && is_plc) begin
-          plc_state_bank[c] <= plc_state_next;
+          plc_state_stored <= plc_state_next;
         end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CONTEXTS; c++) begin
+    // Keep the NCP fields out of the reset branch, since they have no reset
+    // and still load from a beat at the first reset edge
+    always_ff @(posedge codeword_clk) begin
       if (channel1[c] && is_ncp) begin
-        ncp_last_beat_bank[c] <= ncp_last[13:3];
-        ncp_last_byte_bank[c] <= ncp_last[2:0];
-        ncp_single_bank[c] <= ncp_last[13:3] == 11'd0;
-      end
-      if (payload1[c]) begin
-        limit_left_bank[c] <= limit_left - 11'd1;
-        limit_here_bank[c] <= limit_left == 11'd1;
-        pointer_left_bank[c] <= pointer_left - 11'd1;
-        pointer_here_bank[c] <= pointer_ok && pointer_left == 11'd1;
-        codeword_bad_bank[c] <= codeword_bad;
-      end
-      if (payload1[c] && first_beat) begin
-        limit_byte_bank[c] <= limit_byte;
-        pointer_ok_bank[c] <= pointer_ok;
-        pointer_byte_bank[c] <= pointer_byte;
+        ncp_last_beat_stored <= ncp_last[13:3];
+        ncp_last_byte_stored <= ncp_last[2:0];
+        ncp_single_stored <= ncp_last[13:3] == 11'd0;
       end
     end
-  end
 
-  // Write remainder, only the bytes that change
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      for (int j = 0; j < 7; j++) begin
-        if (payload1[c] && (emit || !below_remainder[j])) begin
-          remainder_data_bank[c][j] <= emit ? join_data[j+8] : join_data[j];
-          remainder_mark_bank[c][j] <= emit ? join_mark[j+8] : join_mark[j];
-          remainder_bad_bank[c][j] <= codeword_bad;
-        end
-      end
-    end
-  end
-
-  // Write remainder segments
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (payload1[c] && remainder_push) begin
-        remainder_segment_bank[c][0] <= remainder_segment_read[1];
-      end
-      if (payload1[c] && (emit || remainder_push)) begin
-        remainder_segment_bank[c][1] <= held0;
-      end
-    end
-  end
-
-  // The split points decide which segment time each byte takes and when the
-  // remainder pushes, so they are control state and reset with the count
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CONTEXTS; c++) begin
+    // The split points decide which segment time each byte takes and when the
+    // remainder pushes, so they are control state and reset with the count
+    always_ff @(posedge codeword_clk) begin
       if (!rst_n) begin
-        remainder_split_bank[c] <= 3'd0;
-        previous_split_bank[c] <= '0;
+        remainder_split_stored <= 3'd0;
+        previous_split_stored <= '0;
       end else begin
         if (payload1[c] && (emit || remainder_push)) begin
-          remainder_split_bank[c] <= emit ? 3'd0 : remainder_count_read;
+          remainder_split_stored <= emit ? 3'd0 : remainder_count_read;
         end
         if (payload1[c] && emit) begin
-          previous_split_bank[c] <= {remainder_count_read, remainder_split_read};
+          previous_split_stored <= {remainder_count_read, remainder_split_read};
         end
       end
     end
-  end
 
-  // Keep the aligned beat for the next window
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (payload1[c] && emit) begin
-        previous_data_bank[c] <= combined_data;
-        previous_mark_bank[c] <= combined_mark;
-        previous_bad_bank[c] <= combined_bad;
-        previous_segment_bank[c] <= {held0, remainder_segment_read};
+    // Step the length and pointer counts
+    always_ff @(posedge payload_clk) begin
+      limit_left_stored <= limit_left - 11'd1;
+      limit_here_stored <= limit_left == 11'd1;
+      pointer_left_stored <= pointer_left - 11'd1;
+      pointer_here_stored <= pointer_ok && pointer_left == 11'd1;
+      codeword_bad_stored <= codeword_bad;
+      if (first_beat) begin
+        limit_byte_stored <= limit_byte;
+        pointer_ok_stored <= pointer_ok;
+        pointer_byte_stored <= pointer_byte;
       end
     end
+
+    // Write remainder, only the bytes that change
+    always_ff @(posedge payload_clk) begin
+      for (int j = 0; j < 7; j++) begin
+        if (emit || !below_remainder[j]) begin
+          remainder_data_stored[j] <= emit ? join_data[j+8] : join_data[j];
+          remainder_mark_stored[j] <= emit ? join_mark[j+8] : join_mark[j];
+          remainder_bad_stored[j] <= codeword_bad;
+        end
+      end
+    end
+
+    // Write remainder segments
+    always_ff @(posedge payload_clk) begin
+      if (remainder_push) begin
+        remainder_segment_stored[0] <= remainder_segment_read[1];
+      end
+      if (emit || remainder_push) begin
+        remainder_segment_stored[1] <= held0;
+      end
+    end
+
+    // Keep the aligned beat for the next window
+    always_ff @(posedge payload_clk) begin
+      if (emit) begin
+        previous_data_stored <= combined_data;
+        previous_mark_stored <= combined_mark;
+        previous_bad_stored <= combined_bad;
+        previous_segment_stored <= {held0, remainder_segment_read};
+      end
+    end
+
+    // Drive the bank arrays from the context's own registers. An array that
+    // several gated clocks write would be read by synthesis as a memory.
+    assign ncp_ok_bank[c] = ncp_ok_stored;
+    assign ncp_last_beat_bank[c] = ncp_last_beat_stored;
+    assign ncp_last_byte_bank[c] = ncp_last_byte_stored;
+    assign ncp_single_bank[c] = ncp_single_stored;
+    assign in_codeword_bank[c] = in_codeword_stored;
+    assign remainder_count_bank[c] = remainder_count_stored;
+    assign previous_ok_bank[c] = previous_ok_stored;
+    assign plc_state_bank[c] = plc_state_stored;
+    assign remainder_split_bank[c] = remainder_split_stored;
+    assign previous_split_bank[c] = previous_split_stored;
+    assign limit_left_bank[c] = limit_left_stored;
+    assign limit_here_bank[c] = limit_here_stored;
+    assign limit_byte_bank[c] = limit_byte_stored;
+    assign codeword_bad_bank[c] = codeword_bad_stored;
+    assign pointer_ok_bank[c] = pointer_ok_stored;
+    assign pointer_left_bank[c] = pointer_left_stored;
+    assign pointer_here_bank[c] = pointer_here_stored;
+    assign pointer_byte_bank[c] = pointer_byte_stored;
+    assign remainder_data_bank[c] = remainder_data_stored;
+    assign remainder_mark_bank[c] = remainder_mark_stored;
+    assign remainder_bad_bank[c] = remainder_bad_stored;
+    assign remainder_segment_bank[c] = remainder_segment_stored;
+    assign previous_data_bank[c] = previous_data_stored;
+    assign previous_mark_bank[c] = previous_mark_stored;
+    assign previous_bad_bank[c] = previous_bad_stored;
+    assign previous_segment_bank[c] = previous_segment_stored;
   end
 
   always_ff @(posedge clk) begin
@@ -832,6 +905,8 @@ module port_lane #(
   assign head_mask = near_read ? ~after_read : 8'hFF;
   assign end_ok = frame_ends && !(|(walk_bad & head_mask));
 
+  // Keep the lock bit on the free clock with its reset, so that the walk
+  // gate needs no reset term and its bank no hold muxes
   always_ff @(posedge clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
       if (!rst_n) begin
@@ -842,14 +917,30 @@ module port_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (walk_valid && walk_channel[c]) begin
-        near_bank[c] <= near_next;
-        high_bank[c] <= high_next;
-        after_bank[c] <= after_next;
-      end
+  // Write the walk distance on a clock gated by the context's walk beats
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_walk
+    logic        walk_clk;
+    logic        near_stored;
+    logic [13:0] high_stored;
+    logic [7:0]  after_stored;
+
+    clock_gate u_walk_gate (
+      .clk        (clk),
+      .enable     (walk_valid && walk_channel[c]),
+      .test_enable(scan_en),
+      .gclk       (walk_clk)
+    );
+
+    always_ff @(posedge walk_clk) begin
+      near_stored <= near_next;
+      high_stored <= high_next;
+      after_stored <= after_next;
     end
+
+    // Drive the bank arrays
+    assign near_bank[c] = near_stored;
+    assign high_bank[c] = high_stored;
+    assign after_bank[c] = after_stored;
   end
 
   // Read the walk bank one cycle ahead, bypassing the write of a beat of the
@@ -1062,7 +1153,8 @@ module port_lane #(
   assign transmit_now[11:4] = capture[14] ? rotated[6] : transmit_read[11:4];
   assign transmit_now[3:0] = capture[15] ? rotated[7][7:4] : transmit_read[3:0];
 
-  // Write probe bank
+  // Keep the active bit on the free clock with its reset, so that the probe
+  // gate needs no reset term and its bank no hold muxes
   always_ff @(posedge clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
       if (!rst_n) begin
@@ -1073,25 +1165,63 @@ module port_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (valid2 && channel3[c]) begin
-        if (start2) begin
-          relative_bank[c] <= 7'd1 - {1'b0, field_position[8:3]};
-          phase_bank[c] <= field_position[2:0];
-          length_bank[c] <= frame_length;
-          arrival_bank[c] <= start_time2;
-        end else if (relative_read != 7'd3) begin
-          relative_bank[c] <= relative_read + 7'd1;
-        end
-        hit_bank[c] <= start2 ? 3'b000 : {hit_read[1:0], relative_read == 7'h7F};
-        if (start2 || field_mismatch) begin
-          mismatch_bank[c] <= !start2;
-        end
-        stream_bank[c] <= stream_now;
-        transmit_bank[c] <= transmit_now;
+  // Write the probe fields on clocks gated by the context's walked beats,
+  // and the frame fields by its frame starts alone
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_probe
+    logic                 probe_clk;
+    logic                 frame_clk;
+    logic [6:0]           relative_stored;
+    logic [2:0]           hit_stored;
+    logic                 mismatch_stored;
+    logic [8:0]           stream_stored;
+    logic [36:0]          transmit_stored;
+    logic [2:0]           phase_stored;
+    logic [15:0]          length_stored;
+    logic [HELD_BITS-1:0] arrival_stored;
+
+    clock_gate u_probe_gate (
+      .clk        (clk),
+      .enable     (valid2 && channel3[c]),
+      .test_enable(scan_en),
+      .gclk       (probe_clk)
+    );
+
+    clock_gate u_frame_gate (
+      .clk        (clk),
+      .enable     (valid2 && channel3[c] && start2),
+      .test_enable(scan_en),
+      .gclk       (frame_clk)
+    );
+
+    always_ff @(posedge probe_clk) begin
+      if (start2) begin
+        relative_stored <= 7'd1 - {1'b0, field_position[8:3]};
+      end else if (relative_read != 7'd3) begin
+        relative_stored <= relative_read + 7'd1;
       end
+      hit_stored <= start2 ? 3'b000 : {hit_read[1:0], relative_read == 7'h7F};
+      if (start2 || field_mismatch) begin
+        mismatch_stored <= !start2;
+      end
+      stream_stored <= stream_now;
+      transmit_stored <= transmit_now;
     end
+
+    always_ff @(posedge frame_clk) begin
+      phase_stored <= field_position[2:0];
+      length_stored <= frame_length;
+      arrival_stored <= start_time2;
+    end
+
+    // Drive the bank arrays
+    assign relative_bank[c] = relative_stored;
+    assign hit_bank[c] = hit_stored;
+    assign mismatch_bank[c] = mismatch_stored;
+    assign stream_bank[c] = stream_stored;
+    assign transmit_bank[c] = transmit_stored;
+    assign phase_bank[c] = phase_stored;
+    assign length_bank[c] = length_stored;
+    assign arrival_bank[c] = arrival_stored;
   end
 
   // Offer the record at the frame's last byte
