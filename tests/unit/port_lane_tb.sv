@@ -46,6 +46,7 @@ module port_lane_tb;
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .in_tvalid(in_tvalid),
     .in_tdata(in_tdata),
     .in_tkeep(in_tkeep),

@@ -11,6 +11,7 @@ echo "compiling the port lane testbench"
 verilator --binary -j 4 --timing -Wno-fatal -Wno-lint -Wno-style \
   --top-module port_lane_tb -Mdir "$build_dir/port_lane" \
   rtl/gray_count_pkg.sv rtl/port_lane.sv rtl/hcs_check.sv rtl/count_sync.sv rtl/sync_2ff.sv \
+  rtl/clock_gate.sv tests/common/icg_cell.v \
   tests/unit/port_lane_tb.sv > "$build_dir/port_lane_build.log"
 
 echo "running"
