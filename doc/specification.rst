@@ -600,6 +600,65 @@ running pulse when ``scan_en`` falls. The controller's own flops run on the raw
 fast clock and stay out of the scan chains. In capture, ``scan_en`` must stay
 low for at least one scan_clk period and change only while scan_clk is low.
 
+Clock gating
+------------
+
+Registers that are idle in most cycles run on gated clocks. Each group of at
+least 16 flops has one ``clock_gate`` (an SLVT ICG), and the gate passes a
+clock edge only in the cycles in which the group can load. Registers that take
+a beat in every cycle at line rate, the synchronizers and the clock
+controllers' flops stay on their domain's clock.
+
+=================================  ========  =============  ===========================================
+Group                              Gates     Flops each     Gate enable
+=================================  ========  =============  ===========================================
+FIFO storage row                   16 per    93             write pointer on the row, FIFO neither
+                                   FIFO                     full nor blocked
+FIFO output register               1 per     95             ``rd_load``
+                                   FIFO
+FIFO drop counter                  1 per     16             FIFO full or blocked
+                                   FIFO
+Lane codeword state, per context   3 per     32             lane reset, ``payload1[c]``, or
+                                   lane                     ``channel1[c]`` with ``is_ncp`` or ``is_plc``
+Lane payload bank, per context     3 per     317            ``payload1[c]``
+                                   lane
+Lane walk bank, per context        3 per     23             ``walk_valid`` and ``walk_channel[c]``
+                                   lane
+Lane probe bank, per context       3 per     57             ``valid2`` and ``channel3[c]``
+                                   lane
+Lane frame bank, per context       3 per     46             ``valid2``, ``channel3[c]`` and ``start2``
+                                   lane
+Bank write word and last row       1 per     up to 136      ``write_now``
+                                   bank
+Bank readout hold                  1 per     up to 64       readout load, or ``drain_count`` not zero
+                                   bank                     in a bins bank
+=================================  ========  =============  ===========================================
+
+The statistics engine's row valid bits (16 gates of 16 rows), return data and
+record counters, the packet engine's answer beat, answer entries and
+configuration registers, and the two copies in ``cfg_sync`` have gates of
+their own in the same way.
+
+These rules hold for every gate:
+
+* The enable is the OR of every condition under which an ungated register of
+  the group would load. A finer condition for a field or a byte stays as a
+  hold mux under the gate.
+* A group with a synchronous reset has its domain's synchronized reset in the
+  enable, so the reset reaches the group while the gate would otherwise be
+  shut.
+* The enable is built from registers through a few gates and is known during
+  reset. A write condition that comes late in the cycle, such as the FIFO push
+  after the lane's emission decision, is not an enable. Its gate opens on an
+  earlier condition from registers, and the late condition stays as the hold
+  mux.
+* The test enable is ``scan_en``. In ``shift`` every gate is open, so the
+  chains shift as without gating. In ``capture`` the enables are functional,
+  and a gated group takes the controller's two pulses only when its enable is
+  set.
+
+The gating changes no cycle at the ports, no count and no reset window.
+
 Floorplan and clocking
 ----------------------
 
