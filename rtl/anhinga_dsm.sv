@@ -297,7 +297,8 @@ module anhinga_dsm #(
       .rd_rst_n     (st_rst_local_n[ST_FIFO+p]),
       .rd_valid     (fifo_valid[p]),
       .rd_data      (fifo_data[p*RECORD_BITS +: RECORD_BITS]),
-      .rd_ready     (fifo_ready[p])
+      .rd_ready     (fifo_ready[p]),
+      .scan_en      (scan_en)
     );
 
     count_sync u_drops_count (
@@ -374,7 +375,8 @@ module anhinga_dsm #(
     .cfg_signature   (cfg_signature),
     .cfg_ethertype   (cfg_ethertype),
     .cfg_time_port   (cfg_time_port),
-    .cfg_time_channel(cfg_time_channel)
+    .cfg_time_channel(cfg_time_channel),
+    .scan_en         (scan_en)
   );
 
   // Statistics engine
@@ -395,7 +397,8 @@ module anhinga_dsm #(
     .clear_done     (clear_done),
     .counter_clear  (counter_clear),
     .records_binned (records_binned),
-    .records_untimed(records_untimed)
+    .records_untimed(records_untimed),
+    .scan_en        (scan_en)
   );
 
   // Packet engine
@@ -433,7 +436,8 @@ module anhinga_dsm #(
     .time_valid     (time_valid),
     .snap_req       (snap_req),
     .snap_done      (snap_done),
-    .snap_time      (snap_time)
+    .snap_time      (snap_time),
+    .scan_en        (scan_en)
   );
 
   // Scan outputs stay low until the chains are stitched

@@ -15,7 +15,8 @@ module cfg_sync (
   output logic [31:0] cfg_signature,
   output logic [15:0] cfg_ethertype,
   output logic [1:0]  cfg_time_port,
-  output logic [2:0]  cfg_time_channel
+  output logic [2:0]  cfg_time_channel,
+  input  logic        scan_en
 );
 
   localparam int WORD_BITS = 54;
@@ -31,8 +32,11 @@ module cfg_sync (
   logic                 start;
   logic                 finish;
 
+  logic                 word_clk;
+
   logic                 req_sync;
   logic                 capture;
+  logic                 copy_clk;
 
   // Synchronize the lane side into st_clk
   sync_2ff #(
@@ -68,7 +72,14 @@ module cfg_sync (
   end
 
   // Hold the word while the request is up
-  always_ff @(posedge st_clk) begin
+  clock_gate u_word_gate (
+    .clk        (st_clk),
+    .enable     (start),
+    .test_enable(scan_en),
+    .gclk       (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (start) begin
       word_held <= {lane_config, reg_signature, reg_ethertype};
     end
@@ -113,8 +124,16 @@ module cfg_sync (
     end
   end
 
+  // Gate the lane-side copy to the capture and the reset
+  clock_gate u_copy_gate (
+    .clk        (cw_clk),
+    .enable     (!cw_rst_n || capture),
+    .test_enable(scan_en),
+    .gclk       (copy_clk)
+  );
+
   // Ask for the word again after a lane-side reset
-  always_ff @(posedge cw_clk) begin
+  always_ff @(posedge copy_clk) begin
     if (!cw_rst_n) begin
       want <= 1'b1;
       cfg_valid <= 1'b0;
@@ -124,7 +143,7 @@ module cfg_sync (
     end
   end
 
-  always_ff @(posedge cw_clk) begin
+  always_ff @(posedge copy_clk) begin
     if (!cw_rst_n) begin
       cfg_probe_en <= 1'b1;
       cfg_time_port <= 2'd0;

@@ -37,7 +37,8 @@ module packet_engine (
   input  logic          time_valid,
   output logic          snap_req,
   input  logic          snap_done,
-  input  logic [63:0]   snap_time
+  input  logic [63:0]   snap_time,
+  input  logic          scan_en
 );
 
   localparam logic [7:0] OP_WRITE = 8'h01;
@@ -197,6 +198,7 @@ module packet_engine (
   logic         beat_valid;
   logic [127:0] beat_data;
   logic         beat_last;
+  logic         beat_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -206,7 +208,14 @@ module packet_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (push),
+    .test_enable(scan_en),
+    .gclk       (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (push) begin
       beat_data <= push_data;
       beat_last <= push_last;
@@ -214,21 +223,36 @@ module packet_engine (
   end
 
   // Answer buffer
-  logic [127:0]     entry_data [DEPTH];
-  logic [DEPTH-1:0] entry_last;
-  logic [2:0]       write_index;
-  logic [2:0]       read_index;
-  logic [2:0]       count;
-  logic [2:0]       count_next;
-  logic             pop;
-  logic             tx_valid;
+  // Keep the entries packed. With a gated clock per entry, an unpacked array
+  // would be inferred as a memory that synthesis does not map to flops.
+  logic [DEPTH-1:0][127:0] entry_data;
+  logic [DEPTH-1:0]        entry_last;
+  logic [2:0]              write_index;
+  logic [2:0]              read_index;
+  logic [2:0]              count;
+  logic [2:0]              count_next;
+  logic                    pop;
+  logic                    tx_valid;
 
   assign pop = tx_valid && host_tx_tready;
   assign count_next = count + 3'(beat_valid) - 3'(pop);
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (beat_valid && write_index == 3'(i)) begin
+  // Gate each entry on its own write
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = beat_valid && write_index == 3'(i);
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (entry_write),
+      .test_enable(scan_en),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_write) begin
         entry_data[i] <= beat_data;
         entry_last[i] <= beat_last;
       end
@@ -346,10 +370,18 @@ module packet_engine (
 
   // Register writes and pulses
   logic write_strobe;
+  logic config_clk;
 
   assign write_strobe = state == DECODE && is_write;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_config_gate (
+    .clk        (clk),
+    .enable     (!rst_n || (write_strobe && is_config_write)),
+    .test_enable(scan_en),
+    .gclk       (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       reg_config <= CONFIG_RESET;
       reg_signature <= SIGNATURE_RESET;

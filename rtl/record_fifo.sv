@@ -13,12 +13,16 @@ module record_fifo #(
   input  logic             rd_rst_n,
   output logic             rd_valid,
   output logic [WIDTH-1:0] rd_data,
-  input  logic             rd_ready
+  input  logic             rd_ready,
+  input  logic             scan_en
 );
 
   localparam int ADDR = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  // Keep the rows in a packed array. Each row has its own gated clock, and an
+  // unpacked array would be inferred as one memory with sixteen write clocks,
+  // which synthesis does not map to flops.
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   logic [ADDR:0]    wr_bin;
   logic [ADDR-1:0]  wr_bin_low;
@@ -34,6 +38,8 @@ module record_fifo #(
   logic             wr_push;
   logic             wr_drop;
   logic             wr_clear;
+  logic             wr_open;
+  logic             drop_clk;
 
   logic [ADDR:0]    rd_bin;
   logic [ADDR-1:0]  rd_bin_low;
@@ -48,6 +54,7 @@ module record_fifo #(
   logic             rd_empty;
   logic             rd_load;
   logic             rd_clear;
+  logic             output_clk;
 
   // Synchronize the read side into wr_clk
   sync_2ff #(
@@ -139,16 +146,40 @@ module record_fifo #(
     end
   end
 
-  // Store a record
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      storage[wr_bin[ADDR-1:0]] <= wr_data;
+  // Store a record, one clock gate per row
+  // wr_valid arrives too late for a gate enable, so a row's gate opens
+  // whenever the write pointer rests on it and a push is not refused. The
+  // push itself stays the hold condition under the gate.
+  assign wr_open = !wr_full && !wr_block;
+
+  for (genvar r = 0; r < DEPTH; r++) begin : g_row
+    logic row_clk;
+
+    clock_gate u_gate (
+      .clk        (wr_clk),
+      .enable     (wr_open && wr_bin_low == ADDR'(r)),
+      .test_enable(scan_en),
+      .gclk       (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (wr_push && wr_bin_low == ADDR'(r)) begin
+        storage[r] <= wr_data;
+      end
     end
   end
 
   // Count dropped records, free running in Gray code without reset, so that
-  // the count survives wr_rst_n
-  always_ff @(posedge wr_clk) begin
+  // the count survives wr_rst_n. A drop needs a full or blocked write side,
+  // which opens the gate without waiting for wr_valid.
+  clock_gate u_drop_gate (
+    .clk        (wr_clk),
+    .enable     (!wr_open),
+    .test_enable(scan_en),
+    .gclk       (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk) begin
     if (wr_drop) begin
       wr_drops_gray <= gray_count_pkg::gray_increment(wr_drops_gray);
     end
@@ -198,7 +229,14 @@ module record_fifo #(
     end
   end
 
-  always_ff @(posedge rd_clk) begin
+  clock_gate u_output_gate (
+    .clk        (rd_clk),
+    .enable     (rd_load),
+    .test_enable(scan_en),
+    .gclk       (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (rd_load) begin
       rd_data <= storage[rd_bin[ADDR-1:0]];
     end

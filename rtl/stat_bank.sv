@@ -18,7 +18,8 @@ module stat_bank #(
   input  logic [15:0]     slot_length,
   input  logic [31:0]     slot_latency,
   input  logic [HOLD-1:0] shift_in,
-  output logic [HOLD-1:0] hold
+  output logic [HOLD-1:0] hold,
+  input  logic            scan_en
 );
 
   localparam int LANES = WIDTH / 32;
@@ -78,6 +79,10 @@ module stat_bank #(
   logic [WIDTH-1:0] next_word;
   logic             write_now;
   logic [2:0]       drain_count;
+  logic             write_clk;
+  logic             hold_load;
+  logic             hold_shift;
+  logic             hold_clk;
 
   // Decode the slot for this bank
   always_comb begin
@@ -284,7 +289,15 @@ module stat_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the write word and the row of the last write
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (write_now),
+    .test_enable(scan_en),
+    .gclk       (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (write_now) begin
       sram_wdata <= next_word;
     end
@@ -301,7 +314,7 @@ module stat_bank #(
   end
 
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (write_now) begin
       last_row <= s5_row;
     end
@@ -324,11 +337,22 @@ module stat_bank #(
   end
 
   // Hold the readout and shift it toward pair 0
+  // The bins banks shift for four cycles after the load, so their gate stays
+  // open while drain_count runs down as well as in the readout slot.
+  assign hold_load = s5_touch && s5_readout;
+  assign hold_shift = KIND == 0 && drain_count != 0;
 
-  always_ff @(posedge clk) begin
-    if (s5_touch && s5_readout) begin
+  clock_gate u_hold_gate (
+    .clk        (clk),
+    .enable     (hold_load || hold_shift),
+    .test_enable(scan_en),
+    .gclk       (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (hold_load) begin
       hold <= base[HOLD*s5_half +: HOLD];
-    end else if (drain_count != 0 && KIND == 0) begin
+    end else if (hold_shift) begin
       hold <= shift_in;
     end
   end

@@ -17,7 +17,8 @@ module stat_engine (
   output logic          clear_done,
   input  logic          counter_clear,
   output logic [31:0]   records_binned,
-  output logic [31:0]   records_untimed
+  output logic [31:0]   records_untimed,
+  input  logic          scan_en
 );
 
   localparam logic [1:0] KIND_READOUT_CLEAR = 2'd1;
@@ -220,20 +221,39 @@ module stat_engine (
     end
   end
 
-  // Row valid bits
+  // Row valid bits, gated in groups of 16 rows
   logic [255:0] row_valid;
   logic         row_invalid;
+  logic         row_mark;
 
   assign row_invalid = !row_valid[issue_stream[8:1]];
+  assign row_mark = issue_record || issue_readout;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      row_valid <= '0;
-    end else if (issue_clear_all) begin
-      row_valid <= '0;
-    end else if (issue_record || issue_readout) begin
-      row_valid[issue_stream[8:1]] <= 1'b1;
+  for (genvar g = 0; g < 16; g++) begin : g_valid
+    logic        group_mark;
+    logic        group_clk;
+    logic [15:0] valid;
+
+    assign group_mark = row_mark && issue_stream[8:5] == 4'(g);
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (!rst_n || issue_clear_all || group_mark),
+      .test_enable(scan_en),
+      .gclk       (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
+        valid <= '0;
+      end else if (issue_clear_all) begin
+        valid <= '0;
+      end else if (group_mark) begin
+        valid[issue_stream[4:1]] <= 1'b1;
+      end
     end
+
+    assign row_valid[16*g +: 16] = valid;
   end
 
   always_ff @(posedge clk) begin
@@ -371,7 +391,8 @@ module stat_engine (
       .slot_length  (16'd0),
       .slot_latency (32'd0),
       .shift_in     (bins_shift[j]),
-      .hold         (bins_hold[j])
+      .hold         (bins_hold[j]),
+      .scan_en      (scan_en)
     );
   end
 
@@ -392,7 +413,8 @@ module stat_engine (
     .slot_length  (pair_length),
     .slot_latency (pair_latency),
     .shift_in     ('0),
-    .hold         (bytes_hold)
+    .hold         (bytes_hold),
+    .scan_en      (scan_en)
   );
 
   stat_bank #(
@@ -412,7 +434,8 @@ module stat_engine (
     .slot_length  (pair_length),
     .slot_latency (pair_latency),
     .shift_in     ('0),
-    .hold         (max_hold)
+    .hold         (max_hold),
+    .scan_en      (scan_en)
   );
 
   // Drain the hold registers over the return bus
@@ -441,32 +464,70 @@ module stat_engine (
     if (!rst_n) begin
       ro_valid <= 1'b0;
       ro_last <= 1'b0;
-      ro_data <= '0;
     end else begin
       ro_valid <= beats_left != 0;
       ro_last <= beats_left == 3'd1;
-      if (beats_left != 0) begin
-        ro_data <= {bins_hold[1], bins_hold[0]};
-      end
     end
   end
 
-  // Record counters
+  // Gate the return data to the drain beats and the reset
+  logic draining;
+  logic return_clk;
+
+  assign draining = beats_left != 0;
+
+  clock_gate u_return_gate (
+    .clk        (clk),
+    .enable     (!rst_n || draining),
+    .test_enable(scan_en),
+    .gclk       (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    if (!rst_n) begin
+      ro_data <= '0;
+    end else if (draining) begin
+      ro_data <= {bins_hold[1], bins_hold[0]};
+    end
+  end
+
+  // Record counters, each behind its own gate
   logic [31:0] binned_count;
   logic [31:0] untimed_count;
+  logic        binned_step;
+  logic        untimed_step;
+  logic        binned_clk;
+  logic        untimed_clk;
 
-  always_ff @(posedge clk) begin
+  assign binned_step = issue_record && binned_count != '1;
+  assign untimed_step = record_untimed && untimed_count != '1;
+
+  clock_gate u_binned_gate (
+    .clk        (clk),
+    .enable     (!rst_n || counter_clear || binned_step),
+    .test_enable(scan_en),
+    .gclk       (binned_clk)
+  );
+
+  always_ff @(posedge binned_clk) begin
     if (!rst_n || counter_clear) begin
       binned_count <= '0;
-    end else if (issue_record && binned_count != '1) begin
+    end else if (binned_step) begin
       binned_count <= binned_count + 32'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_untimed_gate (
+    .clk        (clk),
+    .enable     (!rst_n || counter_clear || untimed_step),
+    .test_enable(scan_en),
+    .gclk       (untimed_clk)
+  );
+
+  always_ff @(posedge untimed_clk) begin
     if (!rst_n || counter_clear) begin
       untimed_count <= '0;
-    end else if (record_untimed && untimed_count != '1) begin
+    end else if (untimed_step) begin
       untimed_count <= untimed_count + 32'd1;
     end
   end

@@ -72,7 +72,8 @@ module record_fifo_tb;
     .rd_rst_n     (rd_rst_n),
     .rd_valid     (rd_valid),
     .rd_data      (rd_data),
-    .rd_ready     (rd_ready)
+    .rd_ready     (rd_ready),
+    .scan_en      (1'b0)
   );
 
   // Reference contents: records pushed and not yet loaded into the output
@@ -91,6 +92,7 @@ module record_fifo_tb;
   logic        rd_clear_before = 1'b0;
   realtime     last_reset = 0;
   logic [15:0] drops_binary;
+  logic [WIDTH-1:0] stored;
 
   function automatic logic [15:0] gray_to_binary(logic [15:0] gray);
     logic [15:0] binary;
@@ -150,9 +152,9 @@ module record_fifo_tb;
         fail("loaded a record from an empty FIFO");
       end else begin
         output_seq = expected.pop_front();
-        if (int'(dut.storage[dut.rd_bin[3:0]][31:0]) != output_seq) begin
-          fail($sformatf("loaded record %0d, expected %0d",
-                         dut.storage[dut.rd_bin[3:0]][31:0], output_seq));
+        stored = WIDTH'(dut.storage >> (WIDTH * dut.rd_bin[3:0]));
+        if (int'(stored[31:0]) != output_seq) begin
+          fail($sformatf("loaded record %0d, expected %0d", stored[31:0], output_seq));
         end
       end
     end

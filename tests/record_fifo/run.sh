@@ -12,8 +12,10 @@ echo "compiling the record FIFO testbench"
 iverilog -g2012 -Wall -Wno-timescale -o "$build_dir/record_fifo_tb.vvp" \
   -s record_fifo_tb \
   tests/common/sync_2ff_random.sv \
+  tests/common/icg_cell.v \
   rtl/gray_count_pkg.sv \
   rtl/reset_sync.sv \
+  rtl/clock_gate.sv \
   rtl/record_fifo.sv \
   tests/record_fifo/record_fifo_tb.sv
 

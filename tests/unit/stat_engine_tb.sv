@@ -95,7 +95,8 @@ module stat_engine_tb;
     .time_valid      (time_valid),
     .snap_req        (snap_req),
     .snap_done       (snap_done),
-    .snap_time       (snap_time)
+    .snap_time       (snap_time),
+    .scan_en         (1'b0)
   );
 
   stat_engine dut_stat (
@@ -115,7 +116,8 @@ module stat_engine_tb;
     .clear_done      (clear_done),
     .counter_clear   (counter_clear),
     .records_binned  (records_binned),
-    .records_untimed (records_untimed)
+    .records_untimed (records_untimed),
+    .scan_en         (1'b0)
   );
 
   int errors = 0;
