@@ -80,9 +80,7 @@ module cfg_sync (
   );
 
   always_ff @(posedge word_clk) begin
-    if (start) begin
-      word_held <= {lane_config, reg_signature, reg_ethertype};
-    end
+    word_held <= {lane_config, reg_signature, reg_ethertype};
   end
 
   // Report the current word as held by the lanes
@@ -137,7 +135,7 @@ module cfg_sync (
     if (!cw_rst_n) begin
       want <= 1'b1;
       cfg_valid <= 1'b0;
-    end else if (capture) begin
+    end else begin
       want <= 1'b0;
       cfg_valid <= 1'b1;
     end
@@ -150,7 +148,7 @@ module cfg_sync (
       cfg_time_channel <= 3'd0;
       cfg_signature <= 32'h414E4847;
       cfg_ethertype <= 16'h88B5;
-    end else if (capture) begin
+    end else begin
       {cfg_time_channel, cfg_time_port, cfg_probe_en, cfg_signature, cfg_ethertype} <= word_held;
     end
   end

@@ -216,10 +216,8 @@ module packet_engine (
   );
 
   always_ff @(posedge beat_clk) begin
-    if (push) begin
-      beat_data <= push_data;
-      beat_last <= push_last;
-    end
+    beat_data <= push_data;
+    beat_last <= push_last;
   end
 
   // Answer buffer
@@ -252,10 +250,8 @@ module packet_engine (
     );
 
     always_ff @(posedge entry_clk) begin
-      if (entry_write) begin
-        entry_data[i] <= beat_data;
-        entry_last[i] <= beat_last;
-      end
+      entry_data[i] <= beat_data;
+      entry_last[i] <= beat_last;
     end
   end
 
@@ -386,7 +382,7 @@ module packet_engine (
       reg_config <= CONFIG_RESET;
       reg_signature <= SIGNATURE_RESET;
       reg_ethertype <= ETHERTYPE_RESET;
-    end else if (write_strobe) begin
+    end else begin
       if (command_address == 16'h0001) begin
         reg_config <= command_data & CONFIG_MASK;
       end

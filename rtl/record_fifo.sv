@@ -236,10 +236,9 @@ module record_fifo #(
     .gclk       (output_clk)
   );
 
+  // Load through the gate, which opens only on rd_load
   always_ff @(posedge output_clk) begin
-    if (rd_load) begin
-      rd_data <= storage[rd_bin[ADDR-1:0]];
-    end
+    rd_data <= storage[rd_bin[ADDR-1:0]];
   end
 
 endmodule

@@ -290,6 +290,7 @@ module stat_bank #(
   end
 
   // Gate the write word and the row of the last write
+  // Their gate opens exactly on write_now, so they need no hold mux.
   clock_gate u_write_gate (
     .clk        (clk),
     .enable     (write_now),
@@ -298,9 +299,7 @@ module stat_bank #(
   );
 
   always_ff @(posedge write_clk) begin
-    if (write_now) begin
-      sram_wdata <= next_word;
-    end
+    sram_wdata <= next_word;
   end
 
   // Remember the row of the last write
@@ -315,9 +314,7 @@ module stat_bank #(
 
   (* keep *)
   always_ff @(posedge write_clk) begin
-    if (write_now) begin
-      last_row <= s5_row;
-    end
+    last_row <= s5_row;
   end
 
   // Count the drain beats of a bins bank
@@ -352,7 +349,7 @@ module stat_bank #(
   always_ff @(posedge hold_clk) begin
     if (hold_load) begin
       hold <= base[HOLD*s5_half +: HOLD];
-    end else if (hold_shift) begin
+    end else begin
       hold <= shift_in;
     end
   end

@@ -248,7 +248,7 @@ module stat_engine (
         valid <= '0;
       end else if (issue_clear_all) begin
         valid <= '0;
-      end else if (group_mark) begin
+      end else begin
         valid[issue_stream[4:1]] <= 1'b1;
       end
     end
@@ -486,7 +486,7 @@ module stat_engine (
   always_ff @(posedge return_clk) begin
     if (!rst_n) begin
       ro_data <= '0;
-    end else if (draining) begin
+    end else begin
       ro_data <= {bins_hold[1], bins_hold[0]};
     end
   end
@@ -512,7 +512,7 @@ module stat_engine (
   always_ff @(posedge binned_clk) begin
     if (!rst_n || counter_clear) begin
       binned_count <= '0;
-    end else if (binned_step) begin
+    end else begin
       binned_count <= binned_count + 32'd1;
     end
   end
@@ -527,7 +527,7 @@ module stat_engine (
   always_ff @(posedge untimed_clk) begin
     if (!rst_n || counter_clear) begin
       untimed_count <= '0;
-    end else if (untimed_step) begin
+    end else begin
       untimed_count <= untimed_count + 32'd1;
     end
   end
