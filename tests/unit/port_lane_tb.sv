@@ -138,6 +138,10 @@ module port_lane_tb;
   int          long_holds = 0;
   int          borrows = 0;
   int          plc_seen = 0;
+  int          directed_position = 0;
+  int          directed_errored = 0;
+  beat_t       directed_beats[$];
+  int          directed_gaps[$];
   longint      cycle = 0;
   logic [15:0] base_dropped;
   logic [15:0] base_errored;
@@ -707,6 +711,91 @@ module port_lane_tb;
     in_tvalid <= 1'b0;
   endtask
 
+  // Cut the next codeword of the directed stream on channel 0, pointing at
+  // the first frame that starts in it
+  function automatic void directed_codeword(int mac_length, bit errored, int gap);
+    int position;
+    int length;
+    int pointer;
+    bit pointer_valid;
+    int sent;
+    beat_t ncp;
+    position = directed_position;
+    length = mac_length + 2;
+    pointer = 0;
+    pointer_valid = 1'b0;
+    foreach (frames[0][f]) begin
+      if (!pointer_valid && frames[0][f].position >= position && frames[0][f].position < position + mac_length) begin
+        pointer = frames[0][f].position - position;
+        pointer_valid = 1'b1;
+      end
+    end
+    if (errored) begin
+      directed_errored++;
+    end
+
+    // NCP block
+    ncp.data = 64'(length);
+    ncp.keep = 8'hFF;
+    ncp.last = 1'b1;
+    ncp.user = 3'd1;
+    ncp.first_byte = -1;
+    ncp.byte_count = 0;
+    ncp.short_codeword = 1'b0;
+    directed_beats.push_back(ncp);
+    directed_gaps.push_back(0);
+
+    // Payload beats, the gap only after the first one
+    sent = 0;
+    while (sent < length) begin
+      beat_t beat;
+      int count;
+      count = length - sent > 8 ? 8 : length - sent;
+      beat.data = '0;
+      beat.keep = 8'hFF >> (8 - count);
+      beat.last = sent + count == length;
+      beat.user = {errored, 2'd0};
+      beat.short_codeword = mac_length < 8;
+      for (int k = 0; k < count; k++) begin
+        int index;
+        index = sent + k;
+        if (index == 0) begin
+          beat.data[8*k +: 8] = {pointer_valid, 1'b0, 6'(pointer >> 8)};
+        end else if (index == 1) begin
+          beat.data[8*k +: 8] = 8'(pointer);
+        end else begin
+          beat.data[8*k +: 8] = stream_bytes[0][position + index - 2];
+          byte_bad[0][position + index - 2] = errored;
+          byte_codeword_end[0][position + index - 2] = position + mac_length;
+          if (pointer_valid && index - 2 == pointer && !errored) begin
+            byte_mark[0][position + index - 2] = 1'b1;
+          end
+        end
+      end
+      beat.first_byte = sent == 0 ? position : position + sent - 2;
+      beat.byte_count = sent == 0 ? count - 2 : count;
+      directed_beats.push_back(beat);
+      directed_gaps.push_back(sent == 0 ? gap : 0);
+      sent += count;
+    end
+    directed_position += mac_length;
+  endfunction
+
+  // Send the directed beats on channel 0 with their idle gaps
+  task automatic send_directed();
+    time_untimed = 1'b0;
+    foreach (directed_beats[b]) begin
+      @(negedge clk);
+      drive_beat(0, directed_beats[b]);
+      for (int i = 0; i < directed_gaps[b]; i++) begin
+        @(negedge clk);
+        in_tvalid <= 1'b0;
+      end
+    end
+    @(negedge clk);
+    in_tvalid <= 1'b0;
+  endtask
+
   function automatic void check_records();
     foreach (received[r]) begin
       int stream;
@@ -821,6 +910,104 @@ module port_lane_tb;
       $display("FAIL %0d timestamp messages not seen", plc_expected.size());
       errors++;
     end
+
+    // The alignment bank loads a codeword's last byte, pointer flag and
+    // pointer byte at its first beat. An idle cycle after that beat makes
+    // the second beat read them from the bank, not from the bypass, and a
+    // codeword sent without gaps ahead of it leaves different values there.
+    $display("directed case: codeword state read back after an idle gap");
+    received.delete();
+    expected.delete();
+    stream_bytes[0].delete();
+    byte_bad[0].delete();
+    byte_mark[0].delete();
+    byte_codeword_end[0].delete();
+    byte_time[0].delete();
+    byte_true_time[0].delete();
+    byte_untimed[0].delete();
+    frames[0].delete();
+    held_count[0] = 0;
+    held_split[0] = 0;
+    held_short[0] = 1'b0;
+
+    // Reset the lane so channel 0 hunts
+    @(negedge clk);
+    rst_n <= 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n <= 1'b1;
+    repeat (2) @(negedge clk);
+    base_dropped = beats_dropped_gray;
+    base_errored = codewords_errored_gray;
+    base_losses = sync_losses_gray;
+    base_probes = probes_seen_gray;
+
+    // Lay out stuffing, an extended probe, a plain probe, stuffing, a plain
+    // frame, an extended probe and a closing frame
+    for (int i = 0; i < 32; i++) begin
+      stream_bytes[0].push_back(8'hFF);
+    end
+    add_frame(0, 1'b1, 1'b1, 40);
+    add_frame(0, 1'b1, 1'b0, 60);
+    for (int i = 0; i < 4; i++) begin
+      stream_bytes[0].push_back(8'hFF);
+    end
+    add_frame(0, 1'b0, 1'b0, 15);
+    add_frame(0, 1'b1, 1'b1, 40);
+    add_frame(0, 1'b0, 1'b0, 40);
+    for (int i = 0; i < 24; i++) begin
+      stream_bytes[0].push_back(8'hFF);
+    end
+    foreach (stream_bytes[0][i]) begin
+      byte_bad[0].push_back(1'b0);
+      byte_mark[0].push_back(1'b0);
+      byte_codeword_end[0].push_back(0);
+      byte_time[0].push_back(0);
+      byte_true_time[0].push_back(0);
+      byte_untimed[0].push_back(1'b0);
+    end
+
+    // Raise the pointer flag, pointing into the third beat at the same byte
+    directed_position = 0;
+    directed_errored = 0;
+    directed_beats.delete();
+    directed_gaps.delete();
+    directed_codeword(16, 1'b0, 0);
+    directed_codeword(32, 1'b0, 2);
+
+    // Move the last byte from 3 to 4 inside the plain probe
+    directed_codeword(frames[0][1].position + 2 - directed_position, 1'b0, 0);
+    directed_codeword(18, 1'b0, 0);
+    directed_codeword(19, 1'b0, 2);
+
+    // Move the pointer byte from 5, in an errored codeword, to 2 in the second beat
+    directed_codeword(frames[0][2].position - 3 - directed_position, 1'b0, 0);
+    directed_codeword(16, 1'b1, 0);
+    directed_codeword(32, 1'b0, 2);
+
+    // Close the stream in codewords of 30 MAC bytes or more
+    while (directed_position < stream_bytes[0].size()) begin
+      int rest;
+      rest = stream_bytes[0].size() - directed_position;
+      directed_codeword(rest < 60 ? rest : 30, 1'b0, 0);
+    end
+
+    $display("sending %0d directed beats", directed_beats.size());
+    send_directed();
+    repeat (20) @(posedge clk);
+
+    // Check records and counts against the walk rules
+    begin
+      int losses_before;
+      losses_before = model_losses;
+      build_expectations(0);
+      $display("directed records: %0d received, %0d expected", received.size(), expected.size());
+      check_count("directed probes_seen", probes_seen_gray, base_probes, expected.size());
+      check_records();
+      check_count("directed beats_dropped", beats_dropped_gray, base_dropped, 0);
+      check_count("directed codewords_errored", codewords_errored_gray, base_errored, directed_errored);
+      check_count("directed sync_losses", sync_losses_gray, base_losses, model_losses - losses_before);
+    end
+
     if (errors == 0) begin
       $display("PASS port_lane unit test");
     end else begin
