@@ -614,7 +614,7 @@ Group                              Gates     Flops each     Gate enable
 =================================  ========  =============  ===========================================
 FIFO storage row                   16 per    93             write pointer on the row, FIFO neither
                                    FIFO                     full nor blocked
-FIFO output register               1 per     95             ``rd_load``
+FIFO output register               1 per     93             ``rd_load``
                                    FIFO
 FIFO drop counter                  1 per     16             FIFO full or blocked
                                    FIFO
@@ -658,6 +658,11 @@ These rules hold for every gate:
   set.
 
 The gating changes no cycle at the ports, no count and no reset window.
+Flop counts in the table are those of the synthesized netlist, in which two
+bits of every record are constant. The flat synthesis of the gated RTL gives
+119,049 cells and 28,891 um2 of cell area, against 131,005 cells and
+29,963 um2 before gating, because a register whose load condition is its
+gate's enable loses its hold mux.
 
 Floorplan and clocking
 ----------------------
