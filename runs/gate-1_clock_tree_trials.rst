@@ -1,0 +1,84 @@
+Gate-1: clock tree trials on the gated RTL
+==========================================
+
+Run gate-1 took the gated RTL of commit e6757f8 through synthesis and
+placement with the flow as released (``make place NUM_CORES=8``). Synthesis
+gives 119,049 cells and 28,891 um2 (131,005 and 29,963 um2 before gating),
+global placement reports 49.4% utilization, and placed setup is +37.0 ps. The
+netlist holds 181 datapath clock gates above 15,391 of its 25,035 flops.
+
+The released clock tree stage (``flow/clock_tree.tcl``) names the three
+domain muxes as the only roots. The tree builder then treats every clock
+gate's CLK pin as a macro sink in a tree of its own and leaves each gate's
+output net unbuffered, so a payload bank gate drives 317 flops directly. The
+first tree stage on gate-1 was stopped in its setup repair at -828.9 ps. The
+trials below changed only the tree script, each in a scratch copy, and were
+judged with ``make check-clocks CHECK_STAGE=4_1_<trial>`` on placement
+parasitics, before any repair. For comparison, the released flow on
+release-2's placement gives 378.6 ps and 58.8 ps skew for cw_clk in func at
+SS at the same point, against 312.7 ps after routing.
+
+.. list-table:: Worst insertion / skew at SS (ps), func, and cw_clk in shift
+   :header-rows: 1
+
+   * - Trial
+     - What changed
+     - cw_clk func
+     - st_clk func
+     - cw_clk shift
+   * - g1
+     - every gate's output net given to the builder as a root of its own, gates
+       at their registers' centre, ``-balance_levels``
+     - 511.1 / 175.3
+     - 523.0 / 193.3
+     - 580.7
+   * - g3
+     - gates held off the build, one leaf buffer per 32 registers under each
+       gate, each gate then hung on the input net of the nearest register leaf
+     - 506.0 / 201.5
+     - 492.8 / 193.0
+     - 575.5
+   * - g2
+     - as g3, one level higher
+     - 654.3 / 347.6
+     - 602.1 / 293.6
+     - 723.7
+   * - g6
+     - a copy of the gate (ICGx4) for every 32 registers at their centre, the
+       copies left to the builder as macro sinks in clusters of 32 within
+       50 um, ``-balance_levels``
+     - 454.9 / 132.4
+     - 498.6 / 170.2
+     - 524.7
+   * - h0
+     - copies as in g6, each held off by a flop of the same footprint in its
+       place during the build, then put on that flop's leaf net
+     - 464.4 / 172.0
+     - 481.6 / 133.4
+     - 534.1
+   * - h1
+     - as h0, with each copy on its leaf buffer's input net
+     - 553.0 / 253.3
+     - 518.2 / 162.5
+     - 622.6
+
+No trial comes near the 330 ps aim or the 80 ps skew limit, so gate-1 was not
+routed. Two causes show in the arrival of each gate's CLK and GCLK pins
+(trial h1, a timing session on the trial's database):
+
+- A gate copy that drives 25 to 32 registers takes 50 to 75 ps at SS,
+  against about 30 ps for the leaf buffer it replaces, so a gated register
+  sits 20 to 45 ps behind its ungated neighbours even where the gate takes a
+  buffer's place.
+- The builder's leaf nets and their parents were sized for their own loads.
+  Gates added to them after the build slow them down and spread their
+  arrival from 261 to 373 ps (h1), and hanging gates higher adds wire from
+  the branch point (g2, h1).
+
+The tree stage therefore needs the gates inside the build, with the gate's
+delay counted where a leaf buffer's would be, rather than gates added to a
+finished tree. That is the next step for release 1.1, and the released tree
+script is unchanged until a trial passes.
+
+The trial scripts were scratch copies of ``flow/clock_tree.tcl`` and are not
+kept. ``gate-1_clock_tree_trials.txt`` holds the check's lines for each trial.
