@@ -1,6 +1,77 @@
 Anhinga-DSM releases
 ====================
 
+Release 1.1 (in work)
+---------------------
+
+Release 1.1 gates the clocks of the register groups that are idle in most
+cycles, so that the sign-off power at the workload meets the
+specification's 90 mW goal. Everything else of 1.0.1 stays: the function at
+the ports, the pins, the outline, the macro placement, the 16 scan chains,
+the three modes' constraints and every limit. It is not yet released, and
+main is not signed off.
+
+Why
+~~~
+
+Release-2's final database measures 103.73 mW at TT with the workload's
+activity (runs/power_breakdown.rst). The macros' fixed figures are 28 mW and
+their Liberty clock-pin power 21.6 mW. Of the remaining 54.2 mW, the 25,044
+flops take 31.2 mW and the clock network 13.5 mW, and a flop that never
+changes still takes 1.26 uW for its clock pin. The record FIFO storage (5,952
+flops, 10.9 mW with its share of the tree) and the lane context banks (5,700
+flops, 10.2 mW) load in under 1% of cycles, and the statistics banks' write
+and readout registers and the packet engine's answer entries add about
+3.7 mW.
+
+What has changed on main
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL: 181 ``clock_gate`` cells over 15,391 of the 25,035 flops
+  (specification, *Clock gating*). The wrapper's ICG is now the SLVT cell
+  (design review R17). A register whose load condition is its gate's enable
+  loses its hold mux, so synthesis gives 119,049 cells and 28,891 um2
+  against 131,005 cells and 29,963 um2.
+- Constraints: the shift constraints pass over cells with SE but no D or SI
+  (R18). On gate-1's floorplan database, release 1.0.1's shift constraints
+  stop with ``get_property  is not an object`` at the first gate, and the new
+  ones read.
+- Tests: the port lane unit test has a directed case for the pointer and
+  byte bank fields on the second beat after an idle cycle, which the new
+  control survivor (below) fails with 15 errors. The reset and unit
+  simulations model the SLVT gate.
+
+Verification on the gated RTL (``signoff run --only
+lock,design,bench,coverage,mutants,faults`` on commit e6757f8): the locked testbench passes 18 of 18 items, 0 records lost at
+0.311 records per st_clk cycle; coverage 99.6% of lines and 99.0% of
+branches; mutants 28 of 30 and control 19 of 20; the three fault patches are
+seen. The survivors are ``in_tkeep[5]`` and the FIFO acknowledge
+synchronizer as in 1.0.1, and a new control survivor: the first-beat
+condition of context 0's pointer and byte fields inverted. The locked
+testbench never leaves an idle cycle after a codeword's first beat, so the
+same-channel bypass hides it; the port lane unit test kills it. The four-state
+reset simulation (2,512 checks), the unit tests, the clock controller
+simulation (606 checks) and the scan shift cases pass. The bench's R15 and
+R16 failing cases were each seen to fail it: without the drain term 10 of 12
+runs fail, and a walk bank enable of ``walk_channel`` alone fails 9 of the
+bench's 18 items.
+
+What is open
+~~~~~~~~~~~~
+
+- Clock trees. Gate-1 placed the gated RTL with the released flow. The
+  released tree stage leaves every gate's output unbuffered, and six trials
+  of other tree structures reach 455 to 654 ps of cw_clk insertion at SS on
+  placement parasitics, against the 330 ps aim and the 350 ps limit
+  (runs/gate-1_clock_tree_trials.rst). The gates have to enter the tree
+  builder with their delay counted in place of a leaf buffer's.
+- No layout of the gated RTL has been routed, so gate-level simulation,
+  equivalence, timing, power and every layout check are not yet run on it.
+  The power goal stays in ``signoff/pending`` with release-2's figure.
+- The before-and-after table (power by group and unit, cells, area,
+  utilization, insertion and skew, hold buffers, slack, run time) comes with
+  the release run.
+
 Release 1.0.1
 -------------
 

@@ -31,6 +31,17 @@ the records.
 **RTL freeze** is at commit 539c6b8; a later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
+**Release 1.1 is in work on main** (doc/release.rst). It adds clock gating
+for power, since the specification now sets a 90 mW goal on the sign-off
+power at the workload and release 1.0.1 measures 103.7 mW. The power
+breakdown of release-2's final database (runs/power_breakdown.rst) is the
+reason for the RTL change: the record FIFO storage and the lane context banks
+take 10.9 and 10.2 mW of register and tree power while they load in under 1%
+of cycles. Main's RTL has 181 clock gates over 15,391 of its 25,035 flops, and
+the locked testbench passes on it with coverage and mutants. Its clock trees
+do not yet meet the limits (runs/gate-1_clock_tree_trials.rst), so main is not
+signed off, and every figure below is still release-2's.
+
 ## Targets and results
 
 Figures come from run release-2 (runs/README.rst): `make signoff` from a clean
@@ -48,12 +59,12 @@ count of route-4 stands for it.
 | cw_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 38.0 / 312.7 ps func and capture; 38.0 / 347.2 ps in shift | release-2, own check |
 | st_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 54.3 / 336.6 ps func and capture; 54.3 / 318.1 ps in shift | release-2, own check |
 | clock pin slew at TT | 60 ps | 58.7 ps | release-2 sign-off |
-| utilization over the L | 52% at the floorplan | 52.2% of 61,373 um2 | release-2, own check |
+| utilization over the L | the outline was sized at 52% | 52.2% of 61,373 um2; gated RTL 49.4% at global placement | release-2, own check; gate-1 |
 | outline | L, notch 0.45 S, die area at most 78,546 um2 | S = 280.26 um, N = 126.36 um, bounding box 78,546 um2 | release-2 sign-off |
 | routing | M1 to M7, no violation | 0 overflow, 0 markers, 0 shorts, 0 opens | release-2 sign-off |
 | DRC | no class beyond a stock block's | clean | release-2 sign-off |
 | LVS | clean | clean (traced; the kit has no LVS deck) | release-2 sign-off |
-| power | workload | 103.7 mW | release-2 sign-off |
+| power | at most 90 mW at the workload (func, TT) | 103.7 mW, not met; release 1.1 is in work | release-2 sign-off |
 | static IR drop per rail | 3% | VDD 0.83%, VSS 0.86% | release-2 sign-off |
 | scan | 16 chains, per domain, balanced | cw 10 x 1,701-1,702, st 5 x 1,534-1,535, ts 1 x 341; shift simulation passes | release-2, own check |
 | size | about 130,000 cells | 131,005 cells at synthesis, 135,927 routed | release-2 |
@@ -93,6 +104,16 @@ Closed:
   FF hold is the same with either.
 
 Open (doc/release.rst lists each with its cause):
+
+- Power: 103.7 mW at the workload against the 90 mW goal, listed in
+  `signoff/pending`. Release 1.1 gates the idle register groups, and its RTL
+  is on main.
+- The gated clock trees: six trials on gate-1's placement reach 455 to 654 ps
+  of cw_clk insertion at SS on placement parasitics, against the 330 ps aim
+  and the 350 ps limit, so gate-1 was not routed. A gate that drives its
+  registers takes 50 to 75 ps against a leaf buffer's 30 ps, and gates added
+  to a finished tree slow it; the gates must enter the tree builder
+  (runs/gate-1_clock_tree_trials.rst).
 
 - F21: cw_clk insertion in shift is 347.2 ps and st_clk's in func 336.6 ps,
   against 350 ps, so the next layout change can tip them. The cause is
@@ -183,7 +204,7 @@ committed files.
 - `doc/interface.rst`: ports, registers, commands and answers
 - `doc/design_review.rst`: faults found in the plan and their fixes
 - `doc/integration.rst`: notes for chip integration
-- `doc/release.rst`: releases 1.0.1 and 1.0, their runs, figures and open items
+- `doc/release.rst`: release 1.1 in work, releases 1.0.1 and 1.0, their runs, figures and open items
 - `runs/README.rst`: the table of runs and a record of each run that decided
   something
 - `signoff/pending`: every open sign-off item with its figure
