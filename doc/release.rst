@@ -60,8 +60,8 @@ What is open
 ~~~~~~~~~~~~
 
 - Clock trees. Gate-1 placed the gated RTL with the released flow. The
-  released tree stage leaves every gate's output unbuffered, and six trials
-  of other tree structures reach 455 to 654 ps of cw_clk insertion at SS on
+  released tree stage leaves every gate's output unbuffered, and eleven
+  trials of other tree structures reach 453 to 745 ps of cw_clk insertion at SS on
   placement parasitics, against the 330 ps aim and the 350 ps limit
   (runs/gate-1_clock_tree_trials.rst). The gates have to enter the tree
   builder with their delay counted in place of a leaf buffer's.

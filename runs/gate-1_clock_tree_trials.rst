@@ -43,6 +43,24 @@ SS at the same point, against 312.7 ps after routing.
      - 654.3 / 347.6
      - 602.1 / 293.6
      - 723.7
+   * - g4
+     - a copy of the gate (ICGx2) for every 24 registers at their centre,
+       copies held off a build of the ungated registers, then hung on the
+       input net of the nearest register leaf
+     - 745.4 / 437.5
+     - 559.3 / 258.2
+     - 814.8
+   * - g5
+     - as g4 with an ICGx4 copy for every 32 registers
+     - 584.0 / 279.4
+     - 547.0 / 246.1
+     - 653.4
+   * - g8
+     - a build with every register, then below each leaf buffer one gate copy
+       per gate on the leaf's input net (4,368 copies)
+     - 592.3 / 284.8
+     - 626.6 / 292.4
+     - 662.6
    * - g6
      - a copy of the gate (ICGx4) for every 32 registers at their centre, the
        copies left to the builder as macro sinks in clusters of 32 within
@@ -61,8 +79,20 @@ SS at the same point, against 312.7 ps after routing.
      - 553.0 / 253.3
      - 518.2 / 162.5
      - 622.6
+   * - h2
+     - as h0, one ICGx4 copy for every 12 registers (1,347 copies)
+     - 453.1 / 159.7
+     - 482.5 / 137.7
+     - 523.2
+   * - h3
+     - as h2 with ICGx2 copies
+     - 462.0 / 166.7
+     - 542.2 / 198.9
+     - 531.9
 
-No trial comes near the 330 ps aim or the 80 ps skew limit, so gate-1 was not
+Smaller copies (h2, h3) gain little, since the gated registers' late end
+follows the base tree's own late end (378.6 ps before any gate) plus the
+gate. No trial comes near the 330 ps aim or the 80 ps skew limit, so gate-1 was not
 routed. Two causes show in the arrival of each gate's CLK and GCLK pins
 (trial h1, a timing session on the trial's database):
 

@@ -108,7 +108,7 @@ Open (doc/release.rst lists each with its cause):
 - Power: 103.7 mW at the workload against the 90 mW goal, listed in
   `signoff/pending`. Release 1.1 gates the idle register groups, and its RTL
   is on main.
-- The gated clock trees: six trials on gate-1's placement reach 455 to 654 ps
+- The gated clock trees: eleven trials on gate-1's placement reach 453 to 745 ps
   of cw_clk insertion at SS on placement parasitics, against the 330 ps aim
   and the 350 ps limit, so gate-1 was not routed. A gate that drives its
   registers takes 50 to 75 ps against a leaf buffer's 30 ps, and gates added
