@@ -33,9 +33,11 @@ What has changed on main
   loses its hold mux, so synthesis gives 119,049 cells and 28,891 um2
   against 131,005 cells and 29,963 um2.
 - Constraints: the shift constraints pass over cells with SE but no D or SI
-  (R18). On gate-1's floorplan database, release 1.0.1's shift constraints
-  stop with ``get_property  is not an object`` at the first gate, and the new
-  ones read.
+  (R18). On gate-1's placed database, release 1.0.1's shift constraints stop
+  with ``get_property  is not an object`` at the first gate, and the new ones
+  read and cut the D pins of 25,025 scan flops
+  (runs/gate-1_shift_constraints.txt). The shift exclusion check and timing
+  in shift on a gated layout are not yet run.
 - Tests: the port lane unit test has a directed case for the pointer and
   byte bank fields on the second beat after an idle cycle, which the new
   control survivor (below) fails with 15 errors. The reset and unit
