@@ -2,7 +2,8 @@
 
 # Writes one line per logic instance (I name master type) followed by one line
 # per connected signal pin (P pin direction net), and one line per port
-# (T port direction net). Fill, tap and end cells are left out.
+# (T port direction net). Fill, tap and end cells are left out, here and in
+# the optional Verilog netlist.
 set source_odb $::env(CONNECTIVITY_ODB)
 set output $::env(CONNECTIVITY_OUT)
 
@@ -48,3 +49,17 @@ foreach inst [$block getInsts] {
 }
 close $file
 puts "connectivity: $count instances written to $output"
+
+# Write the logic netlist for simulation
+if {[info exists ::env(CONNECTIVITY_VERILOG)]} {
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(CONNECTIVITY_VERILOG)
+  puts "connectivity: netlist written to $::env(CONNECTIVITY_VERILOG) without [llength $physical] physical cells"
+}
