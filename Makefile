@@ -39,7 +39,7 @@ started = mkdir -p $(BUILD) && date '+%s $(1)' >> $(BUILD)/stage_times.log &&
 stage = $(call started,$(2)) $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global repair place cts eco route final sources signoff own-checks clock-ctrl clock-ctrl-netlist exceptions-table path-reports route-picture reset-x scan-shift scan-shift-cases check-clocks report picture check-constraints checks check-shift-exclusions unit-tests hold-report ci ci-place ci-checks clean-flow FORCE
+.PHONY: power-breakdown power-estimate all synth floorplan global repair place cts eco route final sources signoff own-checks clock-ctrl clock-ctrl-netlist exceptions-table path-reports route-picture reset-x scan-shift scan-shift-cases check-clocks report picture check-constraints checks check-shift-exclusions unit-tests hold-report ci ci-place ci-checks clean-flow FORCE
 all: place
 
 $(abspath $(BUILD))/clocks.sdc:
@@ -328,6 +328,24 @@ unit-tests:
 	BUILD_DIR=$(BUILD)/unit sh tests/unit/run.sh
 	BUILD_DIR=$(BUILD)/record_fifo sh tests/record_fifo/run.sh
 	BUILD_DIR=$(BUILD)/time_unit sh tests/time_unit/run.sh
+
+# Power by group and unit
+# The breakdown splits the sign-off run's instance powers on the final database.
+# The estimate simulates the workload on an earlier database on placement parasitics.
+POWER_STAGE ?= 4_cts
+POWER_DIR = $(abspath $(REPORTS))/power
+power-breakdown: $(RESULTS)/6_final.odb
+	mkdir -p $(POWER_DIR)
+	CONNECTIVITY_ODB=$(abspath $<) CONNECTIVITY_OUT=$(POWER_DIR)/connectivity.txt \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/power_connectivity.tcl
+	python3 scripts/power_breakdown.py --connectivity $(POWER_DIR)/connectivity.txt \
+	  --power $(SIGNOFF_OUT)/power/instances.tsv --activity $(SIGNOFF_OUT)/activity/activity.tcl \
+	  --limits signoff/anhinga_dsm.limits.toml --report $(SIGNOFF_OUT)/report.json \
+	  --out $(POWER_DIR)/breakdown.txt
+
+power-estimate: $(RESULTS)/$(POWER_STAGE).odb
+	FLOW_HOME=$(FLOW_HOME) POWER_REPORT=$(wildcard $(SIGNOFF_OUT)/report.json) \
+	  scripts/power_estimate.sh $< $(POWER_DIR)/$(POWER_STAGE)
 
 # Sign-off
 # Rebuilds the level to GDS, runs the sign-off command on it, and then the

@@ -192,6 +192,8 @@ Other targets:
 | `make final` | final database, netlist and GDS |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, netlists with and without supplies, one SDC per mode written by the timer, each read back by another tool |
 | `make sources` | the power feed points of the sign-off configuration |
+| `make power-breakdown` | the sign-off power split by group, unit and register group (runs/power_breakdown.rst) |
+| `make power-estimate` | the workload's power on the clock tree stage's database (`POWER_STAGE`), by group and unit, from a gate-level workload run on placement parasitics (runs/power_estimate.rst) |
 | `make picture`, `make route-picture` | placed and routed layout pictures in `runs/` |
 | `bash tests/clock_ctrl/run.sh` | clock controller simulation: two full-rate pulses per capture |
 
