@@ -67,6 +67,10 @@ What is open
   placement parasitics, against the 330 ps aim and the 350 ps limit
   (runs/gate-1_clock_tree_trials.rst). The gates have to enter the tree
   builder with their delay counted in place of a leaf buffer's.
+- Power at the tree stage: the estimate on trial h2, with all 181 gates in
+  place, is 82.5 mW against 103.8 mW on release-2's tree stage
+  (runs/gate-1_power_estimate.txt), so the gating reaches the goal once the
+  trees close. Hold buffers and routing are not in that figure.
 - No layout of the gated RTL has been routed, so gate-level simulation,
   equivalence, timing, power and every layout check are not yet run on it.
   The power goal stays in ``signoff/pending`` with release-2's figure.

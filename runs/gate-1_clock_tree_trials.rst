@@ -110,5 +110,18 @@ delay counted where a leaf buffer's would be, rather than gates added to a
 finished tree. That is the next step for release 1.1, and the released tree
 script is unchanged until a trial passes.
 
+Power at the tree stage
+-----------------------
+
+``scripts/power_estimate.sh`` on trial h2's database, where every one of the
+181 gates is in place, gives 82.5 mW at the workload (func, TT, placement
+parasitics) against 103.8 mW for the same script on release-2's tree stage
+(``gate-1_power_estimate.txt``, ``power_estimate.rst``). Registers fall from
+31.0 to 14.8 mW and the clock network from 13.9 to 9.9 mW, and each record
+FIFO falls from about 3.0 to 0.8 mW. Trial h2 is taken before the tree
+stage's repairs, so its hold buffers are not in the figure, and its tree
+fails the limits, so the figure shows what the gating saves rather than a
+release figure.
+
 The trial scripts were scratch copies of ``flow/clock_tree.tcl`` and are not
 kept. ``gate-1_clock_tree_trials.txt`` holds the check's lines for each trial.

@@ -107,7 +107,10 @@ Open (doc/release.rst lists each with its cause):
 
 - Power: 103.7 mW at the workload against the 90 mW goal, listed in
   `signoff/pending`. Release 1.1 gates the idle register groups, and its RTL
-  is on main.
+  is on main. The workload's power on a gated clock tree trial is 82.5 mW
+  before the tree stage's repairs (`make power-estimate`,
+  runs/gate-1_power_estimate.txt), against 103.8 mW by the same estimate on
+  release-2's tree stage.
 - The gated clock trees: eleven trials on gate-1's placement reach 453 to 745 ps
   of cw_clk insertion at SS on placement parasitics, against the 330 ps aim
   and the 350 ps limit, so gate-1 was not routed. A gate that drives its
