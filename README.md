@@ -12,9 +12,9 @@ ASAP7, with an L-shaped outline around the PHY's decoder output stage.
 
 ![Placed cells of run route-4, the placement that release-1 and release-2 rebuilt unchanged, coloured by unit](runs/anhinga_dsm_place.png)
 
-The design is **signed off: SIGNOFF PASS** for `anhinga_dsm` in func, shift
-and capture at SS, TT and FF, and **release 1.0.1 is commit fff9fd1**
-(doc/release.rst). Run release-2 built it from a clean clone of that commit
+**Release 1.0.1 (commit fff9fd1) is signed off: SIGNOFF PASS** for
+`anhinga_dsm` in func, shift and capture at SS, TT and FF (doc/release.rst).
+Main has moved on to release 1.1 and is not signed off (below). Run release-2 built it from a clean clone of that commit
 with `make signoff NUM_CORES=8` as one command: synthesis to GDS with the ECO
 stage in 156 minutes, then the sign-off run, which ended `SIGNOFF PASS
 anhinga_dsm: 30 passed` with lock and record included, then every own check
