@@ -65,8 +65,12 @@ What is open
   released tree stage leaves every gate's output unbuffered, and eleven
   trials of other tree structures reach 453 to 745 ps of cw_clk insertion at SS on
   placement parasitics, against the 330 ps aim and the 350 ps limit
-  (runs/gate-1_clock_tree_trials.rst). The gates have to enter the tree
-  builder with their delay counted in place of a leaf buffer's.
+  (runs/gate-1_clock_tree_trials.rst). A second series of scratch trials,
+  with new controller and trunk settings and each gate rebuilt in place of a
+  leaf buffer, passes the clock tree check in every mode once the tree is
+  built (cw_clk 310.2 ps, 343.2 ps in shift, st_clk 336.3 ps at SS), but the
+  rest of the tree stage adds about 80 ps to st_clk on both netlists. That
+  script is not yet in the flow.
 - Power at the tree stage: the estimate on trial h2, with all 181 gates in
   place, is 82.5 mW against 103.8 mW on release-2's tree stage
   (runs/gate-1_power_estimate.txt), so the gating reaches the goal once the

@@ -110,6 +110,60 @@ delay counted where a leaf buffer's would be, rather than gates added to a
 finished tree. That is the next step for release 1.1, and the released tree
 script is unchanged until a trial passes.
 
+Second series: gates in place of leaf buffers
+---------------------------------------------
+
+A second series of scratch trials changed the released tree settings first,
+on release-2's placement: each controller moves to the centre of the box
+around the clock pins that its mux drives (where the builder starts the
+tree), the clock trunks lose the repeater at their far end, and
+``CLOCK_TRUNK_STEP`` is 80 um. Then, on a placement of the gated RTL, the
+leaves under every parent that reaches a gated group were rebuilt by gate:
+the parent's registers are split by gate and clustered at the builder's size
+and diameter, an ungated cluster gets a leaf buffer and a gated cluster a copy
+of its gate, so a gate adds no level. The check's lines are at the end of
+``gate-1_clock_tree_trials.txt``.
+
+.. list-table:: Worst insertion / skew at SS (ps)
+   :header-rows: 1
+
+   * - Trial
+     - Netlist, stage
+     - cw_clk func
+     - st_clk func
+     - cw_clk shift
+   * - t0
+     - 1.0.1, released settings, tree built
+     - 378.6 / 58.8
+     - 436.9 / 100.5
+     - 443.5
+   * - u5
+     - 1.0.1, new settings, tree built
+     - 303.2 / 35.9
+     - 340.1 / 54.9
+     - 335.8
+   * - g15
+     - gated, new settings and gates in place of leaves, tree built
+     - 310.2 / 67.6
+     - 336.3 / 50.3
+     - 343.2
+   * - t5
+     - 1.0.1, new settings, after the whole tree stage (4_cts)
+     - 331.6 / 51.9
+     - 417.3 / 97.2
+     - 395.5
+   * - gfull
+     - gated, as g15, after the whole tree stage (4_cts)
+     - 343.7 / 84.2
+     - 418.6 / 99.6
+     - 408.8
+
+Trial g15 passes the clock tree check in func, shift and capture at SS and FF, under
+the 350 ps limit though not yet the 330 ps aim. After the tree stage's
+repairs and the test modes' stages, st_clk grows by about 80 ps on both
+netlists (t5, gfull), so the cause lies in the later tree stages and not in
+the gating. Finding it is the next step, before any routing.
+
 Power at the tree stage
 -----------------------
 
