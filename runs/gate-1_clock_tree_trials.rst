@@ -117,7 +117,9 @@ A second series of scratch trials changed the released tree settings first,
 on release-2's placement: each controller moves to the centre of the box
 around the clock pins that its mux drives (where the builder starts the
 tree), the clock trunks lose the repeater at their far end, and
-``CLOCK_TRUNK_STEP`` is 80 um. Then, on a placement of the gated RTL, the
+``CLOCK_TRUNK_STEP`` is 80 um. Then, on a placement of an intermediate RTL
+state that holds only the port lanes' 60 gates (synthesized before the FIFO,
+statistics, packet engine and cfg_sync gates were merged), the
 leaves under every parent that reaches a gated group were rebuilt by gate:
 the parent's registers are split by gate and clustered at the builder's size
 and diameter, an ungated cluster gets a leaf buffer and a gated cluster a copy
@@ -143,7 +145,7 @@ of its gate, so a gate adds no level. The check's lines are at the end of
      - 340.1 / 54.9
      - 335.8
    * - g15
-     - gated, new settings and gates in place of leaves, tree built
+     - lane gates only, new settings and gates in place of leaves, tree built
      - 310.2 / 67.6
      - 336.3 / 50.3
      - 343.2
@@ -153,7 +155,7 @@ of its gate, so a gate adds no level. The check's lines are at the end of
      - 417.3 / 97.2
      - 395.5
    * - gfull
-     - gated, as g15, after the whole tree stage (4_cts)
+     - lane gates only, as g15, after the whole tree stage (4_cts)
      - 343.7 / 84.2
      - 418.6 / 99.6
      - 408.8
@@ -162,7 +164,11 @@ Trial g15 passes the clock tree check in func, shift and capture at SS and FF, u
 the 350 ps limit though not yet the 330 ps aim. After the tree stage's
 repairs and the test modes' stages, st_clk grows by about 80 ps on both
 netlists (t5, gfull), so the cause lies in the later tree stages and not in
-the gating. Finding it is the next step, before any routing.
+the gating. Finding it is the next step, before any routing. The FIFO rows'
+64 gates at the joint and the statistics and packet engine gates were not in
+this series, so it has still to be repeated on the full gated netlist. The
+power estimate of g15 is 95.7 mW (96.3 mW for gfull), the saving of the lane
+gates alone.
 
 Power at the tree stage
 -----------------------
