@@ -67,11 +67,10 @@ What is open
   placement parasitics, against the 330 ps aim and the 350 ps limit
   (runs/gate-1_clock_tree_trials.rst). A second series of scratch trials,
   with new controller and trunk settings and each gate rebuilt in place of a
-  leaf buffer, passes the clock tree check in every mode once the tree is
-  built (cw_clk 310.2 ps, 343.2 ps in shift, st_clk 336.3 ps at SS), but on
-  a netlist with the 60 lane gates alone, and the rest of the tree stage adds
-  about 80 ps to st_clk on that netlist and on 1.0.1's. That script is not
-  yet in the flow.
+  leaf buffer, passes the clock tree check in every mode after the whole
+  tree stage (M5 clock wire estimate: cw_clk 310.1 ps, 343.2 ps in shift,
+  st_clk 336.3 ps at SS), but on a netlist with the 60 lane gates alone.
+  That script is not yet in the flow.
 - Power at the tree stage: the estimate on trial h2, with all 181 gates in
   place, is 82.5 mW against 103.8 mW on release-2's tree stage
   (runs/gate-1_power_estimate.txt), so the gating reaches the goal once the

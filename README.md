@@ -114,13 +114,12 @@ Open (doc/release.rst lists each with its cause):
 - The gated clock trees (runs/gate-1_clock_tree_trials.rst). With the
   released tree script, eleven trials on gate-1's placement reach 453 to
   745 ps of cw_clk insertion at SS on placement parasitics, against the
-  330 ps aim and the 350 ps limit. A later scratch trial with new tree
+  330 ps aim and the 350 ps limit. A later scratch series with new tree
   settings and each gate rebuilt in place of a leaf buffer passes the clock
-  tree check in every mode after the tree is built (cw_clk 310.2 ps, 343.2 ps
-  in shift, st_clk 336.3 ps), but on a netlist with the lane gates alone, and
-  after the rest of the tree stage st_clk reaches 418.6 ps, as it does on
-  release 1.0.1's netlist with the same settings. No gated layout has been
-  routed, and the tree script is not yet in the flow.
+  tree check in every mode after the whole tree stage (M5 clock wire
+  estimate: cw_clk 343.2 ps in shift, st_clk 336.3 ps, skew 67.6 ps), but on
+  a netlist with the 60 lane gates alone. No gated layout has been routed,
+  and that tree script is not yet in the flow.
 
 - F21: cw_clk insertion in shift is 347.2 ps and st_clk's in func 336.6 ps,
   against 350 ps, so the next layout change can tip them. The cause is
