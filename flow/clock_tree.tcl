@@ -7,9 +7,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Speed up the clock controllers
-# The mux and the gate are instantiated in RVT at the smallest drive that the
-# RTL names. Their SLVT twins take about 40 ps off the insertion delay.
-source $::env(BLOCK_ROOT)/flow/scan_domain.tcl
+# The muxes are instantiated in RVT and the gates at the clock_gate wrapper's
+# drive. SLVT muxes and stronger gates shorten every insertion delay.
 set faster {
   u_cw_clock.u_mux.u_mux AO22x2_ASAP7_75t_SL
   u_st_clock.u_mux.u_mux AO22x2_ASAP7_75t_SL
@@ -26,47 +25,75 @@ dict for {name master_name} $faster {
   $inst swapMaster $master
 }
 
-# Move each controller to the middle of its domain
-# The mux is the root of the domain's tree, so its place sets the longest
-# branch. The controller's own registers and gate move with it, beside the
-# domain's register nearest to the centre of all its registers.
-set sinks [dict create cw {} st {}]
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set domain [clock_domain [[$inst findITerm CLK] getNet]]
-    if {[dict exists $sinks $domain]} {
-      dict lappend sinks $domain [$inst getLocation]
+# Hand the gated registers to the tree builder
+# Behind their gates, the registers of a gated group would get a subtree of
+# their own below a tree of the gates, which the builder makes several buffer
+# levels deeper than the other registers. Each group's clock pins move onto the
+# domain root instead, and the gate is taken off the root until the tree
+# stands.
+set gated_loads [dict create]
+foreach root {u_cw_clock.u_mux.u_mux u_st_clock.u_mux.u_mux u_ts_clock.u_mux} {
+  set root_net [[[$block findInst $root] findITerm Y] getNet]
+  foreach iterm [$root_net getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      if {[string match ICG* [[[$load getInst] getMaster] getName]]} {
+        error "clock gate [$gate getName] drives another clock gate"
+      }
+      lappend loads $load
+    }
+    foreach load $loads {
+      $load disconnect
+      $load connect $root_net
+    }
+    if {[llength $loads]} {
+      $iterm disconnect
+      dict set gated_loads $gate $loads
     }
   }
 }
-foreach {domain controller} {cw u_cw_clock st u_st_clock} {
-  set x_sum 0.0
-  set y_sum 0.0
-  foreach location [dict get $sinks $domain] {
-    set x_sum [expr {$x_sum + [lindex $location 0]}]
-    set y_sum [expr {$y_sum + [lindex $location 1]}]
-  }
-  set count [llength [dict get $sinks $domain]]
-  set x_mean [expr {$x_sum / $count}]
-  set y_mean [expr {$y_sum / $count}]
-  set nearest {}
-  set best inf
-  foreach location [dict get $sinks $domain] {
-    set distance [expr {abs([lindex $location 0] - $x_mean) + abs([lindex $location 1] - $y_mean)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $location
+puts "Clock gates held off the tree: [dict size $gated_loads]"
+
+# Move each controller to the root of its tree
+# The tree builder moves each domain mux to the centre of the box around the
+# clock pins that it drives, and starts the tree there. The controller's gate
+# and registers, and with them the end of its clock trunks, go to that point
+# first, so that no clock wire runs past the root and back.
+foreach {controller root} {u_cw_clock u_cw_clock.u_mux.u_mux u_st_clock u_st_clock.u_mux.u_mux u_ts_clock u_ts_clock.u_mux} {
+  set net [[[$block findInst $root] findITerm Y] getNet]
+  set x_min inf
+  set y_min inf
+  set x_max -inf
+  set y_max -inf
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] isBlock]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      set x_min [expr {min($x_min, $x)}]
+      set y_min [expr {min($y_min, $y)}]
+      set x_max [expr {max($x_max, $x)}]
+      set y_max [expr {max($y_max, $y)}]
     }
   }
+  set centre [list [expr {round(($x_min + $x_max) / 2.0)}] [expr {round(($y_min + $y_max) / 2.0)}]]
   set moved 0
   foreach inst [$block getInsts] {
     if {[string match "$controller.*" [$inst getName]]} {
-      $inst setLocation {*}$nearest
+      $inst setLocation {*}$centre
       incr moved
     }
   }
   puts [format "Controller %s: %d cells to (%.1f, %.1f)" $controller $moved \
-    [expr {[lindex $nearest 0] / double($dbu)}] [expr {[lindex $nearest 1] / double($dbu)}]]
+    [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}]]
 }
 source $::env(BLOCK_ROOT)/flow/clock_trunk.tcl
 set_placement_padding -global -left 1 -right 1
@@ -111,6 +138,168 @@ clock_tree_synthesis -clk_nets [join $root_names] -sink_clustering_enable -repai
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+
+# Put the clock gates in the places of leaf buffers
+# The leaves under every parent that reaches a gated group are built again by
+# gate. The parent's registers are split by the gate that they belong to, and
+# each part into clusters of the tree builder's size and diameter. An ungated
+# cluster gets a leaf buffer and a gated cluster a gate of its own, so the gate
+# takes the place of a leaf buffer, adds no level, and the parent drives about
+# as many pins as before. A gate takes CTS_GATE_CELL, whose delay at a leaf's
+# load is near the leaf buffer's. The netlist's gate serves its group's first
+# cluster, and the others get copies with the same enables. The rebuilt
+# leaves lose their dummy loads, since their loads change.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Give the clock pins below a leaf buffer, or "branch" for any other buffer
+proc leaf_loads {buffer} {
+  set net [[$buffer findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return branch
+  }
+  set loads {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]] && ![string match clkload* [$inst getName]]} {
+      return branch
+    }
+    lappend loads $load
+  }
+  return $loads
+}
+
+# Split clock pins {iterm x y} along the longer side of their box
+proc split_clusters {pins size diameter} {
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $pins]
+  if {$count <= $size && max($width, $height) <= $diameter} {
+    return [list $pins]
+  }
+  set parts [expr {max(2, int(ceil(double($count) / $size)))}]
+  set cut [expr {max(1, ($count * ($parts / 2)) / $parts)}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
+  return [concat [split_clusters [lrange $sorted 0 [expr {$cut - 1}]] $size $diameter] \
+    [split_clusters [lrange $sorted $cut end] $size $diameter]]
+}
+
+# Find each gated register's gate and the parent of its leaf
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+set cluster_size $::env(CTS_CLUSTER_SIZE)
+set cluster_diameter [expr {round($::env(CTS_CLUSTER_DIAMETER) * $dbu)}]
+set gate_of [dict create]
+set parents [dict create]
+dict for {gate loads} $gated_loads {
+  $gate swapMaster $gate_master
+  foreach load $loads {
+    dict set gate_of $load $gate
+    set net [$load getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "gated register [[$load getInst] getName] hangs on no leaf buffer"
+    }
+    set leaf [$driver getInst]
+    dict set parents [[$leaf findITerm A] getNet] 1
+  }
+}
+
+set unused [dict keys $gated_loads]
+set copies 0
+set new_leaves 0
+set leaves_before 0
+set drivers_after 0
+foreach parent [dict keys $parents] {
+
+  # Gather the parent's registers by gate
+  set leaves {}
+  set parts [dict create]
+  foreach iterm [$parent getITerms] {
+    set leaf [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set loads [leaf_loads $leaf]
+    if {$loads eq "branch"} {
+      continue
+    }
+    lappend leaves $leaf
+    foreach load $loads {
+      if {[string match clkload* [[$load getInst] getName]]} {
+        odb::dbInst_destroy [$load getInst]
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      set key [expr {[dict exists $gate_of $load] ? [dict get $gate_of $load] : ""}]
+      dict lappend parts $key [list $load $x $y]
+    }
+  }
+  set leaf_master [[lindex $leaves 0] getMaster]
+  incr leaves_before [llength $leaves]
+
+  # Drive each cluster from a leaf buffer or a gate
+  dict for {key pins} $parts {
+    foreach cluster [split_clusters $pins $cluster_size $cluster_diameter] {
+      if {$key eq "" && [llength $leaves]} {
+        set driver [lindex $leaves 0]
+        set leaves [lrange $leaves 1 end]
+        set net [[$driver findITerm Y] getNet]
+      } elseif {$key eq ""} {
+        incr new_leaves
+        set driver [odb::dbInst_create $block $leaf_master "clkbuf_gate_leaf_$new_leaves"]
+        set net [odb::dbNet_create $block "clknet_gate_leaf_$new_leaves"]
+        $net setSigType CLOCK
+        [$driver findITerm A] connect $parent
+        [$driver findITerm Y] connect $net
+      } elseif {[lsearch -exact $unused $key] >= 0} {
+        set driver $key
+        set unused [lsearch -all -inline -not -exact $unused $key]
+        set net [[$driver findITerm GCLK] getNet]
+        [$driver findITerm CLK] connect $parent
+      } else {
+        incr copies
+        set driver [odb::dbInst_create $block $gate_master "clone_${copies}_[$key getName]"]
+        foreach pin {ENA SE} {
+          [$driver findITerm $pin] connect [[$key findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "clonenet_${copies}_[[[$key findITerm GCLK] getNet] getName]"]
+        $net setSigType CLOCK
+        [$driver findITerm GCLK] connect $net
+        [$driver findITerm CLK] connect $parent
+      }
+      foreach pin $cluster {
+        [lindex $pin 0] disconnect
+        [lindex $pin 0] connect $net
+      }
+      set xs [lmap pin $cluster {lindex $pin 1}]
+      set ys [lmap pin $cluster {lindex $pin 2}]
+      $driver setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      $driver setPlacementStatus PLACED
+      incr drivers_after
+    }
+  }
+
+  # Remove the leaf buffers left over
+  foreach leaf $leaves {
+    set net [[$leaf findITerm Y] getNet]
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+  }
+}
+puts "Clock gates in leaf places: [dict size $gated_loads] gates and $copies copies;\
+  $leaves_before leaf buffers under [dict size $parents] parents rebuilt as $drivers_after drivers"
 
 # Give each SRAM a leaf of its own
 # A new buffer beside the SRAM's clock pin hangs on the parent of the nearest

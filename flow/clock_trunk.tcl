@@ -28,12 +28,14 @@ proc trunk_buffer {name from_net x y} {
   return $net
 }
 
-# Lay repeaters from (x0, y0) towards (x1, y1), the last one at the far end
+# Lay repeaters from (x0, y0) towards (x1, y1)
+# The loads sit at the far end, so a repeater there would only add its own
+# delay. The last stretch is driven by the repeater before it.
 proc trunk_chain {prefix from_net x0 y0 x1 y1} {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set hops [expr {max(1, int(ceil(double($length) / $::trunk_step)))}]
   set net $from_net
-  for {set hop 1} {$hop <= $hops} {incr hop} {
+  for {set hop 1} {$hop < $hops} {incr hop} {
     set share [expr {double($hop) / $hops}]
     set net [trunk_buffer "${prefix}_$hop" $net \
       [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]

@@ -74,21 +74,26 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock trees
 # SLVT buffers and clock wires on M5 keep the insertion from each clock port
-# within 350 ps, the controller included.
+# within 350 ps, the controller included. Leaf clusters of 35 um rather than
+# 50 um took 5 to 11 ps off st_clk and moved cw_clk by -6 to +3 ps, estimated
+# before routing on the placements of release 1.0.1 and the gated lanes.
+# A clock gate takes the place of a leaf buffer, so it gets a drive near the
+# leaf buffer's: ICGx5 takes 45 ps at 25 fF against 41 ps for BUFx8 at SS.
 export CTS_BUF_LIST         = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_ROOT_BUF         = BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE     = 32
-export CTS_CLUSTER_DIAMETER = 50
+export CTS_CLUSTER_DIAMETER = 35
 export CTS_BUF_DISTANCE     = 60
 export CTS_SRAM_BUF         = BUFx8_ASAP7_75t_SL
+export CTS_GATE_CELL        = ICGx5_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Clock trunks
-# A buffer at each clock port and a repeater every 60 um carry the clocks to
+# A buffer at each clock port and a repeater every 80 um carry the clocks to
 # the controllers. In shift, RVT delay cells on the scan_clk branches bring the
 # three domains' mean register arrivals within 8 ps.
 export CLOCK_TRUNK_BUF      = BUFx12f_ASAP7_75t_SL
-export CLOCK_TRUNK_STEP     = 60
+export CLOCK_TRUNK_STEP     = 80
 export SCAN_BALANCE_BUF     = BUFx2_ASAP7_75t_R
 export SCAN_BALANCE_STEP_PS = 8
 
