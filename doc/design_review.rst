@@ -405,13 +405,16 @@ stays open in ``signoff/pending`` with its figure.
        scan_clk pin on the top edge at (150, 280) um is 143 um from the cw
        mux at (134, 137) um, while the cw_clk pin is 12 um from it, so shift
        adds about 35 ps of trunk to the func insertion (312.7 ps). The st
-       spread fell to 54.3 ps. Proposed for the next layout: a scan_clk
-       pin nearer the cw mux or one trunk repeater less, and a tree
-       partition that keeps the sinks near the st root on a short branch
-       (root nearer the joint's centre or smaller clusters there). Not
-       tried, because any of them needs a new run from the floorplan.
+       spread fell to 54.3 ps. The tree builder had also moved each mux
+       away from its controller, which the flow had placed at the register
+       nearest the domain's mean, leaving 44 um (cw) and 80 um (st) of wire
+       from the controller's gate to its mux. Each controller now goes to
+       the centre of its domain's clock pins, where the builder puts the
+       mux, each trunk ends there without a repeater, repeaters stand every
+       80 um, and leaf clusters are 35 um across. The pins stay.
      - open: st_clk insertion 336.6 ps, cw_clk in shift 347.2 ps (route-4);
-       both within the 350 ps limit
+       tree-1 on release-2's placement, before routing: cw_clk in shift
+       375.3 to 330.1 ps, st_clk 353.8 to 335.1 ps, no route yet
    * - F22
      - Route-3 held 11,115 hold buffers (810 um2).
      - Counted by stage and kind (make hold-report); F15 removes the shift

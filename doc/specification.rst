@@ -650,9 +650,10 @@ x 126 to 222, y 126 to 195      joint: record FIFOs, arbiter, Gray time synchron
                                 ``time_unit``
 ==============================  ====================================================
 
-The clock controllers are moved after placement to the register nearest the
-mean of their domain's registers, since each mux is its tree's root (cw at
-about (156, 116) and st at about (183, 216) in route-3).
+Each clock controller is moved after placement to the centre of the box
+around the clock pins of its domain, where the tree builder starts the tree and
+places the controller's mux (cw at about (134, 138) and st at about (148, 166)
+on the placement of release 1.0.1). Its clock trunks end there too.
 
 The records cross the corner of the L from the lanes to the joint on the
 registered path of L6 and L7. The farthest macro pins are about 220 um from
@@ -695,6 +696,13 @@ at most 80 ps and an insertion delay of at most 350 ps from the clock port,
 controller included, in every mode. In ``shift`` the delay counts from
 scan_clk, which is why scan_clk enters at the top-edge point nearest both
 controllers.
+
+A clock gate takes the place of a leaf buffer in its domain's tree, so a gated
+register passes as many cells from the mux as an ungated one. The tree is
+built with the gated registers on the domain root. Under each parent of a leaf
+that holds gated registers, the registers are then split by gate and into
+clusters of the leaf size, and each gated cluster gets a gate of its own, a
+copy of the netlist's gate with the same enables, fed from that parent.
 
 ==============================  ========
 Part of the insertion delay     Budget
