@@ -70,7 +70,8 @@ What is open
   leaf buffer, passes the clock tree check in every mode after the whole
   tree stage (M5 clock wire estimate: cw_clk 310.1 ps, 343.2 ps in shift,
   st_clk 336.3 ps at SS), but on a netlist with the 60 lane gates alone.
-  That script is not yet in the flow.
+  That script is now the flow's tree stage, not yet run on the full gated
+  netlist.
 - Power at the tree stage: the estimate on trial h2, with all 181 gates in
   place, is 82.5 mW against 103.8 mW on release-2's tree stage
   (runs/gate-1_power_estimate.txt), so the gating reaches the goal once the

@@ -108,8 +108,8 @@ routed. Two causes show in the arrival of each gate's CLK and GCLK pins
 
 The tree stage therefore needs the gates inside the build, with the gate's
 delay counted where a leaf buffer's would be, rather than gates added to a
-finished tree. That is the next step for release 1.1, and the released tree
-script is unchanged until a trial passes.
+finished tree. That led to the second series below, whose script is now the flow's tree
+stage (records tree-1 and tree-2 in runs/README.rst).
 
 Second series: gates in place of leaf buffers
 ---------------------------------------------

@@ -119,7 +119,8 @@ Open (doc/release.rst lists each with its cause):
   tree check in every mode after the whole tree stage (M5 clock wire
   estimate: cw_clk 343.2 ps in shift, st_clk 336.3 ps, skew 67.6 ps), but on
   a netlist with the 60 lane gates alone. No gated layout has been routed,
-  and that tree script is not yet in the flow.
+  That tree script is now the flow's tree stage (runs/README.rst, tree-1
+  and tree-2), and it has not yet run on the full gated netlist.
 
 - F21: cw_clk insertion in shift is 347.2 ps and st_clk's in func 336.6 ps,
   against 350 ps, so the next layout change can tip them. The cause is
