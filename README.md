@@ -118,7 +118,7 @@ Open (doc/release.rst lists each with its cause):
   settings and each gate rebuilt in place of a leaf buffer passes the clock
   tree check in every mode after the whole tree stage (M5 clock wire
   estimate: cw_clk 343.2 ps in shift, st_clk 336.3 ps, skew 67.6 ps), but on
-  a netlist with the 60 lane gates alone. No gated layout has been routed,
+  a netlist with the 60 lane gates alone. No gated layout has been routed.
   That tree script is now the flow's tree stage (runs/README.rst, tree-1
   and tree-2), and it has not yet run on the full gated netlist.
 
