@@ -42,10 +42,12 @@ UNITS = [
 UNIT_NAMES = [name for name, _ in UNITS]
 UNIT_PATTERNS = [(name, re.compile(pattern)) for name, pattern in UNITS]
 
+# Release 1.0 names the context banks *_bank, the gated RTL *_stored per context
+CONTEXT_BANK = r"\w+_bank\[\d+\]|g_(?:align|probe|walk)\[\d+\]\.\w+_stored"
 STAT_BANK = r"u_stat_engine\.(?:g_bins\[\d\]\.u_bank|u_bytes|u_max)\."
 REGISTER_GROUPS = (
     [(f"record_fifo {i} storage", re.compile(rf"g_lane\[{i}\]\.u_fifo\.storage\[(\d+)\]")) for i in range(4)]
-    + [(f"lane {i} context banks (*_bank)", re.compile(rf"g_lane\[{i}\]\.u_lane\.(\w+_bank\[\d+\])")) for i in range(4)]
+    + [(f"lane {i} context banks", re.compile(rf"g_lane\[{i}\]\.u_lane\.({CONTEXT_BANK})")) for i in range(4)]
     + [
         ("stat_bank hold", re.compile(rf"({STAT_BANK})hold\[")),
         ("stat_bank sram_wdata", re.compile(rf"({STAT_BANK})sram_wdata\[")),
