@@ -144,9 +144,9 @@ clock_tree_synthesis -clk_nets [join $root_names] -sink_clustering_enable -repai
 # gate. The parent's registers are split by the gate that they belong to, and
 # each part into clusters of the tree builder's size and diameter. An ungated
 # cluster gets a leaf buffer and a gated cluster a gate of its own, so the gate
-# takes the place of a leaf buffer, adds no level, and the parent drives about
-# as many pins as before. A gate takes CTS_GATE_CELL, whose delay at a leaf's
-# load is near the leaf buffer's. The netlist's gate serves its group's first
+# takes the place of a leaf buffer and adds no level. A gate takes
+# CTS_GATE_CELL and at most CTS_GATE_CLUSTER_SIZE registers, where its delay
+# is near a full leaf buffer's. The netlist's gate serves its group's first
 # cluster, and the others get copies with the same enables. The rebuilt
 # leaves lose their dummy loads, since their loads change.
 proc driver_of {net} {
@@ -198,6 +198,7 @@ proc split_clusters {pins size diameter} {
 # Find each gated register's gate and the parent of its leaf
 set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
 set cluster_size $::env(CTS_CLUSTER_SIZE)
+set gate_cluster_size $::env(CTS_GATE_CLUSTER_SIZE)
 set cluster_diameter [expr {round($::env(CTS_CLUSTER_DIAMETER) * $dbu)}]
 set gate_of [dict create]
 set parents [dict create]
@@ -220,9 +221,12 @@ set copies 0
 set new_leaves 0
 set leaves_before 0
 set drivers_after 0
+set parent_copies 0
 foreach parent [dict keys $parents] {
 
   # Gather the parent's registers by gate
+  set fanout_before [expr {[llength [$parent getITerms]] - 1}]
+  set parent_drivers {}
   set leaves {}
   set parts [dict create]
   foreach iterm [$parent getITerms] {
@@ -250,7 +254,8 @@ foreach parent [dict keys $parents] {
 
   # Drive each cluster from a leaf buffer or a gate
   dict for {key pins} $parts {
-    foreach cluster [split_clusters $pins $cluster_size $cluster_diameter] {
+    set size [expr {$key eq "" ? $cluster_size : $gate_cluster_size}]
+    foreach cluster [split_clusters $pins $size $cluster_diameter] {
       if {$key eq "" && [llength $leaves]} {
         set driver [lindex $leaves 0]
         set leaves [lrange $leaves 1 end]
@@ -287,6 +292,8 @@ foreach parent [dict keys $parents] {
       $driver setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
         [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
       $driver setPlacementStatus PLACED
+      lappend parent_drivers [list [$driver findITerm [expr {$key eq "" ? "A" : "CLK"}]] \
+        {*}[lrange [$driver getLocation] 0 1]]
       incr drivers_after
     }
   }
@@ -297,9 +304,61 @@ foreach parent [dict keys $parents] {
     odb::dbInst_destroy $leaf
     odb::dbNet_destroy $net
   }
+
+  # Share the parent's new drivers among copies of it
+  # Split by gate, a parent's registers need more drivers than before, and a
+  # parent with twice its former load set the latest insertion of each clock.
+  # Copies of the parent, on the same input net, keep each at its former load
+  # and add no level.
+  set parent_buffer [driver_of $parent]
+  set fanout_after [expr {[llength [$parent getITerms]] - 1}]
+  if {$fanout_after <= $fanout_before || $parent_buffer eq "NULL"
+      || ![string match BUF* [[[$parent_buffer getInst] getMaster] getName]]} {
+    continue
+  }
+  set parent_buffer [$parent_buffer getInst]
+  set groups [expr {int(ceil(double($fanout_after) / $fanout_before))}]
+  set size [expr {int(ceil(double([llength $parent_drivers]) / $groups))}]
+  set parts [split_clusters $parent_drivers $size [expr {1 << 30}]]
+  foreach part [lrange $parts 1 end] {
+    incr parent_copies
+    set copy [odb::dbInst_create $block [$parent_buffer getMaster] "clkbuf_gate_parent_$parent_copies"]
+    set net [odb::dbNet_create $block "clknet_gate_parent_$parent_copies"]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$parent_buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    foreach pin $part {
+      [lindex $pin 0] disconnect
+      [lindex $pin 0] connect $net
+    }
+    set xs [lmap pin $part {lindex $pin 1}]
+    set ys [lmap pin $part {lindex $pin 2}]
+    $copy setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $copy setPlacementStatus PLACED
+  }
 }
 puts "Clock gates in leaf places: [dict size $gated_loads] gates and $copies copies;\
-  $leaves_before leaf buffers under [dict size $parents] parents rebuilt as $drivers_after drivers"
+  $leaves_before leaf buffers under [dict size $parents] parents rebuilt as $drivers_after drivers;\
+  $parent_copies parent copies"
+
+# Upsize the fullest leaf buffers
+# The tree builder gives BUFx8 to leaves of 30 registers, which then take
+# 60 ps or more, against 35 ps for the larger buffer.
+set large_leaf [[ord::get_db] findMaster $::env(CTS_LEAF_LARGE_BUF)]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $large_leaf || ![string match BUF* [[$inst getMaster] getName]]
+      || ![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set loads [leaf_loads $inst]
+  if {$loads ne "branch" && [llength $loads] > $::env(CTS_LEAF_LARGE_LOAD)} {
+    $inst swapMaster $large_leaf
+    incr upsized
+  }
+}
+puts "Leaf buffers upsized to $::env(CTS_LEAF_LARGE_BUF): $upsized"
 
 # Give each SRAM a leaf of its own
 # A new buffer beside the SRAM's clock pin hangs on the parent of the nearest

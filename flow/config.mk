@@ -79,6 +79,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # before routing on the placements of release 1.0.1 and the gated lanes.
 # A clock gate takes the place of a leaf buffer, so it gets a drive near the
 # leaf buffer's: ICGx5 takes 45 ps at 25 fF against 41 ps for BUFx8 at SS.
+# Gated clusters hold at most 16 registers, since ICGx5 took 60 to 80 ps at
+# 25 to 31, and leaves of more than 20 registers get BUFx12f.
 export CTS_BUF_LIST         = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_ROOT_BUF         = BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE     = 32
@@ -86,6 +88,9 @@ export CTS_CLUSTER_DIAMETER = 35
 export CTS_BUF_DISTANCE     = 60
 export CTS_SRAM_BUF         = BUFx8_ASAP7_75t_SL
 export CTS_GATE_CELL        = ICGx5_ASAP7_75t_SL
+export CTS_GATE_CLUSTER_SIZE = 16
+export CTS_LEAF_LARGE_BUF   = BUFx12f_ASAP7_75t_SL
+export CTS_LEAF_LARGE_LOAD  = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Clock trunks
