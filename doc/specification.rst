@@ -765,8 +765,23 @@ A clock gate takes the place of a leaf buffer in its domain's tree, so a gated
 register passes as many cells from the mux as an ungated one. The tree is
 built with the gated registers on the domain root. Under each parent of a leaf
 that holds gated registers, the registers are then split by gate and into
-clusters of the leaf size, and each gated cluster gets a gate of its own, a
-copy of the netlist's gate with the same enables, fed from that parent.
+clusters, and each gated cluster gets a gate of its own, a copy of the
+netlist's gate with the same enables, fed from that parent:
+
+==============================  ==========================================
+Tree part                       Rule
+==============================  ==========================================
+ungated leaf                    at most 32 registers within 35 um; BUFx12f
+                                above 20 registers, else the builder's cell
+gated leaf                      at most 16 registers of one gate within
+                                35 um, on an ICGx5 copy of the gate
+parent of a rebuilt leaf        copies of the parent buffer on its input
+                                net, each at the parent's former pin count
+==============================  ==========================================
+
+The record FIFO rows are interleaved across the FIFO's columns, so a FIFO's
+rows take about four gate copies each where the ungated storage took one leaf
+buffer for every 32 registers.
 
 ==============================  ========
 Part of the insertion delay     Budget
