@@ -779,9 +779,10 @@ parent of a rebuilt leaf        copies of the parent buffer on its input
                                 net, each at the parent's former pin count
 ==============================  ==========================================
 
-The record FIFO rows are interleaved across the FIFO's columns, so a FIFO's
-rows take about four gate copies each where the ungated storage took one leaf
-buffer for every 32 registers.
+The record FIFO rows are interleaved across the FIFO's columns, so each row
+of 93 registers takes about eleven gates (682 for the 64 rows), where the
+ungated storage took one leaf buffer for every 32 registers. The tree holds
+1,517 ICGs in all: the 181 of the RTL, 1,334 copies and the two controllers'.
 
 ==============================  ========
 Part of the insertion delay     Budget
