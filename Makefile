@@ -39,7 +39,7 @@ started = mkdir -p $(BUILD) && date '+%s $(1)' >> $(BUILD)/stage_times.log &&
 stage = $(call started,$(2)) $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
 .DELETE_ON_ERROR:
-.PHONY: power-breakdown power-estimate all synth floorplan global repair place cts eco route final sources signoff own-checks clock-ctrl clock-ctrl-netlist exceptions-table path-reports route-picture reset-x scan-shift scan-shift-cases check-clocks report picture check-constraints checks check-shift-exclusions unit-tests hold-report ci ci-place ci-checks clean-flow FORCE
+.PHONY: release-table power-breakdown power-estimate all synth floorplan global repair place cts eco route final sources signoff own-checks clock-ctrl clock-ctrl-netlist exceptions-table path-reports route-picture reset-x scan-shift scan-shift-cases check-clocks report picture check-constraints checks check-shift-exclusions unit-tests hold-report ci ci-place ci-checks clean-flow FORCE
 all: place
 
 $(abspath $(BUILD))/clocks.sdc:
@@ -342,6 +342,14 @@ power-breakdown: $(RESULTS)/6_final.odb
 	  --power $(SIGNOFF_OUT)/power/instances.tsv --activity $(SIGNOFF_OUT)/activity/activity.tcl \
 	  --limits signoff/anhinga_dsm.limits.toml --report $(SIGNOFF_OUT)/report.json \
 	  --out $(POWER_DIR)/breakdown.txt
+
+# Before-and-after table of two runs' records in runs/
+TABLE_BEFORE ?= release-2
+TABLE_BEFORE_HOLD ?= route-4
+release-table:
+	test -n "$(TABLE_AFTER)" || { echo "release-table: give TABLE_AFTER, the run to compare"; exit 1; }
+	python3 scripts/release_table.py compare --before $(TABLE_BEFORE) --before-hold $(TABLE_BEFORE_HOLD) \
+	  --after $(TABLE_AFTER) --out runs/$(TABLE_AFTER)_against_$(TABLE_BEFORE).txt
 
 power-estimate: $(RESULTS)/$(POWER_STAGE).odb
 	FLOW_HOME=$(FLOW_HOME) POWER_REPORT=$(wildcard $(SIGNOFF_OUT)/report.json) \
