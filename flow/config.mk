@@ -137,6 +137,11 @@ export ECO_SWAP_CELLS       = scan_balance_ts_0_0 BUFx2_ASAP7_75t_SL scan_balanc
 # wire. Two inserted buffers took 3.7 minutes and 9.0 GB. It stops on a
 # database whose wires an extraction has ordered, since those lose the
 # router's patches and pieces of wire in the GDS.
-export ECO_ROUTE            = 0
+# Run gate-2 (release 1.1's first routed run) ended with 37 pins up to 14.3 ps
+# over the 320 ps slew limit on extracted wires, 33 of them behind one buffer
+# of the packet engine's read_index, which the estimates before routing had
+# left within the margin. The repair sessions buffer those nets, so their
+# changes are routed.
+export ECO_ROUTE            = 1
 export SKIP_REPORT_METRICS  = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/flow/pin_access.tcl
