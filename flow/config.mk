@@ -143,5 +143,10 @@ export ECO_SWAP_CELLS       = scan_balance_ts_0_0 BUFx2_ASAP7_75t_SL scan_balanc
 # left within the margin. The repair sessions buffer those nets, so their
 # changes are routed.
 export ECO_ROUTE            = 1
+# The ECO repairs missed the 137-load net of place12815, which drives the
+# packet engine's answer select from read_index[1] and reached 334 ps of slew
+# at SS on extracted wires, so its far half gets a copy of the buffer.
+export ECO_SPLIT_MODE       = shift
+export ECO_SPLIT_DRIVERS    = place12815
 export SKIP_REPORT_METRICS  = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/flow/pin_access.tcl

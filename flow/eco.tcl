@@ -51,6 +51,47 @@ foreach inst [$block getInsts] {
 # The repairs run inside an incremental global route, which gives every net
 # whose pins change new guides.
 global_route -start_incremental
+
+# Split the nets of ECO_SPLIT_DRIVERS
+# repair_design judges a routed net by its own wire estimate, not by the
+# extraction, and passed over a 137-load net whose far pins were 14 ps over
+# the slew limit at sign-off. A copy of the driving buffer, on the same input
+# net, takes the loads farther from the driver than the median and stands at
+# their centre.
+set split_drivers [expr {$mode eq $::env(ECO_SPLIT_MODE) ? $::env(ECO_SPLIT_DRIVERS) : {}}]
+foreach driver_name $split_drivers {
+  set driver [$block findInst $driver_name]
+  if {$driver eq "NULL" || [$driver findITerm A] eq "NULL" || [$driver findITerm Y] eq "NULL"} {
+    error "ECO: $driver_name is no buffer"
+  }
+  set net [[$driver findITerm Y] getNet]
+  lassign [$driver getLocation] driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+  }
+  set far [lrange [lsort -integer -index 3 $loads] [expr {[llength $loads] / 2}] end]
+  set copy [odb::dbInst_create $block [$driver getMaster] "eco_split_$driver_name"]
+  set copy_net [odb::dbNet_create $block "eco_split_net_$driver_name"]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach load $far {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $copy_net
+  }
+  set xs [lmap load $far {lindex $load 1}]
+  set ys [lmap load $far {lindex $load 2}]
+  $copy setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $copy setPlacementStatus PLACED
+  puts "ECO: $driver_name split, [llength $far] of [llength $loads] loads on eco_split_$driver_name"
+}
+if {[llength $split_drivers]} {
+  global_connect
+}
 # ECO_HOLD_PINS names load pins that sign-off found short of hold. Each gets
 # ECO_HOLD_CELLS buffers in front of it in place of the repairs, because the
 # sessions here load both corners and misjudge a port path whose budget
