@@ -148,5 +148,12 @@ export ECO_ROUTE            = 1
 # at SS on extracted wires, so its far half gets a copy of the buffer.
 export ECO_SPLIT_MODE       = shift
 export ECO_SPLIT_DRIVERS    = place12815
+# Sign-off read 60.4 to 64.7 ps of clock slew at TT, against 60 ps, at the
+# registers of two full leaves (29 and 31 registers over 23 um) and of the st
+# controller, whose trunk ends without a repeater 58 um from its farthest
+# register. Their BUFx12f drivers take BUFx16f.
+export ECO_RESIZE_CELLS     = clkbuf_leaf_157_cw_root BUFx16f_ASAP7_75t_SL \
+                              clkbuf_leaf_204_st_root BUFx16f_ASAP7_75t_SL \
+                              st_clk_st_clock_1 BUFx16f_ASAP7_75t_SL
 export SKIP_REPORT_METRICS  = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/flow/pin_access.tcl

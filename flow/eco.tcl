@@ -89,7 +89,22 @@ foreach driver_name $split_drivers {
   $copy setPlacementStatus PLACED
   puts "ECO: $driver_name split, [llength $far] of [llength $loads] loads on eco_split_$driver_name"
 }
-if {[llength $split_drivers]} {
+
+# Resize the cells of ECO_RESIZE_CELLS
+# Instance and master pairs. A resized cell is free to move when the new cells
+# are legalized, and its nets are routed again.
+set resizes [expr {$mode eq $::env(ECO_SPLIT_MODE) ? $::env(ECO_RESIZE_CELLS) : {}}]
+foreach {name master_name} $resizes {
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "ECO: cannot resize $name to $master_name"
+  }
+  puts "ECO: $name from [[$inst getMaster] getName] to $master_name"
+  $inst swapMaster $master
+  $inst setPlacementStatus PLACED
+}
+if {[llength $split_drivers] || [llength $resizes]} {
   global_connect
 }
 # ECO_HOLD_PINS names load pins that sign-off found short of hold. Each gets
