@@ -129,7 +129,9 @@ export ECO_HOLD_MARGIN      = 3
 # before that pin, routed by the ECO routing session, pass sign-off too and
 # give shift 11 ps more at SS, but FF hold is the same, so the swap stays.
 export ECO_HOLD_MODE        = shift
-export ECO_HOLD_PINS        =
+# Gate-4's sign-off found one hold miss, 4.9 ps at FF in every mode, at the
+# scan input of lane 3's probes_seen_gray[3] after the leaf resizes below.
+export ECO_HOLD_PINS        = g_lane[3].u_lane.probes_seen_gray[3]$$_DFFE_PP_/SI
 export ECO_HOLD_CELL        = BUFx2_ASAP7_75t_R
 export ECO_HOLD_CELLS       = 2
 export ECO_SWAP_CELLS       = scan_balance_ts_0_0 BUFx2_ASAP7_75t_SL scan_balance_ts_0_1 BUFx2_ASAP7_75t_SL
@@ -137,6 +139,23 @@ export ECO_SWAP_CELLS       = scan_balance_ts_0_0 BUFx2_ASAP7_75t_SL scan_balanc
 # wire. Two inserted buffers took 3.7 minutes and 9.0 GB. It stops on a
 # database whose wires an extraction has ordered, since those lose the
 # router's patches and pieces of wire in the GDS.
-export ECO_ROUTE            = 0
+# Run gate-2 (release 1.1's first routed run) ended with 37 pins up to 14.3 ps
+# over the 320 ps slew limit on extracted wires, 33 of them behind one buffer
+# of the packet engine's read_index, which the estimates before routing had
+# left within the margin. The repair sessions buffer those nets, so their
+# changes are routed.
+export ECO_ROUTE            = 1
+# The ECO repairs missed the 137-load net of place12815, which drives the
+# packet engine's answer select from read_index[1] and reached 334 ps of slew
+# at SS on extracted wires, so its far half gets a copy of the buffer.
+export ECO_SPLIT_MODE       = shift
+export ECO_SPLIT_DRIVERS    = place12815
+# Sign-off read 60.4 to 64.7 ps of clock slew at TT, against 60 ps, at the
+# registers of two full leaves (29 and 31 registers over 23 um) and of the st
+# controller, whose trunk ends without a repeater 58 um from its farthest
+# register. Their BUFx12f drivers take BUFx16f.
+export ECO_RESIZE_CELLS     = clkbuf_leaf_157_cw_root BUFx16f_ASAP7_75t_SL \
+                              clkbuf_leaf_204_st_root BUFx16f_ASAP7_75t_SL \
+                              st_clk_st_clock_1 BUFx16f_ASAP7_75t_SL
 export SKIP_REPORT_METRICS  = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/flow/pin_access.tcl
