@@ -58,30 +58,45 @@ R16 failing cases were each seen to fail it: without the drain term 10 of 12
 runs fail, and a walk bank enable of ``walk_channel`` alone fails 9 of the
 bench's 18 items.
 
+Layout of the gated design
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage rebuilds each clock gate in the places of leaf buffers, with
+at most 16 registers on each ICGx5 copy, copies of a parent buffer where its
+pin count grew, and BUFx12f on leaves of more than 20 registers
+(specification, *Clock trees*; runs/README.rst, tree-3 to tree-7). The tree
+holds 1,517 ICGs. At the tree stage, on the M5 clock wire estimate at SS,
+cw_clk reaches 316.2 ps in func and capture and 345.7 ps in shift, and st_clk
+356.8 ps in func and capture, with skew up to 70.8 ps.
+
+Run gate-2 routed it (detailed routing 58 minutes, 0 violations), and runs
+gate-3 and gate-4 restarted at the ECO stage. Gate-3's sign-off run measured
+86.71 mW at the workload (clock network 13.56, registers 14.73,
+combinational 7.57, macros 50.85, leakage 1.54 mW), setup +9.6 ps and hold
++4.9 ps over every mode and corner, and passed gatesim, equiv, rtl, drc,
+lvs, ir, mutants and faults. It failed slew (the packet engine's answer
+select, 137 loads, 334.3 ps at SS), clock pin slew at TT (up to 64.7 ps on 26
+registers, against 60 ps), three end-of-line markers left by the ECO routing
+session, and the power goal's pending row, which is now stale. The flow now
+routes the ECO repairs (``ECO_ROUTE`` = 1), splits that select net, gives the
+three clock drivers BUFx16f, and puts two hold buffers before the one scan
+input that gate-4's sign-off found 4.9 ps short of hold at FF (gate-5).
+
 What is open
 ~~~~~~~~~~~~
 
-- Clock trees. Gate-1 placed the gated RTL with the released flow. The
-  released tree stage leaves every gate's output unbuffered, and eleven
-  trials of other tree structures reach 453 to 745 ps of cw_clk insertion at SS on
-  placement parasitics, against the 330 ps aim and the 350 ps limit
-  (runs/gate-1_clock_tree_trials.rst). A second series of scratch trials,
-  with new controller and trunk settings and each gate rebuilt in place of a
-  leaf buffer, passes the clock tree check in every mode after the whole
-  tree stage (M5 clock wire estimate: cw_clk 310.1 ps, 343.2 ps in shift,
-  st_clk 336.3 ps at SS), but on a netlist with the 60 lane gates alone.
-  That script is now the flow's tree stage, not yet run on the full gated
-  netlist.
-- Power at the tree stage: the estimate on trial h2, with all 181 gates in
-  place, is 82.5 mW against 103.8 mW on release-2's tree stage
-  (runs/gate-1_power_estimate.txt), so the gating reaches the goal once the
-  trees close. Hold buffers and routing are not in that figure.
-- No layout of the gated RTL has been routed, so gate-level simulation,
-  equivalence, timing, power and every layout check are not yet run on it.
-  The power goal stays in ``signoff/pending`` with release-2's figure.
-- The before-and-after table (power by group and unit, cells, area,
-  utilization, insertion and skew, hold buffers, slack, run time) comes with
-  the release run.
+- The release run: ``make signoff`` from a clean clone of the release commit
+  and ``signoff run --release``. Gate-2 to gate-5 are scratch runs restarted
+  at the tree and ECO stages in one build.
+- Clock trees: st_clk's 356.8 ps and cw_clk's 345.7 ps in shift at the tree
+  stage miss the 330 ps aim; st_clk's is also over the 350 ps limit before
+  routing. The routed figures come from the clock tree check on the final
+  database.
+- Hold buffers rose from 9,184 to 20,163, 11,300 of them on scan inputs
+  between gated and ungated registers (runs/gate-2_hold_buffers.txt).
+- The ECO routing session's end-of-line markers, seen in gate-3.
+- The before-and-after table (``make release-table TABLE_AFTER=<run>``) comes
+  with the release run.
 
 Release 1.0.1
 -------------

@@ -38,9 +38,14 @@ breakdown of release-2's final database (runs/power_breakdown.rst) is the
 reason for the RTL change: the record FIFO storage and the lane context banks
 take 10.9 and 10.2 mW of register and tree power while they load in under 1%
 of cycles. Main's RTL has 181 clock gates over 15,391 of its 25,035 flops, and
-the locked testbench passes on it with coverage and mutants. Its clock trees
-do not yet meet the limits (runs/gate-1_clock_tree_trials.rst), so main is not
-signed off, and every figure below is still release-2's.
+the tree stage rebuilds each gate in the places of leaf buffers (1,334 gate
+copies). The gated design has been routed and judged by the sign-off command
+in runs gate-2 to gate-4 (runs/README.rst): run gate-3 measured **86.71 mW**,
+within the goal, and passed every check but slew, clock pin slew, three ECO
+routing markers and the goal's stale pending row. Gate-4's scripted ECO
+mended the slew and missed hold by 4.9 ps at one scan input; gate-5 adds two
+hold buffers there. None of them is a release run, so main is not signed off,
+and the figures below are still release-2's.
 
 ## Targets and results
 
@@ -105,29 +110,27 @@ Closed:
 
 Open (doc/release.rst lists each with its cause):
 
-- Power: 103.7 mW at the workload against the 90 mW goal, listed in
-  `signoff/pending`. Release 1.1 gates the idle register groups, and its RTL
-  is on main. The workload's power on a gated clock tree trial is 82.5 mW
-  before the tree stage's repairs (`make power-estimate`,
-  runs/gate-1_power_estimate.txt), against 103.8 mW by the same estimate on
-  release-2's tree stage.
-- The gated clock trees (runs/gate-1_clock_tree_trials.rst). With the
-  released tree script, eleven trials on gate-1's placement reach 453 to
-  745 ps of cw_clk insertion at SS on placement parasitics, against the
-  330 ps aim and the 350 ps limit. A later scratch series with new tree
-  settings and each gate rebuilt in place of a leaf buffer passes the clock
-  tree check in every mode after the whole tree stage (M5 clock wire
-  estimate: cw_clk 343.2 ps in shift, st_clk 336.3 ps, skew 67.6 ps), but on
-  a netlist with the 60 lane gates alone. No gated layout has been routed.
-  That tree script is now the flow's tree stage (runs/README.rst, tree-1
-  and tree-2), and it has not yet run on the full gated netlist.
-
+- Release 1.1's release run. The gated layout's runs gate-2 to gate-5 are
+  scratch runs restarted at the tree and ECO stages (runs/README.rst); a
+  clean-clone `make signoff` and `--release` run of the release commit have
+  not been run.
+- Gated clock trees: at the tree stage (M5 clock wire estimate, SS) st_clk
+  reaches 356.8 ps in func and capture against the 350 ps limit and cw_clk
+  345.7 ps in shift, against the 330 ps aim; skew is within 80 ps everywhere.
+  The latest st_clk sinks are the packet engine's entries in the far corner.
+  The routed figures come with the clock tree check on the final database.
+- Hold buffers rose from 9,184 to 20,163, 11,300 of them on scan inputs
+  between gated and ungated registers (runs/gate-2_hold_buffers.txt).
+- The ECO routing session left three end-of-line keep-out markers on M3 in
+  gate-3, which its router did not report; whether gate-4 and gate-5 are
+  clean is read from their routing check.
 - F21: cw_clk insertion in shift is 347.2 ps and st_clk's in func 336.6 ps,
   against 350 ps, so the next layout change can tip them. The cause is
   traced (design review), and the fixes need a run from the floorplan.
 - Worst hold is +4.9 ps at FF, under the flow's 10 ps aim.
-- The routed ECO (F16, F26) is proven only by scripted steps and four
-  sign-off checks on release-1's database; the ECO stage swaps cells.
+- The routed ECO (F16, F26) is now on in the flow (`ECO_ROUTE` = 1), since
+  the gated layout needs its repairs; whole sign-off runs judged it on gate-3
+  and gate-4, and release 1.0.1's ECO stage swapped cells only.
 - Mutant survivors: `in_tkeep[5]` in the reach term of remainder 4, which no
   contiguous tkeep reaches; the codeword state's reset, which needs a reset
   shorter than the minimum; a record FIFO's write-side acknowledge
@@ -194,7 +197,7 @@ Other targets:
 | `make floorplan` | L outline, macros, pins, power grid, scan flop swap |
 | `make place` | global placement with scan stitching, repair, detailed placement |
 | `make cts` | clock trees, functional repair, shift and capture repair, then each test mode's repair on global routing parasitics |
-| `make route` | global routing with the functional repair, detailed routing, then the ECO stage (`make eco`: repair sessions in each mode, then routing of the touched nets with every other wire held, and fill; the routing is off with `ECO_ROUTE` = 0) |
+| `make route` | global routing with the functional repair, detailed routing, then the ECO stage (`make eco`: repair sessions in each mode with the scripted splits, resizes and hold buffers of `flow/config.mk`, then routing of the touched nets with every other wire held, and fill; `ECO_ROUTE` = 0 keeps the routed database and applies only the cell swaps) |
 | `make hold-report` | hold buffers by stage and by the kind of load they reach |
 | `make final` | final database, netlist and GDS |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, netlists with and without supplies, one SDC per mode written by the timer, each read back by another tool |
