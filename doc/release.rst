@@ -94,7 +94,12 @@ What is open
   database.
 - Hold buffers rose from 9,184 to 20,163, 11,300 of them on scan inputs
   between gated and ungated registers (runs/gate-2_hold_buffers.txt).
-- The ECO routing session's end-of-line markers, seen in gate-3.
+- Gate-4's sign-off misses (``signoff/pending``): hold at one scan input
+  (-4.9 ps at FF, two hold buffers in gate-5), clock pin slew at TT on 15
+  registers (the st controller's 58 um trunk end and two lane leaves), and
+  twelve routing markers between the ECO routing session's nets and the
+  wires it held as special wiring. Gate-4's routed st_clk insertion is
+  352.0 ps in func and capture, 2.0 ps over the limit.
 - The before-and-after table (``make release-table TABLE_AFTER=<run>``) comes
   with the release run.
 

@@ -43,8 +43,13 @@ copies). The gated design has been routed and judged by the sign-off command
 in runs gate-2 to gate-4 (runs/README.rst): run gate-3 measured **86.71 mW**,
 within the goal, and passed every check but slew, clock pin slew, three ECO
 routing markers and the goal's stale pending row. Gate-4's scripted ECO
-mended the slew and missed hold by 4.9 ps at one scan input; gate-5 adds two
-hold buffers there. None of them is a release run, so main is not signed off,
+mended the slew and measured 86.72 mW, but missed hold by 4.9 ps at one scan
+input, clock pin slew at TT on 15 registers (66.7 ps against 60 ps) and
+routing by twelve markers of the ECO routing session; its routed clock trees
+reach 302.1 ps (cw_clk, func), 325.0 ps (cw_clk, shift) and 352.0 ps
+(st_clk, func, 2.0 ps over the limit). These misses are listed in
+`signoff/pending`. Gate-5 adds two hold buffers at that scan input and was
+not finished. None of these is a release run, so main is not signed off,
 and the figures below are still release-2's.
 
 ## Targets and results
@@ -114,16 +119,18 @@ Open (doc/release.rst lists each with its cause):
   scratch runs restarted at the tree and ECO stages (runs/README.rst); a
   clean-clone `make signoff` and `--release` run of the release commit have
   not been run.
-- Gated clock trees: at the tree stage (M5 clock wire estimate, SS) st_clk
-  reaches 356.8 ps in func and capture against the 350 ps limit and cw_clk
-  345.7 ps in shift, against the 330 ps aim; skew is within 80 ps everywhere.
-  The latest st_clk sinks are the packet engine's entries in the far corner.
-  The routed figures come with the clock tree check on the final database.
+- Gated clock trees: routed (gate-4), st_clk reaches 352.0 ps in func and
+  capture against the 350 ps limit; its latest sinks are the packet engine's
+  entries in the far corner. cw_clk's 325.0 ps in shift meets the 330 ps aim;
+  skew is within 80 ps everywhere. Clock pin slew at TT is over 60 ps at the
+  st controller's flops, whose trunk now ends 58 um from them, and on two
+  lane leaves. Both need a tree stage change and a run from there.
 - Hold buffers rose from 9,184 to 20,163, 11,300 of them on scan inputs
   between gated and ungated registers (runs/gate-2_hold_buffers.txt).
-- The ECO routing session left three end-of-line keep-out markers on M3 in
-  gate-3, which its router did not report; whether gate-4 and gate-5 are
-  clean is read from their routing check.
+- The ECO routing session holds every other wire as fixed special wiring,
+  and the router applies neither the M2 corner spacing nor the M3 end-of-line
+  rule against it: gate-4 ended with twelve such markers, which the router
+  did not report.
 - F21: cw_clk insertion in shift is 347.2 ps and st_clk's in func 336.6 ps,
   against 350 ps, so the next layout change can tip them. The cause is
   traced (design review), and the fixes need a run from the floorplan.
