@@ -69,7 +69,7 @@ count of route-4 stands for it.
 | cw_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 38.0 / 312.7 ps func and capture; 38.0 / 347.2 ps in shift | release-2, own check |
 | st_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 54.3 / 336.6 ps func and capture; 54.3 / 318.1 ps in shift | release-2, own check |
 | clock pin slew at TT | 60 ps | 58.7 ps | release-2 sign-off |
-| utilization over the L | the outline was sized at 52% | 52.2% of 61,373 um2; gated RTL 49.4% at global placement | release-2, own check; gate-1 |
+| utilization over the L | the outline was sized at 52% | 52.2% of 61,373 um2; gated design (gate-4) 50.5% at the floorplan and 53.8% over the L after placement, against 53.4% for release-2 | release-2 and gate-4, own check |
 | outline | L, notch 0.45 S, die area at most 78,546 um2 | S = 280.26 um, N = 126.36 um, bounding box 78,546 um2 | release-2 sign-off |
 | routing | M1 to M7, no violation | 0 overflow, 0 markers, 0 shorts, 0 opens | release-2 sign-off |
 | DRC | no class beyond a stock block's | clean | release-2 sign-off |
