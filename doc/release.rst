@@ -36,8 +36,9 @@ What has changed on main
   (R18). On gate-1's placed database, release 1.0.1's shift constraints stop
   with ``get_property  is not an object`` at the first gate, and the new ones
   read and cut the D pins of 25,025 scan flops
-  (runs/gate-1_shift_constraints.txt). The shift exclusion check and timing
-  in shift on a gated layout are not yet run.
+  (runs/gate-1_shift_constraints.txt). On gate-4's routed layout the shift
+  exclusion check passes (25,025 D pins) and sign-off times shift at every
+  corner.
 - Tests: the port lane unit test has a directed case for the pointer and
   byte bank fields on the second beat after an idle cycle, which the new
   control survivor (below) fails with 15 errors. The reset and unit
