@@ -309,7 +309,12 @@ foreach parent [dict keys $parents] {
   # Split by gate, a parent's registers need more drivers than before, and a
   # parent with twice its former load set the latest insertion of each clock.
   # Copies of the parent, on the same input net, keep each at its former load
-  # and add no level.
+  # and add no level. Each copy sits halfway between the parent and the centre
+  # of its own leaves, which shares the wire between the net above and its
+  # own: placed at the centre of its leaves, a copy 86 um from the buffer
+  # above took 135 ps of slew at its input (gate-4); placed beside the
+  # parent, its far leaves lay 48 um from it and the latest st_clk insertion
+  # rose from 356.8 to 361.5 ps at SS on the tree's estimate.
   set parent_buffer [driver_of $parent]
   set fanout_after [expr {[llength [$parent getITerms]] - 1}]
   if {$fanout_after <= $fanout_before || $parent_buffer eq "NULL"
@@ -333,8 +338,10 @@ foreach parent [dict keys $parents] {
     }
     set xs [lmap pin $part {lindex $pin 1}]
     set ys [lmap pin $part {lindex $pin 2}]
-    $copy setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [$parent_buffer getLocation] parent_x parent_y
+    $copy setLocation \
+      [expr {($parent_x + ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2) / 2}] \
+      [expr {($parent_y + ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2) / 2}]
     $copy setPlacementStatus PLACED
   }
 }
@@ -342,23 +349,67 @@ puts "Clock gates in leaf places: [dict size $gated_loads] gates and $copies cop
   $leaves_before leaf buffers under [dict size $parents] parents rebuilt as $drivers_after drivers;\
   $parent_copies parent copies"
 
-# Upsize the fullest leaf buffers
+# Upsize or split the fullest leaf buffers
 # The tree builder gives BUFx8 to leaves of 30 registers, which then take
-# 60 ps or more, against 35 ps for the larger buffer.
+# 60 ps or more, against 35 ps for the larger buffer. A full leaf whose
+# registers also spread over more than CTS_LEAF_SPLIT_SPAN um (half-perimeter)
+# is split in two along its longer side, each half on a large buffer from the
+# same parent: one such leaf of 29 registers over 36.7 um still gave 66 ps of
+# clock slew at SS on BUFx16f (gate-4).
 set large_leaf [[ord::get_db] findMaster $::env(CTS_LEAF_LARGE_BUF)]
+set split_span [expr {round($::env(CTS_LEAF_SPLIT_SPAN) * $dbu)}]
 set upsized 0
+set split 0
 foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $large_leaf || ![string match BUF* [[$inst getMaster] getName]]
-      || ![string match clkbuf* [$inst getName]]} {
+  if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]]} {
     continue
   }
   set loads [leaf_loads $inst]
-  if {$loads ne "branch" && [llength $loads] > $::env(CTS_LEAF_LARGE_LOAD)} {
+  if {$loads eq "branch" || [llength $loads] <= $::env(CTS_LEAF_LARGE_LOAD)} {
+    continue
+  }
+  set pins {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    lappend pins [list $load $x $y]
+  }
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[$inst getMaster] ne $large_leaf} {
     $inst swapMaster $large_leaf
     incr upsized
   }
+  if {$span <= $split_span} {
+    continue
+  }
+  incr split
+  set halves [split_clusters $pins [expr {([llength $pins] + 1) / 2}] [expr {1 << 30}]]
+  set parent [[$inst findITerm A] getNet]
+  set drivers [list $inst]
+  foreach half [lrange $halves 1 end] {
+    set copy [odb::dbInst_create $block $large_leaf "clkbuf_leaf_split_${split}_[llength $drivers]"]
+    set net [odb::dbNet_create $block "clknet_leaf_split_${split}_[llength $drivers]"]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $parent
+    [$copy findITerm Y] connect $net
+    foreach pin $half {
+      [lindex $pin 0] disconnect
+      [lindex $pin 0] connect $net
+    }
+    lappend drivers $copy
+  }
+  foreach driver $drivers half $halves {
+    set xs [lmap pin $half {lindex $pin 1}]
+    set ys [lmap pin $half {lindex $pin 2}]
+    $driver setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $driver setPlacementStatus PLACED
+  }
 }
-puts "Leaf buffers upsized to $::env(CTS_LEAF_LARGE_BUF): $upsized"
+puts "Leaf buffers of more than $::env(CTS_LEAF_LARGE_LOAD) registers on $::env(CTS_LEAF_LARGE_BUF):\
+  $upsized upsized, $split split in two"
 
 # Give each SRAM a leaf of its own
 # A new buffer beside the SRAM's clock pin hangs on the parent of the nearest

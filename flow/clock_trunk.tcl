@@ -7,6 +7,7 @@
 # scan_clk trunk splits at its port buffer into one branch a mux.
 set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUF)]
 set trunk_step [expr {round($::env(CLOCK_TRUNK_STEP) * $dbu)}]
+set trunk_last [expr {round($::env(CLOCK_TRUNK_LAST) * $dbu)}]
 set core_box [$block getCoreArea]
 
 # Keep a location inside the core
@@ -29,15 +30,25 @@ proc trunk_buffer {name from_net x y} {
 }
 
 # Lay repeaters from (x0, y0) towards (x1, y1)
-# The loads sit at the far end, so a repeater there would only add its own
-# delay. The last stretch is driven by the repeater before it.
-proc trunk_chain {prefix from_net x0 y0 x1 y1} {
+# A single load at the far end (a domain mux's scan input) is driven over the
+# last stretch by the repeater before it, since a repeater beside it would
+# only add its own delay. Several loads (a controller's gate and its raw-clock
+# registers) get a last repeater CLOCK_TRUNK_LAST um before them where the
+# stretch is longer: over 58 um of wire from the repeater before, the st
+# controller's registers saw 66.7 ps of clock slew at TT against 60 ps
+# (gate-4).
+proc trunk_chain {prefix from_net x0 y0 x1 y1 loads} {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set hops [expr {max(1, int(ceil(double($length) / $::trunk_step)))}]
   set net $from_net
   for {set hop 1} {$hop < $hops} {incr hop} {
     set share [expr {double($hop) / $hops}]
     set net [trunk_buffer "${prefix}_$hop" $net \
+      [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]
+  }
+  if {$loads > 1 && double($length) / $hops > $::trunk_last} {
+    set share [expr {1.0 - double($::trunk_last) / $length}]
+    set net [trunk_buffer "${prefix}_$hops" $net \
       [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]
   }
   return $net
@@ -98,7 +109,8 @@ foreach port_name {cw_clk st_clk ts_clk scan_clk} {
   set root [trunk_buffer "${port_name}_port" $net $px $py]
   dict for {group iterms} $groups {
     lassign [mean_location $iterms] gx gy
-    set leaf [trunk_chain "${port_name}_[string map {u_ ""} $group]" $root $px $py $gx $gy]
+    set leaf [trunk_chain "${port_name}_[string map {u_ ""} $group]" $root $px $py $gx $gy \
+      [llength $iterms]]
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $leaf

@@ -80,7 +80,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # A clock gate takes the place of a leaf buffer, so it gets a drive near the
 # leaf buffer's: ICGx5 takes 45 ps at 25 fF against 41 ps for BUFx8 at SS.
 # Gated clusters hold at most 16 registers, since ICGx5 took 60 to 80 ps at
-# 25 to 31, and leaves of more than 20 registers get BUFx12f.
+# 25 to 31. Leaves of more than 20 registers get BUFx12f, and are split in two
+# where their registers spread over more than 35 um.
 export CTS_BUF_LIST         = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_ROOT_BUF         = BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE     = 32
@@ -91,14 +92,17 @@ export CTS_GATE_CELL        = ICGx5_ASAP7_75t_SL
 export CTS_GATE_CLUSTER_SIZE = 16
 export CTS_LEAF_LARGE_BUF   = BUFx12f_ASAP7_75t_SL
 export CTS_LEAF_LARGE_LOAD  = 20
+export CTS_LEAF_SPLIT_SPAN  = 35
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Clock trunks
 # A buffer at each clock port and a repeater every 80 um carry the clocks to
-# the controllers. In shift, RVT delay cells on the scan_clk branches bring the
-# three domains' mean register arrivals within 8 ps.
+# the controllers, with a last repeater 25 um before a controller's gate and
+# raw-clock registers. In shift, RVT delay cells on the scan_clk branches bring
+# the three domains' mean register arrivals within 8 ps.
 export CLOCK_TRUNK_BUF      = BUFx12f_ASAP7_75t_SL
 export CLOCK_TRUNK_STEP     = 80
+export CLOCK_TRUNK_LAST     = 25
 export SCAN_BALANCE_BUF     = BUFx2_ASAP7_75t_R
 export SCAN_BALANCE_STEP_PS = 8
 
@@ -130,8 +134,9 @@ export ECO_HOLD_MARGIN      = 3
 # give shift 11 ps more at SS, but FF hold is the same, so the swap stays.
 export ECO_HOLD_MODE        = shift
 # Gate-4's sign-off found one hold miss, 4.9 ps at FF in every mode, at the
-# scan input of lane 3's probes_seen_gray[3] after the leaf resizes below.
-export ECO_HOLD_PINS        = g_lane[3].u_lane.probes_seen_gray[3]$$_DFFE_PP_/SI
+# scan input of lane 3's probes_seen_gray[3] after the leaf resizes that the
+# tree stage now replaces; ECO_HOLD_PINS names such pins.
+export ECO_HOLD_PINS        =
 export ECO_HOLD_CELL        = BUFx2_ASAP7_75t_R
 export ECO_HOLD_CELLS       = 2
 export ECO_SWAP_CELLS       = scan_balance_ts_0_0 BUFx2_ASAP7_75t_SL scan_balance_ts_0_1 BUFx2_ASAP7_75t_SL
@@ -145,17 +150,19 @@ export ECO_SWAP_CELLS       = scan_balance_ts_0_0 BUFx2_ASAP7_75t_SL scan_balanc
 # left within the margin. The repair sessions buffer those nets, so their
 # changes are routed.
 export ECO_ROUTE            = 1
+# Held nets that sign-off names in routing markers against nets of the ECO
+# routing session are routed again in it (ECO_REROUTE_NETS).
+export ECO_REROUTE_NETS     =
 # The ECO repairs missed the 137-load net of place12815, which drives the
 # packet engine's answer select from read_index[1] and reached 334 ps of slew
 # at SS on extracted wires, so its far half gets a copy of the buffer.
 export ECO_SPLIT_MODE       = shift
 export ECO_SPLIT_DRIVERS    = place12815
-# Sign-off read 60.4 to 64.7 ps of clock slew at TT, against 60 ps, at the
-# registers of two full leaves (29 and 31 registers over 23 um) and of the st
-# controller, whose trunk ends without a repeater 58 um from its farthest
-# register. Their BUFx12f drivers take BUFx16f.
-export ECO_RESIZE_CELLS     = clkbuf_leaf_157_cw_root BUFx16f_ASAP7_75t_SL \
-                              clkbuf_leaf_204_st_root BUFx16f_ASAP7_75t_SL \
-                              st_clk_st_clock_1 BUFx16f_ASAP7_75t_SL
+# Gate-4's sign-off read 60.4 to 64.7 ps of clock slew at TT, against 60 ps,
+# at the registers of two full leaves and of the st controller, whose trunk
+# ended 58 um from its farthest register. The tree stage now splits such
+# leaves and puts a repeater before the controller; ECO_RESIZE_CELLS names
+# cells that take another master in the first repair session.
+export ECO_RESIZE_CELLS     =
 export SKIP_REPORT_METRICS  = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/flow/pin_access.tcl

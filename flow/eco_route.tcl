@@ -57,6 +57,25 @@ if {$ordered} {
   error "ECO routing: $ordered routed nets of $::env(ECO_FROM) have ordered wires"
 }
 
+# Route the nets of ECO_REROUTE_NETS again
+# The router holds its new wires to every rule against the nets that it
+# routes, but not against held wiring: in gate-4, sign-off found 9 M2 corner
+# spacing and 3 M3 end-of-line markers between nets of this session and held
+# ones. The held nets that sign-off names in such markers lose their wires
+# here and are routed on their global routes with the touched nets.
+set rerouted 0
+foreach name $::env(ECO_REROUTE_NETS) {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getGuides]] == 0} {
+    error "ECO routing: no net $name with guides to route again"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO routing: [llength $::env(ECO_REROUTE_NETS)] nets of ECO_REROUTE_NETS, $rerouted of them unrouted to route again"
+
 # Find the nets to route
 # The incremental global routes of the repair sessions can also reroute nets
 # that the repairs left alone, and remove their wires, so every signal net
