@@ -772,11 +772,19 @@ netlist's gate with the same enables, fed from that parent:
 Tree part                       Rule
 ==============================  ==========================================
 ungated leaf                    at most 32 registers within 35 um; BUFx12f
-                                above 20 registers, else the builder's cell
+                                above 20 registers, else the builder's cell;
+                                a leaf of more than 20 registers over more
+                                than 35 um (half-perimeter) is split in two
+                                on the same parent
 gated leaf                      at most 16 registers of one gate within
                                 35 um, on an ICGx5 copy of the gate
 parent of a rebuilt leaf        copies of the parent buffer on its input
-                                net, each at the parent's former pin count
+                                net, each at the parent's former pin count,
+                                halfway between the parent and its leaves
+trunk to a controller           a BUFx12f at the port, a repeater at most
+                                every 80 um, and a last repeater 25 um
+                                before the controller's gate and raw-clock
+                                registers where the last stretch is longer
 ==============================  ==========================================
 
 The record FIFO rows are interleaved across the FIFO's columns, so each row
