@@ -151,8 +151,11 @@ export ECO_SWAP_CELLS       = scan_balance_ts_0_0 BUFx2_ASAP7_75t_SL scan_balanc
 # changes are routed.
 export ECO_ROUTE            = 1
 # Held nets that sign-off names in routing markers against nets of the ECO
-# routing session are routed again in it (ECO_REROUTE_NETS).
-export ECO_REROUTE_NETS     =
+# routing session are routed again in it (ECO_REROUTE_NETS). Gate-6's
+# sign-off found 13 markers (9 M2 corner spacing, 1 M4 corner spacing, 3 M2
+# end-of-line), each between a net of that session and one of these held nets.
+export ECO_REROUTE_NETS     = _096542_ _093264_ _093305_ _096074_ _096237_ \
+                              _096245_ net11139 net14438 net10279 _103551_
 # The ECO repairs missed the 137-load net of place12815, which drives the
 # packet engine's answer select from read_index[1] and reached 334 ps of slew
 # at SS on extracted wires, so its far half gets a copy of the buffer.
