@@ -83,24 +83,40 @@ routes the ECO repairs (``ECO_ROUTE`` = 1), splits that select net, gives the
 three clock drivers BUFx16f, and puts two hold buffers before the one scan
 input that gate-4's sign-off found 4.9 ps short of hold at FF (gate-5).
 
+Gate-4's hold, clock slew and insertion misses came from the tree, so the
+tree stage changed instead of the ECO (runs/README.rst, tree-8 to tree-12):
+a last trunk repeater 25 um before the st controller, full leaves that
+spread over more than 35 um split in two, and parent copies halfway between
+the parent and their leaves. The ECO stage no longer resizes clock drivers
+or adds hold buffers by name. Run gate-6 took that tree (tree-9) to sign-off:
+hold, clock slew and insertion now pass, and its only misses were 13 routing
+markers of the ECO routing session against wires that it held. Gate-7 routes
+the ten held nets named in them again in that session
+(``ECO_REROUTE_NETS``) and ended **SIGNOFF PASS anhinga_dsm: 29 passed**
+with no pending row: 87.00 mW at the workload (clock network 13.79,
+registers 14.72, combinational 7.64, macros 50.85, leakage 1.54 mW), setup
++31.4 ps, hold +1.2 ps, clock pin slew at most 53.7 ps at TT. The routed
+clock trees reach, at SS, cw_clk 297.4 ps in func and capture and 319.7 ps in
+shift, st_clk 348.6 ps in func and capture and 304.9 ps in shift, skew at
+most 70.5 ps; 20,910 hold buffers. The project's own checks passed on
+gate-6's final database.
+
 What is open
 ~~~~~~~~~~~~
 
 - The release run: ``make signoff`` from a clean clone of the release commit
-  and ``signoff run --release``. Gate-2 to gate-5 are scratch runs restarted
-  at the tree and ECO stages in one build.
-- Clock trees: st_clk's 356.8 ps and cw_clk's 345.7 ps in shift at the tree
-  stage miss the 330 ps aim; st_clk's is also over the 350 ps limit before
-  routing. The routed figures come from the clock tree check on the final
-  database.
-- Hold buffers rose from 9,184 to 20,163, 11,300 of them on scan inputs
-  between gated and ungated registers (runs/gate-2_hold_buffers.txt).
-- Gate-4's sign-off misses (``signoff/pending``): hold at one scan input
-  (-4.9 ps at FF, two hold buffers in gate-5), clock pin slew at TT on 15
-  registers (the st controller's 58 um trunk end and two lane leaves), and
-  twelve routing markers between the ECO routing session's nets and the
-  wires it held as special wiring. Gate-4's routed st_clk insertion is
-  352.0 ps in func and capture, 2.0 ps over the limit.
+  and ``signoff run --release``. Gate-2 to gate-7 are scratch runs restarted
+  at the tree and ECO stages in one build, and ``make views`` has not run on
+  a gated layout.
+- Clock trees: st_clk's 348.6 ps in func and capture (gate-6, routed) is
+  within the 350 ps limit by 1.4 ps and misses the 330 ps aim; the packet
+  engine's entries in the far corner of the right arm are its latest sinks.
+- Hold buffers rose from 9,184 to 20,910, 11,929 of them before scan inputs
+  between gated and ungated registers (runs/gate-6_hold_buffers.txt), and
+  worst hold is +1.2 ps at FF.
+- ``ECO_REROUTE_NETS`` names nets of one run; it must be named again whenever
+  the layout before the ECO changes, since the ECO routing session still
+  holds other wires as special wiring.
 - The before-and-after table (``make release-table TABLE_AFTER=<run>``) comes
   with the release run.
 

@@ -40,17 +40,20 @@ take 10.9 and 10.2 mW of register and tree power while they load in under 1%
 of cycles. Main's RTL has 181 clock gates over 15,391 of its 25,035 flops, and
 the tree stage rebuilds each gate in the places of leaf buffers (1,334 gate
 copies). The gated design has been routed and judged by the sign-off command
-in runs gate-2 to gate-4 (runs/README.rst): run gate-3 measured **86.71 mW**,
-within the goal, and passed every check but slew, clock pin slew, three ECO
-routing markers and the goal's stale pending row. Gate-4's scripted ECO
-mended the slew and measured 86.72 mW, but missed hold by 4.9 ps at one scan
-input, clock pin slew at TT on 15 registers (66.7 ps against 60 ps) and
-routing by twelve markers of the ECO routing session; its routed clock trees
-reach 302.1 ps (cw_clk, func), 325.0 ps (cw_clk, shift) and 352.0 ps
-(st_clk, func, 2.0 ps over the limit). These misses are listed in
-`signoff/pending`. Gate-5 adds two hold buffers at that scan input and was
-not finished. None of these is a release run, so main is not signed off,
-and the figures below are still release-2's.
+in scratch runs gate-2 to gate-7 (runs/README.rst). **Run gate-7 (flow of
+commit 7d998dc) ended SIGNOFF PASS anhinga_dsm: 29 passed**, with no pending
+row: power **87.00 mW** at the workload, within the goal, setup +31.4 ps,
+hold +1.2 ps, clock pin slew at most 53.7 ps at TT, no routing marker. Its
+tree stage (tree-9) puts a last trunk repeater before the st controller,
+splits full leaves that spread over more than 35 um and places parent copies
+halfway to their leaves; its ECO routing session routes again the held nets
+that gate-6's sign-off named in 13 routing markers. The routed clock trees
+reach 297.4 ps (cw_clk, func), 319.7 ps (cw_clk, shift) and 348.6 ps
+(st_clk, func and capture) at SS, skew at most 70.5 ps; the project's own
+checks passed on gate-6's final database, whose netlist gate-7 keeps.
+Gate-7 is a scratch run restarted at the tree and ECO stages in one build,
+not the release run, so 1.1 is not released and the figures below are still
+release-2's unless a row names gate-7.
 
 ## Targets and results
 
@@ -69,12 +72,12 @@ count of route-4 stands for it.
 | cw_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 38.0 / 312.7 ps func and capture; 38.0 / 347.2 ps in shift | release-2, own check |
 | st_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode | 54.3 / 336.6 ps func and capture; 54.3 / 318.1 ps in shift | release-2, own check |
 | clock pin slew at TT | 60 ps | 58.7 ps | release-2 sign-off |
-| utilization over the L | the outline was sized at 52% | 52.2% of 61,373 um2; gated design (gate-4) 50.5% at the floorplan and 53.8% over the L after placement, against 53.4% for release-2 | release-2 and gate-4, own check |
+| utilization over the L | the outline was sized at 52% | 52.2% of 61,373 um2; gated design (gate-6) 50.5% at the floorplan and 53.9% over the L after placement, against 53.4% for release-2 | release-2 and gate-6, own check |
 | outline | L, notch 0.45 S, die area at most 78,546 um2 | S = 280.26 um, N = 126.36 um, bounding box 78,546 um2 | release-2 sign-off |
 | routing | M1 to M7, no violation | 0 overflow, 0 markers, 0 shorts, 0 opens | release-2 sign-off |
 | DRC | no class beyond a stock block's | clean | release-2 sign-off |
 | LVS | clean | clean (traced; the kit has no LVS deck) | release-2 sign-off |
-| power | at most 90 mW at the workload (func, TT) | 103.7 mW, not met; release 1.1 is in work | release-2 sign-off |
+| power | at most 90 mW at the workload (func, TT) | 103.7 mW, not met; gated design 87.00 mW (gate-7) | release-2 and gate-7 sign-off |
 | static IR drop per rail | 3% | VDD 0.83%, VSS 0.86% | release-2 sign-off |
 | scan | 16 chains, per domain, balanced | cw 10 x 1,701-1,702, st 5 x 1,534-1,535, ts 1 x 341; shift simulation passes | release-2, own check |
 | size | about 130,000 cells | 131,005 cells at synthesis, 135,927 routed | release-2 |
@@ -115,29 +118,33 @@ Closed:
 
 Open (doc/release.rst lists each with its cause):
 
-- Release 1.1's release run. The gated layout's runs gate-2 to gate-5 are
+- Release 1.1's release run. The gated layout's runs gate-2 to gate-7 are
   scratch runs restarted at the tree and ECO stages (runs/README.rst); a
   clean-clone `make signoff` and `--release` run of the release commit have
-  not been run.
-- Gated clock trees: routed (gate-4), st_clk reaches 352.0 ps in func and
-  capture against the 350 ps limit; its latest sinks are the packet engine's
-  entries in the far corner. cw_clk's 325.0 ps in shift meets the 330 ps aim;
-  skew is within 80 ps everywhere. Clock pin slew at TT is over 60 ps at the
-  st controller's flops, whose trunk now ends 58 um from them, and on two
-  lane leaves. Both need a tree stage change and a run from there.
-- Hold buffers rose from 9,184 to 20,163, 11,300 of them on scan inputs
-  between gated and ungated registers (runs/gate-2_hold_buffers.txt).
-- The ECO routing session holds every other wire as fixed special wiring,
-  and the router applies neither the M2 corner spacing nor the M3 end-of-line
-  rule against it: gate-4 ended with twelve such markers, which the router
-  did not report.
+  not been run, nor `make views` on a gated layout.
+- Gated clock trees (gate-6, routed): st_clk's 348.6 ps in func and capture
+  is within the 350 ps limit by 1.4 ps and over the 330 ps aim; its latest
+  sinks are the packet engine's entries in the far corner of the right arm,
+  reached from the tree's root at the centre of the st_clk sinks, 144 um
+  from the port. Stronger trunk or tree buffers made it later (tree-10 to
+  tree-12, and a what-if on the routed database). cw_clk meets the aim in
+  every mode.
+- Hold buffers rose from 9,184 to 20,910, 11,929 of them before scan inputs
+  between gated and ungated registers (runs/gate-6_hold_buffers.txt), and
+  worst hold is +1.2 ps at FF.
+- The ECO routing session still holds every other wire as fixed special
+  wiring, against which the router applies neither the corner spacing nor
+  the end-of-line rule. Gate-7 passes routing because `ECO_REROUTE_NETS`
+  routes again the ten held nets that gate-6's sign-off named; those names
+  come from one run and must be named again whenever the layout before the
+  ECO changes.
 - F21: cw_clk insertion in shift is 347.2 ps and st_clk's in func 336.6 ps,
   against 350 ps, so the next layout change can tip them. The cause is
   traced (design review), and the fixes need a run from the floorplan.
-- Worst hold is +4.9 ps at FF, under the flow's 10 ps aim.
+- Release 1.0.1's worst hold is +4.9 ps at FF, under the flow's 10 ps aim.
 - The routed ECO (F16, F26) is now on in the flow (`ECO_ROUTE` = 1), since
-  the gated layout needs its repairs; whole sign-off runs judged it on gate-3
-  and gate-4, and release 1.0.1's ECO stage swapped cells only.
+  the gated layout needs its repairs; whole sign-off runs judged it on gate-3,
+  gate-4, gate-6 and gate-7, and release 1.0.1's ECO stage swapped cells only.
 - Mutant survivors: `in_tkeep[5]` in the reach term of remainder 4, which no
   contiguous tkeep reaches; the codeword state's reset, which needs a reset
   shorter than the minimum; a record FIFO's write-side acknowledge
