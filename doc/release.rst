@@ -106,8 +106,11 @@ What is open
 
 - The release run: ``make signoff`` from a clean clone of the release commit
   and ``signoff run --release``. Gate-2 to gate-7 are scratch runs restarted
-  at the tree and ECO stages in one build, and ``make views`` has not run on
-  a gated layout.
+  at the tree and ECO stages in one build.
+- ``make views`` on gate-7 (runs/gate-7_views.txt): the SDC check of the
+  view's func.sdc fails, with 524 port slacks more than 0.5 ps (up to
+  0.74 ps among those listed) from the flow's constraints; the later view
+  checks did not run. Not traced.
 - Clock trees: st_clk's 348.6 ps in func and capture (gate-6, routed) is
   within the 350 ps limit by 1.4 ps and misses the 330 ps aim; the packet
   engine's entries in the far corner of the right arm are its latest sinks.

@@ -121,7 +121,13 @@ Open (doc/release.rst lists each with its cause):
 - Release 1.1's release run. The gated layout's runs gate-2 to gate-7 are
   scratch runs restarted at the tree and ECO stages (runs/README.rst); a
   clean-clone `make signoff` and `--release` run of the release commit have
-  not been run, nor `make views` on a gated layout.
+  not been run.
+- `make views` on gate-7's final database (runs/gate-7_views.txt): the GDS,
+  LEF, netlist and SPEF read-backs pass, but the SDC check of the view's
+  func.sdc fails: 524 port slacks differ from the flow's constraints by more
+  than 0.5 ps (up to 0.74 ps among the 20 it lists), and make stopped there,
+  so the shift and capture SDC checks and the port timing comparison did not
+  run. The cause is not traced; release-2's views passed the same check.
 - Gated clock trees (gate-6, routed): st_clk's 348.6 ps in func and capture
   is within the 350 ps limit by 1.4 ps and over the 330 ps aim; its latest
   sinks are the packet engine's entries in the far corner of the right arm,
