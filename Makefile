@@ -503,15 +503,18 @@ $(VIEWS)/checks/spef_%.log: $(VIEWS)/anhinga_dsm_%.spef $(VIEWS)/anhinga_dsm.v s
 	$(call view_check,VIEW_LIBS="$(call view_libs,$*)" VIEW_NETLIST=$(VIEWS)/anhinga_dsm.v VIEW_BLOCK=anhinga_dsm \
 	  VIEW_SPEF_FILES=$< sta -no_splash -threads $(NUM_CORES) -exit scripts/views_check_spef.tcl)
 
-# Each mode's view against the flow's constraints, on the same netlist and
-# parasitics
-view_sdc_session = VIEW_LIBS="$(call view_libs,SS)" VIEW_NETLIST=$(VIEWS)/anhinga_dsm.v VIEW_BLOCK=anhinga_dsm \
-	  VIEW_SPEF=$(VIEWS)/anhinga_dsm_SS.spef sta -no_splash -threads $(NUM_CORES) -exit scripts/views_check_sdc.tcl
+# Each mode's view against the flow's constraints, on the same parasitics: the
+# flow's SDC in openroad on the routed database, as the flow reads it, and the
+# view in sta on the netlist view, as a user reads it.
+view_sdc_inputs = VIEW_LIBS="$(call view_libs,SS)" VIEW_NETLIST=$(VIEWS)/anhinga_dsm.v VIEW_BLOCK=anhinga_dsm \
+	  VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEWS)/anhinga_dsm_SS.spef
 
-$(VIEWS)/checks/sdc_%.log: $(VIEWS)/%.sdc $(VIEWS)/anhinga_dsm.v $(VIEWS)/anhinga_dsm_SS.spef scripts/views_check_sdc.tcl \
-	  $(SDC_FILES) $(SEQ_LIBS)
-	$(call view_check,VIEW_ROLE=flow VIEW_SDC=flow/constraints/$*.sdc VIEW_REPORT=$(VIEWS)/checks/sdc_flow_$*.txt $(view_sdc_session) && \
-	  VIEW_ROLE=view VIEW_SDC=$< VIEW_FLOW_REPORT=$(VIEWS)/checks/sdc_flow_$*.txt $(view_sdc_session))
+$(VIEWS)/checks/sdc_%.log: $(VIEWS)/%.sdc $(VIEWS)/anhinga_dsm.v $(VIEW_ODB) $(VIEWS)/anhinga_dsm_SS.spef \
+	  scripts/views_check_sdc.tcl $(SDC_FILES) $(SEQ_LIBS)
+	$(call view_check,VIEW_ROLE=flow VIEW_SDC=flow/constraints/$*.sdc VIEW_REPORT=$(VIEWS)/checks/sdc_flow_$*.txt $(view_sdc_inputs) \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/views_check_sdc.tcl && \
+	  VIEW_ROLE=view VIEW_SDC=$< VIEW_FLOW_REPORT=$(VIEWS)/checks/sdc_flow_$*.txt $(view_sdc_inputs) \
+	  sta -no_splash -threads $(NUM_CORES) -exit scripts/views_check_sdc.tcl)
 
 # Port timing of each model against the block
 # The block is timed on the final database, and the model in a test top that

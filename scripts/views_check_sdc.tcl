@@ -35,11 +35,22 @@ if {$role eq "view"} {
 }
 
 # Read the design
+# The flow's constraints are evaluated as the flow evaluates them: in openroad
+# on the routed database, where the clock arrival helper of the sign-off SDC
+# library leaves the SRAM macros out of the mean clock arrival. In sta on the
+# netlist it cannot tell a macro from a register and counts the ten macro
+# clock pins, so near-equal reference registers can swap (gate-7: the st_clk
+# reference moved by 0.02 ps of arrival and 524 port slacks by 0.7 ps). The
+# view is read as a user reads it: the netlist and the parasitics in sta.
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
-read_verilog $::env(VIEW_NETLIST)
-link_design $::env(VIEW_BLOCK)
+if {$role eq "flow"} {
+  read_db $::env(VIEW_ODB)
+} else {
+  read_verilog $::env(VIEW_NETLIST)
+  link_design $::env(VIEW_BLOCK)
+}
 read_spef $::env(VIEW_SPEF)
 
 # Read the mode's constraints with the tree built
@@ -56,7 +67,7 @@ if {$failed} {
 }
 
 # Count what it set
-set warnings [regexp -all -line {^Warning} $output]
+set warnings [regexp -all -line {^(Warning|\[WARNING)} $output]
 set clocks [lmap clock [all_clocks] {get_name $clock}]
 puts "check_sdc: $sdc: clocks $clocks, $warnings warnings"
 if {$warnings || ![llength $clocks]} {
@@ -80,13 +91,23 @@ dict set slacks setup [slack_value [worst_slack -max]]
 dict set slacks hold [slack_value [worst_slack -min]]
 dict set slacks setup_total [slack_value [total_negative_slack -max]]
 dict set slacks hold_total [slack_value [total_negative_slack -min]]
+# The database holds the supply ports, which the netlist view has not; they
+# are left out by their signal type.
+set ports {}
 foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$role eq "flow" && [[[ord::get_db_block] findBTerm $name] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  lappend ports $port
+}
+foreach port $ports {
   set name [get_full_name $port]
   dict set slacks "$name setup" [slack_value [get_property $port slack_max]]
   dict set slacks "$name hold" [slack_value [get_property $port slack_min]]
 }
 puts "check_sdc: worst setup [dict get $slacks setup] ps, hold [dict get $slacks hold] ps,\
-  total [dict get $slacks setup_total] and [dict get $slacks hold_total] ps, [llength [get_ports *]] ports"
+  total [dict get $slacks setup_total] and [dict get $slacks hold_total] ps, [llength $ports] ports"
 
 if {$role eq "flow"} {
   set stream [open $::env(VIEW_REPORT) w]
