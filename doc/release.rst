@@ -107,10 +107,17 @@ What is open
 - The release run: ``make signoff`` from a clean clone of the release commit
   and ``signoff run --release``. Gate-2 to gate-7 are scratch runs restarted
   at the tree and ECO stages in one build.
-- ``make views`` on gate-7 (runs/gate-7_views.txt): the SDC check of the
-  view's func.sdc fails, with 524 port slacks more than 0.5 ps (up to
-  0.74 ps among those listed) from the flow's constraints; the later view
-  checks did not run. Not traced.
+- ``make views`` on gate-7 (runs/gate-7_views.txt) failed the SDC check of
+  func.sdc: 524 port slacks 0.7 ps from the flow's. The check read the
+  flow's constraints in sta on the netlist view, where the sign-off SDC
+  library's clock arrival helper counts the ten SRAM macros' clock pins into
+  st_clk's mean arrival (in openroad it leaves them out), so it chose another
+  reference register, 0.02 ps away. Since 1fc2080 the check evaluates the
+  flow's constraints in openroad on the routed database, as the flow does,
+  and the view in sta on the netlist view; on gate-7 the three modes' SDC
+  checks and the port timing comparison pass
+  (runs/gate-7_views_1fc2080.txt). A user who reads the flow's SDC (not the
+  view) on the netlist gets port delays up to 0.7 ps from the flow's.
 - Clock trees: st_clk's 348.6 ps in func and capture (gate-6, routed) is
   within the 350 ps limit by 1.4 ps and misses the 330 ps aim; the packet
   engine's entries in the far corner of the right arm are its latest sinks.

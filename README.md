@@ -122,12 +122,18 @@ Open (doc/release.rst lists each with its cause):
   scratch runs restarted at the tree and ECO stages (runs/README.rst); a
   clean-clone `make signoff` and `--release` run of the release commit have
   not been run.
-- `make views` on gate-7's final database (runs/gate-7_views.txt): the GDS,
-  LEF, netlist and SPEF read-backs pass, but the SDC check of the view's
-  func.sdc fails: 524 port slacks differ from the flow's constraints by more
-  than 0.5 ps (up to 0.74 ps among the 20 it lists), and make stopped there,
-  so the shift and capture SDC checks and the port timing comparison did not
-  run. The cause is not traced; release-2's views passed the same check.
+- The views' SDC check failed on gate-7 (runs/gate-7_views.txt: 524 port
+  slacks 0.7 ps from the flow's). Cause: the check evaluated the flow's
+  constraints in sta on the netlist, where the sign-off SDC library's clock
+  arrival helper cannot tell the ten SRAM macros from registers and counts
+  their clock pins into st_clk's mean arrival; its reference register then
+  moved to another one 0.02 ps away. Since 1fc2080 the check evaluates the
+  flow's constraints in openroad on the routed database, as the flow does,
+  and the view in sta on the netlist view. On gate-7 all three modes' SDC
+  checks and the port timing comparison now pass
+  (runs/gate-7_views_1fc2080.txt). The helper's two readings of the mean
+  stay: a netlist-only user of the flow's SDC (not of the view) gets port
+  delays up to 0.7 ps away from the flow's.
 - Gated clock trees (gate-6, routed): st_clk's 348.6 ps in func and capture
   is within the 350 ps limit by 1.4 ps and over the 330 ps aim; its latest
   sinks are the packet engine's entries in the far corner of the right arm,
