@@ -39,7 +39,7 @@ started = mkdir -p $(BUILD) && date '+%s $(1)' >> $(BUILD)/stage_times.log &&
 stage = $(call started,$(2)) $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
 .DELETE_ON_ERROR:
-.PHONY: release-table power-breakdown power-estimate all synth floorplan global repair place cts eco route final sources signoff own-checks clock-ctrl clock-ctrl-netlist exceptions-table path-reports route-picture reset-x scan-shift scan-shift-cases check-clocks report picture check-constraints checks check-shift-exclusions unit-tests hold-report ci ci-place ci-checks clean-flow FORCE
+.PHONY: release-table port-arrival power-breakdown power-estimate all synth floorplan global repair place cts eco route final sources signoff own-checks clock-ctrl clock-ctrl-netlist exceptions-table path-reports route-picture reset-x scan-shift scan-shift-cases check-clocks report picture check-constraints checks check-shift-exclusions unit-tests hold-report ci ci-place ci-checks clean-flow FORCE
 all: place
 
 $(abspath $(BUILD))/clocks.sdc:
@@ -342,6 +342,14 @@ power-breakdown: $(RESULTS)/6_final.odb
 	  --power $(SIGNOFF_OUT)/power/instances.tsv --activity $(SIGNOFF_OUT)/activity/activity.tcl \
 	  --limits signoff/anhinga_dsm.limits.toml --report $(SIGNOFF_OUT)/report.json \
 	  --out $(POWER_DIR)/breakdown.txt
+
+# Clock arrival at the port registers, one session for each corner, with the
+# sign-off run's parasitics (integration notes, Clocks and resets)
+port-arrival: $(RESULTS)/6_final.odb
+	$(foreach corner,SS FF,ARRIVAL_LIBS="$(call view_libs,$(corner))" ARRIVAL_ODB=$(abspath $<) \
+	  ARRIVAL_SPEF=$(abspath $(SIGNOFF_OUT)/parasitics/$(corner).spef) ARRIVAL_SDC=flow/constraints/func.sdc \
+	  ARRIVAL_CORNER=$(corner) ARRIVAL_REPORT=$(abspath $(REPORTS))/port_arrival_$(corner).txt \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/port_clock_arrival.tcl &&) true
 
 # Before-and-after table of two runs' records in runs/
 TABLE_BEFORE ?= release-2
