@@ -8,8 +8,9 @@
 # of the port registers. A port register is a register whose data input is
 # reached from an input port of the clock's ports, or that launches a path to
 # an output port (cw_clk's PHY ports are inputs only), on a timed path; SRAM
-# macros at either end are not registers here, as in the SDC's mean. Arrivals are the sign-off SDC library's register latencies:
-# rising edge, midway between early and late.
+# macros at either end are not registers here, as in the SDC's mean. Arrivals
+# are the sign-off SDC library's register latencies: rising edge, midway
+# between early and late.
 #
 # ARRIVAL_LIBS, ARRIVAL_ODB, ARRIVAL_SPEF, ARRIVAL_SDC, ARRIVAL_CORNER and
 # ARRIVAL_REPORT come from the Makefile.
