@@ -154,8 +154,11 @@ export ECO_ROUTE            = 1
 # routing session are routed again in it (ECO_REROUTE_NETS). Gate-6's
 # sign-off found 13 markers (9 M2 corner spacing, 1 M4 corner spacing, 3 M2
 # end-of-line), each between a net of that session and one of these held nets.
+# The clean-clone run release-3 with those ten found four more (3 M2 and 1 M4
+# corner spacing), against the last four held nets below.
 export ECO_REROUTE_NETS     = _096542_ _093264_ _093305_ _096074_ _096237_ \
-                              _096245_ net11139 net14438 net10279 _103551_
+                              _096245_ net11139 net14438 net10279 _103551_ \
+                              net13412 _089172_ _096139_ clknet_gate_parent_121
 # The ECO repairs missed the 137-load net of place12815, which drives the
 # packet engine's answer select from read_index[1] and reached 334 ps of slew
 # at SS on extracted wires, so its far half gets a copy of the buffer.
