@@ -106,7 +106,10 @@ What is open
 
 - The release run: ``make signoff`` from a clean clone of the release commit
   and ``signoff run --release``. Gate-2 to gate-7 are scratch runs restarted
-  at the tree and ECO stages in one build.
+  at the tree and ECO stages in one build. Release-3, ``make signoff`` from a
+  clean clone of 1fc2080, ended SIGNOFF FAIL only on four corner spacing
+  markers of the ECO routing session against held nets, which fb8b774 adds
+  to ``ECO_REROUTE_NETS`` (runs/README.rst, release-3).
 - ``make views`` on gate-7 (runs/gate-7_views.txt) failed the SDC check of
   func.sdc: 524 port slacks 0.7 ps from the flow's. The check read the
   flow's constraints in sta on the netlist view, where the sign-off SDC

@@ -118,10 +118,16 @@ Closed:
 
 Open (doc/release.rst lists each with its cause):
 
-- Release 1.1's release run. The gated layout's runs gate-2 to gate-7 are
-  scratch runs restarted at the tree and ECO stages (runs/README.rst); a
-  clean-clone `make signoff` and `--release` run of the release commit have
-  not been run.
+- Release 1.1's release run. Run release-3, `make signoff NUM_CORES=8`
+  from a clean clone of 1fc2080 with an empty build folder, reached GDS in
+  119 minutes on gate-6's placement and its sign-off run ended **SIGNOFF
+  FAIL**, 29 passed, failed only routing: four corner spacing markers (3 M2,
+  1 M4), each between a net of the ECO routing session and a held net
+  (runs/release-3_signoff.txt); power 87 mW, setup +31.9 ps, hold +1.2 ps.
+  Commit fb8b774 adds the four held nets to `ECO_REROUTE_NETS`. A
+  clean-clone run of a commit with that list has not been run; the list is
+  tuned to one layout's markers, and each change to it can leave new ones
+  (runs/README.rst, release-3).
 - The views' SDC check failed on gate-7 (runs/gate-7_views.txt: 524 port
   slacks 0.7 ps from the flow's). Cause: the check evaluated the flow's
   constraints in sta on the netlist, where the sign-off SDC library's clock
