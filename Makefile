@@ -6,6 +6,7 @@ BUILD     ?= build/flow
 
 RESULTS := $(BUILD)/results/asap7/anhinga_dsm/base
 REPORTS := $(BUILD)/reports/asap7/anhinga_dsm/base
+LOGS    := $(BUILD)/logs/asap7/anhinga_dsm/base
 STAMPS  := $(BUILD)/stamps
 
 # Constraints
@@ -233,10 +234,34 @@ $(eval $(call eco_stage,5_5_eco_capture,5_4_eco_shift,capture))
 $(eval $(call eco_stage,5_6_eco_func,5_5_eco_capture,func))
 
 $(STAMPS)/5_7_eco_route: $(STAMPS)/5_6_eco_func FORCE
-	$(call stamp,$(STAMPS)/5_6_eco_func,flow/eco_route.tcl,$(ROUTE_SETTINGS))
+	$(call stamp,$(STAMPS)/5_6_eco_func,flow/eco_route.tcl flow/eco_route_check.tcl,$(ROUTE_SETTINGS))
 
+# The ECO routing session holds other wires as special wiring, against which
+# the router applies no corner spacing or end-of-line rule. After each pass,
+# the router's own rule checker reads boxes around the routed nets, and the
+# held nets that its markers name with a routed net are routed again with the
+# ECO nets in the next pass, from the same database, for at most
+# ECO_RECHECK_PASSES passes. Markers left after the last pass are reported
+# here and by sign-off.
+ECO_FOUND = $(abspath $(RESULTS))/eco_reroute_found.txt
 $(RESULTS)/5_route.odb: $(STAMPS)/5_7_eco_route | $(RESULTS)/5_6_eco_func.odb
-	$(call stage,flow/eco_route.tcl,5_7_eco_route) ECO_FROM=5_6_eco_func ECO_BASE=5_2_route ECO_TO=5_route
+	rm -f $(ECO_FOUND) $(RESULTS)/eco_route_held_*.txt && touch $(ECO_FOUND) && \
+	passes=$(call view_setting,ECO_RECHECK_PASSES) && \
+	for pass in $$(seq 1 $$passes); do \
+	  suffix=$$([ $$pass = 1 ] || echo _$$pass); \
+	  $(call stage,flow/eco_route.tcl,5_7_eco_route$$suffix) ECO_FROM=5_6_eco_func ECO_BASE=5_2_route ECO_TO=5_route \
+	    ECO_REROUTE_FOUND=$(ECO_FOUND) || exit 1; \
+	  $(call started,5_7_eco_route_check$$suffix) CHECK_ODB=$(RESULTS)/5_route.odb \
+	    CHECK_NETS=$(RESULTS)/eco_routed_nets.txt CHECK_OUT=$(RESULTS)/eco_route_held_$$pass.txt \
+	    CHECK_REPORT=$(REPORTS)/eco_route_check_$$pass.rpt CHECK_BOX_AREA=2500 \
+	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/eco_route_check.tcl \
+	    > $(LOGS)/5_7_eco_route_check$$suffix.log 2>&1 || { tail -5 $(LOGS)/5_7_eco_route_check$$suffix.log; exit 1; }; \
+	  grep '^eco_route_check: [0-9]* markers' $(LOGS)/5_7_eco_route_check$$suffix.log; \
+	  [ -s $(RESULTS)/eco_route_held_$$pass.txt ] || break; \
+	  [ $$pass = $$passes ] && echo "ECO routing: markers between routed and held nets remain after $$passes passes" \
+	    "($(REPORTS)/eco_route_check_$$pass.rpt)"; \
+	  cut -d' ' -f1 $(RESULTS)/eco_route_held_$$pass.txt >> $(ECO_FOUND); \
+	done; true
 DATABASE_5_7_eco_route := 5_route.odb
 $(eval $(call flow_stage,6_final,5_7_eco_route,6_final.odb,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc run RUN_SCRIPT=$(abspath flow/final.tcl) RUN_LOG_NAME_STEM=6_report,flow/final.tcl))
 

@@ -150,15 +150,22 @@ export ECO_SWAP_CELLS       = scan_balance_ts_0_0 BUFx2_ASAP7_75t_SL scan_balanc
 # left within the margin. The repair sessions buffer those nets, so their
 # changes are routed.
 export ECO_ROUTE            = 1
-# Held nets that sign-off names in routing markers against nets of the ECO
-# routing session are routed again in it (ECO_REROUTE_NETS). Gate-6's
-# sign-off found 13 markers (9 M2 corner spacing, 1 M4 corner spacing, 3 M2
-# end-of-line), each between a net of that session and one of these held nets.
-# The clean-clone run release-3 with those ten found four more (3 M2 and 1 M4
-# corner spacing), against the last four held nets below.
+# The ECO routing session holds other wires as special wiring, and the router
+# applies no corner spacing or end-of-line rule against them. After each
+# pass, the router's rule checker reads boxes around the routed nets
+# (flow/eco_route_check.tcl), and the held nets that its markers name are
+# routed again with the ECO nets in the next pass, for at most
+# ECO_RECHECK_PASSES passes. ECO_REROUTE_NETS seeds the first pass with the
+# held nets that the last build's passes found, so that a repeat of that
+# build routes once: gate-6's sign-off named the first ten (13 markers),
+# release-3's the next four (4 corner spacing markers) and release-3b's the
+# last two (2 corner spacing markers), each exactly as the rule check did on
+# the same database.
 export ECO_REROUTE_NETS     = _096542_ _093264_ _093305_ _096074_ _096237_ \
                               _096245_ net11139 net14438 net10279 _103551_ \
-                              net13412 _089172_ _096139_ clknet_gate_parent_121
+                              net13412 _089172_ _096139_ clknet_gate_parent_121 \
+                              _002226_ clonenet_483_g_lane\[2\].u_lane.g_align\[2\].codeword_clk
+export ECO_RECHECK_PASSES   = 3
 # The ECO repairs missed the 137-load net of place12815, which drives the
 # packet engine's answer select from read_index[1] and reached 334 ps of slew
 # at SS on extracted wires, so its far half gets a copy of the buffer.

@@ -34,6 +34,7 @@ if {!$::env(ECO_ROUTE)} {
   set listed [llength [lsort -unique [split [string trim [read $list_file]] "\n"]]]
   close $list_file
   puts "ECO routing is off: $listed nets that the repair sessions touched are left as routed before them"
+  close [open $::env(RESULTS_DIR)/eco_routed_nets.txt w]
   filler_placement $::env(FILL_CELLS)
   global_connect
   orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TO).odb
@@ -57,14 +58,25 @@ if {$ordered} {
   error "ECO routing: $ordered routed nets of $::env(ECO_FROM) have ordered wires"
 }
 
-# Route the nets of ECO_REROUTE_NETS again
+# Route held nets again
 # The router holds its new wires to every rule against the nets that it
 # routes, but not against held wiring: in gate-4, sign-off found 9 M2 corner
 # spacing and 3 M3 end-of-line markers between nets of this session and held
-# ones. The held nets that sign-off names in such markers lose their wires
-# here and are routed on their global routes with the touched nets.
+# ones. The held nets of ECO_REROUTE_NETS, and those that the rule check of
+# earlier passes found (ECO_REROUTE_FOUND, flow/eco_route_check.tcl), lose
+# their wires here and are routed on their global routes with the touched
+# nets.
+# Names are split on white space, so that a backslash in a name stays.
+set reroute [regexp -all -inline {\S+} $::env(ECO_REROUTE_NETS)]
+if {[info exists ::env(ECO_REROUTE_FOUND)] && [file exists $::env(ECO_REROUTE_FOUND)]} {
+  set stream [open $::env(ECO_REROUTE_FOUND) r]
+  set found [split [string trim [read $stream]] "\n"]
+  close $stream
+  puts "ECO routing: [llength $found] held nets from the rule check of earlier passes"
+  set reroute [lsort -unique [concat $reroute $found]]
+}
 set rerouted 0
-foreach name $::env(ECO_REROUTE_NETS) {
+foreach name $reroute {
   set net [$block findNet $name]
   if {$net eq "NULL" || [llength [$net getGuides]] == 0} {
     error "ECO routing: no net $name with guides to route again"
@@ -74,7 +86,7 @@ foreach name $::env(ECO_REROUTE_NETS) {
     incr rerouted
   }
 }
-puts "ECO routing: [llength $::env(ECO_REROUTE_NETS)] nets of ECO_REROUTE_NETS, $rerouted of them unrouted to route again"
+puts "ECO routing: [llength $reroute] nets of ECO_REROUTE_NETS and the rule check, $rerouted of them unrouted to route again"
 
 # Find the nets to route
 # The incremental global routes of the repair sessions can also reroute nets
@@ -91,6 +103,9 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO routing: [dict size $touched] nets without wires, [llength $listed] listed by the repair sessions"
+set stream [open $::env(RESULTS_DIR)/eco_routed_nets.txt w]
+puts -nonewline $stream [join [dict keys $touched] "\n"]
+close $stream
 
 # Route only when a repair session touched a net
 if {[dict size $touched] > 0} {
