@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Stage start times
 # Each stage appends its start to the build's stage_times.log, and
 # scripts/stage_times.py takes each end from the stage's own log.
-started = mkdir -p $(BUILD) && date '+%s $(1)' >> $(BUILD)/stage_times.log &&
+started = mkdir -p $(BUILD) && date "+%s $(1)" >> $(BUILD)/stage_times.log &&
 
 # Own stage: $(call stage,SCRIPT,LOG)
 stage = $(call started,$(2)) $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
