@@ -108,8 +108,12 @@ What is open
   and ``signoff run --release``. Gate-2 to gate-7 are scratch runs restarted
   at the tree and ECO stages in one build. Release-3, ``make signoff`` from a
   clean clone of 1fc2080, ended SIGNOFF FAIL only on four corner spacing
-  markers of the ECO routing session against held nets, which fb8b774 adds
-  to ``ECO_REROUTE_NETS`` (runs/README.rst, release-3).
+  markers of the ECO routing session against held nets; release-3b, the same
+  build restarted at ECO routing with those nets named (fb8b774), on two new
+  ones. The ECO routing stage now checks its own result with the router's
+  rule checker and routes the named held nets again, up to three passes
+  (e0b6486); on release-3's build it found exactly both runs' markers, and
+  its third pass left none (runs/README.rst, release-3 and eco-loop-1).
 - ``make views`` on gate-7 (runs/gate-7_views.txt) failed the SDC check of
   func.sdc: 524 port slacks 0.7 ps from the flow's. The check read the
   flow's constraints in sta on the netlist view, where the sign-off SDC
@@ -127,9 +131,11 @@ What is open
 - Hold buffers rose from 9,184 to 20,910, 11,929 of them before scan inputs
   between gated and ungated registers (runs/gate-6_hold_buffers.txt), and
   worst hold is +1.2 ps at FF.
-- ``ECO_REROUTE_NETS`` names nets of one run; it must be named again whenever
-  the layout before the ECO changes, since the ECO routing session still
-  holds other wires as special wiring.
+- The ECO routing session still holds other wires as special wiring; the
+  stage's rule check and further passes repair the markers that this leaves,
+  but only in boxes around the routed nets and only between a routed and a
+  held signal net. ``ECO_REROUTE_NETS`` seeds the first pass with the
+  sixteen held nets that three sign-off runs named.
 - The before-and-after table (``make release-table TABLE_AFTER=<run>``) comes
   with the release run.
 

@@ -124,10 +124,15 @@ Open (doc/release.rst lists each with its cause):
   FAIL**, 29 passed, failed only routing: four corner spacing markers (3 M2,
   1 M4), each between a net of the ECO routing session and a held net
   (runs/release-3_signoff.txt); power 87 mW, setup +31.9 ps, hold +1.2 ps.
-  Commit fb8b774 adds the four held nets to `ECO_REROUTE_NETS`. A
-  clean-clone run of a commit with that list has not been run; the list is
-  tuned to one layout's markers, and each change to it can leave new ones
-  (runs/README.rst, release-3).
+  Release-3b, the same build restarted at ECO routing with those four held
+  nets named, failed routing again on two new markers against one of them
+  (runs/release-3b_signoff.txt). Since e0b6486 the ECO routing stage checks
+  its own result with the router's rule checker in boxes around the nets
+  that it routed, and routes the held nets that a marker names again, for up
+  to three passes; on release-3's build its check named exactly the nets of
+  both sign-off runs' markers and its third pass left none (run eco-loop-1,
+  runs/README.rst). Eco-loop-1's sign-off run and a clean-clone release run
+  of a commit with this stage have not finished in this session.
 - The views' SDC check failed on gate-7 (runs/gate-7_views.txt: 524 port
   slacks 0.7 ps from the flow's). Cause: the check evaluated the flow's
   constraints in sta on the netlist, where the sign-off SDC library's clock
@@ -152,10 +157,12 @@ Open (doc/release.rst lists each with its cause):
   worst hold is +1.2 ps at FF.
 - The ECO routing session still holds every other wire as fixed special
   wiring, against which the router applies neither the corner spacing nor
-  the end-of-line rule. Gate-7 passes routing because `ECO_REROUTE_NETS`
-  routes again the ten held nets that gate-6's sign-off named; those names
-  come from one run and must be named again whenever the layout before the
-  ECO changes.
+  the end-of-line rule. The stage's rule check and further passes (above)
+  repair what that leaves, within three passes; the check reads boxes only,
+  since a whole-block check needed more than 32 GB, and it acts only on
+  markers between a routed and a held signal net. `ECO_REROUTE_NETS` holds
+  the sixteen held nets that gate-6's, release-3's and release-3b's
+  sign-off runs named, to seed the first pass.
 - F21: cw_clk insertion in shift is 347.2 ps and st_clk's in func 336.6 ps,
   against 350 ps, so the next layout change can tip them. The cause is
   traced (design review), and the fixes need a run from the floorplan.
@@ -229,10 +236,11 @@ Other targets:
 | `make floorplan` | L outline, macros, pins, power grid, scan flop swap |
 | `make place` | global placement with scan stitching, repair, detailed placement |
 | `make cts` | clock trees, functional repair, shift and capture repair, then each test mode's repair on global routing parasitics |
-| `make route` | global routing with the functional repair, detailed routing, then the ECO stage (`make eco`: repair sessions in each mode with the scripted splits, resizes and hold buffers of `flow/config.mk`, then routing of the touched nets with every other wire held, and fill; `ECO_ROUTE` = 0 keeps the routed database and applies only the cell swaps) |
+| `make route` | global routing with the functional repair, detailed routing, then the ECO stage (`make eco`: repair sessions in each mode with the scripted splits, resizes and hold buffers of `flow/config.mk`, then routing of the touched nets with every other wire held, checked after each pass by the router's rule checker around those nets, with the held nets that a marker names routed again in up to `ECO_RECHECK_PASSES` passes, and fill; `ECO_ROUTE` = 0 keeps the routed database and applies only the cell swaps) |
 | `make hold-report` | hold buffers by stage and by the kind of load they reach |
 | `make final` | final database, netlist and GDS |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, netlists with and without supplies, one SDC per mode written by the timer, each read back by another tool |
+| `make port-arrival` | clock arrival at the port registers at SS and FF against the SDC's reference register, for the integration notes' clock table |
 | `make sources` | the power feed points of the sign-off configuration |
 | `make power-breakdown` | the sign-off power split by group, unit and register group (runs/power_breakdown.rst) |
 | `make power-estimate` | the workload's power on the clock tree stage's database (`POWER_STAGE`), by group and unit, from a gate-level workload run on placement parasitics (runs/power_estimate.rst) |
