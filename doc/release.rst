@@ -113,7 +113,10 @@ What is open
   ones. The ECO routing stage now checks its own result with the router's
   rule checker and routes the named held nets again, up to three passes
   (e0b6486); on release-3's build it found exactly both runs' markers, and
-  its third pass left none (runs/README.rst, release-3 and eco-loop-1).
+  its third pass left none. That scratch run, eco-loop-1, ended SIGNOFF PASS
+  anhinga_dsm: 30 passed, at 87.00 mW (runs/README.rst, release-3 and
+  eco-loop-1). The clean-clone release run of a commit with this stage has
+  not been run.
 - ``make views`` on gate-7 (runs/gate-7_views.txt) failed the SDC check of
   func.sdc: 524 port slacks 0.7 ps from the flow's. The check read the
   flow's constraints in sta on the netlist view, where the sign-off SDC

@@ -131,8 +131,11 @@ Open (doc/release.rst lists each with its cause):
   that it routed, and routes the held nets that a marker names again, for up
   to three passes; on release-3's build its check named exactly the nets of
   both sign-off runs' markers and its third pass left none (run eco-loop-1,
-  runs/README.rst). Eco-loop-1's sign-off run and a clean-clone release run
-  of a commit with this stage have not finished in this session.
+  runs/README.rst). Eco-loop-1's sign-off run ended **SIGNOFF PASS
+  anhinga_dsm: 30 passed** (87.00 mW, setup +31.9 ps, hold +1.2 ps;
+  runs/eco-loop-1_signoff.txt), a scratch run in a copied build folder
+  without the own checks and views. A clean-clone release run of a commit
+  with this stage has not been run.
 - The views' SDC check failed on gate-7 (runs/gate-7_views.txt: 524 port
   slacks 0.7 ps from the flow's). Cause: the check evaluated the flow's
   constraints in sta on the netlist, where the sign-off SDC library's clock
