@@ -53,7 +53,12 @@ reach 297.4 ps (cw_clk, func), 319.7 ps (cw_clk, shift) and 348.6 ps
 checks passed on gate-6's final database, whose netlist gate-7 keeps.
 Gate-7 is a scratch run restarted at the tree and ECO stages in one build,
 not the release run, so 1.1 is not released and the figures below are still
-release-2's unless a row names gate-7.
+release-2's unless a row names gate-7. The clean-clone run release-3 (commit
+1fc2080) failed sign-off only on four ECO routing markers; with the ECO
+routing stage's rule check and passes of e0b6486, scratch run eco-loop-1 on
+release-3's build ended SIGNOFF PASS anhinga_dsm: 30 passed, 87.00 mW
+(runs/README.rst). The clean-clone release run of main's head is the next
+run.
 
 ## Targets and results
 
