@@ -7,7 +7,9 @@
 # SDC picked and its arrival, and the count, mean, earliest and latest arrival
 # of the port registers. A port register is a register whose data input is
 # reached from an input port of the clock's ports, or that launches a path to
-# an output port (cw_clk's PHY ports are inputs only), on a timed path; SRAM
+# an output port (cw_clk's PHY ports are inputs only), through combinational
+# cells (get_fanout and get_fanin: every such register, not only the one on
+# each port's worst path); SRAM
 # macros at either end are not registers here, as in the SDC's mean. Arrivals
 # are the sign-off SDC library's register latencies: rising edge, midway
 # between early and late.
@@ -52,14 +54,16 @@ dict for {clock pattern} $ports_of {
     error "port_clock_arrival: no input ports match $pattern"
   }
   set registers {}
-  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
-      -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    lappend registers [get_full_name [[get_property $path endpoint] instance]]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      lappend registers [get_full_name [$pin instance]]
+    }
   }
   if {[llength $outputs]} {
-    foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 \
-        -endpoint_path_count 1] {
-      lappend registers [get_full_name [[get_property $path startpoint] instance]]
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+      if {![$pin is_top_level_port]} {
+        lappend registers [get_full_name [$pin instance]]
+      }
     }
   }
   set registers [lsort -unique $registers]
