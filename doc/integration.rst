@@ -9,10 +9,9 @@ edge toward the host fabric. The behaviour at its ports is given in the
 Anhinga-DSM interface description, and its sizes and budgets in the
 Anhinga-DSM specification.
 
-Figures come from run release-2, the release run of release 1.0.1: ``make
-signoff`` from a clean clone of commit fff9fd1, with the RTL of commit
-539c6b8. Its final database is the same as release-1's and route-4's after
-its ECO, so figures marked release-1 or route-4 hold for it.
+Figures come from run release-4, the release run of release 1.1: ``make
+signoff`` from a clean clone of commit 3945ec0. A figure marked release-1
+comes from release 1.0's layout and was not measured again on 1.1's.
 The open items are listed under *What was not checked*.
 
 Outline and pins
@@ -74,17 +73,48 @@ scan_clk   100 MHz    tester, test only                       all three roots
 The three functional clocks are asynchronous to each other, and every path
 between them inside the block is a synchronized crossing. No clock is divided
 or generated inside the block. Each clock controller, or the ts_clk mux, is
-the root of its domain's tree. The port budgets below count from the mean
-arrival of the clock at the block's port registers, so the PHY and the host
-fabric must launch and capture against the clock as it arrives there.
+the root of its domain's tree. The port budgets below count from the clock's
+mean arrival over all of its registers at each corner (the SDC's reference
+register is the register nearest that mean), so the PHY and the host fabric
+must launch and capture against the clock as it arrives there. The table
+gives that reference and the arrivals at the port registers, the registers
+that take a port's input or drive an output through logic (``make
+port-arrival``, midway between early and late arrival).
 
-==========  ======  ===============  ==============  ===============  ==============
-Clock       Port    Mean arrival,    Skew, SS        Mean arrival,    Skew, FF
-            regs    SS (ps)          (ps)            FF (ps)          (ps)
-==========  ======  ===============  ==============  ===============  ==============
-cw_clk      576     267.4            11.8            176.5            11.3
-st_clk      855     284.2            15.3            194.0            15.5
-==========  ======  ===============  ==============  ===============  ==============
+==========  ======  ==========  =======================  ==========  =======================
+Clock       Port    Reference,  Port registers, SS:      Reference,  Port registers, FF:
+            regs    SS (ps)     mean, earliest-latest    FF (ps)     mean, earliest-latest
+                                (ps)                                 (ps)
+==========  ======  ==========  =======================  ==========  =======================
+cw_clk      576     249.7       241.6, 233.2-261.0       167.0       162.0, 153.6-177.7
+st_clk      852     285.8       307.4, 266.8-318.9       202.4       223.3, 183.2-235.2
+==========  ======  ==========  =======================  ==========  =======================
+
+st_clk's port registers, in the packet engine under the host pins and far
+from the centre of the st_clk sinks, are clocked about 21 ps after the
+reference at both corners. The block's own timing, which sign-off checked, counts that
+arrival against budgets taken from the reference, so your side of the
+budget needs no correction for it.
+
+Inside the block, each clock port drives a trunk of BUFx12f repeaters, one
+at the port and then one at most every 80 um, to its domain's root; the
+scan_clk trunk splits at its port buffer toward all three roots. The roots
+of cw_clk and st_clk are their clock controllers (``u_cw_clock``,
+``u_st_clock``): a clock gate that passes the two capture
+pulses, then the mux that selects scan_clk in shift. The root of ts_clk is a
+mux. Below each root the tree builder's buffers reach leaves of at most 32
+registers. Since release 1.1, 15,391 of the 25,035 flops run on gated clocks
+(the specification's *Clock gating* lists the groups and their enables): the
+RTL has 181 ``clock_gate`` cells, each an SLVT ICG, and the clock tree stage
+puts a copy of a group's gate, with the same enable, in the place of each
+leaf buffer of that group, with at most 16 registers on each copy, so that a
+gated register passes as many cells from the root as an ungated one
+(specification, *Clock trees*). The trees hold 1,517 ICGs: the 181 of the
+RTL, 1,334 copies and the two controllers'. Every datapath gate has
+``scan_en`` as its test enable, so all of them are open in shift, and in
+capture they follow their functional enables. Each enable comes from the
+block's own registers in the gate's domain, so a gate needs nothing from the
+chip. The mean arrivals above count gated and ungated registers alike.
 
 ``cw_rst_n``, ``st_rst_n`` and ``ts_rst_n`` are active low, assert
 asynchronously and are released through a ``reset_sync`` in their own
@@ -124,9 +154,9 @@ Ports                                         Clock      Input delay  Output del
 The 400 ps of the PHY ports assume that its output stage sits in the notch
 next to the pins. ``scan_mode`` is static, the pulse selects are held through
 a pattern, and the resets are asynchronous. In shift and capture the PHY and host ports are
-timed on scan_clk with the same budgets. On release-1, setup is met in every mode
-at every corner (+41.3 ps at SS), and hold in every mode, with the ECO stage
-clocking the ts chain earlier in shift.
+timed on scan_clk with the same budgets. On release-4, setup is met in every
+mode at every corner (+31.4 ps at SS), and hold in every mode (+1.2 ps at
+FF).
 
 Power
 -----
@@ -139,16 +169,24 @@ apart, the first 10.8 um above the bottom edge, with a VDD and a VSS strap in
 each row. The drop is counted from the crossings of those rows with the M7
 straps of the same net, 266 on each rail.
 
-=======================================  ==============  =====================
-Figure                                   Limit           release-1 sign-off
-=======================================  ==============  =====================
-power at the workload, func, TT          none            103.7 mW
-static drop on VDD from the feed points  3% (21 mV)      0.83% (5.8 mV)
-static drop on VSS from the feed points  3% (21 mV)      0.86% (6.0 mV)
-=======================================  ==============  =====================
+=======================================  ==============  ============================
+Figure                                   Limit           release-4 sign-off
+=======================================  ==============  ============================
+power at the workload, func, TT          90 mW (goal)    87.00 mW
+of it: the ten macros                                    50.85 mW (28 mW fixed)
+of it: clock network                                     13.79 mW
+of it: registers                                         14.72 mW
+of it: combinational cells                               7.64 mW
+leakage, within the four rows above                      1.54 mW
+static drop on VDD from the feed points  3% (21 mV)      0.83% (5.84 mV)
+static drop on VSS from the feed points  3% (21 mV)      0.83% (5.79 mV)
+=======================================  ==============  ============================
 
-The 3% is the block's own share. The chip's drop down to the M7 straps adds
-to it, so budget your grid to keep the sum within the chip's limit. The
+Release 1.0.1 measured 103.7 mW at the same workload; release 1.1's clock
+gates take 16.6 mW off the registers (runs/release-4_power_breakdown.txt
+splits the figure by unit and register group). The 3% is the block's own
+share. The chip's drop down to the M7 straps adds to it, so budget your
+grid to keep the sum within the chip's limit. The
 macros have an abstract model with 3 mW for each 256x128 macro and 2 mW for
 each 256x64 macro, and the workload's activity comes from a simulation
 without cell delays, so both power and drop are estimates.
@@ -158,7 +196,7 @@ Hand-off views
 
 ``make views``, the last step of ``make signoff``, writes the views into
 ``build/flow/views/`` from the final database, and reads each one back with
-another tool. On release-2's final database every read-back passed.
+another tool. On release-4's final database every read-back passed.
 
 ================================================  ============================================
 File                                              Content and read-back
@@ -211,22 +249,22 @@ derate for all cells, set the block's instance back to 1.0 with
 
 The clock tree path arcs give the clock's latency from each clock pin to the
 block's registers. ``max_clock_tree_path`` is the latest, with the late
-derate, and ``min_clock_tree_path`` the earliest, with the early derate
-(302.6 ps and 31.7 ps for cw_clk at SS). OpenSTA uses them in no check,
-because every constraint and clock-to-output arc already counts the tree
-inside the block, and they serve your clock tree builder and latency reports.
+derate, and ``min_clock_tree_path`` the earliest, with the early derate (287.2
+ps and 15.8 ps for cw_clk at SS). OpenSTA uses them in no check, because every
+constraint and clock-to-output arc already counts the tree inside the block,
+and they serve your clock tree builder and latency reports.
 The earliest arrivals are at the clock controllers' own flops beside the tree
-roots, so balance your tree to the mean arrival at the port registers
-(*Clocks and resets*), not to these arcs.
+roots, so balance your tree to the reference arrival that the port budgets
+count from (*Clocks and resets*), not to these arcs.
 
 The models leave out the ports' driving cell, so your own drivers time the
 inputs. Each clock-to-output table was measured on the block at every load of
 its axis, which counts the output's net inside the block (the pin's
-capacitance in the model) as part of the load. On release-2's final
+capacitance in the model) as part of the load. On release-4's final
 database, against the block's own timing with the same parasitics and
-derates, the PHY and host ports agree within 0.2 ps in setup and hold at both
-corners (``runs/release-2_view_ports.md`` has the table). The resets read 10 to 26
-ps and ``scan_out`` 128 to 306 ps pessimistic, because the block bounds them
+derates, the PHY and host ports agree within 0.2 ps in setup and
+hold at both corners (``runs/release-4_view_ports.md`` has the table). The
+resets read 1.7 to 38.6 ps and ``scan_out`` 110.7 to 329.1 ps pessimistic, because the block bounds them
 without clock latency and a Liberty arc always counts it.
 The port delays of the SDC views keep their reference pin, a register of the
 block whose clock arrival follows the corner. The flow also writes
@@ -272,7 +310,7 @@ clocks and are in no chain.
 
 The clock controllers were simulated on the routed netlist
 (``tests/clock_ctrl/run_netlist.sh``, part of ``make signoff``) with delays
-that OpenSTA wrote from release-1's final database and sign-off parasitics,
+that OpenSTA wrote from release-4's final database and sign-off parasitics,
 at each corner with the early and the late delays; each of the four runs
 passed its 1,218 items. Every capture gave exactly two pulses, as wide and as
 far apart as the free-running clock's, and no fast pulse came during shift.
@@ -283,16 +321,17 @@ each figure spans the early and the late run.
 Root        Corner  Narrowest high     Narrowest low      Insertion from the     Second pulse ends after
                     (ps)               (ps)               clock port, rise (ps)  the fall of scan_en (ns)
 ==========  ======  =================  =================  =====================  =========================
-cw_root     SS      502.0              497.8              91.1 to 95.7           at most 6.89
-cw_root     FF      499.5              500.2              57.8 to 60.1           at most 6.43
-st_root     SS      629.1              620.6              126.1 to 131.3         at most 9.03
-st_root     FF      627.2              622.4              82.9 to 85.6           at most 8.35
+cw_root     SS      501.5              498.2              64.7 to 69.2           at most 6.87
+cw_root     FF      499.0              500.6              41.7 to 44.1           at most 6.44
+st_root     SS      630.9              618.4              122.2 to 128.1         at most 8.65
+st_root     FF      627.4              621.8              84.5 to 88.0           at most 8.13
 ==========  ======  =================  =================  =====================  =========================
 
-Icarus applies no conditional delay, so the second pulse of a capture, whose
-falling edge passes the clock gate after its enable has fallen, may be up to
-2.7 ps (st_clk) and 1.0 ps (cw_clk) narrower at SS than the table shows.
-In shift, the high phase at cw_root and st_root is 5.004 to 5.009 ns.
+Icarus applies no conditional delay, so each controller's clock gate takes
+its default arc, the worst of its conditions; on release-4 the conditional
+arcs differ from it by at most 0.07 ps at SS and 0.06 ps at FF, and the
+second pulse of a capture may differ from the table by that much. In shift,
+the high phase at cw_root and st_root is 5.004 to 5.007 ns.
 
 Timing exceptions
 -----------------
@@ -613,11 +652,11 @@ Run it with ``--write`` after you change either, and CI runs it with ``--check``
 What was not checked
 --------------------
 
-- The worst hold slack is +4.9 ps at FF, under the 10 ps margin that the
+- The worst hold slack is +1.2 ps at FF, under the 10 ps margin that the
   flow repairs to. Flat timing of a chip that holds a block can read hold
   inside the block a few ps worse than the block alone, so time hold flat
   with the netlist and SPEF. Clock insertion is close to the 350 ps limit
-  (cw_clk 347.2 ps in shift, st_clk 336.6 ps in func at SS).
+  (st_clk 348.6 ps in func and capture at SS, cw_clk 319.7 ps in shift).
 - No view has been read into a chip-level tool other than the small tops of
   the LEF and timing model read-backs.
 - The timing models were compared with the block only at the 5 fF output

@@ -1,15 +1,17 @@
 Anhinga-DSM releases
 ====================
 
-Release 1.1 (in work)
----------------------
+Release 1.1
+-----------
 
-Release 1.1 gates the clocks of the register groups that are idle in most
-cycles, so that the sign-off power at the workload meets the
-specification's 90 mW goal. Everything else of 1.0.1 stays: the function at
-the ports, the pins, the outline, the macro placement, the 16 scan chains,
-the three modes' constraints and every limit. It is not yet released, and
-main is not signed off.
+Release 1.1 is commit 3945ec0 (tag v1.1). It gates the clocks of the
+register groups that are idle in most cycles, so that the sign-off power at
+the workload meets the specification's 90 mW goal: release-4, its release
+run, measures 87.00 mW against release 1.0.1's 103.73 mW. Everything else of
+1.0.1 stays: the function at the ports, the pins, the outline, the macro
+placement, the 16 scan chains, the three modes' constraints and every limit.
+Both sign-off runs of release-4 ended SIGNOFF PASS (*The release run,
+release-4*, below).
 
 Why
 ~~~
@@ -24,8 +26,8 @@ flops, 10.2 mW) load in under 1% of cycles, and the statistics banks' write
 and readout registers and the packet engine's answer entries add about
 3.7 mW.
 
-What has changed on main
-~~~~~~~~~~~~~~~~~~~~~~~~
+What changed
+~~~~~~~~~~~~
 
 - RTL: 181 ``clock_gate`` cells over 15,391 of the 25,035 flops
   (specification, *Clock gating*). The wrapper's ICG is now the SLVT cell
@@ -43,6 +45,14 @@ What has changed on main
   byte bank fields on the second beat after an idle cycle, which the new
   control survivor (below) fails with 15 errors. The reset and unit
   simulations model the SLVT gate.
+- Flow: the clock tree stage rebuilds each gate in the places of leaf
+  buffers (*Layout of the gated design*, below). The ECO stage routes its
+  repairs (``ECO_ROUTE`` = 1, with F26's fix of the ECO session's
+  extraction), and the ECO routing stage checks its own result with the
+  router's rule checker and routes again the held nets that a marker names
+  (``ECO_REROUTE_NETS``, ``ECO_RECHECK_PASSES``). The views' SDC check
+  evaluates the flow's constraints in openroad on the routed database, as
+  the flow does.
 
 Verification on the gated RTL (``signoff run --only
 lock,design,bench,coverage,mutants,faults`` on commit e6757f8): the locked testbench passes 18 of 18 items, 0 records lost at
@@ -60,7 +70,7 @@ runs fail, and a walk bank enable of ``walk_channel`` alone fails 9 of the
 bench's 18 items.
 
 Layout of the gated design
-~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tree stage rebuilds each clock gate in the places of leaf buffers, with
 at most 16 registers on each ICGx5 copy, copies of a parent buffer where its
@@ -101,46 +111,199 @@ shift, st_clk 348.6 ps in func and capture and 304.9 ps in shift, skew at
 most 70.5 ps; 20,910 hold buffers. The project's own checks passed on
 gate-6's final database.
 
-What is open
-~~~~~~~~~~~~
+Gate-2 to gate-7 were scratch runs restarted at the tree and ECO stages in
+one build. Release-3, ``make signoff`` from a clean clone of 1fc2080, failed
+only routing on four corner spacing markers of the ECO routing session
+against held nets, and release-3b, the same build restarted at ECO routing
+with those nets named (fb8b774), on two new ones. Since e0b6486 the ECO
+routing stage checks its own result with the router's rule checker and
+routes the held nets that a marker names again, up to three passes; on
+release-3's build its check found exactly both runs' markers and its third
+pass left none (eco-loop-1, SIGNOFF PASS, runs/README.rst). Release-4 is the
+clean-clone run of a commit with that stage.
 
-- The release run: ``make signoff`` from a clean clone of the release commit
-  and ``signoff run --release``. Gate-2 to gate-7 are scratch runs restarted
-  at the tree and ECO stages in one build. Release-3, ``make signoff`` from a
-  clean clone of 1fc2080, ended SIGNOFF FAIL only on four corner spacing
-  markers of the ECO routing session against held nets; release-3b, the same
-  build restarted at ECO routing with those nets named (fb8b774), on two new
-  ones. The ECO routing stage now checks its own result with the router's
-  rule checker and routes the named held nets again, up to three passes
-  (e0b6486); on release-3's build it found exactly both runs' markers, and
-  its third pass left none. That scratch run, eco-loop-1, ended SIGNOFF PASS
-  anhinga_dsm: 30 passed, at 87.00 mW (runs/README.rst, release-3 and
-  eco-loop-1). The clean-clone release run of a commit with this stage has
-  not been run.
-- ``make views`` on gate-7 (runs/gate-7_views.txt) failed the SDC check of
-  func.sdc: 524 port slacks 0.7 ps from the flow's. The check read the
-  flow's constraints in sta on the netlist view, where the sign-off SDC
-  library's clock arrival helper counts the ten SRAM macros' clock pins into
-  st_clk's mean arrival (in openroad it leaves them out), so it chose another
-  reference register, 0.02 ps away. Since 1fc2080 the check evaluates the
-  flow's constraints in openroad on the routed database, as the flow does,
-  and the view in sta on the netlist view; on gate-7 the three modes' SDC
-  checks and the port timing comparison pass
-  (runs/gate-7_views_1fc2080.txt). A user who reads the flow's SDC (not the
-  view) on the netlist gets port delays up to 0.7 ps from the flow's.
-- Clock trees: st_clk's 348.6 ps in func and capture (gate-6, routed) is
-  within the 350 ps limit by 1.4 ps and misses the 330 ps aim; the packet
-  engine's entries in the far corner of the right arm are its latest sinks.
-- Hold buffers rose from 9,184 to 20,910, 11,929 of them before scan inputs
-  between gated and ungated registers (runs/gate-6_hold_buffers.txt), and
-  worst hold is +1.2 ps at FF.
-- The ECO routing session still holds other wires as special wiring; the
-  stage's rule check and further passes repair the markers that this leaves,
-  but only in boxes around the routed nets and only between a routed and a
-  held signal net. ``ECO_REROUTE_NETS`` seeds the first pass with the
-  sixteen held nets that three sign-off runs named.
-- The before-and-after table (``make release-table TABLE_AFTER=<run>``) comes
-  with the release run.
+The release run, release-4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean clone of 3945ec0 beside the lock folder, with an empty build
+folder and 8 threads:
+
+1. ``make signoff NUM_CORES=8``, one command: synthesis to GDS with the ECO
+   stages in 128 minutes (56 of them in detailed
+   routing), then the sign-off run, which ended ``SIGNOFF PASS anhinga_dsm:
+   30 passed; not applicable: frozen, antenna, rebuilt, levels`` in
+   54 minutes, with lock and record passing. Every own check
+   passed, and every view was written and read back
+   (runs/release-4_views.txt, runs/release-4_view_ports.md). The command
+   took 236 minutes and ended with status 0.
+2. ``signoff run signoff/anhinga_dsm.toml --release``, on the same build,
+   started when the own checks did, ended ``SIGNOFF PASS anhinga_dsm: 30
+   passed; not applicable: frozen, antenna, rebuilt, levels`` in
+   55 minutes; its report gives release = true, and no check was
+   left unrun (runs/release-4_release_signoff.txt).
+
+Release-4's placement is release-3's and gate-6's (the placed DEF is the
+same file). Its ECO routing stage routed 93 nets in one pass, with the
+sixteen held nets of ``ECO_REROUTE_NETS`` among them, and its rule check
+found no marker between a routed and a held net. runs/README.rst has the
+run's record, and runs/release-4_figures.json every figure of the sign-off
+run.
+
+Figures
+~~~~~~~
+
+=================================  ===========================  =====================================
+Target                             Specification                release-4
+=================================  ===========================  =====================================
+power, workload, func, TT          at most 90 mW                87.00 mW
+setup, every mode and corner       at least 0                   +31.4 ps (func and capture, SS)
+hold, every mode and corner        at least 0                   +1.2 ps (func and capture, FF);
+                                                                shift +5.6 ps (FF)
+clock pin slew, TT                 60 ps                        53.7 ps
+cw_clk skew / insertion, SS        80 ps / 350 ps (330 aimed)   50.3 / 297.4 ps; 319.7 ps in shift
+st_clk skew / insertion, SS        80 ps / 350 ps (330 aimed)   70.5 / 348.6 ps; 304.9 ps in shift
+static IR drop, VDD / VSS          3%                           0.83% / 0.83%
+die area                           at most 78,546 um2           78,546 um2 (S = 280.26 um)
+cells                              about 130,000                119,039 synthesized, 138,092 routed
+cell area                          none set                     20,444 um2
+utilization over the L             sized at 52%                 50.5% at the floorplan, 53.9% placed
+wire length                        none set                     8.4011e5 um
+hold buffers                       none set                     20,910
+records per st_clk cycle           at least 0.30                0.311, none lost
+coverage, lines / branches         90%                          99.6% / 99.0%
+mutants, all / control             85% / 70%                    28 of 30 / 19 of 20
+=================================  ===========================  =====================================
+
+Against release-2
+~~~~~~~~~~~~~~~~~
+
+``make release-table TABLE_AFTER=release-4`` writes this table from the
+runs' records (runs/release-4_against_release-2.txt, of which this is a
+copy). Power groups and units come from ``make power-breakdown`` on each
+release run's final database, clock figures from the clock tree check with
+the sign-off parasitics, and release-2's hold buffers from route-4, whose
+final database it rebuilt byte for byte::
+
+    Generated by scripts/release_table.py from runs/release-2_* and runs/release-4_*; do not edit.
+
+    Power at the workload, func, TT (mW):
+
+    ================================  =========  =========
+    figure                            release-2  release-4
+    ================================  =========  =========
+    clock network                     13.54      13.69
+    registers                         31.24      14.65
+    combinational                     7.92       7.56
+    macro Liberty                     21.56      21.56
+    macro fixed                       28.00      28.00
+    leakage                           1.47       1.54
+    total                             103.73     87.00
+    unit: lane 0                      7.08       5.67
+    unit: lane 1                      7.01       5.63
+    unit: lane 2                      6.93       5.39
+    unit: lane 3                      6.91       5.36
+    unit: record_fifo 0               3.05       1.18
+    unit: record_fifo 1               3.10       1.20
+    unit: record_fifo 2               3.06       0.93
+    unit: record_fifo 3               2.99       0.98
+    unit: lane counters (count_sync)  1.88       2.07
+    unit: stat_engine with banks      58.86      56.82
+    unit: packet_engine               1.66       0.57
+    unit: time unit, link, import     0.72       0.84
+    unit: cfg_sync                    0.20       0.09
+    unit: clock controllers           0.03       0.02
+    unit: top glue                    0.23       0.25
+    ================================  =========  =========
+
+    Size, slack and run time:
+
+    =============================  =========  =========
+    figure                         release-2  release-4
+    =============================  =========  =========
+    cells at synthesis             130,995    119,039
+    cells placed and routed        135,917    138,092
+    standard cell area (um2)       20,116.1   20,444.2
+    utilization over the L (%)     53.4       53.9
+    hold buffers                   9,184      20,910
+    worst setup, func, SS (ps)     41.3       31.4
+    worst hold, func, FF (ps)      4.9        1.2
+    worst hold, func, SS (ps)      26.0       22.5
+    worst setup, shift, SS (ps)    681.6      664.3
+    worst hold, shift, FF (ps)     4.9        5.6
+    worst hold, shift, SS (ps)     13.9       22.5
+    worst setup, capture, SS (ps)  41.3       31.4
+    worst hold, capture, FF (ps)   4.9        1.2
+    worst hold, capture, SS (ps)   26.0       22.5
+    make signoff (minutes)         280.3      236.1
+    =============================  =========  =========
+
+    Clock trees, latest sink and skew (ps):
+
+    ===================  ============  ============
+    figure               release-2     release-4
+    ===================  ============  ============
+    cw_clk, func, SS     312.7 / 38.0  297.4 / 50.3
+    cw_clk, func, FF     210.3 / 34.4  200.9 / 41.8
+    cw_clk, shift, SS    347.2 / 38.0  319.7 / 50.3
+    cw_clk, shift, FF    240.6 / 34.4  220.8 / 41.8
+    cw_clk, capture, SS  312.7 / 38.0  297.4 / 50.3
+    cw_clk, capture, FF  210.3 / 34.4  200.9 / 41.8
+    st_clk, func, SS     336.6 / 54.3  348.6 / 70.5
+    st_clk, func, FF     234.0 / 49.7  256.5 / 68.7
+    st_clk, shift, SS    318.1 / 54.3  304.9 / 70.5
+    st_clk, shift, FF    226.6 / 49.7  226.4 / 68.7
+    st_clk, capture, SS  336.6 / 54.3  348.6 / 70.5
+    st_clk, capture, FF  234.0 / 49.7  256.5 / 68.7
+    ===================  ============  ============
+
+The registers' power fell from 31.24 to 14.65 mW: each record FIFO takes 1.9
+to 2.1 mW less, each lane 1.4 to 1.6 mW and the packet engine 1.1 mW. The
+clock network's power is about the same (13.54 and 13.69 mW), and the lane
+counters and the time unit, which have no gates, take 0.2 and 0.1 mW more.
+Cells grew from 135,917 to 138,092 routed, although synthesis gives 11,956
+fewer, since the hold buffers rose from 9,184 to 20,910, 11,929
+of them before scan inputs (runs/release-4_hold_buffers.txt).
+
+Open items of 1.1
+~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` has no row: nothing of the sign-off is open. These items
+are open outside it:
+
+- The 330 ps insertion aim: st_clk reaches 348.6 ps in func and capture at SS,
+  within the 350 ps limit by 1.4 ps. Its latest sinks are the packet engine's
+  entries under the host pins in the top right corner, reached from the tree's
+  root at the centre of the st_clk sinks, 144 um from the port. Stronger trunk
+  or tree buffers made it later (runs/README.rst, tree-10 to tree-12). cw_clk
+  meets the aim in every mode.
+- Hold margin: +1.2 ps at FF in func and capture, against the flow's 10 ps
+  aim; flat timing of a chip that holds the block can read hold inside it a
+  few ps worse. Hold buffers rose from 9,184 to 20,910.
+- The ECO routing session holds every other wire as fixed special wiring,
+  against which the router applies neither the corner spacing nor the
+  end-of-line rule. The stage's rule check and further passes repair what
+  that leaves, but only in boxes around the routed nets (a whole-block check
+  needed more than 32 GB) and only between a routed and a held signal net;
+  ``ECO_REROUTE_NETS`` seeds the first pass with the sixteen held nets that
+  gate-6's, release-3's and release-3b's sign-off runs named.
+- Detailed routing did not repeat between two clean-clone runs at 8
+  threads: release-3 and release-4 had the same placed DEF and the same
+  global routing guides, and 1,415,242 and 1,415,997 vias. The ECO sessions
+  then differ (one hold buffer or two in capture), and a rebuild's figures
+  can differ from release-4's by tenths of a ps (release-3: setup +31.9 ps).
+  The ECO routing stage's check covers the markers that this can move.
+- A user who reads the flow's own SDC (not the SDC view) on the netlist
+  without the routed database gets port delays up to 0.7 ps from the flow's,
+  because the sign-off SDC library's clock arrival helper counts the SRAM
+  macros' clock pins into st_clk's mean there.
+- Mutant survivors: ``in_tkeep[5]`` in the reach term of remainder 4, which
+  no contiguous tkeep reaches; a record FIFO's acknowledge synchronizer stuck
+  at 1, which needs a reset below the 50 ns minimum; and among the control
+  mutants, the first-beat condition of context 0's pointer and byte fields
+  inverted, which the locked testbench cannot reach and the port lane unit
+  test kills.
+- The timing models were compared with the block only at the functional
+  constraints' 5 fF output load.
 
 Release 1.0.1
 -------------
