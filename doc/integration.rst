@@ -10,8 +10,7 @@ Anhinga-DSM interface description, and its sizes and budgets in the
 Anhinga-DSM specification.
 
 Figures come from run release-4, the release run of release 1.1: ``make
-signoff`` from a clean clone of commit 3945ec0. A figure marked release-1
-comes from release 1.0's layout and was not measured again on 1.1's.
+signoff`` from a clean clone of commit 3945ec0.
 The open items are listed under *What was not checked*.
 
 Outline and pins
@@ -79,7 +78,8 @@ register is the register nearest that mean), so the PHY and the host fabric
 must launch and capture against the clock as it arrives there. The table
 gives that reference and the arrivals at the port registers, the registers
 that take a port's input or drive an output through logic (``make
-port-arrival``, midway between early and late arrival).
+port-arrival``, midway between early and late arrival;
+``runs/release-4_port_arrival_SS.txt`` and ``_FF.txt``).
 
 ==========  ======  ==========  =======================  ==========  =======================
 Clock       Port    Reference,  Port registers, SS:      Reference,  Port registers, FF:
@@ -90,31 +90,31 @@ cw_clk      576     249.7       241.6, 233.2-261.0       167.0       162.0, 153.
 st_clk      852     285.8       307.4, 266.8-318.9       202.4       223.3, 183.2-235.2
 ==========  ======  ==========  =======================  ==========  =======================
 
-st_clk's port registers, in the packet engine under the host pins and far
-from the centre of the st_clk sinks, are clocked about 21 ps after the
-reference at both corners. The block's own timing, which sign-off checked, counts that
-arrival against budgets taken from the reference, so your side of the
-budget needs no correction for it.
+st_clk's port registers, in the packet engine under the host pins and far from
+the centre of the st_clk sinks, are clocked about 21 ps after the reference at
+both corners. The block's own timing, which sign-off checked, counts that
+arrival against budgets taken from the reference, so your side of the budget
+needs no correction for it.
 
-Inside the block, each clock port drives a trunk of BUFx12f repeaters, one
-at the port and then one at most every 80 um, to its domain's root; the
-scan_clk trunk splits at its port buffer toward all three roots. The roots
-of cw_clk and st_clk are their clock controllers (``u_cw_clock``,
-``u_st_clock``): a clock gate that passes the two capture
-pulses, then the mux that selects scan_clk in shift. The root of ts_clk is a
-mux. Below each root the tree builder's buffers reach leaves of at most 32
-registers. Since release 1.1, 15,391 of the 25,035 flops run on gated clocks
-(the specification's *Clock gating* lists the groups and their enables): the
-RTL has 181 ``clock_gate`` cells, each an SLVT ICG, and the clock tree stage
-puts a copy of a group's gate, with the same enable, in the place of each
-leaf buffer of that group, with at most 16 registers on each copy, so that a
-gated register passes as many cells from the root as an ungated one
-(specification, *Clock trees*). The trees hold 1,517 ICGs: the 181 of the
-RTL, 1,334 copies and the two controllers'. Every datapath gate has
-``scan_en`` as its test enable, so all of them are open in shift, and in
-capture they follow their functional enables. Each enable comes from the
-block's own registers in the gate's domain, so a gate needs nothing from the
-chip. The mean arrivals above count gated and ungated registers alike.
+Inside the block, each clock port drives a trunk of BUFx12f repeaters, one at
+the port and then one at most every 80 um, to its domain's root; the scan_clk
+trunk splits at its port buffer toward all three roots. The roots of cw_clk
+and st_clk are their clock controllers (``u_cw_clock``, ``u_st_clock``): a
+clock gate that passes the two capture pulses, then the mux that selects
+scan_clk in shift. The root of ts_clk is a mux. Below each root the tree
+builder's buffers reach leaves of at most 32 registers. Since release 1.1,
+15,391 of the 25,035 flops run on gated clocks (the specification's *Clock
+gating* lists the groups and their enables): the RTL has 181 ``clock_gate``
+cells, each an SLVT ICG, and the clock tree stage puts a copy of a group's
+gate, with the same enable, in the place of each leaf buffer of that group,
+with at most 16 registers on each copy, so that a gated register passes as
+many cells from the root as an ungated one (specification, *Clock trees*). The
+trees hold 1,517 ICGs: the 181 of the RTL, 1,334 copies and the two
+controllers'. Every datapath gate has ``scan_en`` as its test enable, so all
+of them are open in shift, and in capture they follow their functional
+enables. Each enable comes from the block's own registers in the gate's
+domain, so a gate needs nothing from the chip. The mean arrivals above count
+gated and ungated registers alike.
 
 ``cw_rst_n``, ``st_rst_n`` and ``ts_rst_n`` are active low, assert
 asynchronously and are released through a ``reset_sync`` in their own
@@ -185,11 +185,11 @@ static drop on VSS from the feed points  3% (21 mV)      0.83% (5.79 mV)
 Release 1.0.1 measured 103.7 mW at the same workload; release 1.1's clock
 gates take 16.6 mW off the registers (runs/release-4_power_breakdown.txt
 splits the figure by unit and register group). The 3% is the block's own
-share. The chip's drop down to the M7 straps adds to it, so budget your
-grid to keep the sum within the chip's limit. The
-macros have an abstract model with 3 mW for each 256x128 macro and 2 mW for
-each 256x64 macro, and the workload's activity comes from a simulation
-without cell delays, so both power and drop are estimates.
+share. The chip's drop down to the M7 straps adds to it, so budget your grid
+to keep the sum within the chip's limit. The macros have an abstract model
+with 3 mW for each 256x128 macro and 2 mW for each 256x64 macro, and the
+workload's activity comes from a simulation without cell delays, so both power
+and drop are estimates.
 
 Hand-off views
 --------------

@@ -129,18 +129,17 @@ From a clean clone of 3945ec0 beside the lock folder, with an empty build
 folder and 8 threads:
 
 1. ``make signoff NUM_CORES=8``, one command: synthesis to GDS with the ECO
-   stages in 128 minutes (56 of them in detailed
-   routing), then the sign-off run, which ended ``SIGNOFF PASS anhinga_dsm:
-   30 passed; not applicable: frozen, antenna, rebuilt, levels`` in
-   54 minutes, with lock and record passing. Every own check
-   passed, and every view was written and read back
-   (runs/release-4_views.txt, runs/release-4_view_ports.md). The command
-   took 236 minutes and ended with status 0.
+   stages in 128 minutes (56 of them in detailed routing), then the sign-off
+   run, which ended ``SIGNOFF PASS anhinga_dsm: 30 passed; not applicable:
+   frozen, antenna, rebuilt, levels`` in 54 minutes, with lock and record
+   passing. Every own check passed, and every view was written and read back
+   (runs/release-4_views.txt, runs/release-4_view_ports.md). The command took
+   236 minutes and ended with status 0.
 2. ``signoff run signoff/anhinga_dsm.toml --release``, on the same build,
    started when the own checks did, ended ``SIGNOFF PASS anhinga_dsm: 30
-   passed; not applicable: frozen, antenna, rebuilt, levels`` in
-   55 minutes; its report gives release = true, and no check was
-   left unrun (runs/release-4_release_signoff.txt).
+   passed; not applicable: frozen, antenna, rebuilt, levels`` in 55 minutes;
+   its report gives release = true, and no check was left unrun
+   (runs/release-4_release_signoff.txt).
 
 Release-4's placement is release-3's and gate-6's (the placed DEF is the
 same file). Its ECO routing stage routed 93 nets in one pass, with the
