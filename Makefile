@@ -40,7 +40,7 @@ started = mkdir -p $(BUILD) && date "+%s $(1)" >> $(BUILD)/stage_times.log &&
 stage = $(call started,$(2)) $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
 .DELETE_ON_ERROR:
-.PHONY: release-table port-arrival power-breakdown power-estimate all synth floorplan global repair place cts eco route final sources signoff own-checks clock-ctrl clock-ctrl-netlist exceptions-table path-reports route-picture reset-x scan-shift scan-shift-cases check-clocks report picture check-constraints checks check-shift-exclusions unit-tests hold-report ci ci-place ci-checks clean-flow FORCE
+.PHONY: hold-drift tree-gate release-table port-arrival power-breakdown power-estimate all synth floorplan global repair place cts eco route final sources signoff own-checks clock-ctrl clock-ctrl-netlist exceptions-table path-reports route-picture reset-x scan-shift scan-shift-cases check-clocks report picture check-constraints checks check-shift-exclusions unit-tests hold-report ci ci-place ci-checks clean-flow FORCE
 all: place
 
 $(abspath $(BUILD))/clocks.sdc:
@@ -157,7 +157,7 @@ DATABASE_4_2_cts_shift := 4_2_cts_shift.odb
 DATABASE_4_3_cts_capture := 4_3_cts_capture.odb
 cts: $(RESULTS)/4_cts.odb
 
-$(eval $(call own_stage,4_1_cts,3_5_place_dp,flow/clock_tree.tcl flow/clock_trunk.tcl flow/repair_constants.tcl flow/scan_domain.tcl $(SDC_FILES),$$(CTS_SETTINGS)))
+$(eval $(call own_stage,4_1_cts,3_5_place_dp,flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_root.tcl flow/clock_arrival.tcl flow/scan_order.tcl flow/scan_order.py flow/repair_constants.tcl flow/scan_domain.tcl $(SDC_FILES),$$(CTS_SETTINGS)))
 
 # $(eval $(call mode_stage,NAME,PREVIOUS,MODE))
 define mode_stage
@@ -305,11 +305,41 @@ path-reports: $(RESULTS)/6_final.odb
 	  PATHS_DIR=$(abspath $(REPORTS))/paths
 
 # Hold buffers by stage and by the kind of load they reach
-HOLD_STAGE_FILES = $(addprefix $(RESULTS)/,4_1_cts.odb 4_2_cts_shift.odb 4_3_cts_capture.odb \
-	4_4_grt_shift.odb 4_5_grt_capture.odb 5_1_grt.odb 5_4_eco_shift.odb 5_5_eco_capture.odb 5_6_eco_func.odb 6_final.odb)
-hold-report: $(RESULTS)/6_final.odb
+# HOLD_LAST names the last stage counted, the final one unless a tree trial
+# is judged before routing.
+HOLD_STAGE_NAMES = 4_1_cts 4_2_cts_shift 4_3_cts_capture 4_4_grt_shift 4_5_grt_capture 5_1_grt \
+	5_4_eco_shift 5_5_eco_capture 5_6_eco_func 6_final
+HOLD_LAST ?= 6_final
+HOLD_STAGE_FILES = $(addprefix $(RESULTS)/,$(addsuffix .odb,$(shell echo '$(HOLD_STAGE_NAMES)' | sed 's/\(\b$(HOLD_LAST)\b\).*/\1/')))
+hold-report: $(RESULTS)/$(HOLD_LAST).odb
 	HOLD_STAGES="$(abspath $(HOLD_STAGE_FILES))" HOLD_ODB=$(abspath $<) HOLD_REPORT=$(abspath $(REPORTS))/hold_buffers.txt \
 	  openroad -exit -no_init -no_splash -threads 1 scripts/hold_buffers.tcl
+
+# Hold slack drift from the tree stage to sign-off
+# Each endpoint's hold slack at FF on the tree stage's placement estimate is
+# set against the sign-off parasitics of the final database, by path class.
+# HOLD_SLACK_MARGIN rests on it. The target reads only finished results, so it
+# can be given the BUILD and SIGNOFF_OUT of an earlier run.
+DRIFT_DIR ?= $(REPORTS)/hold_drift
+DRIFT_SETTINGS = DRIFT_LIBS="$(call view_libs,FF)" DRIFT_DIR=$(abspath $(DRIFT_DIR)) DRIFT_MODES="shift func"
+hold-drift:
+	$(DRIFT_SETTINGS) DRIFT_STAGE=tree DRIFT_ODB=$(abspath $(RESULTS))/4_1_cts.odb DRIFT_PARASITICS=placement \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/hold_drift.tcl
+	$(DRIFT_SETTINGS) DRIFT_STAGE=signoff DRIFT_ODB=$(abspath $(RESULTS))/6_final.odb \
+	  DRIFT_PARASITICS=$(abspath $(SIGNOFF_OUT))/parasitics/FF.spef \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/hold_drift.tcl
+	python3 scripts/hold_drift.py --dir $(abspath $(DRIFT_DIR)) --out $(abspath $(DRIFT_DIR))/hold_drift.txt \
+	  --facts shift=$(abspath $(SIGNOFF_OUT))/timing/shift/FF/sta.tsv func=$(abspath $(SIGNOFF_OUT))/timing/func/FF/sta.tsv
+
+# Tree-stage gate
+# Worst setup and hold of each mode at each corner, and the host port slacks,
+# on placement parasitics, to judge a tree trial before routing.
+GATE_STAGE ?= 4_3_cts_capture
+# With GATE_STAGE=6_final it reads the sign-off run's parasitics.
+tree-gate: $(RESULTS)/$(GATE_STAGE).odb
+	$(call stage,scripts/tree_gate.tcl,$(GATE_STAGE)_tree_gate) GATE_ODB=$(abspath $<) \
+	  $(if $(filter 6_final,$(GATE_STAGE)),GATE_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef \
+	  GATE_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/FF.spef)
 
 # Checks
 # CHECK_STAGE names the database that the checks read.
@@ -370,10 +400,14 @@ power-breakdown: $(RESULTS)/6_final.odb
 
 # Clock arrival at the port registers, one session for each corner, with the
 # sign-off run's parasitics (integration notes, Clocks and resets)
-port-arrival: $(RESULTS)/6_final.odb
+# ARRIVAL_STAGE names another database, whose wires are then estimated from
+# placement.
+ARRIVAL_STAGE ?= 6_final
+port-arrival: $(RESULTS)/$(ARRIVAL_STAGE).odb
 	$(foreach corner,SS FF,ARRIVAL_LIBS="$(call view_libs,$(corner))" ARRIVAL_ODB=$(abspath $<) \
-	  ARRIVAL_SPEF=$(abspath $(SIGNOFF_OUT)/parasitics/$(corner).spef) ARRIVAL_SDC=flow/constraints/func.sdc \
-	  ARRIVAL_CORNER=$(corner) ARRIVAL_REPORT=$(abspath $(REPORTS))/port_arrival_$(corner).txt \
+	  ARRIVAL_SPEF=$(if $(filter 6_final,$(ARRIVAL_STAGE)),$(abspath $(SIGNOFF_OUT)/parasitics/$(corner).spef)) \
+	  ARRIVAL_SDC=flow/constraints/func.sdc PLATFORM_DIR=$(KIT_DIR) \
+	  ARRIVAL_CORNER=$(corner) ARRIVAL_REPORT=$(abspath $(REPORTS))/port_arrival_$(if $(filter-out 6_final,$(ARRIVAL_STAGE)),$(ARRIVAL_STAGE)_)$(corner).txt \
 	  openroad -exit -no_init -no_splash -threads 4 scripts/port_clock_arrival.tcl &&) true
 
 # Before-and-after table of two runs' records in runs/

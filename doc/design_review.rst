@@ -238,6 +238,70 @@ to R18 are its findings.
      - the shift constraints read on the gated netlist, the shift exclusion
        check, and sign-off timing in shift
 
+Hold and scan order review
+--------------------------
+
+Release 1.2 recovers the hold buffers of release 1.1 at the tree stage and
+moves the st_clk root toward its port. That plan was reviewed in the same
+way, and R19 to R21 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - R19
+     - The first plan cut SI timing in ``func`` and ``capture`` to remove the
+       functional repair's 7,551 SI buffers. The flow frees ``scan_en``
+       before that repair, so those buffers repair the scan links on the same
+       tree below the controller muxes as in ``shift``, where common-path
+       pessimism removal gives the same slack. The shift repair would put
+       every one of them back, and a target of no functional SI buffer would
+       pass while the 11,929 SI buffers, their area and their power stayed.
+     - high
+     - One cause, shift hold on chain links, is treated at the tree stage by
+       the chain order. No SI exception is added. SI buffers are counted over
+       all stages against at most 3,000 (12,000 in all).
+     - ``make hold-report`` on the tree trial and on the release run, and
+       shift hold at FF in sign-off
+   * - R20
+     - Moving the st_clk root to lower the latest arrival takes at least
+       18.6 ps off the packet engine's registers. The host port delays count
+       from st_clk's mean arrival, and those registers sit 21.6 ps (mean) to
+       33.1 ps (latest) after the reference at SS. Balanced 30 ps earlier
+       against the mean, well inside the 80 ps skew limit, host input setup
+       falls to about -3 ps, which a tree-stage gate of insertion and skew
+       alone would pass.
+     - high
+     - The root moves along the port-to-root trunk. Each candidate place is
+       timed with the host port slacks, and a place that takes more than
+       20 ps off the host input setup or output hold slack is not taken. The
+       tree-stage gate reads the port register arrivals and the host port
+       slacks at SS and FF in every mode, each at least +25 ps.
+     - ``make tree-gate`` and ``make port-arrival`` on the tree trial, and
+       the release run's sign-off port checks and the port read-back of the
+       views
+   * - R21
+     - Keeping the registers of one leaf consecutive, leaves in order of
+       location and every meeting from the later-clocked leaf to the earlier
+       cannot all hold. A meeting left early-into-late is buffered once the
+       capture leaf is more than about 10 ps later at FF, and keeping a gate
+       copy's registers together across the record FIFO's interleaved rows
+       (copies up to 35 um across) lengthens SI wires that toggle with their
+       launchers in the workload.
+     - medium
+     - The band order stays and changes only at links that fail the hold
+       room: swap neighbours, reverse a run or move a flop within eight
+       positions. Hold room wins, and the scan wire may grow by at most 5%
+       over release 1.1's.
+     - each tree trial's failing links, scan wire and power estimate; the
+       scan shift through all 16 chains and the chain check on the final
+       database
+
 Later findings
 --------------
 

@@ -592,7 +592,8 @@ and st_clk are not timed at speed. They stay crossings, bounded as in every
 mode.
 
 Scan uses 16 chains, each within one clock domain and balanced within it,
-stitched by location. No chain ends on a synchronizer's first stage. Clock
+stitched by location and then ordered against the clock trees (see Clock
+trees). No chain ends on a synchronizer's first stage. Clock
 gates are the ICG cell with its test enable on ``scan_en``, except the gate
 inside each ``clock_ctrl``. That gate's test enable is tied low, because on
 ``scan_en`` it would pass the fast clock during shift and the mux would cut a
@@ -785,7 +786,38 @@ trunk to a controller           a BUFx12f at the port, a repeater at most
                                 every 80 um, and a last repeater 25 um
                                 before the controller's gate and raw-clock
                                 registers where the last stretch is longer
+st_clk root                     the st controller and root buffer moved
+                                from the centre of the st registers toward
+                                the st_clk port, its trunks laid again
 ==============================  ==========================================
+
+The tree builder starts each tree at the centre of its registers. For
+st_clk that is 144 um from the port, and the packet engine, in the corner
+nearest the port, is reached over about 375 um of clock wire. The st
+controller and its root buffer are therefore tried at 0, 0.2, 0.3 up to 0.7
+of the way from that centre to the port, and the place with the earliest
+latest register arrival at SS is kept. Moving the root clocks the packet
+engine earlier against the registers' mean arrival, from which the host
+port delays count, so a place that takes more than 23 ps of the host input
+setup or output hold slack is not taken. That allowance comes from release
+1.1, which signed off +48.6 ps of host input setup and +50.8 ps of output hold
+against a 25 ps target. The far sinks get later as the root leaves the
+centre, so a place whose st_clk skew exceeds 75 ps at SS is not taken either,
+which leaves 5 ps of the 80 ps limit for routing (release 1.1's routing added
+1.4 ps). The cw_clk and ts_clk roots stay at
+their centres.
+
+The chains are first stitched in 5.4 um bands of location, before the trees
+exist, so chain neighbours can hang on leaves far apart in time. After the
+trees are built and before any hold repair, each link's hold slack at FF is
+read on the built tree, and the band order changes only at links whose slack
+is below the hold repair margin. There the flow swaps neighbours, reverses a
+run or moves a flop by at most eight positions, whichever removes the most
+repair delay for the wire it adds. A chain keeps its flops, its ends and its
+ports, so its domain and its balance hold, and the scan wire (the sum of the
+QN-to-SI distances) grows by at most 4% over the band order, inside the 5%
+allowed over release 1.1. The flow writes the new order to the chain list
+that the scan shift simulation and the chain check read.
 
 The record FIFO rows are interleaved across the FIFO's columns, so each row
 of 93 registers takes about eleven gates (682 for the 64 rows), where the
@@ -807,6 +839,11 @@ Budget                        Figure
 setup uncertainty             3% of each period: 30 ps (cw_clk), 37.5 ps (st_clk),
                               146.5 ps (ts_clk), 300 ps (scan_clk)
 hold uncertainty              10 ps
+hold repair margin            10 ps above the uncertainty before routing, 3 ps on
+                              extracted wires in the ECO. Release 1.1's hold slack
+                              at FF drifted from the tree stage to sign-off by
+                              10.4 ps or more at 0.1% of the endpoints below 30 ps
+                              (scan links and register D pins alike).
 OCV                           5% early and late on cells and nets, 10% on the macros,
                               which have a single Liberty view
 SLVT cells                    at most 35% of the cells

@@ -491,6 +491,7 @@ foreach entry $sram_clocks {
   puts [format "%s clk from %s beside %s" [[$pin getInst] getName] [$buffer getName] [$best getName]]
   incr sram_index
 }
+source $::env(BLOCK_ROOT)/flow/clock_root.tcl
 global_connect
 detailed_placement
 
@@ -499,6 +500,8 @@ detailed_placement
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 source $::env(MODE_SDC)
+estimate_parasitics -placement
+source $::env(BLOCK_ROOT)/flow/scan_order.tcl
 estimate_parasitics -placement
 source $::env(BLOCK_ROOT)/flow/repair_constants.tcl
 set tree_sdc [open $::env(RESULTS_DIR)/4_1_cts_repair.sdc w]

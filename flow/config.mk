@@ -106,15 +106,36 @@ export CLOCK_TRUNK_LAST     = 25
 export SCAN_BALANCE_BUF     = BUFx2_ASAP7_75t_R
 export SCAN_BALANCE_STEP_PS = 8
 
+# st_clk root
+# The st controller and root buffer are tried at these shares of the way from
+# the centre of the st registers to the st_clk port, and the earliest latest
+# arrival is kept among those that take at most 23 ps off the host input setup
+# or output hold slack. Release 1.1 signed off +48.6 ps of input setup and
+# +50.8 ps of output hold against a 25 ps target.
+# Routing added 1.4 ps to the st_clk skew of release-4's tree stage, so a
+# place is taken only with a skew of at most 75 ps there, against 80 ps.
+export CLOCK_ROOT_SHARES      = 0 0.2 0.3 0.4 0.5 0.6 0.7
+export CLOCK_ROOT_PORT_SPEND  = 23
+export CLOCK_ROOT_SKEW        = 75
+
+# Scan chain order
+# Flops move within 8 positions of a failing link, and the scan wire grows by
+# at most 4% over the band order, inside the 5% allowed.
+export SCAN_ORDER_WINDOW     = 8
+export SCAN_WIRE_BUDGET      = 0.04
+
 # Repair margins
 # Setup on placement parasitics after the tree read 7.5 ps pessimistic against
 # sign-off on route-2 and 25.9 ps optimistic on route-3, so the tree stages
 # repair to 30 ps. Global routing parasitics lie closer to the extracted ones,
 # and the repairs on them (the test modes' and the flow's own) take 15 ps.
-# Route-2 repaired hold to 5 ps and met 0.09 ps short of it in func at sign-off.
-# Route-3 repaired to 10 ps and met hold in func and capture at sign-off, so the
-# hold margin stays. Slew and capacitance are repaired 10% below their limits,
-# since route-3 ended with two pins 0.1 ps over the 320 ps slew limit.
+# The hold margin is the drift of hold slack at FF from the tree stage's
+# estimate to sign-off on release-4 (make hold-drift), over the endpoints
+# below 30 ps whose path no later stage changed: 0.1% of them lose 10.4 ps or
+# more, scan links and register D pins alike, so one margin of 10 ps serves
+# every class and the ECO on extracted wires takes the few beyond it.
+# Slew and capacitance are repaired 10% below their limits, since route-3
+# ended with two pins 0.1 ps over the 320 ps slew limit.
 export TREE_SETUP_MARGIN    = 30
 export SETUP_SLACK_MARGIN   = 15
 export HOLD_SLACK_MARGIN    = 10

@@ -22,7 +22,11 @@ if {$mode eq "shift"} {
 
 # Repair on placement parasitics
 # Paths that only the test modes have, such as a reset port that bypasses its
-# synchronizer, get their slew and setup repair here too.
+# synchronizer, get their slew and setup repair here too. Clock wires take M5,
+# as in the tree stage: the platform's default clock resistance is 2.7 times
+# M5's and overstated the skew between leaves, so that shift repair buffered
+# scan links which sign-off finds met.
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

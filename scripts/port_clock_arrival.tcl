@@ -21,7 +21,17 @@ foreach lib $::env(ARRIVAL_LIBS) {
   read_liberty $lib
 }
 read_db $::env(ARRIVAL_ODB)
-read_spef $::env(ARRIVAL_SPEF)
+
+# Read the extracted wires, or estimate them as the tree stage does
+if {$::env(ARRIVAL_SPEF) ne ""} {
+  read_spef $::env(ARRIVAL_SPEF)
+  set wires $::env(ARRIVAL_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set wires "wires estimated from placement"
+}
 set ::clock_tree_built 1
 source $::env(ARRIVAL_SDC)
 
@@ -29,7 +39,7 @@ set corner $::env(ARRIVAL_CORNER)
 set ports_of {cw_clk {phy*} st_clk {host_*}}
 set lines {}
 lappend lines "Clock arrival at the port registers, $corner corner, scripts/port_clock_arrival.tcl on $::env(ARRIVAL_ODB)"
-lappend lines "with $::env(ARRIVAL_SPEF) under $::env(ARRIVAL_SDC)"
+lappend lines "with $wires under $::env(ARRIVAL_SDC)"
 lappend lines ""
 lappend lines [format "%-8s %10s %12s %12s %10s %12s %12s %12s %10s" clock registers "mean (ps)" "ref (ps)" \
   "port regs" "mean (ps)" "earliest" "latest" "spread"]

@@ -1,0 +1,123 @@
+# Tree-stage timing gate
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set script_file [file normalize [info script]]
+set modes [setting GATE_MODES {func shift capture}]
+set port_target [setting GATE_PORT_SLACK 25]
+
+# Run each mode in a session of its own
+if {![info exists ::env(GATE_MODE)]} {
+  set openroad [setting OPENROAD_EXE openroad]
+  set threads [setting NUM_CORES 1]
+  set failed {}
+  foreach mode $modes {
+    puts "Timing $mode"
+    set ::env(GATE_MODE) $mode
+    set session [open "|[list $openroad -exit -no_init -no_splash -threads $threads $script_file] 2>@1" r]
+    while {[gets $session line] >= 0} {
+      puts $line
+    }
+    if {[catch {close $session}]} {
+      lappend failed $mode
+    }
+  }
+  if {[llength $failed]} {
+    puts "Tree gate failed in: $failed"
+    exit 1
+  }
+  puts "Tree gate passed in: $modes"
+  exit 0
+}
+
+set mode $::env(GATE_MODE)
+set odb_file $::env(GATE_ODB)
+set failures {}
+
+# Read the libraries of each corner and the database
+set corners [setting CORNERS {slow fast}]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib_file
+  }
+}
+read_db $odb_file
+set ::clock_tree_built 1
+source [file join [file dirname [file dirname $script_file]] flow constraints $mode.sdc]
+
+# Read extracted wires, or estimate them as the tree stage does
+if {[setting GATE_SPEF_SLOW ""] ne ""} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(GATE_SPEF_[string toupper $corner])
+  }
+  puts "$mode: $odb_file with $::env(GATE_SPEF_SLOW) and $::env(GATE_SPEF_FAST)"
+} else {
+  source [file join $::env(PLATFORM_DIR) setRC.tcl]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "$mode: $odb_file, parasitics estimated from placement"
+}
+
+# Give the worst path of a set, as slack and endpoint
+proc worst {corner min_max args} {
+  set result {}
+  foreach end [find_timing_paths -corner $corner -path_delay $min_max -group_path_count 1 {*}$args] {
+    set slack [get_property $end slack]
+    if {![llength $result] || $slack < [lindex $result 0]} {
+      set result [list $slack [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  return $result
+}
+
+# Report worst setup and hold at each corner
+foreach corner $corners {
+  foreach {check min_max} {setup max hold min} {
+    set result [worst $corner $min_max]
+    if {![llength $result]} {
+      puts "FAIL: $mode $corner $check: no path"
+      lappend failures $check
+      continue
+    }
+    lassign $result slack endpoint
+    puts [format "%s %s worst %s %.1f ps at %s" $mode $corner $check $slack $endpoint]
+    if {$check eq "hold" && $slack < 0} {
+      lappend failures "$corner hold"
+    }
+  }
+}
+
+# Check the host ports, setup at the slow corner and hold at the fast one
+if {$mode ne "shift"} {
+  set inputs [get_ports {host_rx_tvalid host_rx_tdata* host_rx_tlast host_tx_tready}]
+  set outputs [get_ports {host_rx_tready host_tx_tvalid host_tx_tdata* host_tx_tlast}]
+  foreach {corner check min_max} {slow setup max fast hold min} {
+    foreach {side ports} [list from $inputs to $outputs] {
+      set result [worst $corner $min_max -$side $ports]
+      if {![llength $result]} {
+        puts "FAIL: $mode host $side-port $check: no path"
+        lappend failures "host $check"
+        continue
+      }
+      lassign $result slack endpoint
+      set ok [expr {$slack >= $port_target}]
+      puts [format "%s: %s host %s-port %s at %s %.1f ps at %s (target %s ps)" [expr {$ok ? "PASS" : "FAIL"}] \
+        $mode $side $check $corner $slack $endpoint $port_target]
+      if {!$ok} {
+        lappend failures "host $side $check"
+      }
+    }
+  }
+}
+
+if {[llength $failures]} {
+  puts "Tree gate of $mode failed: $failures"
+  exit 1
+}
+puts "Tree gate of $mode passed"
