@@ -40,7 +40,7 @@ started = mkdir -p $(BUILD) && date "+%s $(1)" >> $(BUILD)/stage_times.log &&
 stage = $(call started,$(2)) $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
 .DELETE_ON_ERROR:
-.PHONY: hold-drift tree-gate release-table port-arrival power-breakdown power-estimate all synth floorplan global repair place cts eco route final sources signoff own-checks clock-ctrl clock-ctrl-netlist exceptions-table path-reports route-picture reset-x scan-shift scan-shift-cases check-clocks report picture check-constraints checks check-shift-exclusions unit-tests hold-report ci ci-place ci-checks clean-flow FORCE
+.PHONY: scan-wire hold-drift tree-gate release-table port-arrival power-breakdown power-estimate all synth floorplan global repair place cts eco route final sources signoff own-checks clock-ctrl clock-ctrl-netlist exceptions-table path-reports route-picture reset-x scan-shift scan-shift-cases check-clocks report picture check-constraints checks check-shift-exclusions unit-tests hold-report ci ci-place ci-checks clean-flow FORCE
 all: place
 
 $(abspath $(BUILD))/clocks.sdc:
@@ -330,6 +330,14 @@ hold-drift:
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/hold_drift.tcl
 	python3 scripts/hold_drift.py --dir $(abspath $(DRIFT_DIR)) --out $(abspath $(DRIFT_DIR))/hold_drift.txt \
 	  --facts shift=$(abspath $(SIGNOFF_OUT))/timing/shift/FF/sta.tsv func=$(abspath $(SIGNOFF_OUT))/timing/func/FF/sta.tsv
+
+# Scan wire length of the chain list on a database, the final one unless
+# SCAN_STAGE names another
+SCAN_STAGE ?= 6_final
+scan-wire: $(RESULTS)/$(SCAN_STAGE).odb
+	SCAN_ODB=$(abspath $<) SCAN_CHAINS=$(abspath $(RESULTS))/scan_chains.tsv \
+	  SCAN_REPORT=$(abspath $(REPORTS))/scan_wire_$(SCAN_STAGE).txt \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/scan_wire.tcl
 
 # Tree-stage gate
 # Worst setup and hold of each mode at each corner, and the host port slacks,

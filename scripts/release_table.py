@@ -93,6 +93,34 @@ def read_total(path, pattern):
     fail(f"{path}: no line matches {pattern}")
 
 
+def read_hold_kinds(runs, name):
+    """Hold buffers by stage, before scan inputs (SI kinds) or elsewhere"""
+    counts = {}
+    for line in read_lines(runs / f"{name}_hold_buffers.txt"):
+        match = re.match(r"^(\d_\w+)\s+(\S+)\s+(\d+)\s+[\d.]+$", line)
+        if match:
+            side = "before scan inputs" if match.group(2).startswith("SI") else "other loads"
+            key = (match.group(1), side)
+            counts[key] = counts.get(key, 0) + int(match.group(3))
+    if not counts:
+        fail(f"{name}_hold_buffers.txt: no stage and kind lines")
+    return counts
+
+
+def read_arrivals(runs, name):
+    """Port register arrivals against the reference register, by clock and corner"""
+    arrivals = {}
+    for corner in ("SS", "FF"):
+        for line in read_lines(runs / f"{name}_port_arrival_{corner}.txt"):
+            fields = line.split()
+            if len(fields) == 9 and fields[0] in ("cw_clk", "st_clk"):
+                reference, mean, earliest, latest = (float(fields[index]) for index in (3, 5, 6, 7))
+                arrivals[(fields[0], corner)] = (mean - reference, earliest - reference, latest - reference)
+    if len(arrivals) != 4:
+        fail(f"{name}_port_arrival_*.txt: {len(arrivals)} of 4 clock and corner lines")
+    return arrivals
+
+
 def table(rows, header):
     widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -141,7 +169,7 @@ def compare(runs, before, after, before_hold, after_hold):
         ["hold buffers", f"{holds[0]:,.0f}", f"{holds[1]:,.0f}"],
     ]
     for mode in MODES:
-        for kind, corner in (("setup", "SS"), ("hold", "FF"), ("hold", "SS")):
+        for kind, corner in (("setup", "SS"), ("setup", "FF"), ("hold", "FF"), ("hold", "SS")):
             key = f"{kind}_slack_{mode}_{corner}_ns"
             rows.append([f"worst {kind}, {mode}, {corner} (ps)", figure(0, key, 1000.0), figure(1, key, 1000.0)])
     rows.append(["make signoff (minutes)", f"{minutes[0]:.1f}", f"{minutes[1]:.1f}"])
@@ -161,6 +189,33 @@ def compare(runs, before, after, before_hold, after_hold):
                     cells.append(f"{late:.1f} / {skew:.1f}")
                 rows.append([f"{clock}, {mode}, {'SS' if corner == 'slow' else 'FF'}"] + cells)
     out += table(rows, header)
+
+    # Records that older runs lack
+    names = (before, after)
+    if all((runs / f"{name}_hold_buffers.txt").is_file() for name in (before_hold, after_hold)):
+        kinds = [read_hold_kinds(runs, name) for name in (before_hold, after_hold)]
+        out += ["", "Hold buffers by stage and load:", ""]
+        stages = sorted({stage for counts in kinds for stage, _ in counts})
+        rows = [[f"{stage}, {side}", f"{kinds[0].get((stage, side), 0):,}", f"{kinds[1].get((stage, side), 0):,}"]
+                for stage in stages for side in ("before scan inputs", "other loads")]
+        rows.append(["all stages, before scan inputs",
+                     *(f"{sum(v for (_, side), v in counts.items() if side == 'before scan inputs'):,}" for counts in kinds)])
+        out += table(rows, header)
+    if all((runs / f"{name}_port_arrival_SS.txt").is_file() for name in names):
+        arrivals = [read_arrivals(runs, name) for name in names]
+        out += ["", "Port registers against the reference register, mean / earliest / latest (ps):", ""]
+        rows = [[f"{clock}, {corner}"] + ["{:.1f} / {:.1f} / {:.1f}".format(*arrivals[index][(clock, corner)])
+                                         for index in range(2)]
+                for clock in ("cw_clk", "st_clk") for corner in ("SS", "FF")]
+        out += table(rows, header)
+    if all((runs / f"{name}_scan_wire.txt").is_file() for name in names):
+        wires = [read_total(runs / f"{name}_scan_wire.txt", r"^total\s+([\d.]+)") for name in names]
+        out += ["", "Scan chains:", ""]
+        out += table([["scan wire, QN to SI (um)", f"{wires[0]:,.0f}", f"{wires[1]:,.0f}"]], header)
+    missing = [record for record in ("hold_buffers", "port_arrival_SS", "scan_wire")
+               if not all((runs / f"{name}_{record}.txt").is_file() for name in names)]
+    if missing:
+        out += ["", f"Not compared, since a run lacks the record: {', '.join(missing)}"]
     return "\n".join(out) + "\n"
 
 
