@@ -101,7 +101,9 @@ the port and then one at most every 80 um, to its domain's root; the scan_clk
 trunk splits at its port buffer toward all three roots. The roots of cw_clk
 and st_clk are their clock controllers (``u_cw_clock``, ``u_st_clock``): a
 clock gate that passes the two capture pulses, then the mux that selects
-scan_clk in shift. The root of ts_clk is a mux. Below each root the tree
+scan_clk in shift. Each controller sits at the centre of its registers;
+release 1.2's flow (not yet released) moves the st controller 0.2 of the way
+from there toward the st_clk port. The root of ts_clk is a mux. Below each root the tree
 builder's buffers reach leaves of at most 32 registers. Since release 1.1,
 15,391 of the 25,035 flops run on gated clocks (the specification's *Clock
 gating* lists the groups and their enables): the RTL has 181 ``clock_gate``
@@ -275,7 +277,10 @@ Test
 ----
 
 The block has 16 scan chains, each within one clock domain and balanced
-within it. Hold ``scan_mode`` at 1 for the whole test. Clock gates are ICG
+within it. From release 1.2 on (not yet released), the order within each
+chain follows the clock trees as well as location (specification, *Clock
+trees*), so take the order from ``scan_chains.tsv`` of the release that you
+integrate, never from another one. Hold ``scan_mode`` at 1 for the whole test. Clock gates are ICG
 cells with their test enable on ``scan_en``, except the gate inside each
 clock controller, and in scan mode each synchronized reset comes straight
 from its port.

@@ -1,6 +1,216 @@
 Anhinga-DSM releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 is not released yet. Its flow is commit dcb8f74, which recovers
+most of release 1.1's hold buffers where they arise, at the clock tree
+stage, and moves the st_clk root toward its port. The RTL, the placement, the pins, the outline, the macros,
+the clock gates, the 16 chains with their domains, the constraints and every
+limit are those of 1.1; release-5's placed DEF is byte for byte release-4's.
+Release-5, the first clean-clone run of dcb8f74, passed every measured
+sign-off item but failed the record, because ``runs/signoff.csv`` still held
+release 1.1's figures and 1.2's cell area is 3.9% below them (*The release
+run, release-5*, below). Release 1.1 stays the signed-off release until a
+clean-clone run of a commit with the renewed record passes.
+
+Why
+~~~
+
+Release-4 signed off with 20,910 hold buffers, twice release 1.0.1's 9,184,
+and 11,929 of them sat before scan inputs (runs/release-4_hold_buffers.txt).
+Every one of those repairs shift hold on a chain link. The chains are
+stitched in 5.4 um bands of location at placement, before the trees exist,
+and the tree stage then hangs chain neighbours on leaves up to 70 ps apart.
+The trial runs found a second cause: the test mode repairs at the tree stage
+estimated clock wires with the platform's default resistance, 2.7 times the
+M5 value that the tree stage and its hold margin rest on, so they saw more
+skew between leaves than sign-off does and buffered links that were met.
+st_clk reached 348.6 ps at SS in func and capture, 1.4 ps inside its 350 ps
+limit, because its tree starts at the centre of its registers, 144 um from
+the port, and its latest sinks sit in the corner nearest the port.
+
+What changed
+~~~~~~~~~~~~
+
+Only the clock tree stage changed (specification, *Clock trees*):
+
+- Chain order (``flow/scan_order.tcl``). With the trees built and before any
+  hold repair, each chain link's hold slack at FF is read with ``scan_en``
+  at 1, and the band order changes only at links below the hold margin:
+  neighbours swapped, a run reversed or a flop moved by at most eight
+  positions. Each chain keeps its flops, ends and ports. On release 1.1's
+  placement the failing links fell from 6,710 to 1,719 and the repair delay
+  that they need from 33,226 to 4,955 ps, while the scan wire fell 1.3%.
+  The new order is written to the chain list that the scan shift simulation,
+  the chain check and the integration notes read.
+- Mode repairs (``flow/mode_repair.tcl``) estimate clock wires on M5, as the
+  tree stage does. The shift repair at the tree stage added 8 buffers
+  instead of 4,567.
+- st_clk root (``flow/clock_root.tcl``). The st controller and the root
+  buffer are tried at 0 to 0.7 of the way from the centre of the st
+  registers toward the st_clk port, and the place with the earliest latest
+  sink is kept among those that spend at most 23 ps of host input setup or
+  output hold and keep the skew within 75 ps at SS. Every place from 0.3 of
+  the way on exceeded the skew bound, so the root moved 0.2 of the way,
+  23 um toward the port.
+- The hold repair margin stays at 10 ps, now on a measured basis: from the
+  tree stage's estimate to sign-off at FF, 0.1% of release-4's endpoints
+  below 30 ps lost 10.4 ps or more, with scan links and register D pins
+  alike (runs/release-4_hold_drift.txt, ``make hold-drift``).
+- New measures: ``make tree-gate``, ``make scan-wire``, ``make hold-drift``,
+  and ``make hold-report`` and ``make port-arrival`` for a tree-stage
+  database.
+
+The design review's R19 to R21 (doc/design_review.rst) shaped these
+changes: no SI exception was added (R19), the root's place is judged with
+the host port slacks (R20), and the chain order changes the band order only
+where a link fails (R21).
+
+The tree-stage trials
+~~~~~~~~~~~~~~~~~~~~~
+
+Each trial restarted from release-4's placed database and was judged at
+``4_3_cts_capture`` on placement parasitics with M5 clock wires
+(runs/README.rst, tree-13 to tree-16; runs/tree-13_trials.txt):
+
+===============================  ===============  ===============  ===============  ===============
+At the tree stage                release-4        tree-13          tree-15          tree-16
+===============================  ===============  ===============  ===============  ===============
+what changed                     none             chain order      tree-13, M5 in   tree-15, root
+                                                                   mode repairs,    0.2 of the way
+                                                                   root 0.5 of
+                                                                   the way
+hold buffers                     20,298           15,050           8,429            8,360
+of them before scan inputs       11,595           5,518            2,451            2,446
+st_clk latest, func / shift      359.1 / 320.9    359.2 / 320.9    331.8 / 331.0    345.7 / 339.6
+st_clk skew, SS / FF             69.1 / 63.3      69.1 / 63.3      79.0 / 72.9      70.7 / 64.8
+cw_clk latest, func / shift      315.7 / 345.2    315.7 / 345.2    315.7 / 344.5    315.7 / 345.5
+scan wire (um)                   69,894           68,788           68,953           69,001
+power estimate (mW)              87.09            not run          86.86            86.87
+===============================  ===============  ===============  ===============  ===============
+
+tree-15's root took 27 ps off the latest st_clk sink, but the bins banks
+near the new root became the earliest sinks and the skew reached 79.0 ps, so
+tree-16 bounds the skew. Release 1.2 is tree-16.
+
+The release run, release-5
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean clone of dcb8f74 beside the lock folder, with an empty build
+folder and 8 threads, ``make signoff NUM_CORES=8`` ran as one command:
+synthesis to GDS with the ECO stages in 166.9 minutes (58.8 of them in
+detailed routing, and two passes of ECO routing, whose first left 15
+markers against held nets and whose second left none), then the sign-off
+run, which ended ``SIGNOFF FAIL anhinga_dsm (not signed off): 29 passed;
+failed: record`` in 68.8 minutes (runs/release-5_signoff.txt). Every
+measured item passed: slack 63 of 63, clocks, routing, drc, lvs, ir,
+gatesim 24 of 24, equiv, rtl, mutants, coverage and the goals. The record
+failed on ``cell_area_um2: 19655, recorded as 20444 (within 409)``. The
+``--release`` run was stopped, since it compares with the same record, and
+sign-off refuses ``--release`` and ``--record`` in one run. The own checks that had ended when these notes were written passed: the
+four-state reset simulation, the unit tests, the scan shift cases, the scan
+shift through all 16 chains of the final netlist with the new chain list,
+the constraint check, the floorplan and chain check (50.5% at the
+floorplan, 52.6% over the L after placement; every chain balanced), the
+clock tree check in every mode at SS and FF, the shift exclusion check and
+the clock controller simulation on the RTL (606 checks). The controller
+simulation on the routed netlist, the exceptions tables and ``make views``
+were still running.
+
+Figures
+~~~~~~~
+
+=================================  ===========================  =====================================
+Target                             Specification or aim         release-5 (release-4)
+=================================  ===========================  =====================================
+power, workload, func, TT          at most 90 mW                86.80 mW (87.00)
+setup, every mode and corner       at least 0; +25 ps aimed     +18.3 ps at SS (+31.4)
+hold, every mode and corner        at least 0                   +4.0 ps at FF (+1.2); shift +5.3 (+5.6)
+clock pin slew, TT                 60 ps                        52.5 ps (53.7)
+static IR drop                     3%                           0.84% (0.83%)
+cell area                          below release-4's (aim)      19,655 um2 (20,444)
+cells placed and routed            none set                     127,272 (138,092)
+hold buffers                       at most 12,000 (aim)         10,082 (20,910)
+of them before scan inputs         at most 3,000 (aim)          3,558 (11,929)
+scan wire, QN to SI                at most 5% over release-4    68,999 um (69,893), -1.3%
+wire length                        none set                     8.307e5 um (8.401e5)
+mutants, all / control             85% / 70%                    28 of 30 / 19 of 20
+=================================  ===========================  =====================================
+
+The routed trees at SS (clock tree check with the sign-off parasitics,
+latest sink and skew in ps):
+
+===================  ============  ============
+figure               release-4     release-5
+===================  ============  ============
+cw_clk, func, SS     297.4 / 50.3  298.5 / 51.6
+cw_clk, shift, SS    319.7 / 50.3  320.2 / 51.6
+st_clk, func, SS     348.6 / 70.5  335.6 / 71.1
+st_clk, shift, SS    304.9 / 70.5  329.1 / 71.1
+===================  ============  ============
+
+Capture reads as func. At FF the skew is at most 69.2 ps (st_clk).
+
+Open items of 1.2
+~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` has no row. These items are open:
+
+- The release itself. ``runs/signoff.csv`` must hold 1.2's figures before a
+  release run: ``signoff run --record`` on release-5's build renews it, and
+  a clean-clone ``make signoff`` of the commit that holds it, with
+  ``--release`` on its build, then releases 1.2.
+- Setup +18.3 ps at SS against the +25 ps aim (release-4 +31.4 ps). The
+  worst path runs from the PHY input ``phy1_tid[0]`` to lane 1's
+  ``pointer_left_read[6]``. The func repair on global routing parasitics
+  (``5_1_grt``) put a hold buffer, ``hold24855``, on that port ahead of its
+  input buffer, so the long path to this register carries 42.8 ps of hold
+  delay ahead of its input buffer; release-4's worst path to the same
+  register had +45.3 ps. One attempt is left to make: a hold repair that
+  delays only the short branch of a port's fanout.
+- Hold buffers before scan inputs: 3,558 against the 3,000 aim (10,082 in
+  all, within 12,000). The tree stage left 2,446; the repairs on global
+  routing parasitics added 1,101 (723 in shift, 59 in capture, 319 in
+  func), because the chain order stops at the 10 ps margin and global
+  routing reads many of those links a few ps lower. The next attempt orders
+  the chains to the margin plus the scan links' drift from the tree stage
+  to global routing, measured as ``make hold-drift`` measures the drift to
+  sign-off.
+- The 330 ps insertion aim: st_clk reaches 335.6 ps at SS in func and
+  capture (release-4: 348.6 ps) and 329.1 ps in shift. Three attempts aimed
+  at its cause, the root's place, are recorded: at 0.5 of the way to the
+  port the tree stage read 327.8 ps but 79.0 ps of skew (tree-15); with a
+  75 ps skew bound the root stays 0.2 of the way (tree-16, released flow);
+  with the early branches delayed at 0.5 of the way the skew bound holds,
+  but the host input setup falls 23.8 ps, over R20's 23 ps allowance
+  (tree-17). The aim and the host port budget pull the packet engine in
+  opposite directions, and only a tree that is faster as a whole meets both.
+- cw_clk not later than release-4's: 298.5 ps in func and 320.2 ps in shift
+  at SS, 1.1 and 0.5 ps later. The cw_clk tree is the same at the tree stage
+  (315.7 ps on the estimate in both runs); the difference comes from
+  detailed routing, which does not repeat between runs (release-3 and
+  release-4 differed by tenths of a ps with the same inputs).
+- Host port slacks of at least +25 ps (``make tree-gate GATE_STAGE=6_final``
+  with the sign-off parasitics): input setup +38.3 ps and output setup
+  +34.3 ps at SS and output hold +58.7 ps at FF meet it; input hold at FF
+  reads +20.9 ps (release-4: +27.9 ps the same way), since st_clk's port
+  registers sit 1.7 ps later against the reference and nothing in the flow
+  aims host input hold above its 10 ps margin.
+- Port delays at the tree stage: the flow's tree stage and the root
+  candidates of ``flow/clock_root.tcl`` read the SDC before estimating the
+  parasitics, and the SDC sets the port delays from the clock arrivals it
+  finds when it is read. The root's choice therefore compared host port
+  slacks on delays without wires. After routing the move spent none of the
+  budget (st_clk's port registers 23.3 ps after the reference at SS,
+  release-4 21.6 ps), but the next root trial should estimate first.
+- As in 1.1: the ECO routing session holds other wires as special wiring
+  (release-5 needed its second pass for 15 markers); detailed routing does
+  not repeat between runs; a netlist-only user of the flow's SDC sees port
+  delays up to 0.7 ps off; the mutant survivors; the timing models compared
+  only at 5 fF.
+
 Release 1.1
 -----------
 

@@ -11,20 +11,25 @@ set script_file [file normalize [info script]]
 set modes [setting GATE_MODES {func shift capture}]
 set port_target [setting GATE_PORT_SLACK 25]
 
-# Run each mode in a session of its own
+# Run each mode and corner in a session of its own
+# The SDC sets the port delays from the clock arrivals that it finds when it
+# is read, so it is read after the parasitics, one corner at a time.
 if {![info exists ::env(GATE_MODE)]} {
   set openroad [setting OPENROAD_EXE openroad]
   set threads [setting NUM_CORES 1]
   set failed {}
   foreach mode $modes {
-    puts "Timing $mode"
-    set ::env(GATE_MODE) $mode
-    set session [open "|[list $openroad -exit -no_init -no_splash -threads $threads $script_file] 2>@1" r]
-    while {[gets $session line] >= 0} {
-      puts $line
-    }
-    if {[catch {close $session}]} {
-      lappend failed $mode
+    foreach corner [setting CORNERS {slow fast}] {
+      puts "Timing $mode at $corner"
+      set ::env(GATE_MODE) $mode
+      set ::env(GATE_CORNER) $corner
+      set session [open "|[list $openroad -exit -no_init -no_splash -threads $threads $script_file] 2>@1" r]
+      while {[gets $session line] >= 0} {
+        puts $line
+      }
+      if {[catch {close $session}]} {
+        lappend failed $mode/$corner
+      }
     }
   }
   if {[llength $failed]} {
@@ -37,10 +42,11 @@ if {![info exists ::env(GATE_MODE)]} {
 
 set mode $::env(GATE_MODE)
 set odb_file $::env(GATE_ODB)
+set sdc_file [file join [file dirname [file dirname $script_file]] flow constraints $mode.sdc]
 set failures {}
 
-# Read the libraries of each corner and the database
-set corners [setting CORNERS {slow fast}]
+# Read the libraries of the session's corner and the database
+set corners [list $::env(GATE_CORNER)]
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
@@ -48,21 +54,24 @@ foreach corner $corners {
   }
 }
 read_db $odb_file
-set ::clock_tree_built 1
-source [file join [file dirname [file dirname $script_file]] flow constraints $mode.sdc]
 
 # Read extracted wires, or estimate them as the tree stage does
+# The estimate needs the clocks defined, so the SDC is read before it too.
 if {[setting GATE_SPEF_SLOW ""] ne ""} {
   foreach corner $corners {
     read_spef -corner $corner $::env(GATE_SPEF_[string toupper $corner])
   }
-  puts "$mode: $odb_file with $::env(GATE_SPEF_SLOW) and $::env(GATE_SPEF_FAST)"
+  puts "$mode: $odb_file with $::env(GATE_SPEF_[string toupper [lindex $corners 0]])"
 } else {
+  set ::clock_tree_built 1
+  source $sdc_file
   source [file join $::env(PLATFORM_DIR) setRC.tcl]
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   puts "$mode: $odb_file, parasitics estimated from placement"
 }
+set ::clock_tree_built 1
+source $sdc_file
 
 # Give the worst path of a set, as slack and endpoint
 proc worst {corner min_max args} {
@@ -98,6 +107,9 @@ if {$mode ne "shift"} {
   set inputs [get_ports {host_rx_tvalid host_rx_tdata* host_rx_tlast host_tx_tready}]
   set outputs [get_ports {host_rx_tready host_tx_tvalid host_tx_tdata* host_tx_tlast}]
   foreach {corner check min_max} {slow setup max fast hold min} {
+    if {$corner ni $corners} {
+      continue
+    }
     foreach {side ports} [list from $inputs to $outputs] {
       set result [worst $corner $min_max -$side $ports]
       if {![llength $result]} {
@@ -117,7 +129,7 @@ if {$mode ne "shift"} {
 }
 
 if {[llength $failures]} {
-  puts "Tree gate of $mode failed: $failures"
+  puts "Tree gate of $mode at [lindex $corners 0] failed: $failures"
   exit 1
 }
-puts "Tree gate of $mode passed"
+puts "Tree gate of $mode at [lindex $corners 0] passed"

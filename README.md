@@ -36,6 +36,17 @@ the routed trees reach 297.4 ps (cw_clk, func), 319.7 ps (cw_clk, shift)
 and 348.6 ps (st_clk, func and capture) at SS, skew at most 70.5 ps.
 Releases 1.0.1 (fff9fd1, run release-2) and 1.0 (e96e3b5, run release-1)
 stay as released.
+
+**Release 1.2 is not released yet.** Its flow, commit dcb8f74, orders the
+scan chains against the built clock trees, gives the test mode repairs the
+tree stage's M5 clock wire estimate and moves the st_clk root 0.2 of the way
+toward its port (doc/release.rst, *Release 1.2*). Its first clean-clone run,
+release-5, passed every measured sign-off item but ended `SIGNOFF FAIL` on
+the record alone: `runs/signoff.csv` still held release 1.1's figures, and
+1.2's cell area (19,655 um2) is 3.9% below release 1.1's. Against release-4,
+release-5 has 10,082 hold buffers (20,910), 3,558 of them before scan inputs
+(11,929), 86.80 mW (87.00), hold +4.0 ps at FF (+1.2) and setup +18.3 ps at
+SS (+31.4).
 **RTL freeze** is at commit 539c6b8; the clock gating of 1.1 came under it
 with the power breakdown as its reason, and a later RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
@@ -43,33 +54,35 @@ reason from a report, a review or a failing test, named in its commit.
 ## Targets and results
 
 Figures come from run release-4 (runs/README.rst), the release run of
-release 1.1: `make signoff` from a clean clone of commit 3945ec0. Release
-1.0.1's figures (run release-2) are in doc/release.rst, with a table of both.
+release 1.1: `make signoff` from a clean clone of commit 3945ec0, and in the
+last column from run release-5, the first clean-clone run of release 1.2's
+flow (commit dcb8f74), whose sign-off failed only the record. Release
+1.0.1's figures (run release-2) are in doc/release.rst.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| setup in every mode and corner | slack at least 0 | +31.4 ps (func and capture, SS) | release-4 sign-off |
-| hold, 10 ps uncertainty | slack at least 0, SS and FF | +1.2 ps (FF, func and capture); shift +5.6 ps (FF) | release-4 sign-off |
-| slew, capacitance | 0.32 ns, Liberty | met, every port meets a buffer | release-4 sign-off |
-| gate-level simulation | every run on both netlists | passes, 24 of 24, random and all-ones starts | release-4 sign-off |
-| RTL against final netlist | equal | passes (random comparison and proof) | release-4 sign-off |
-| cw_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode (330 ps aimed) | 50.3 / 297.4 ps func and capture; 50.3 / 319.7 ps in shift | release-4, own check |
-| st_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode (330 ps aimed) | 70.5 / 348.6 ps func and capture, over the aim; 70.5 / 304.9 ps in shift | release-4, own check |
-| clock pin slew at TT | 60 ps | 53.7 ps | release-4 sign-off |
-| utilization over the L | the outline was sized at 52% | sized at 52.2% at the floorplan for the frozen RTL (release-2); release 1.1: 50.5% at the floorplan and 53.9% over the L after placement | release-2 and release-4, own check |
-| outline | L, notch 0.45 S, die area at most 78,546 um2 | S = 280.26 um, N = 126.36 um, bounding box 78,546 um2 | release-4 sign-off |
-| routing | M1 to M7, no violation | 0 overflow, 0 markers, 0 shorts, 0 opens | release-4 sign-off |
-| DRC | no class beyond a stock block's | clean | release-4 sign-off |
-| LVS | clean | clean (traced; the kit has no LVS deck) | release-4 sign-off |
-| power | at most 90 mW at the workload (func, TT) | 87.00 mW (release 1.0.1: 103.7 mW) | release-4 sign-off |
-| static IR drop per rail | 3% | VDD 0.83%, VSS 0.83% | release-4 sign-off |
-| scan | 16 chains, per domain, balanced | cw 10 x 1,701-1,702, st 5 x 1,534-1,535, ts 1 x 341; shift simulation passes | release-4, own check |
-| size | about 130,000 cells | 119,039 cells at synthesis, 138,092 routed | release-4 |
-| hold buffers | none set | 20,910 | release-4, make hold-report |
-| records lost at full line rate | 0 | 0 | release-4 sign-off, workload run |
-| records per st_clk cycle | at least 0.30 | 0.311 | release-4 sign-off, workload run |
-| coverage | 90% of lines and branches | 99.6% / 99.0% | release-4 sign-off |
-| mutants | 85% of all, 70% of control | 28 of 30, control 19 of 20 | release-4 sign-off |
+| target | specification | release 1.1 (release-4) | source | release 1.2 candidate (release-5) |
+|---|---|---|---|---|
+| setup in every mode and corner | slack at least 0 | +31.4 ps (func and capture, SS) | release-4 sign-off | +18.3 ps (func and capture, SS); aim +25 ps missed |
+| hold, 10 ps uncertainty | slack at least 0, SS and FF | +1.2 ps (FF, func and capture); shift +5.6 ps (FF) | release-4 sign-off | +4.0 ps (FF, func and capture); shift +5.3 ps (FF) |
+| slew, capacitance | 0.32 ns, Liberty | met, every port meets a buffer | release-4 sign-off | met |
+| gate-level simulation | every run on both netlists | passes, 24 of 24, random and all-ones starts | release-4 sign-off | passes, 24 of 24 |
+| RTL against final netlist | equal | passes (random comparison and proof) | release-4 sign-off | equal |
+| cw_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode (330 ps aimed) | 50.3 / 297.4 ps func and capture; 50.3 / 319.7 ps in shift | release-4, own check | 51.6 / 298.5 ps func and capture; 51.6 / 320.2 ps in shift |
+| st_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode (330 ps aimed) | 70.5 / 348.6 ps func and capture, over the aim; 70.5 / 304.9 ps in shift | release-4, own check | 71.1 / 335.6 ps func and capture, over the aim; 71.1 / 329.1 ps in shift |
+| clock pin slew at TT | 60 ps | 53.7 ps | release-4 sign-off | 52.5 ps |
+| utilization over the L | the outline was sized at 52% | sized at 52.2% at the floorplan for the frozen RTL (release-2); release 1.1: 50.5% at the floorplan and 53.9% over the L after placement | release-2 and release-4, own check | 50.5% at the floorplan, 52.6% over the L after placement |
+| outline | L, notch 0.45 S, die area at most 78,546 um2 | S = 280.26 um, N = 126.36 um, bounding box 78,546 um2 | release-4 sign-off | unchanged |
+| routing | M1 to M7, no violation | 0 overflow, 0 markers, 0 shorts, 0 opens | release-4 sign-off | 6 of 6 routing items pass |
+| DRC | no class beyond a stock block's | clean | release-4 sign-off | clean |
+| LVS | clean | clean (traced; the kit has no LVS deck) | release-4 sign-off | clean (traced) |
+| power | at most 90 mW at the workload (func, TT) | 87.00 mW (release 1.0.1: 103.7 mW) | release-4 sign-off | 86.80 mW |
+| static IR drop per rail | 3% | VDD 0.83%, VSS 0.83% | release-4 sign-off | VDD 0.84%, VSS 0.82% |
+| scan | 16 chains, per domain, balanced | cw 10 x 1,701-1,702, st 5 x 1,534-1,535, ts 1 x 341; shift simulation passes | release-4, own check | as release-4, ordered against the trees; shift simulation passes |
+| size | about 130,000 cells | 119,039 cells at synthesis, 138,092 routed | release-4 | 119,039 at synthesis, 127,272 routed |
+| hold buffers | none set | 20,910 | release-4, make hold-report | 10,082, 3,558 before scan inputs (aims 12,000 and 3,000) |
+| records lost at full line rate | 0 | 0 | release-4 sign-off, workload run | 0 |
+| records per st_clk cycle | at least 0.30 | 0.311 | release-4 sign-off, workload run | 0.311 |
+| coverage | 90% of lines and branches | 99.6% / 99.0% | release-4 sign-off | 99.6% / 99.0% |
+| mutants | 85% of all, 70% of control | 28 of 30, control 19 of 20 | release-4 sign-off | 28 of 30, control 19 of 20 |
 
 ## What is closed and what is open
 
@@ -105,6 +118,16 @@ Closed:
   lost wire pieces, from the ECO session's extraction) as in 1.0.1.
 
 Open (doc/release.rst lists each with its cause):
+
+- Release 1.2 itself: `runs/signoff.csv` is renewed by a sign-off run of its
+  own with `--record` on release-5's build, and a clean-clone `make signoff`
+  of the commit that holds it, with `--release` on its build, then releases
+  1.2. Release-5's misses against 1.2's aims: setup +18.3 ps at SS (aim
+  +25 ps; a hold buffer that the global routing repair put on `phy1_tid[0]`
+  ahead of its input buffer), 3,558 hold buffers before scan inputs (aim
+  3,000; 1,101 of them from the repairs on global routing parasitics),
+  st_clk 335.6 ps at SS (aim 330 ps, three attempts recorded), cw_clk 1.1 ps
+  later than release-4's, host input hold +20.9 ps at FF (aim +25 ps).
 
 - The 330 ps insertion aim: st_clk reaches 348.6 ps in func and capture at SS
   (release-4), within the 350 ps limit by 1.4 ps; its latest sinks are the
@@ -202,12 +225,15 @@ Other targets:
 | `make synth` | synthesized netlist in `build/flow/results/asap7/anhinga_dsm/base/` |
 | `make floorplan` | L outline, macros, pins, power grid, scan flop swap |
 | `make place` | global placement with scan stitching, repair, detailed placement |
-| `make cts` | clock trees, functional repair, shift and capture repair, then each test mode's repair on global routing parasitics |
+| `make cts` | clock trees with the st_clk root moved toward its port and the scan chains ordered against the trees, functional repair, shift and capture repair, then each test mode's repair on global routing parasitics |
 | `make route` | global routing with the functional repair, detailed routing, then the ECO stage (`make eco`: repair sessions in each mode with the scripted splits, resizes and hold buffers of `flow/config.mk`, then routing of the touched nets with every other wire held, checked after each pass by the router's rule checker around those nets, with the held nets that a marker names routed again in up to `ECO_RECHECK_PASSES` passes, and fill; `ECO_ROUTE` = 0 keeps the routed database and applies only the cell swaps) |
-| `make hold-report` | hold buffers by stage and by the kind of load they reach |
+| `make hold-report` | hold buffers by stage and by the kind of load they reach (`HOLD_LAST` for a tree-stage database) |
+| `make tree-gate` | worst setup and hold of each mode at SS and FF and the host port slacks, on a tree-stage database (`GATE_STAGE`) or with the sign-off parasitics on the final one |
+| `make hold-drift` | each endpoint's hold slack at FF on the tree stage's estimate against the sign-off parasitics, by path class, the basis of `HOLD_SLACK_MARGIN` |
+| `make scan-wire` | the scan wire length of the chain list, QN to SI, on the final or another database (`SCAN_STAGE`) |
 | `make final` | final database, netlist and GDS |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, netlists with and without supplies, one SDC per mode written by the timer, each read back by another tool |
-| `make port-arrival` | clock arrival at the port registers at SS and FF against the SDC's reference register, for the integration notes' clock table |
+| `make port-arrival` | clock arrival at the port registers at SS and FF against the SDC's reference register, for the integration notes' clock table (`ARRIVAL_STAGE` for an earlier database, on estimated wires) |
 | `make sources` | the power feed points of the sign-off configuration |
 | `make power-breakdown` | the sign-off power split by group, unit and register group (runs/power_breakdown.rst) |
 | `make power-estimate` | the workload's power on the clock tree stage's database (`POWER_STAGE`), by group and unit, from a gate-level workload run on placement parasitics (runs/power_estimate.rst) |
