@@ -302,6 +302,16 @@ way, and R19 to R21 are its findings.
        scan shift through all 16 chains and the chain check on the final
        database
 
+On run release-5, the first clean-clone run of release 1.2's flow: make
+hold-report counts 3,558 buffers before scan inputs over all stages against
+release 1.1's 11,929 (2,446 of them at the tree stage), and sign-off passes
+shift hold at FF (+5.3 ps) (R19); st_clk's port registers sit 23.3 ps (mean)
+after the reference at SS against 21.6 ps in release 1.1, and the host ports
+read +38.3 ps input setup at SS and +58.7 ps output hold at FF (R20); the
+scan wire is 1.3% shorter than release 1.1's, and the scan shift through all
+16 chains and the chain check pass on the final database (R21). The
+trials' figures are in the runs' records (tree-13 to tree-17).
+
 Later findings
 --------------
 

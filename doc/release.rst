@@ -109,15 +109,17 @@ measured item passed: slack 63 of 63, clocks, routing, drc, lvs, ir,
 gatesim 24 of 24, equiv, rtl, mutants, coverage and the goals. The record
 failed on ``cell_area_um2: 19655, recorded as 20444 (within 409)``. The
 ``--release`` run was stopped, since it compares with the same record, and
-sign-off refuses ``--release`` and ``--record`` in one run. The own checks that had ended when these notes were written passed: the
-four-state reset simulation, the unit tests, the scan shift cases, the scan
-shift through all 16 chains of the final netlist with the new chain list,
-the constraint check, the floorplan and chain check (50.5% at the
-floorplan, 52.6% over the L after placement; every chain balanced), the
-clock tree check in every mode at SS and FF, the shift exclusion check and
-the clock controller simulation on the RTL (606 checks). The controller
-simulation on the routed netlist, the exceptions tables and ``make views``
-were still running.
+sign-off refuses ``--release`` and ``--record`` in one run. A sign-off run
+of its own with ``--record`` on the same build then ended ``SIGNOFF PASS
+anhinga_dsm: 29 passed`` (record not applicable) and wrote
+``runs/signoff.csv`` with release-5's figures
+(runs/release-5_record_signoff.txt). Every own check passed: the four-state reset simulation, the unit tests,
+the scan shift cases, the scan shift through all 16 chains of the final
+netlist with the new chain list, the constraint check, the floorplan and
+chain check (50.5% at the floorplan, 52.6% over the L after placement; every
+chain balanced), the clock tree check in every mode at SS and FF, the shift
+exclusion check (25,025 D pins), both clock controller simulations and the
+exceptions tables. ``make views`` was still running when this was written.
 
 Figures
 ~~~~~~~
@@ -158,10 +160,9 @@ Open items of 1.2
 
 ``signoff/pending`` has no row. These items are open:
 
-- The release itself. ``runs/signoff.csv`` must hold 1.2's figures before a
-  release run: ``signoff run --record`` on release-5's build renews it, and
-  a clean-clone ``make signoff`` of the commit that holds it, with
-  ``--release`` on its build, then releases 1.2.
+- The release itself. ``runs/signoff.csv`` now holds release-5's figures;
+  a clean-clone ``make signoff`` of a commit that holds it, with
+  ``--release`` on its build, releases 1.2.
 - Setup +18.3 ps at SS against the +25 ps aim (release-4 +31.4 ps). The
   worst path runs from the PHY input ``phy1_tid[0]`` to lane 1's
   ``pointer_left_read[6]``. The func repair on global routing parasitics

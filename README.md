@@ -43,7 +43,9 @@ tree stage's M5 clock wire estimate and moves the st_clk root 0.2 of the way
 toward its port (doc/release.rst, *Release 1.2*). Its first clean-clone run,
 release-5, passed every measured sign-off item but ended `SIGNOFF FAIL` on
 the record alone: `runs/signoff.csv` still held release 1.1's figures, and
-1.2's cell area (19,655 um2) is 3.9% below release 1.1's. Against release-4,
+1.2's cell area (19,655 um2) is 3.9% below release 1.1's. A sign-off run of
+its own with `--record` on the same build then passed (29 passed) and
+renewed the record. Against release-4,
 release-5 has 10,082 hold buffers (20,910), 3,558 of them before scan inputs
 (11,929), 86.80 mW (87.00), hold +4.0 ps at FF (+1.2) and setup +18.3 ps at
 SS (+31.4).
@@ -119,10 +121,10 @@ Closed:
 
 Open (doc/release.rst lists each with its cause):
 
-- Release 1.2 itself: `runs/signoff.csv` is renewed by a sign-off run of its
-  own with `--record` on release-5's build, and a clean-clone `make signoff`
-  of the commit that holds it, with `--release` on its build, then releases
-  1.2. Release-5's misses against 1.2's aims: setup +18.3 ps at SS (aim
+- Release 1.2 itself: `runs/signoff.csv` now holds release-5's figures,
+  written by `signoff run --record` on its build (SIGNOFF PASS, 29 passed,
+  record not applicable); a clean-clone `make signoff` of a commit that
+  holds it, with `--release` on its build, releases 1.2. Release-5's misses against 1.2's aims: setup +18.3 ps at SS (aim
   +25 ps; a hold buffer that the global routing repair put on `phy1_tid[0]`
   ahead of its input buffer), 3,558 hold buffers before scan inputs (aim
   3,000; 1,101 of them from the repairs on global routing parasitics),
