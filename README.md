@@ -14,6 +14,8 @@ ASAP7, with an L-shaped outline around the PHY's decoder output stage.
 
 ![Routed layout of run release-4, release 1.1, with its clock trees](runs/release-4_route.png)
 
+![Routed layout of run release-5, release 1.2's first clean-clone run, with its clock trees and the st mux moved toward the st_clk port](runs/release-5_route.png)
+
 **Release 1.1 (commit 3945ec0, tag v1.1) is signed off: SIGNOFF PASS** for
 `anhinga_dsm` in func, shift and capture at SS, TT and FF (doc/release.rst).
 Run release-4 built it from a clean clone with `make signoff NUM_CORES=8` as
@@ -45,7 +47,7 @@ release-5, passed every measured sign-off item but ended `SIGNOFF FAIL` on
 the record alone: `runs/signoff.csv` still held release 1.1's figures, and
 1.2's cell area (19,655 um2) is 3.9% below release 1.1's. A sign-off run of
 its own with `--record` on the same build then passed (29 passed) and
-renewed the record. Against release-4,
+renewed the record. Every own check passed and every view was read back. Against release-4,
 release-5 has 10,082 hold buffers (20,910), 3,558 of them before scan inputs
 (11,929), 86.80 mW (87.00), hold +4.0 ps at FF (+1.2) and setup +18.3 ps at
 SS (+31.4).
