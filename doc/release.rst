@@ -6,14 +6,15 @@ Release 1.2
 
 Release 1.2 is not released yet. Its flow is commit dcb8f74, which recovers
 most of release 1.1's hold buffers where they arise, at the clock tree
-stage, and moves the st_clk root toward its port. The RTL, the placement, the pins, the outline, the macros,
-the clock gates, the 16 chains with their domains, the constraints and every
-limit are those of 1.1; release-5's placed DEF is byte for byte release-4's.
-Release-5, the first clean-clone run of dcb8f74, passed every measured
-sign-off item but failed the record, because ``runs/signoff.csv`` still held
-release 1.1's figures and 1.2's cell area is 3.9% below them (*The release
-run, release-5*, below). Release 1.1 stays the signed-off release until a
-clean-clone run of a commit with the renewed record passes.
+stage, and moves the st_clk root toward its port. The RTL, the placement,
+the pins, the outline, the macros, the clock gates, the 16 chains with their
+domains, the constraints and every limit are those of 1.1; release-5's
+placed DEF is byte for byte release-4's. Release-5, the first clean-clone
+run of dcb8f74, passed every measured sign-off item but failed the record,
+because ``runs/signoff.csv`` still held release 1.1's figures and 1.2's cell
+area is 3.9% below them (*The release run, release-5*, below). Release 1.1
+stays the signed-off release until a clean-clone run of a commit with the
+renewed record passes.
 
 Why
 ~~~
@@ -101,29 +102,29 @@ The release run, release-5
 From a clean clone of dcb8f74 beside the lock folder, with an empty build
 folder and 8 threads, ``make signoff NUM_CORES=8`` ran as one command:
 synthesis to GDS with the ECO stages in 166.9 minutes (58.8 of them in
-detailed routing, and two passes of ECO routing, whose first left 15
-markers against held nets and whose second left none), then the sign-off
-run, which ended ``SIGNOFF FAIL anhinga_dsm (not signed off): 29 passed;
-failed: record`` in 68.8 minutes (runs/release-5_signoff.txt). Every
-measured item passed: slack 63 of 63, clocks, routing, drc, lvs, ir,
-gatesim 24 of 24, equiv, rtl, mutants, coverage and the goals. The record
-failed on ``cell_area_um2: 19655, recorded as 20444 (within 409)``. The
-``--release`` run was stopped, since it compares with the same record, and
-sign-off refuses ``--release`` and ``--record`` in one run. A sign-off run
-of its own with ``--record`` on the same build then ended ``SIGNOFF PASS
-anhinga_dsm: 29 passed`` (record not applicable) and wrote
-``runs/signoff.csv`` with release-5's figures
-(runs/release-5_record_signoff.txt). Every own check passed: the four-state reset simulation, the unit tests,
-the scan shift cases, the scan shift through all 16 chains of the final
-netlist with the new chain list, the constraint check, the floorplan and
-chain check (50.5% at the floorplan, 52.6% over the L after placement; every
-chain balanced), the clock tree check in every mode at SS and FF, the shift
-exclusion check (25,025 D pins), both clock controller simulations and the
-exceptions tables. ``make views`` wrote every view and read each back, with
-the SDC check of each mode and the port comparison of the timing models
-passing (runs/release-5_views.txt, runs/release-5_view_ports.md). The
-command ended with status 2, from the sign-off run's FAIL alone, after
-311.9 minutes (runs/release-5_stage_times.txt).
+detailed routing, and two passes of ECO routing, whose first left 15 markers
+against held nets and whose second left none), then the sign-off run, which
+ended ``SIGNOFF FAIL anhinga_dsm (not signed off): 29 passed; failed:
+record`` in 68.8 minutes (runs/release-5_signoff.txt). Every measured item
+passed: slack 63 of 63, clocks, routing, drc, lvs, ir, gatesim 24 of 24,
+equiv, rtl, mutants, coverage and the goals. The record failed on
+``cell_area_um2: 19655, recorded as 20444 (within 409)``. The ``--release``
+run was stopped, since it compares with the same record, and sign-off
+refuses ``--release`` and ``--record`` in one run. A sign-off run of its own
+with ``--record`` on the same build then ended ``SIGNOFF PASS anhinga_dsm:
+29 passed`` (record not applicable) and wrote ``runs/signoff.csv`` with
+release-5's figures (runs/release-5_record_signoff.txt). Every own check
+passed: the four-state reset simulation, the unit tests, the scan shift
+cases, the scan shift through all 16 chains of the final netlist with the
+new chain list, the constraint check, the floorplan and chain check (50.5%
+at the floorplan, 52.6% over the L after placement; every chain balanced),
+the clock tree check in every mode at SS and FF, the shift exclusion check
+(25,025 D pins), both clock controller simulations and the exceptions
+tables. ``make views`` wrote every view and read each back, with the SDC
+check of each mode and the port comparison of the timing models passing
+(runs/release-5_views.txt, runs/release-5_view_ports.md). The command ended
+with status 2, from the sign-off run's FAIL alone, after 311.9 minutes
+(runs/release-5_stage_times.txt).
 
 Figures
 ~~~~~~~
