@@ -47,10 +47,11 @@ release-5, passed every measured sign-off item but ended `SIGNOFF FAIL` on
 the record alone: `runs/signoff.csv` still held release 1.1's figures, and
 1.2's cell area (19,655 um2) is 3.9% below release 1.1's. A sign-off run of
 its own with `--record` on the same build then passed (29 passed) and
-renewed the record. Every own check passed and every view was read back. Against release-4,
-release-5 has 10,082 hold buffers (20,910), 3,558 of them before scan inputs
-(11,929), 86.80 mW (87.00), hold +4.0 ps at FF (+1.2) and setup +18.3 ps at
-SS (+31.4).
+renewed the record. Every own check passed and every view was read back.
+Against release-4, release-5 has 10,082 hold buffers (20,910), 3,558 of them
+before scan inputs (11,929), 86.80 mW (87.00), hold +4.0 ps at FF (+1.2) and
+setup +18.3 ps at SS (+31.4).
+
 **RTL freeze** is at commit 539c6b8; the clock gating of 1.1 came under it
 with the power breakdown as its reason, and a later RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
