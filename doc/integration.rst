@@ -119,16 +119,19 @@ domain, so a gate needs nothing from the chip. The mean arrivals above count
 gated and ungated registers alike.
 
 ``cw_rst_n``, ``st_rst_n`` and ``ts_rst_n`` are active low, assert
-asynchronously and are released through a ``reset_sync`` in their own
-domain. You can assert and release them in any order, alone or together, and
-at any time. Hold each one low for at least 50 ns, and keep all three clocks
-running while any reset is low, because every register except the reset
-synchronizers takes its reset value on a clock edge and the crossings reset
-by a handshake. After a reset port rises, the ts_clk domain runs two cycles
-of its clock later and the cw_clk and st_clk domains three. While a domain is
-in reset, none of its ports accepts a transfer. ``host_rx_tready`` and
-``host_tx_tvalid`` stay low until st_rst_n has ended and the lanes have taken
-the configuration. The PHY ports have no ``tready``, so beats that arrive
+asynchronously and are released through a ``reset_sync`` in their own domain.
+You can assert and release them in any order, alone or together, and at any
+time. Hold each one low for at least 50 ns, and keep all three clocks running
+while any reset is low, because every register except the reset synchronizers
+takes its reset value on a clock edge and the crossings reset by a handshake.
+After a reset port rises, the ts_clk domain takes its first transfer at the
+third rising edge of ts_clk, and the cw_clk and st_clk domains at the fourth
+rising edge of their clocks, so the lanes take PHY beats from the fourth rising
+edge of cw_clk. While a domain is in reset, none of its ports accepts a
+transfer. ``host_rx_tready`` and ``host_tx_tvalid`` stay low until st_rst_n has
+ended and the lanes have taken the configuration, and ``host_rx_tready`` is
+also low from cw_rst_n until the lanes have acknowledged the configuration
+after its release. The PHY ports have no ``tready``, so beats that arrive
 during cw_rst_n are lost. The specification states what each reset does alone
 and derives the 50 ns.
 
@@ -140,25 +143,26 @@ from the mean clock arrival above. The minimum delay of every input and
 output is 0 ps, every input is driven by a BUFx4_ASAP7_75t_R cell and every
 output drives 5 fF.
 
-============================================  =========  ===========  ============  ====================
-Ports                                         Clock      Input delay  Output delay  Modes
-============================================  =========  ===========  ============  ====================
-``phyN_*``                                    cw_clk     400 ps                     func, shift, capture
-``host_rx_tvalid``, ``host_rx_tdata``,        st_clk     680 ps                     func, shift, capture
+============================================  ===========  ============  ========  ========  ========
+Ports                                         Input delay  Output delay  func      shift     capture
+============================================  ===========  ============  ========  ========  ========
+``phyN_*``                                    400 ps                     cw_clk    scan_clk  cw_clk
+``host_rx_tvalid``, ``host_rx_tdata``,        680 ps                     st_clk    scan_clk  st_clk
 ``host_rx_tlast``, ``host_tx_tready``
-``host_rx_tready``, ``host_tx_tvalid``,       st_clk                  680 ps        func, shift, capture
+``host_rx_tready``, ``host_tx_tvalid``,                    680 ps        st_clk    scan_clk  st_clk
 ``host_tx_tdata``, ``host_tx_tlast``
-``scan_in``, ``scan_en``, ``scan_pulse_cw``,  scan_clk   5 ns                       shift, capture
-``scan_pulse_st``
-``scan_out``                                  scan_clk                5 ns          shift, capture
-============================================  =========  ===========  ============  ====================
+``scan_in``                                   5 ns                       tied 0    scan_clk  tied 0
+``scan_out``                                               5 ns                    scan_clk  static
+``scan_en``                                                              held 0    held 1    held 0
+``scan_pulse_cw``, ``scan_pulse_st``                                               static    static
+============================================  ===========  ============  ========  ========  ========
 
-The 400 ps of the PHY ports assume that its output stage sits in the notch
-next to the pins. ``scan_mode`` is static, the pulse selects are held through
-a pattern, and the resets are asynchronous. In shift and capture the PHY and host ports are
-timed on scan_clk with the same budgets. On release-4, setup is met in every
-mode at every corner (+31.4 ps at SS), and hold in every mode (+1.2 ps at
-FF).
+The 400 ps of the PHY ports assume that its output stage sits in the notch next
+to the pins. The mode columns give the clock of each port as the interface
+description defines them. ``scan_mode`` is static, the pulse selects are held
+through a pattern, and the resets are asynchronous. On release-4, setup is met
+in every mode at every corner (+31.4 ps at SS), and hold in every mode (+1.2 ps
+at FF).
 
 Power
 -----

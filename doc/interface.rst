@@ -47,24 +47,28 @@ count from the mean arrival of the clock at the block's registers, so the
 block's own clock insertion delay is not in them. The minimum delay of every
 input and output is 0 ps.
 
-============================================  =========  ===========  ============  ====================
-Ports                                         Clock      Input delay  Output delay  Modes
-============================================  =========  ===========  ============  ====================
-``phyN_*``                                    cw_clk     400 ps                     func, shift, capture
-``host_rx_tvalid``, ``host_rx_tdata``,        st_clk     680 ps                     func, shift, capture
+============================================  ===========  ============  ========  ========  ========
+Ports                                         Input delay  Output delay  func      shift     capture
+============================================  ===========  ============  ========  ========  ========
+``phyN_*``                                    400 ps                     cw_clk    scan_clk  cw_clk
+``host_rx_tvalid``, ``host_rx_tdata``,        680 ps                     st_clk    scan_clk  st_clk
 ``host_rx_tlast``, ``host_tx_tready``
-``host_rx_tready``, ``host_tx_tvalid``,       st_clk                  680 ps        func, shift, capture
+``host_rx_tready``, ``host_tx_tvalid``,                    680 ps        st_clk    scan_clk  st_clk
 ``host_tx_tdata``, ``host_tx_tlast``
-``scan_in``, ``scan_en``, ``scan_pulse_cw``,  scan_clk   5 ns                       shift, capture
-``scan_pulse_st``
-``scan_out``                                  scan_clk                5 ns          shift, capture
-============================================  =========  ===========  ============  ====================
+``scan_in``                                   5 ns                       tied 0    scan_clk  tied 0
+``scan_out``                                               5 ns                    scan_clk  static
+``scan_en``                                                              held 0    held 1    held 0
+``scan_pulse_cw``, ``scan_pulse_st``                                               static    static
+============================================  ===========  ============  ========  ========  ========
 
-Every input is driven by a BUFx4_ASAP7_75t_R cell, and every output drives
-5 fF. ``scan_pulse_cw`` and ``scan_pulse_st`` are held steady through a
-pattern but are timed like the other scan inputs. ``scan_mode`` is static.
-The resets are asynchronous, and each is released through its own
-``reset_sync``.
+The last three columns give the clock on which each mode times the port. A
+tied or held port is set by case analysis in that mode and is not timed, and
+a blank means that the mode does not time the port. A static port is steady
+through a pattern, so its path is bounded from or to the pin instead:
+``scan_out`` to 5 ns, ``scan_pulse_cw`` to 1 ns and ``scan_pulse_st`` to
+1.25 ns. Every input is driven by a BUFx4_ASAP7_75t_R cell, and every output
+drives 5 fF. ``scan_mode`` is static. The resets are asynchronous, and each is
+released through its own ``reset_sync``.
 
 Commands
 --------
@@ -78,7 +82,8 @@ Bits          Field      Meaning
                          0x04 READOUT_CLEAR, 0x05 CLEAR_ALL
 [119:112]     tag        returned in the answer
 [79:64]       address    register address (WRITE, READ), or stream ID in
-                         [72:64] (READOUT, READOUT_CLEAR)
+                         [72:64] (READOUT, READOUT_CLEAR, which ignore
+                         [79:73])
 [31:0]        data       write data (WRITE)
 other                    zero, ignored
 ============  =========  ==================================================
@@ -94,9 +99,11 @@ Bits          Field      Meaning
 [127:120]     opcode     the command's opcode
 [119:112]     tag        the command's tag
 [111:104]     status     0 done, 1 unknown opcode, 2 unknown or read-only
-                         address, 3 command beat without ``tlast``
-[79:64]       address    the command's address or stream ID
+                         address, 3 command beat without ``tlast``, which
+                         takes precedence over 1 and 2
+[79:64]       address    the command's [79:64], also for a readout
 [31:0]        data       read data (READ), else 0
+other                    0
 ============  =========  ==================================================
 
 A READOUT or READOUT_CLEAR answer with status 0 has five more beats. Beats 1
@@ -108,7 +115,8 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Bits not listed read as 0 and
-are ignored when written.
+are ignored when written. A READ of a write-only register (``COUNTER_CLEAR``,
+``TIME_SNAP``) answers status 0 with data 0.
 
 =======  =================  ====  ============  =====================================
 Address  Name               Kind  Reset         Content
@@ -118,11 +126,13 @@ Address  Name               Kind  Reset         Content
                                                 [5:3] TIME_CHANNEL, [11:8] BIN_SHIFT
 0x0002   SIGNATURE          RW    0x414E4847    probe signature
 0x0003   ETHERTYPE          RW    0x000088B5    [15:0] probe EtherType
-0x0004   STATUS             RO    0             [0] TIME_VALID, [1] CFG_ACKED
+0x0004   STATUS             RO    0             [0] TIME_VALID, 0 while the time
+                                                guard is high, [1] CFG_ACKED
 0x0005   COUNTER_CLEAR      WO    0             writing 1 to bit 0 clears every counter
 0x0008   TIME_SNAP          WO    0             any write requests a time snapshot
 0x0009   TIME_SNAP_HI       RO    0             T[63:32] of the last snapshot
-0x000A   TIME_SNAP_LO       RO    0             T[31:0] of the last snapshot
+0x000A   TIME_SNAP_LO       RO    0             T[31:0] of the last snapshot,
+                                                T[3:0] reading 0
 0x000B   TIME_STATUS        RO    0             [0] SNAP_DONE, cleared by TIME_SNAP
 0x0010+  LANE_COUNTERS      RO    0             address 0x0010 + 4p + k for lane p:
                                                 k = 0 beats_dropped,
@@ -178,8 +188,9 @@ must accept either outcome.
      - Records stamped while the guard is high are untimed. They change no
        stream and count in ``RECORDS_UNTIMED``. Records stamped before the
        guard rises carry the old time, and records stamped after it falls
-       carry the new time. A message within 64 ticks of the running count
-       changes nothing and does not count in ``TIME_LOADS``.
+       carry the new time. A message whose tick value plus the 7-tick
+       transfer delay is within 64 ticks of the running count changes
+       nothing and does not count in ``TIME_LOADS``.
    * - WRITE then READ of the same register
      - The read returns the value written.
    * - Two commands back to back

@@ -106,8 +106,12 @@ of a block. ``tid`` is the channel tag.
 ==============  ======================================================
 [1:0]           block type: 0 payload, 1 NCP, 2 PLC, 3 reserved
 [2]             codeword errored (LDPC failure), the same on every beat
-                of a payload block
+                of a payload block, ignored on NCP and PLC blocks
 ==============  ======================================================
+
+The PHY must not deliver an NCP or PLC block whose decoding failed, because
+the lane takes every such block as good and a failed timestamp message would
+load the time.
 
 A beat whose ``tid`` is ``CONTEXTS`` or more, or whose block type is reserved,
 is dropped and counted in the lane's ``beats_dropped`` counter.
@@ -115,8 +119,8 @@ is dropped and counted in the lane's ``beats_dropped`` counter.
 NCP block
 ~~~~~~~~~
 
-An NCP block is one beat. It announces the next payload codeword of its
-channel.
+An NCP block is one beat, which holds at least its first two bytes. It
+announces the next payload codeword of its channel.
 
 ==============  =========================================================
 Bits            Field
@@ -144,10 +148,10 @@ PLC timestamp message
 ~~~~~~~~~~~~~~~~~~~~~
 
 A PLC block of two beats whose byte 0 of the first beat is 0x01 is a timestamp
-message. Its second beat holds the 64-bit DOCSIS extended time T, most
-significant byte in byte 0. Other PLC blocks are ignored. Only the PLC blocks
-of the port and channel that ``CONFIG.TIME_PORT`` and ``CONFIG.TIME_CHANNEL``
-select load the time.
+message. Its second beat holds eight valid bytes, the 64-bit DOCSIS extended
+time T, most significant byte in byte 0. Other PLC blocks are ignored. Only the
+PLC blocks of the port and channel that ``CONFIG.TIME_PORT`` and
+``CONFIG.TIME_CHANNEL`` select load the time.
 
 MAC frames
 ~~~~~~~~~~
@@ -202,7 +206,7 @@ Bits        Field       Meaning
 [8:0]       stream      stream ID
 [45:9]      transmit    T[40:9] and T[8:4] of the transmit time
 [77:46]     arrival     arrival time in ticks, modulo 2^32
-[93:78]     length      frame length in bytes, 6 + LEN, at most 65535
+[93:78]     length      frame length in bytes, 6 + LEN, clamped to 65535
 [94]        untimed     time not valid when the frame arrived
 ==========  ==========  =================================================
 
@@ -287,24 +291,34 @@ byte offset at which a plain header checks, or the frame start given by the
 next valid pointer, whichever comes first, and is locked again. A frame that
 is in progress when lock is lost yields no record.
 
+The lane takes at most one frame start in each aligned beat. When that start
+is refused, because its HCS fails or its LEN is below 2, the channel hunts
+from the next aligned beat. A refusal met while hunting does not count in
+``sync_losses``.
+
 The walk follows these rules where errors meet frames:
 
 - A length error marks the bytes bad from the beat where it shows, the beat
-  with an early ``tlast`` or the beat that reaches the announced length without
-  ``tlast``. Bytes already passed on stay good. A beat other than the last one
+  with an early ``tlast``, the beat that reaches the announced length without
+  ``tlast``, or a last beat whose byte count differs from the announced
+  length. Bytes already passed on stay good. A beat other than the last one
   of a codeword with fewer than eight valid bytes makes the codeword errored.
-- An NCP that announces fewer than 3 bytes announces nothing. An NCP that
-  arrives inside a codeword of its channel applies to the next codeword.
+- An NCP that announces fewer than 3 bytes announces nothing and cancels an
+  earlier announcement, so the next codeword is unannounced. An NCP that
+  arrives inside a codeword of its channel applies to the next codeword. A PLC
+  block may come between two beats of a codeword of its channel, and it
+  leaves the codeword intact.
 - Any bad byte in an aligned beat makes a locked channel lose lock. A frame
   that ended before the bad bytes of that beat still gives its record.
 - A hunt candidate must have no bad byte from its offset to the end of its
   beat, and a plain-header candidate needs its six header bytes good. A frame
   start that a pointer marks is taken without an HCS check when the header is
-  extended.
+  extended, and when it is plain only if its HCS checks.
 - A locked channel ignores the pointer field. Extended headers are walked
   without an HCS check.
 - A probe needs 6 + LEN of at least its header length plus 28 bytes.
-  ``PROBE_EN`` and the configuration are sampled at the frame's last byte.
+  The lane compares ``ETHERTYPE`` and ``SIGNATURE`` with PDU bytes 12 to 19
+  as they pass, and samples ``PROBE_EN`` at the frame's last byte.
 
 L1 passes a channel's aligned beat down only when the channel's next aligned
 beat is complete, so the record of a probe appears once its channel sends more
@@ -330,23 +344,23 @@ Time
 10.24 MHz ticks and a phase of 0 to 19, and next to it a 32-bit binary count of
 204.8 MHz ticks. A timestamp message T from the selected channel is passed from
 cw_clk by a request and acknowledge handshake. The first message after reset,
-and any later one whose tick value differs from the running count by more than
-the tolerance of 64 ticks, loads the time. A message within the tolerance
-changes nothing, so periodic messages of a steady source never disturb the
-stamps. Each load counts in ``time_loads``. A load adds the fixed transfer
-delay of the handshake, 7 ticks from the time link's request register, so that the
-count equals the message's time within 0 to +1 tick. A message whose T[8:4] is
-20 or more is ignored, and so is a message that arrives while the previous one
-is still being transferred.
+and any later one whose tick value, plus the transfer delay that a load adds,
+differs from the running count by more than the tolerance of 64 ticks, loads
+the time. A message within the tolerance changes nothing, so periodic messages
+of a steady source never disturb the stamps. Each load counts in
+``time_loads``. A load adds the fixed transfer delay of the handshake, 7 ticks
+from the time link's request register, so that the count equals the message's
+time within 0 to +1 tick. A message whose T[8:4] is 20 or more is ignored, and
+so is a message that arrives while the previous one is still being transferred.
 
 A load changes many bits at once, so it is guarded. The guard rises, the count
 and the exported Gray register take the new value two ts_clk cycles later, and
-the guard falls two cycles after the Gray register is steady. The guard is also
-high from reset until the first load. The low 32 bits of the tick count leave
-the unit in Gray code from a register without reset, next to the guard. Both
-are synchronized once into cw_clk near the lanes and converted to binary there.
-A lane stamps a beat with that time and marks the stamp untimed while the
-synchronized guard is high.
+the guard falls two cycles after the Gray register is steady, so it is high for
+about 20 ns at every load. It is also high from reset until the first load. The
+low 32 bits of the tick count leave the unit in Gray code from a register
+without reset, next to the guard. Both are synchronized once into cw_clk near
+the lanes and converted to binary there. A lane stamps a beat with that time
+and marks the stamp untimed while the synchronized guard is high.
 
 The host reads the extended time by a snapshot: a write to ``TIME_SNAP`` asks
 the time unit for its time, which comes back by handshake into
@@ -457,9 +471,10 @@ Packet engine
 Each command is one beat on ``host_rx``. The engine answers each command on
 ``host_tx``, in command order, with ``tlast`` on the last beat. A readout
 answer is six beats, every other answer one. ``host_rx_tready`` is low while
-the answer buffer cannot take a full answer, while ``st_rst_n`` is asserted,
-and until the lanes have acknowledged the configuration that ``cfg_sync`` sends
-after a reset or a configuration write.
+the answer buffer cannot take a full answer, while ``st_rst_n`` or
+``cw_rst_n`` is asserted, and until the lanes have acknowledged the
+configuration that ``cfg_sync`` sends after either reset or a configuration
+write.
 
 Configuration transfer
 ----------------------
@@ -489,10 +504,13 @@ Reset         Effect
 ============  ==========================================================
 cw_rst_n      Lanes drop all channel state and hunt on every channel. The
               record FIFOs are emptied by their handshake, so records not
-              yet popped are lost. The lanes ask ``cfg_sync`` for the
+              yet popped are lost, and they are not counted in
+              ``RECORDS_DROPPED``. The lanes ask ``cfg_sync`` for the
               configuration again and extract no probe until it arrives. A
-              PLC transfer in progress is abandoned. Statistics, registers
-              and counters are kept.
+              PLC transfer in progress is abandoned. ``host_rx_tready`` is
+              low from the reset until the lanes have acknowledged the
+              configuration after its release. Statistics, registers and
+              counters are kept.
 st_rst_n      Registers return to their reset values, every row of the
               statistics becomes invalid (all streams read as zero), st_clk
               counters and counter baselines are cleared, the FIFOs are
@@ -521,8 +539,10 @@ while its domain is in reset. The reset must then stay low until every
 crossing that it resets has returned to idle, so that the first transfer
 after the release is served normally. The release passes the two
 ``reset_sync`` stages, and in cw_clk and st_clk the distribution register as
-well. The ts_clk domain therefore runs two cycles of its clock after the reset
-port has risen, and the cw_clk and st_clk domains run three cycles after it.
+well. After the reset port rises, the ts_clk domain therefore takes its first
+transfer at the third rising edge of ts_clk, and the cw_clk and st_clk domains
+at the fourth rising edge of their clocks. The lanes take PHY beats from the
+fourth rising edge of cw_clk.
 
 A crossing resets as a unit by a four-phase exchange. The side in reset raises
 a request, the other side stops its pushes, pops or transfer and acknowledges,
