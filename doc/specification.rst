@@ -225,8 +225,8 @@ L1     alignment       NCP length, codeword byte count, pointer, byte
                        previous aligned beat; in a second cycle, eight HCS
                        checks over the registered window
 L2     walk            frame walk: bytes left in the frame, locked or
-                       hunting, candidate select among the eight checks
-                       and the walk position, write-back
+                       hunting, candidate select among the pointer start,
+                       the eight checks and the walk position, write-back
 L3     probe           PDU byte position, field capture and compare,
                        stream ID and transmit time
 L4     none            record build
@@ -301,8 +301,16 @@ The walk follows these rules where errors meet frames:
   beat, and a plain-header candidate needs its six header bytes good. A frame
   start that a pointer marks is taken without an HCS check when the header is
   extended.
-- A locked channel ignores the pointer field. Extended headers are walked
-  without an HCS check.
+- A locked channel follows the pointer of every codeword. When a valid
+  pointer marks a frame start that the walk does not reach as its next frame
+  start, for example one inside the frame being walked, the channel takes the
+  pointer's frame start under the hunt's rules, so it loses lock if a plain
+  header there fails its HCS. A frame that has not ended before the aligned
+  beat of that start gives no record, and the event counts once in
+  ``sync_losses``. In an aligned beat that holds a pointer's frame start, no
+  other byte starts a frame, whether the channel is locked or hunting.
+  Extended headers are walked without an HCS check, so a walk out of step runs
+  on until the next valid pointer at the latest.
 - A probe needs 6 + LEN of at least its header length plus 28 bytes.
   ``PROBE_EN`` and the configuration are sampled at the frame's last byte.
 

@@ -722,23 +722,47 @@ module port_lane #(
 
   logic [7:0][1:0] crc_match;
   logic [7:0] high_ok;
+  logic [7:0] header_clear;
   logic [7:0] header_good;
   logic [7:0] stuff_byte;
+  logic [7:0] pointer_start;
+  logic [7:0] pointer_first;
+  logic [7:0] pointer_before;
+  logic       pointer_found;
   logic [7:0] hunt_start;
 
   for (genvar o = 0; o < 8; o++) begin : g_check
+    localparam int CLEAR_END = o + 5 > 7 ? o + 5 : 7;
+
     hcs_check u_hcs_check (
       .header(check_window[o+5:o]),
       .match (crc_match[o])
     );
 
+    assign header_clear[o] = !(|check_window_bad[CLEAR_END:o]);
+
     // Register the high byte compare apart, ANDed in L2, to split the
     // XOR trees from their zero detect
-    assign header_good[o] = crc_match[o][0] && !check_window[o][0] && !(|check_window_bad[o+5:o]);
+    assign header_good[o] = crc_match[o][0] && !check_window[o][0] && header_clear[o];
     assign high_ok[o] = crc_match[o][1] || check_window[o][0];
     assign stuff_byte[o] = check_window[o] == 8'hFF;
-    assign hunt_start[o] = (header_good[o] || (check_mark[o] && check_window[o][0])) && !(|check_window_bad[7:o]);
+    assign pointer_start[o] = check_mark[o] && !stuff_byte[o] && !(|check_window_bad[7:o]);
   end
+
+  // Take the first pointer start ahead of every header candidate
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      pointer_first[o] = pointer_start[o];
+      pointer_before[o] = !pointer_start[o];
+      for (int p = 0; p < o; p++) begin
+        pointer_first[o] &= !pointer_start[p];
+        pointer_before[o] &= !pointer_start[p];
+      end
+    end
+  end
+
+  assign pointer_found = |pointer_start;
+  assign hunt_start = (header_good & ~{8{pointer_found}}) | pointer_first;
 
   // Precompute the walk step of a start at each offset
   logic [7:0][15:0] length_field;
@@ -758,11 +782,13 @@ module port_lane #(
   logic [10:0][7:0]    walk_window;
   logic [7:0][7:0]     walk_data;
   logic [7:0]          walk_stuff;
+  logic [7:0]          walk_pointer;
+  logic [7:0]          walk_before;
   logic [7:0]          walk_hunt;
+  logic [7:0]          walk_hunt_ok;
   logic [7:0]          walk_start_ok;
   logic [7:0]          walk_high_ok;
   logic [7:0]          walk_bad;
-  logic                walk_any_bad;
   logic [7:0][13:0]    walk_step_high;
   logic [7:0][13:0]    walk_next_high;
   logic [7:0]          walk_next_near;
@@ -785,11 +811,13 @@ module port_lane #(
     walk_channel <= check_channel;
     walk_window <= check_window[10:0];
     walk_stuff <= stuff_byte;
+    walk_pointer <= pointer_first;
+    walk_before <= pointer_before & ~stuff_byte;
     walk_hunt <= hunt_start;
+    walk_hunt_ok <= high_ok | pointer_first;
     walk_start_ok <= start_ok;
     walk_high_ok <= high_ok;
     walk_bad <= check_window_bad[7:0];
-    walk_any_bad <= |check_window_bad[7:0];
     walk_segment <= check_segment;
     for (int o = 0; o < 8; o++) begin
       walk_first_mask[o] <= 3'(o) < check_split[0];
@@ -832,6 +860,8 @@ module port_lane #(
   logic                near_read;
   logic [13:0]         high_read;
   logic [7:0]          after_read;
+  logic                walk_blocked;
+  logic                walk_held;
 
   logic        walking;
   logic [7:0]  walk_mask;
@@ -846,15 +876,19 @@ module port_lane #(
   logic        near_next;
   logic [7:0]  after_next;
   logic        locked_next;
+  logic        pointer_reached;
+  logic        out_of_step;
   logic        lock_lost;
   logic        frame_ends;
   logic [7:0]  head_mask;
   logic        end_ok;
 
-  // Walk by length while locked, else hunt
-  assign walking = locked_read && !walk_any_bad;
+  // Walk by length while locked, else hunt. A pointer start stands alone
+  // among the hunt candidates, so a beat that holds one takes the hunt's
+  // mask, locked or not.
+  assign walking = locked_read && !walk_held;
   assign walk_mask = {8{near_read}} & after_read & ~walk_stuff;
-  assign start_mask = walking ? walk_mask : walk_hunt & walk_high_ok;
+  assign start_mask = walking ? walk_mask : walk_hunt & walk_hunt_ok;
 
   // Take the first start
   always_comb begin
@@ -898,12 +932,16 @@ module port_lane #(
   end
 
   assign locked_next = found ? start_valid : walking;
-  assign lock_lost = locked_read && (!walking || (found && !start_valid));
 
-  // Frame end, valid when no errored byte precedes it
+  // Find a walk out of step, whose next frame start is not the pointer start
+  assign pointer_reached = near_read && |(after_read & walk_pointer) && !(|(after_read & walk_before));
+  assign out_of_step = locked_read && !walk_blocked && |walk_pointer && !pointer_reached;
+  assign lock_lost = locked_read && (walk_blocked || (found && !start_valid) || out_of_step);
+
+  // Frame end, valid when no errored byte precedes it and the walk is in step
   assign frame_ends = locked_read && ((near_read && after_read != 8'hFF) || (high_read == 14'd1 && after_read == 8'hFF));
   assign head_mask = near_read ? ~after_read : 8'hFF;
-  assign end_ok = frame_ends && !(|(walk_bad & head_mask));
+  assign end_ok = frame_ends && !(|(walk_bad & head_mask)) && !out_of_step;
 
   // Keep the lock bit on the free clock with its reset, so that the walk
   // gate needs no reset term and its bank no hold muxes
@@ -971,6 +1009,8 @@ module port_lane #(
     near_read <= walk_bypass ? near_next : near_ahead;
     high_read <= walk_bypass ? high_next : high_ahead;
     after_read <= walk_bypass ? after_next : after_ahead;
+    walk_blocked <= |check_window_bad[7:0];
+    walk_held <= |check_window_bad[7:0] || pointer_found;
   end
 
   // Select the header fields of the start
