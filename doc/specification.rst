@@ -298,9 +298,12 @@ The walk follows these rules where errors meet frames:
 - Any bad byte in an aligned beat makes a locked channel lose lock. A frame
   that ended before the bad bytes of that beat still gives its record.
 - A hunt candidate must have no bad byte from its offset to the end of its
-  beat, and a plain-header candidate needs its six header bytes good. A frame
-  start that a pointer marks is taken without an HCS check when the header is
-  extended.
+  beat, and a plain-header candidate needs its six header bytes good, except
+  that a plain header whose HCS checks may begin in the last bytes of an
+  errored codeword. Its bytes from that codeword's end to the end of the
+  header, and to the end of the beat, must then be good, and its bad bytes do
+  not make the channel lose lock. A frame start that a pointer marks is taken
+  without an HCS check when the header is extended.
 - A locked channel follows the pointer of every codeword. When a valid
   pointer marks a frame start that the walk does not reach as its next frame
   start, for example one inside the frame being walked, the channel takes the

@@ -721,6 +721,7 @@ module port_lane #(
   // ===================================================================
 
   logic [7:0][1:0] crc_match;
+  logic [11:0] bad_rise;
   logic [7:0] high_ok;
   logic [7:0] header_clear;
   logic [7:0] header_good;
@@ -730,6 +731,14 @@ module port_lane #(
   logic [7:0] pointer_before;
   logic       pointer_found;
   logic [7:0] hunt_start;
+  logic [7:3] tail_clear;
+
+  // Mark each good byte that a bad one follows
+  always_comb begin
+    for (int p = 0; p < 12; p++) begin
+      bad_rise[p] = !check_window_bad[p] && check_window_bad[p+1];
+    end
+  end
 
   for (genvar o = 0; o < 8; o++) begin : g_check
     localparam int CLEAR_END = o + 5 > 7 ? o + 5 : 7;
@@ -739,7 +748,10 @@ module port_lane #(
       .match (crc_match[o])
     );
 
-    assign header_clear[o] = !(|check_window_bad[CLEAR_END:o]);
+    // A header whose HCS checks can begin in the last bytes of an errored
+    // codeword, so bad bytes may lead it. From the first good byte to the
+    // end of the header and of the beat, every byte must be good.
+    assign header_clear[o] = !check_window_bad[o+5] && !(|bad_rise[CLEAR_END-1:o]);
 
     // Register the high byte compare apart, ANDed in L2, to split the
     // XOR trees from their zero detect
@@ -764,6 +776,14 @@ module port_lane #(
   assign pointer_found = |pointer_start;
   assign hunt_start = (header_good & ~{8{pointer_found}}) | pointer_first;
 
+  // Check the bytes after a header tail, for a header at offset o that
+  // leaves its last o - 2 bytes to this beat
+  always_comb begin
+    for (int o = 3; o < 8; o++) begin
+      tail_clear[o] = !(|(check_window_bad[7:0] >> (o - 2)));
+    end
+  end
+
   // Precompute the walk step of a start at each offset
   logic [7:0][15:0] length_field;
   logic [7:0][16:0] next_gap;
@@ -784,6 +804,7 @@ module port_lane #(
   logic [7:0]          walk_stuff;
   logic [7:0]          walk_pointer;
   logic [7:0]          walk_before;
+  logic [7:3]          walk_tail;
   logic [7:0]          walk_hunt;
   logic [7:0]          walk_hunt_ok;
   logic [7:0]          walk_start_ok;
@@ -813,6 +834,7 @@ module port_lane #(
     walk_stuff <= stuff_byte;
     walk_pointer <= pointer_first;
     walk_before <= pointer_before & ~stuff_byte;
+    walk_tail <= {5{check_window_bad[7]}};
     walk_hunt <= hunt_start;
     walk_hunt_ok <= high_ok | pointer_first;
     walk_start_ok <= start_ok;
@@ -856,6 +878,7 @@ module port_lane #(
   logic                near_bank [CONTEXTS];
   logic [13:0]         high_bank [CONTEXTS];
   logic [7:0]          after_bank [CONTEXTS];
+  logic [7:3]          tail_bank [CONTEXTS];
   logic                locked_read;
   logic                near_read;
   logic [13:0]         high_read;
@@ -875,6 +898,7 @@ module port_lane #(
   logic [13:0] high_next;
   logic        near_next;
   logic [7:0]  after_next;
+  logic [7:3]  tail_next;
   logic        locked_next;
   logic        pointer_reached;
   logic        out_of_step;
@@ -931,6 +955,9 @@ module port_lane #(
     end
   end
 
+  // Note the tail of a hunted header whose bad bytes run into the next beat
+  assign tail_next = first_start[7:3] & walk_tail;
+
   assign locked_next = found ? start_valid : walking;
 
   // Find a walk out of step, whose next frame start is not the pointer start
@@ -961,6 +988,7 @@ module port_lane #(
     logic        near_stored;
     logic [13:0] high_stored;
     logic [7:0]  after_stored;
+    logic [7:3]  tail_stored;
 
     clock_gate u_walk_gate (
       .clk        (clk),
@@ -973,12 +1001,14 @@ module port_lane #(
       near_stored <= near_next;
       high_stored <= high_next;
       after_stored <= after_next;
+      tail_stored <= tail_next;
     end
 
     // Drive the bank arrays
     assign near_bank[c] = near_stored;
     assign high_bank[c] = high_stored;
     assign after_bank[c] = after_stored;
+    assign tail_bank[c] = tail_stored;
   end
 
   // Read the walk bank one cycle ahead, bypassing the write of a beat of the
@@ -987,30 +1017,38 @@ module port_lane #(
   logic                near_ahead;
   logic [13:0]         high_ahead;
   logic [7:0]          after_ahead;
+  logic [7:3]          tail_ahead;
   logic                walk_bypass;
+  logic                tail_excused;
 
   always_comb begin
     locked_ahead = 1'b0;
     near_ahead = 1'b0;
     high_ahead = '0;
     after_ahead = '0;
+    tail_ahead = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
       locked_ahead |= locked_bank[c] & check_channel[c];
       near_ahead |= near_bank[c] & check_channel[c];
       high_ahead |= high_bank[c] & {14{check_channel[c]}};
       after_ahead |= after_bank[c] & {8{check_channel[c]}};
+      tail_ahead |= tail_bank[c] & {5{check_channel[c]}};
     end
   end
 
   assign walk_bypass = walk_valid && |(check_channel & walk_channel);
+
+  // Excuse the bad bytes of a hunted header's tail in the next beat, since
+  // its HCS vouches for them
+  assign tail_excused = walk_bypass ? |(first_start[7:3] & walk_tail & tail_clear) : |(tail_ahead & tail_clear);
 
   always_ff @(posedge clk) begin
     locked_read <= walk_bypass ? locked_next : locked_ahead;
     near_read <= walk_bypass ? near_next : near_ahead;
     high_read <= walk_bypass ? high_next : high_ahead;
     after_read <= walk_bypass ? after_next : after_ahead;
-    walk_blocked <= |check_window_bad[7:0];
-    walk_held <= |check_window_bad[7:0] || pointer_found;
+    walk_blocked <= |check_window_bad[7:0] && !tail_excused;
+    walk_held <= (|check_window_bad[7:0] && !tail_excused) || pointer_found;
   end
 
   // Select the header fields of the start
