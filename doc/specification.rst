@@ -229,8 +229,8 @@ L1     alignment       NCP length, codeword byte count, pointer, byte
                        previous aligned beat; in a second cycle, eight HCS
                        checks over the registered window
 L2     walk            frame walk: bytes left in the frame, locked or
-                       hunting, candidate select among the eight checks
-                       and the walk position, write-back
+                       hunting, candidate select among the pointer start,
+                       the eight checks and the walk position, write-back
 L3     probe           PDU byte position, field capture and compare,
                        stream ID and transmit time
 L4     none            record build
@@ -311,11 +311,23 @@ The walk follows these rules where errors meet frames:
 - Any bad byte in an aligned beat makes a locked channel lose lock. A frame
   that ended before the bad bytes of that beat still gives its record.
 - A hunt candidate must have no bad byte from its offset to the end of its
-  beat, and a plain-header candidate needs its six header bytes good. A frame
-  start that a pointer marks is taken without an HCS check when the header is
-  extended, and when it is plain only if its HCS checks.
-- A locked channel ignores the pointer field. Extended headers are walked
-  without an HCS check.
+  beat, and a plain-header candidate needs its six header bytes good, except
+  that a plain header whose HCS checks may begin in the last bytes of an
+  errored codeword. Its bytes from that codeword's end to the end of the
+  header, and to the end of the beat, must then be good, and its bad bytes do
+  not make the channel lose lock. A frame start that a pointer marks is taken
+  without an HCS check when the header is extended, and when it is plain only
+  if its HCS checks.
+- A locked channel follows the pointer of every codeword. When a valid
+  pointer marks a frame start that the walk does not reach as its next frame
+  start, for example one inside the frame being walked, the channel takes the
+  pointer's frame start under the hunt's rules, so it loses lock if a plain
+  header there fails its HCS. A frame that has not ended before the aligned
+  beat of that start gives no record, and the event counts once in
+  ``sync_losses``. In an aligned beat that holds a pointer's frame start, no
+  other byte starts a frame, whether the channel is locked or hunting.
+  Extended headers are walked without an HCS check, so a walk out of step runs
+  on until the next valid pointer at the latest.
 - A probe needs 6 + LEN of at least its header length plus 28 bytes.
   The lane compares ``ETHERTYPE`` and ``SIGNATURE`` with PDU bytes 12 to 19
   as they pass, and samples ``PROBE_EN`` at the frame's last byte.
