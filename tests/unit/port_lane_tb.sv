@@ -37,6 +37,15 @@ module port_lane_tb;
   logic [15:0] codewords_errored_gray;
   logic [15:0] sync_losses_gray;
   logic [15:0] probes_seen_gray;
+  logic        port0_selected = 1'b0;
+  logic        port0_rec_valid;
+  logic [94:0] port0_rec_data;
+  logic        port0_plc_valid;
+  logic [63:0] port0_plc_time;
+  logic [15:0] port0_beats_dropped_gray;
+  logic [15:0] port0_codewords_errored_gray;
+  logic [15:0] port0_sync_losses_gray;
+  logic [15:0] port0_probes_seen_gray;
 
   always #0.5 clk = ~clk;
 
@@ -47,7 +56,7 @@ module port_lane_tb;
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
-    .in_tvalid(in_tvalid),
+    .in_tvalid(in_tvalid && !port0_selected),
     .in_tdata(in_tdata),
     .in_tkeep(in_tkeep),
     .in_tlast(in_tlast),
@@ -71,6 +80,40 @@ module port_lane_tb;
     .codewords_errored_gray(codewords_errored_gray),
     .sync_losses_gray(sync_losses_gray),
     .probes_seen_gray(probes_seen_gray)
+  );
+
+  // Port 0 lane, fed while port0_selected is set
+  port_lane #(
+    .CONTEXTS(CONTEXTS),
+    .PORT(0)
+  ) port0_lane (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .in_tvalid(in_tvalid && port0_selected),
+    .in_tdata(in_tdata),
+    .in_tkeep(in_tkeep),
+    .in_tlast(in_tlast),
+    .in_tuser(in_tuser),
+    .in_tid(in_tid),
+    .time_ticks(lane_ticks),
+    .time_untimed(lane_untimed),
+    .time_epoch(2'd0),
+    .time_reference(32'd0),
+    .cfg_valid(1'b1),
+    .cfg_probe_en(1'b1),
+    .cfg_signature(32'h414E4847),
+    .cfg_ethertype(16'h88B5),
+    .cfg_time_port(2'(PORT)),
+    .cfg_time_channel(3'(TIME_CHANNEL)),
+    .rec_valid(port0_rec_valid),
+    .rec_data(port0_rec_data),
+    .plc_valid(port0_plc_valid),
+    .plc_time(port0_plc_time),
+    .beats_dropped_gray(port0_beats_dropped_gray),
+    .codewords_errored_gray(port0_codewords_errored_gray),
+    .sync_losses_gray(port0_sync_losses_gray),
+    .probes_seen_gray(port0_probes_seen_gray)
   );
 
   // Test state
@@ -629,6 +672,17 @@ module port_lane_tb;
     end
   end
 
+  // Collect port 0 records
+  always @(negedge clk) begin
+    if (rst_n && port0_rec_valid) begin
+      received.push_back(port0_rec_data);
+    end
+    if (rst_n && port0_plc_valid) begin
+      $display("FAIL plc_valid on the port 0 lane, which gets no timestamp message");
+      errors++;
+    end
+  end
+
   // Register the time for the lane, as the top does
   always @(posedge clk) begin
     lane_ticks <= time_ticks;
@@ -846,6 +900,159 @@ module port_lane_tb;
     end
   endfunction
 
+  // Start a case on channel 0 of one lane, hunting after a lane reset
+  task automatic start_case(string title, bit port0);
+    $display("%s", title);
+    received.delete();
+    expected.delete();
+    stream_bytes[0].delete();
+    byte_bad[0].delete();
+    byte_mark[0].delete();
+    byte_codeword_end[0].delete();
+    byte_time[0].delete();
+    byte_true_time[0].delete();
+    byte_untimed[0].delete();
+    frames[0].delete();
+    held_count[0] = 0;
+    held_split[0] = 0;
+    held_short[0] = 1'b0;
+    next_stream = 1;
+    directed_position = 0;
+    directed_errored = 0;
+    directed_beats.delete();
+    directed_gaps.delete();
+
+    @(negedge clk);
+    port0_selected <= port0;
+    rst_n <= 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n <= 1'b1;
+    repeat (2) @(negedge clk);
+    base_dropped = port0 ? port0_beats_dropped_gray : beats_dropped_gray;
+    base_errored = port0 ? port0_codewords_errored_gray : codewords_errored_gray;
+    base_losses = port0 ? port0_sync_losses_gray : sync_losses_gray;
+    base_probes = port0 ? port0_probes_seen_gray : probes_seen_gray;
+  endtask
+
+  function automatic void add_stuff(int count);
+    for (int i = 0; i < count; i++) begin
+      stream_bytes[0].push_back(8'hFF);
+    end
+  endfunction
+
+  // Lay out stuffing, a plain frame for the hunt and two probes
+  function automatic void add_lead_in();
+    add_stuff(16);
+    add_frame(0, 1'b0, 1'b0, 40);
+    add_frame(0, 1'b1, 1'b0, 122);
+    add_frame(0, 1'b1, 1'b0, 122);
+  endfunction
+
+  // Close the stream with stuffing, at least one codeword of it, so that
+  // codewords of mac_length bytes from start end exactly at its end
+  function automatic void add_closing_stuff(int start, int mac_length);
+    add_stuff(mac_length);
+    while ((stream_bytes[0].size() - start) % mac_length != 0) begin
+      stream_bytes[0].push_back(8'hFF);
+    end
+  endfunction
+
+  function automatic void open_byte_state();
+    while (byte_bad[0].size() < stream_bytes[0].size()) begin
+      byte_bad[0].push_back(1'b0);
+      byte_mark[0].push_back(1'b0);
+      byte_codeword_end[0].push_back(0);
+      byte_time[0].push_back(0);
+      byte_true_time[0].push_back(0);
+      byte_untimed[0].push_back(1'b0);
+    end
+  endfunction
+
+  // Cut codewords of mac_length bytes up to a stream position, merging a
+  // short rest into the last one
+  function automatic void cut_codewords(int end_position, int mac_length);
+    while (directed_position < end_position) begin
+      int rest;
+      rest = end_position - directed_position;
+      directed_codeword(rest < mac_length + 8 ? rest : mac_length, 1'b0, 0);
+    end
+  endfunction
+
+  // Change the first byte of every plain header that checks by chance in
+  // user data. Going down keeps each change from making a header that an
+  // earlier step already cleared.
+  function automatic void clear_false_headers(int first, int last);
+    for (int p = last; p >= first; p--) begin
+      forever begin
+        byte unsigned header[$];
+        logic [15:0] hcs;
+        header = '{stream_bytes[0][p], stream_bytes[0][p+1], stream_bytes[0][p+2], stream_bytes[0][p+3]};
+        hcs = crc_x25(header);
+        if (hcs != {stream_bytes[0][p+5], stream_bytes[0][p+4]}) begin
+          break;
+        end
+        stream_bytes[0][p] = stream_bytes[0][p] + 8'd1;
+      end
+    end
+  endfunction
+
+  // List the record of every probe that starts at or after a position
+  function automatic void expect_probes(int first);
+    foreach (frames[0][f]) begin
+      frame_t frame;
+      expect_t item;
+      frame = frames[0][f];
+      if (frame.probe && frame.position >= first) begin
+        item.stream = frame.stream;
+        item.record = {byte_untimed[0][frame.position], 16'(frame.length), 32'(byte_time[0][frame.position]),
+                       frame.transmit[40:4], 9'(frame.stream)};
+        expected.push_back(item);
+      end
+    end
+  endfunction
+
+  // Count the probes starting in [first, last) that gave a record
+  function automatic int recorded_probes(int first, int last);
+    int count;
+    count = 0;
+    foreach (frames[0][f]) begin
+      if (frames[0][f].probe && frames[0][f].position >= first && frames[0][f].position < last) begin
+        foreach (received[r]) begin
+          if (received[r][8:0] == 9'(frames[0][f].stream)) begin
+            count++;
+            break;
+          end
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int probes_between(int first, int last);
+    int count;
+    count = 0;
+    foreach (frames[0][f]) begin
+      if (frames[0][f].probe && frames[0][f].position >= first && frames[0][f].position < last) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Check the records and the four counters of the lane that the case used
+  function automatic void check_case(string label, int errored, int losses);
+    $display("%s records: %0d received, %0d expected", label, received.size(), expected.size());
+    check_count({label, " probes_seen"}, port0_selected ? port0_probes_seen_gray : probes_seen_gray, base_probes,
+                expected.size());
+    check_records();
+    check_count({label, " beats_dropped"}, port0_selected ? port0_beats_dropped_gray : beats_dropped_gray,
+                base_dropped, 0);
+    check_count({label, " codewords_errored"}, port0_selected ? port0_codewords_errored_gray : codewords_errored_gray,
+                base_errored, errored);
+    check_count({label, " sync_losses"}, port0_selected ? port0_sync_losses_gray : sync_losses_gray, base_losses,
+                losses);
+  endfunction
+
   initial begin
     $display("building streams");
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -1006,6 +1213,209 @@ module port_lane_tb;
       check_count("directed beats_dropped", beats_dropped_gray, base_dropped, 0);
       check_count("directed codewords_errored", codewords_errored_gray, base_errored, directed_errored);
       check_count("directed sync_losses", sync_losses_gray, base_losses, model_losses - losses_before);
+    end
+
+    // Pointer cases on port 0. An errored codeword of 40 bytes ends inside a
+    // frame that runs on to MAC byte 29 of the next codeword, whose pointer is
+    // 30. MAC bytes 16 to 21 there are user data that form a plain header with
+    // FC 0x02 and a good HCS, and 40 probes of 128 bytes follow from byte 30
+    // in codewords of 300 bytes. The look-alike HCS values below were worked
+    // out from the X.25 definition, and crc_x25 must agree with them.
+    begin
+      int          lengths[4];
+      logic [15:0] hcs_values[4];
+      int          later_recorded;
+      int          later_probes;
+      lengths = '{1200, 1800, 2400, 3000};
+      hcs_values = '{16'h1743, 16'h04E8, 16'h71B6, 16'h18C3};
+      later_recorded = 0;
+      later_probes = 0;
+      foreach (lengths[i]) begin
+        byte unsigned look_alike[$];
+        logic [15:0] hcs;
+        int          errored_start;
+        int          pointer_start;
+        int          first_probe;
+        string       label;
+        label = $sformatf("look-alike LEN %0d", lengths[i]);
+        start_case($sformatf("pointer case: look-alike header with LEN %0d after an errored codeword, port 0",
+                             lengths[i]), 1'b1);
+
+        // Lay out the lead-in, the frame cut by the errored codeword and the probes
+        add_lead_in();
+        add_frame(0, 1'b0, 1'b0, 30);
+        add_frame(0, 1'b0, 1'b0, 52);
+        errored_start = frames[0][$].position - 10;
+        pointer_start = errored_start + 38;
+        first_probe = pointer_start + 30;
+        for (int p = 0; p < 40; p++) begin
+          add_frame(0, 1'b1, 1'b0, 122);
+        end
+        add_closing_stuff(pointer_start, 298);
+        open_byte_state();
+        if (frames[0][frames[0].size() - 40].position != first_probe) begin
+          $display("FAIL %s: first probe at %0d, not at MAC byte 30 of the pointer codeword", label,
+                   frames[0][frames[0].size() - 40].position);
+          errors++;
+        end
+        if ({stream_bytes[0][first_probe], stream_bytes[0][first_probe+1], stream_bytes[0][first_probe+2],
+             stream_bytes[0][first_probe+3], stream_bytes[0][first_probe+4], stream_bytes[0][first_probe+5]}
+            != 48'h0000_007A_0320) begin
+          $display("FAIL %s: probe header is not 00 00 00 7A 03 20", label);
+          errors++;
+        end
+
+        // Write the look-alike into MAC bytes 16 to 21 of the pointer codeword
+        look_alike = '{8'h02, 8'h00, 8'(lengths[i] >> 8), 8'(lengths[i])};
+        hcs = crc_x25(look_alike);
+        if (hcs != hcs_values[i]) begin
+          $display("FAIL %s: crc_x25 gives HCS %h, worked out %h", label, hcs, hcs_values[i]);
+          errors++;
+        end
+        look_alike.push_back(hcs_values[i][7:0]);
+        look_alike.push_back(hcs_values[i][15:8]);
+        foreach (look_alike[b]) begin
+          stream_bytes[0][pointer_start + 16 + b] = look_alike[b];
+        end
+        $display("look-alike header %p at MAC byte 16, first probe at MAC byte 30", look_alike);
+        clear_false_headers(errored_start + 16, pointer_start + 15);
+
+        // Cut the lead-in, the errored codeword and the 300-byte codewords
+        cut_codewords(errored_start, 30);
+        directed_codeword(38, 1'b1, 0);
+        cut_codewords(stream_bytes[0].size(), 298);
+        $display("sending %0d beats", directed_beats.size());
+        send_directed();
+        repeat (20) @(posedge clk);
+
+        // Expect every probe and two losses. The channel is locked from the
+        // lead-in, so the errored codeword is the first loss. The hunt takes
+        // the look-alike at byte 16, the first header that checks, and the
+        // pointer's frame start at byte 30 lies inside that frame, which is
+        // the second. Later pointers mark frame starts that the walk reaches.
+        expect_probes(0);
+        $display("%s: %0d of %0d probes from MAC byte 30 on recorded", label,
+                 recorded_probes(first_probe, stream_bytes[0].size()),
+                 probes_between(first_probe, stream_bytes[0].size()));
+        later_recorded += recorded_probes(pointer_start + 298, stream_bytes[0].size());
+        later_probes += probes_between(pointer_start + 298, stream_bytes[0].size());
+        check_case(label, 1, 2);
+      end
+      $display("look-alike cases: %0d of %0d probes that start in later codewords recorded", later_recorded,
+               later_probes);
+    end
+
+    // A codeword announced at 340 bytes runs on after 40 bytes into the 300
+    // beats of the next codeword, whose NCP arrives inside it, so tlast falls
+    // where the length says. The next codeword's pointer field reaches the
+    // walk at a frame start as FC 0x81 and MAC_PARM 0x0E, and its first two
+    // MAC bytes as LEN 0x7B28. The walk must resume at the frame start that
+    // the following codeword's pointer marks.
+    begin
+      beat_t ncp;
+      int    joined_start;
+      int    junction;
+      int    resume;
+      int    ncp_index;
+      start_case("pointer case: locked walk out of step where a codeword runs on into the next one, port 0", 1'b1);
+
+      // Lay out the lead-in and a frame that ends where the next beats begin
+      add_lead_in();
+      add_frame(0, 1'b0, 1'b0, 30);
+      add_frame(0, 1'b0, 1'b0, 22);
+      joined_start = frames[0][$].position - 10;
+      junction = joined_start + 38;
+
+      // Add the next codeword's pointer field, pointer 270, and its MAC bytes
+      stream_bytes[0].push_back(8'h81);
+      stream_bytes[0].push_back(8'h0E);
+      stream_bytes[0].push_back(8'h7B);
+      stream_bytes[0].push_back(8'h28);
+      for (int i = 2; i < 270; i++) begin
+        stream_bytes[0].push_back(8'(random_below(256)));
+      end
+      add_frame(0, 1'b0, 1'b0, 54);
+      if (frames[0][$].position != junction + 272) begin
+        $display("FAIL out of step: pointer frame at %0d, expected %0d", frames[0][$].position, junction + 272);
+        errors++;
+      end
+      resume = stream_bytes[0].size();
+      for (int p = 0; p < 20; p++) begin
+        add_frame(0, 1'b1, 1'b0, 122);
+      end
+      add_closing_stuff(junction + 300, 298);
+      open_byte_state();
+
+      // Cut the lead-in, the joined codeword with its inner NCP, and the rest
+      cut_codewords(joined_start, 30);
+      ncp_index = directed_beats.size();
+      directed_codeword(338, 1'b0, 0);
+      ncp.data = 64'd300;
+      ncp.keep = 8'hFF;
+      ncp.last = 1'b1;
+      ncp.user = 3'd1;
+      ncp.first_byte = -1;
+      ncp.byte_count = 0;
+      ncp.short_codeword = 1'b0;
+      directed_beats.insert(ncp_index + 6, ncp);
+      directed_gaps.insert(ncp_index + 6, 0);
+      if (directed_beats[ncp_index + 7].first_byte != junction) begin
+        $display("FAIL out of step: next codeword's beats start at %0d, expected %0d",
+                 directed_beats[ncp_index + 7].first_byte, junction);
+        errors++;
+      end
+      cut_codewords(stream_bytes[0].size(), 298);
+      $display("sending %0d beats", directed_beats.size());
+      send_directed();
+      repeat (20) @(posedge clk);
+
+      // Expect every probe. The channel stays locked from the lead-in, and the
+      // pointer that marks a frame start inside the walked frame is the one loss.
+      expect_probes(0);
+      $display("out of step: %0d of %0d probes from the resumed frame start recorded",
+               recorded_probes(resume, stream_bytes[0].size()), probes_between(resume, stream_bytes[0].size()));
+      check_case("out of step", 0, 1);
+    end
+
+    // Straddle cases on port 1. The last k bytes of an errored codeword with
+    // intact bytes are the first k bytes of a probe's plain header, and the
+    // next codeword holds the rest of the probe, stuffing and a second probe
+    // that its pointer marks.
+    for (int k = 1; k <= 5; k++) begin
+      int    probe_start;
+      int    errored_start;
+      string label;
+      string outcome;
+      label = $sformatf("straddle k=%0d", k);
+      start_case($sformatf("straddle case: %0d of 6 probe header bytes at the end of an errored codeword, port 1", k),
+                 1'b0);
+
+      // Lay out the lead-in, a frame up to the probe, the probe and a second probe
+      add_lead_in();
+      add_frame(0, 1'b0, 1'b0, 60 + k);
+      probe_start = stream_bytes[0].size();
+      add_frame(0, 1'b1, 1'b0, 122);
+      add_stuff(8);
+      add_frame(0, 1'b1, 1'b0, 122);
+      add_closing_stuff(probe_start + k, 200);
+      open_byte_state();
+      errored_start = probe_start + k - 40;
+      clear_false_headers(probe_start - 60 - k, probe_start - 1);
+
+      // Cut the lead-in, a clean codeword, the errored one and the rest
+      cut_codewords(errored_start - 30, 30);
+      directed_codeword(30, 1'b0, 0);
+      directed_codeword(40, 1'b1, 0);
+      cut_codewords(stream_bytes[0].size(), 200);
+      $display("sending %0d beats", directed_beats.size());
+      send_directed();
+      repeat (20) @(posedge clk);
+
+      // Expect every probe. Lock is lost once, at the errored codeword.
+      expect_probes(0);
+      outcome = recorded_probes(probe_start, probe_start + 1) != 0 ? "recorded" : "missing";
+      $display("%s: straddling probe %s", label, outcome);
+      check_case(label, 1, 1);
     end
 
     if (errors == 0) begin
