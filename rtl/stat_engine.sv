@@ -55,13 +55,18 @@ module stat_engine (
     grant[grant_index] = grant_any;
   end
 
-  assign fifo_ready = issue_phase ? 4'd0 : grant;
+  // Pop in the pop phase, except before a slot kept for a command
+  logic slot_kept;
+  logic pop;
+
+  assign pop = !issue_phase && !slot_kept && grant_any;
+  assign fifo_ready = (issue_phase || slot_kept) ? 4'd0 : grant;
   assign grant_data = fifo_data[95*grant_index +: 95];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_grant <= 2'd3;
-    end else if (!issue_phase && grant_any) begin
+    end else if (pop) begin
       last_grant <= grant_index;
     end
   end
@@ -78,7 +83,7 @@ module stat_engine (
     if (!rst_n) begin
       pop_valid <= 1'b0;
     end else begin
-      pop_valid <= !issue_phase && grant_any;
+      pop_valid <= pop;
     end
   end
 
@@ -178,9 +183,11 @@ module stat_engine (
 
   assign cmd_ready = !command_valid;
 
-  // Slot choice: records first, readouts three slots apart
+  // Slot choice, readouts three slots apart
   logic [1:0] readout_gap;
   logic       command_allowed;
+  logic       command_lost;
+  logic [1:0] slots_lost;
   logic       issue_record;
   logic       issue_command;
   logic       issue_readout;
@@ -208,6 +215,30 @@ module stat_engine (
     if (cmd_valid && cmd_ready) begin
       command_kind <= cmd_kind;
       command_stream <= cmd_stream;
+    end
+  end
+
+  // Keep every fourth slot for a waiting command
+  // A popped record issues in the next slot, so a slot is kept by skipping
+  // the pop before it. The skip follows two lost slots once the record for
+  // the third is popped. Records that are not popped wait in their FIFOs.
+  assign command_lost = issue_phase && command_allowed && record_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slots_lost <= '0;
+    end else if (command_lost) begin
+      slots_lost <= slots_lost + 2'd1;
+    end else if (issue_phase) begin
+      slots_lost <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_kept <= 1'b0;
+    end else begin
+      slot_kept <= command_lost && slots_lost == 2'd1 && pop_valid;
     end
   end
 
