@@ -376,8 +376,10 @@ spans at least 16 aligned beats of its channel. A lane can therefore end a
 probe on each of its channels in ``CONTEXTS`` consecutive cycles, and after
 that at most one more per 16 cycles. At full line rate every lane can do this
 at once, so the four FIFOs receive 4 x ``CONTEXTS`` records within a few
-cycles. The engine issues one slot per two st_clk cycles (2.5 ns), takes
-records round robin, and serves each busy FIFO in one slot of four.
+cycles. The engine has one pop cycle per two st_clk cycles (2.5 ns) and takes
+records round robin, so it serves each busy FIFO in one pop of four. A pop
+cycle is skipped to keep a slot for a waiting command (see Statistics engine),
+and every skipped pop cycle follows three pops in a row.
 
 The FIFO that the arbiter serves last waits longest for its first pop.
 
@@ -386,34 +388,51 @@ Step                                                       Time
 =========================================================  ==================
 write pointer register, then two synchronizer stages in    1 + 3 x 1.25 =
 st_clk with up to one cycle of phase                       4.75 ns
-readout slot already issued when the records become        2.5 ns
-visible
 three other FIFOs served first                             3 x 2.5 = 7.5 ns
+two pop cycles skipped for waiting commands, one before    2 x 2.5 = 5 ns
+and one after the other FIFOs' pops
 slot phase                                                 2.5 ns
-first pop, after the FIFO's first write                    17.25 ns
-later pops of the same FIFO                                one per 10 ns
+first pop, after the FIFO's first write                    19.75 ns
+later pops of the same FIFO, no command waiting            one per 10 ns
+later pops of the same FIFO, two skipped pop cycles        one per 15 ns
+between them
 =========================================================  ==================
 
-Within 17.25 ns the lane can add at most one record beyond its burst, so the
+Within 19.75 ns the lane can add at most one record beyond its burst, so the
 FIFO holds at most ``CONTEXTS`` + 1 records at its first pop. After that it
-loses one record per 10 ns and gains at most one per 16 ns, so this is the
-peak. The write side sees each pop through its own synchronizer up to three
-cw_clk cycles late, which can hide one free entry. The FIFO must therefore
-hold ``CONTEXTS`` + 2 entries, 5 at the default ``CONTEXTS`` of 3 and 8 at 6.
-The depth of 16 is twice the need at 6.
+loses a record at least every 15 ns and gains at most one per 16 ns, so this
+is the peak. The write side sees each pop through its own synchronizer up to
+three cw_clk cycles late, which can hide one free entry. The FIFO must
+therefore hold ``CONTEXTS`` + 2 entries, 5 at the default ``CONTEXTS`` of 3
+and 8 at 6. The depth of 16 is twice the need at 6.
 
 The st_clk to cw_clk ratio sets how fast the burst drains. Together the lanes
 offer at most 4 records per 16 ns, which is 0.3125 records per st_clk cycle
-or 0.625 per slot, and the engine retires one per slot. The spare 0.375 of a
+or 0.625 per slot. The engine retires one record per slot, and three in four
+slots while a command waits. With no command waiting, the spare 0.375 of a
 slot drains the 24 records of a burst at ``CONTEXTS`` = 6 in 64 slots
-(160 ns), during which readout slots wait because records take precedence.
+(160 ns). A command that waits through the whole drain takes one slot in four,
+which leaves a spare 0.125 of a slot and stretches the drain to 192 slots
+(480 ns). During the drain a command waits for its kept slot, at most three
+slots longer than it would with no records.
 
 Statistics engine
 -----------------
 
 The arbiter takes records round robin from the four FIFOs and issues one slot
-every two st_clk cycles. A slot is a record update or a host readout, and
-records take precedence. The engine converts the transmit time into ticks as
+every two st_clk cycles. A slot is a record update or a command (``READOUT``,
+``READOUT_CLEAR`` or ``CLEAR_ALL``). A readout can issue three slots after the
+previous readout at the earliest, and a ``CLEAR_ALL`` at once. Records take
+precedence, but a command that can issue loses at most three slots in a row
+to records and takes the fourth. The arbiter keeps that slot free by skipping
+the FIFO pop that would feed it, so no popped record is dropped, and records
+that are not popped wait in their FIFOs. A command therefore issues at most
+three slots (6 st_clk cycles) later than it would with no records, whatever
+the record load, and records keep at least three slots in four.
+Above the load that the engine is sized for, the FIFOs fill and drop records
+as described under Record FIFO.
+
+The engine converts the transmit time into ticks as
 20 x T[40:9] + T[8:4] modulo 2^32, and the latency is arrival minus transmit
 modulo 2^32. A record that is untimed, or whose latency is 2^31 ticks or more,
 is counted in ``records_untimed`` and changes no stream.
