@@ -65,6 +65,7 @@ module stat_engine_tb;
   packet_engine dut_packet (
     .clk             (clk),
     .rst_n           (rst_n),
+    .port_rst_n      (rst_n),
     .host_rx_tvalid  (host_rx_tvalid),
     .host_rx_tready  (host_rx_tready),
     .host_rx_tdata   (host_rx_tdata),
@@ -544,9 +545,232 @@ module stat_engine_tb;
     end
   endtask
 
+  // Command latency at the engine ports
+  localparam int COMMAND_WAIT = 8;
+  localparam int LOAD_HOLD = 600;
+  localparam int GROUPS = 7;
+
+  longint port_cycle = 0;
+  int     engine_commands = 0;
+  longint accept_cycle [int];
+  logic   accept_phase [int];
+  logic   accept_loaded [int];
+  int     effect_latency [int];
+  int     readouts_waiting [$];
+  int     clears_waiting [$];
+  logic   readout_beats = 1'b0;
+  logic   load_on = 1'b0;
+  longint load_stop = 0;
+  int     load_cycles = 0;
+  int     load_slots = 0;
+  int     load_pops = 0;
+  logic   count_pops = 1'b0;
+  int     case_pops = 0;
+
+  task automatic take_effect(input int number);
+    effect_latency[number] = int'(port_cycle - accept_cycle[number]);
+  endtask
+
+  always @(posedge clk) begin
+    port_cycle++;
+    if (load_on) begin
+      load_cycles++;
+    end else begin
+      load_cycles = 0;
+    end
+    if (!rst_n) begin
+      readouts_waiting = {};
+      clears_waiting = {};
+      readout_beats = 1'b0;
+    end else begin
+      // Check that the load keeps every FIFO busy
+      if (load_cycles > 2) begin
+        if (fifo_valid != 4'hF) begin
+          fail("record load left a FIFO empty");
+        end
+        if (!phase) begin
+          load_slots++;
+          if (fifo_ready != 0) begin
+            load_pops++;
+          end
+        end
+      end
+      if (count_pops) begin
+        case_pops += $countones(fifo_valid & fifo_ready);
+      end
+
+      // Note each command at its acceptance
+      if (cmd_valid && cmd_ready) begin
+        accept_cycle[engine_commands] = port_cycle;
+        accept_phase[engine_commands] = phase;
+        accept_loaded[engine_commands] = load_cycles > 2;
+        if (cmd_kind == 2'd2) begin
+          clears_waiting.push_back(engine_commands);
+        end else begin
+          readouts_waiting.push_back(engine_commands);
+        end
+        engine_commands++;
+      end
+
+      // Match each effect to its command
+      if (ro_valid && !readout_beats) begin
+        if (readouts_waiting.size() == 0) begin
+          fail("readout beats without a readout command");
+        end else begin
+          take_effect(readouts_waiting.pop_front());
+        end
+      end
+      if (ro_valid) begin
+        readout_beats = !ro_last;
+      end
+      if (clear_done) begin
+        if (clears_waiting.size() == 0) begin
+          fail("clear_done without a CLEAR_ALL command");
+        end else begin
+          take_effect(clears_waiting.pop_front());
+        end
+      end
+    end
+  end
+
+  // Saturated record load
+  // Only timed records are offered, because an untimed record or one of
+  // 2^31 ticks or more takes no slot and would leave the slot to a command.
+  always @(negedge clk) begin
+    if (load_on) begin
+      for (int i = 0; i < 4; i++) begin
+        while (lane_queue[i].size() < 4) begin
+          offer(i, 9'($urandom_range(0, 31)), random_latency() & 32'h7FFF_FFFF, 16'($urandom_range(128, 1600)));
+        end
+      end
+    end
+  end
+
+  // Command groups of the latency case
+  function automatic int group_size(input int group);
+    return (group < 3) ? 1 : 2;
+  endfunction
+
+  function automatic logic [7:0] group_opcode(input int group, input int position);
+    case (2 * group + position)
+      0, 6, 9, 12, 13: return OP_READOUT;
+      2, 7, 10: return OP_READOUT_CLEAR;
+      default: return OP_CLEAR_ALL;
+    endcase
+  endfunction
+
+  function automatic logic [8:0] group_stream(input int group, input int position);
+    case (2 * group + position)
+      0: return 9'd5;
+      2: return 9'd9;
+      6, 7: return 9'd12;
+      9: return 9'd3;
+      10: return 9'd20;
+      12: return 9'd30;
+      13: return 9'd31;
+      default: return 9'd0;
+    endcase
+  endfunction
+
+  function automatic string command_name(input int group, input int position);
+    case (group_opcode(group, position))
+      OP_READOUT: return $sformatf("READOUT %0d", group_stream(group, position));
+      OP_READOUT_CLEAR: return $sformatf("READOUT_CLEAR %0d", group_stream(group, position));
+      default: return "CLEAR_ALL";
+    endcase
+  endfunction
+
+  // Send a group back to back
+  logic group_sending = 1'b0;
+
+  task automatic send_group(input int group);
+    for (int p = 0; p < group_size(group); p++) begin
+      if (group_opcode(group, p) == OP_CLEAR_ALL) begin
+        send(OP_CLEAR_ALL, 16'h0000, 32'd0, 8'd0, 32'd0, 1'b0);
+      end else begin
+        send(group_opcode(group, p), {7'd0, group_stream(group, p)}, 32'd0, 8'd0, 32'd0, 1'b1);
+      end
+    end
+    group_sending = 1'b0;
+  endtask
+
+  // Run a group, then judge each latency against the one with no load
+  int quiet_latency [int];
+
+  task automatic run_group(input int group, input logic start_phase, input logic loaded);
+    int first;
+    first = engine_commands;
+    while (phase != start_phase) begin
+      @(negedge clk);
+    end
+    group_sending = 1'b1;
+    fork
+      send_group(group);
+    join_none
+
+    // Stop a load that holds a command far too long, so that it can finish
+    for (int p = 0; p < group_size(group); p++) begin
+      while (!effect_latency.exists(first + p)) begin
+        @(negedge clk);
+        if (load_on && accept_cycle.exists(first + p) && port_cycle - accept_cycle[first + p] > LOAD_HOLD) begin
+          load_on = 1'b0;
+          load_stop = port_cycle;
+          $display("  record load stopped at cycle %0d, %0d cycles after %s was accepted", port_cycle,
+                   port_cycle - accept_cycle[first + p], command_name(group, p));
+        end
+      end
+    end
+    while (group_sending || expected_answers.size() != 0 || beats_to_come != 0 || host_tx_tvalid) begin
+      @(negedge clk);
+    end
+
+    for (int p = 0; p < group_size(group); p++) begin
+      int    number;
+      int    key;
+      string effect;
+      number = first + p;
+      key = 4 * group + 2 * p + int'(accept_phase[number]);
+      effect = (group_opcode(group, p) == OP_CLEAR_ALL) ? "clear_done" : "first readout beat";
+      if (!loaded) begin
+        if (quiet_latency.exists(key) && quiet_latency[key] != effect_latency[number]) begin
+          $display("  note: %s with no load took %0d cycles, before %0d, the larger is kept",
+                   command_name(group, p), effect_latency[number], quiet_latency[key]);
+        end
+        if (!quiet_latency.exists(key) || quiet_latency[key] < effect_latency[number]) begin
+          quiet_latency[key] = effect_latency[number];
+        end
+        $display("  no load: %s accepted in phase %0d%s, %s after %0d cycles", command_name(group, p),
+                 accept_phase[number], (p == 0) ? "" : $sformatf(", %0d cycles after the one before it",
+                 accept_cycle[number] - accept_cycle[number - 1]), effect, effect_latency[number]);
+      end else begin
+        checks++;
+        if (!quiet_latency.exists(key)) begin
+          fail($sformatf("%s accepted in phase %0d has no latency with no load to compare", command_name(group, p),
+                         accept_phase[number]));
+        end else if (!accept_loaded[number]) begin
+          fail($sformatf("%s accepted after the record load stopped, so not measured under it",
+                         command_name(group, p)));
+        end else begin
+          $display("  under load: %s accepted in phase %0d, %s after %0d cycles, bound %0d%s",
+                   command_name(group, p), accept_phase[number], effect, effect_latency[number],
+                   quiet_latency[key] + COMMAND_WAIT, (load_stop > accept_cycle[number]) ?
+                   $sformatf(", %0d cycles after the load stopped",
+                             accept_cycle[number] + effect_latency[number] - load_stop) : "");
+          if (effect_latency[number] > quiet_latency[key] + COMMAND_WAIT) begin
+            fail($sformatf("%s: %s %0d cycles after acceptance under the record load, bound %0d (%0d with no load + %0d)",
+                           command_name(group, p), effect, effect_latency[number],
+                           quiet_latency[key] + COMMAND_WAIT, quiet_latency[key], COMMAND_WAIT));
+          end
+        end
+      end
+    end
+  endtask
+
   // Stimulus
-  logic [8:0] streams [$];
-  int         ready_in_reset = 0;
+  logic [8:0]  streams [$];
+  int          ready_in_reset = 0;
+  logic [31:0] binned_before;
+  logic [31:0] untimed_before;
 
   always @(posedge clk) begin
     if ((!rst_n || !cfg_acked) && host_rx_tready) begin
@@ -689,7 +913,53 @@ module stat_engine_tb;
     end
     wait_quiet();
 
-    $display("step 8: counters and counter clear");
+    $display("step 8: commands under a saturated record load");
+    tx_random = 1'b0;
+    wait_quiet();
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int start = 0; start < 2; start++) begin
+        run_group(g, 1'(start), 1'b0);
+        repeat (20) @(negedge clk);
+      end
+    end
+    binned_before = records_binned;
+    untimed_before = records_untimed;
+    case_pops = 0;
+    count_pops = 1'b1;
+    load_on = 1'b1;
+    repeat (800) @(negedge clk);
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int start = 0; start < 2; start++) begin
+        if (!load_on) begin
+          load_on = 1'b1;
+          $display("  record load restarted at cycle %0d", port_cycle);
+          repeat (200) @(negedge clk);
+        end
+        repeat ($urandom_range(50, 300)) @(negedge clk);
+        run_group(g, 1'(start), 1'b1);
+      end
+    end
+    repeat (400) @(negedge clk);
+    load_on = 1'b0;
+    wait_quiet();
+    count_pops = 1'b0;
+    $display("  slots with every FIFO busy: %0d, %0d took a record", load_slots, load_pops);
+
+    // Check that every popped record reached the counters and the streams
+    checks++;
+    if ((records_binned - binned_before) + (records_untimed - untimed_before) != 32'(case_pops)) begin
+      fail($sformatf("%0d records popped, the counters rose by %0d binned and %0d untimed", case_pops,
+                     records_binned - binned_before, records_untimed - untimed_before));
+    end
+    for (int s = 0; s < 32; s++) begin
+      readout(9'(s), 1'b0);
+    end
+    wait_quiet();
+    reg_read(16'h0030, model_binned);
+    reg_read(16'h0031, model_untimed);
+    wait_quiet();
+
+    $display("step 9: counters and counter clear");
     tx_random = 1'b0;
     reg_read(16'h0030, model_binned);
     reg_read(16'h0031, model_untimed);
@@ -705,7 +975,7 @@ module stat_engine_tb;
       fail("COUNTER_CLEAR pulses");
     end
 
-    $display("step 9: bin shift");
+    $display("step 10: bin shift");
     reg_write(16'h0001, 32'h0000_0001);
     for (int b = 0; b < 24; b++) begin
       offer(b % 4, 9'd77, (32'd1 << b), 16'd128);
@@ -720,7 +990,7 @@ module stat_engine_tb;
     readout(9'd78, 1'b0);
     wait_quiet();
 
-    $display("step 10: saturation by preset memory words");
+    $display("step 11: saturation by preset memory words");
     reg_write(16'h0001, 32'h0000_0601);
     offer(0, 9'd91, 32'd200, 16'd1000);
     wait_quiet();
@@ -755,7 +1025,7 @@ module stat_engine_tb;
     wait_quiet();
     reg_read(16'h0030, 32'hFFFF_FFFF);
 
-    $display("step 11: reset in mid-traffic");
+    $display("step 12: reset in mid-traffic");
     for (int r = 0; r < 20; r++) begin
       offer_random(9'd60);
     end
