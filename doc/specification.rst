@@ -428,9 +428,9 @@ to records and takes the fourth. The arbiter keeps that slot free by skipping
 the FIFO pop that would feed it, so no popped record is dropped, and records
 that are not popped wait in their FIFOs. A command therefore issues at most
 three slots (6 st_clk cycles) later than it would with no records, whatever
-the record load, and records keep at least three slots in four.
-Above the load that the engine is sized for, the FIFOs fill and drop records
-as described under Record FIFO.
+the record load. While records wait, at least three pop cycles in four still
+take a record. Above the load that the engine is sized for, the FIFOs fill
+and drop records as described under Record FIFO.
 
 The engine converts the transmit time into ticks as
 20 x T[40:9] + T[8:4] modulo 2^32, and the latency is arrival minus transmit
