@@ -386,7 +386,8 @@ scan-shift: $(RESULTS)/6_final.odb
 scan-shift-cases:
 	BUILD_DIR=$(BUILD)/scan_shift_cases sh tests/scan_shift/run.sh
 
-# Unit simulations of the port lane, the record FIFO and the time unit
+# Unit simulations of the port lane, the statistics engine, the record FIFO
+# and the time unit
 unit-tests:
 	BUILD_DIR=$(BUILD)/unit sh tests/unit/run.sh
 	BUILD_DIR=$(BUILD)/record_fifo sh tests/record_fifo/run.sh

@@ -18,8 +18,9 @@ verilator --binary -j 4 --timing -Wno-fatal -Wno-lint -Wno-style \
 echo "running"
 "$build_dir/port_lane/Vport_lane_tb" | tee "$build_dir/port_lane.log"
 
-# Pass only on the closing pass line
-grep -q '^PASS port_lane unit test' "$build_dir/port_lane.log"
+# Pass only on the closing pass line, after both tests have run
+status=0
+grep -q '^PASS port_lane unit test' "$build_dir/port_lane.log" || status=1
 
 # Take the macro models without their specify blocks, and make a write store
 # its data. The kit models OR the new word into the old one.
@@ -48,5 +49,6 @@ verilator --binary -j 4 --timing -Wno-fatal -Wno-lint -Wno-style \
 echo "running"
 "$build_dir/stat_engine/Vstat_engine_tb" | tee "$build_dir/stat_engine.log"
 
-# Pass only on the closing pass line
-grep -q '^PASS$' "$build_dir/stat_engine.log"
+grep -q '^PASS$' "$build_dir/stat_engine.log" || status=1
+echo "unit tests: $( [ $status -eq 0 ] && echo PASS || echo FAIL )"
+exit $status

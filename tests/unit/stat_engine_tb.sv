@@ -546,7 +546,7 @@ module stat_engine_tb;
   endtask
 
   // Command latency at the engine ports
-  localparam int COMMAND_WAIT = 8;
+  localparam int COMMAND_WAIT = 6;
   localparam int LOAD_HOLD = 600;
   localparam int GROUPS = 7;
 
