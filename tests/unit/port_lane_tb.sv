@@ -163,6 +163,7 @@ module port_lane_tb;
   int          walk_offsets[8];
   int          hunt_offsets[8];
   int          hunt_split = 0;
+  int          hunt_after_error = 0;
   int          walk_split = 0;
   int          held_probes = 0;
   int          untimed_probes = 0;
@@ -502,11 +503,27 @@ module port_lane_tb;
       bit contains_bad;
       bit found;
       bit header_bad;
+      bit lead_bad;
       int first_bad;
       int beat_end;
+      int codeword_end;
+      int good_from;
       frame = frames[channel][f];
-      // Errored bytes before the frame
-      for (int i = bad_index; i < frame.position; i++) begin
+
+      // Excuse the bytes of a plain header that lie in the last bytes of an
+      // errored codeword, since its HCS vouches for them. Bad bytes run to
+      // the end of their codeword, so a bad byte there marks it errored.
+      codeword_end = byte_codeword_end[channel][frame.position];
+      lead_bad = 1'b0;
+      if (frame.plain && codeword_end < frame.position + 6) begin
+        for (int i = frame.position; i < codeword_end; i++) begin
+          lead_bad |= byte_bad[channel][i];
+        end
+      end
+      good_from = lead_bad ? codeword_end : frame.position;
+
+      // Lose lock at errored bytes before the frame or in its excused bytes
+      for (int i = bad_index; i < good_from; i++) begin
         if (byte_bad[channel][i] && locked) begin
           locked = 1'b0;
           model_losses++;
@@ -515,26 +532,40 @@ module port_lane_tb;
       if (frame.position > bad_index) begin
         bad_index = frame.position;
       end
+
+      // Find the first bad byte that counts against the frame
       contains_bad = 1'b0;
       first_bad = -1;
-      for (int i = frame.position; i < frame.position + frame.length; i++) begin
+      for (int i = good_from; i < frame.position + frame.length; i++) begin
         if (byte_bad[channel][i] && first_bad < 0) begin
           first_bad = i;
           contains_bad = 1'b1;
         end
       end
       header_bad = 1'b0;
-      for (int i = frame.position; i < frame.position + 6; i++) begin
+      for (int i = good_from; i < frame.position + 6; i++) begin
         header_bad |= byte_bad[channel][i];
       end
+
+      // Hunt for a header with good bytes to the end of its beat, or a pointer start
       beat_end = (frame.position | 7) + 1;
       if (!locked) begin
         found = !(contains_bad && first_bad < beat_end) && (frame.plain ? !header_bad : byte_mark[channel][frame.position]);
         if (found) begin
           locked = 1'b1;
           hunt_offsets[frame.position % 8]++;
-          if (byte_codeword_end[channel][frame.position] < frame.position + 6) begin
+          if (codeword_end < frame.position + 6) begin
             hunt_split++;
+          end
+          if (lead_bad) begin
+            hunt_after_error++;
+            if (frame.probe) begin
+              $display("channel %0d: hunted probe header of stream %0d straddles the end of an errored codeword, k=%0d",
+                       channel, frame.stream, codeword_end - frame.position);
+            end else begin
+              $display("channel %0d: hunted header at byte %0d straddles the end of an errored codeword, k=%0d",
+                       channel, frame.position, codeword_end - frame.position);
+            end
           end
         end else begin
           continue;
@@ -1106,6 +1137,7 @@ module port_lane_tb;
       check_coverage($sformatf("record on channel %0d", c), channel_records[c]);
     end
     check_coverage("hunted header split by a pointer field", hunt_split);
+    check_coverage("hunted header begun in an errored codeword", hunt_after_error);
     check_coverage("walked header split by a pointer field", walk_split);
     check_coverage("probe held in the remainder", held_probes);
     check_coverage("untimed probe", untimed_probes);
