@@ -312,10 +312,11 @@ The walk follows these rules where errors meet frames:
   that ended before the bad bytes of that beat still gives its record.
 - A hunt candidate must have no bad byte from its offset to the end of its
   beat, and a plain-header candidate needs its six header bytes good, except
-  that a plain header whose HCS checks may begin in the last bytes of an
-  errored codeword. Its bytes from that codeword's end to the end of the
-  header, and to the end of the beat, must then be good, and its bad bytes do
-  not make the channel lose lock. A frame start that a pointer marks is taken
+  that a plain header whose HCS checks may begin in the last one to five
+  bytes of an errored codeword when those bytes are all bad. Its bytes from
+  that codeword's end to the end of the header, and to the end of the beat,
+  must then be good, and once the channel has taken the header, its bad bytes
+  do not make the channel lose lock again. A frame start that a pointer marks is taken
   without an HCS check when the header is extended, and when it is plain only
   if its HCS checks.
 - A locked channel follows the pointer of every codeword. When a valid
