@@ -13,6 +13,7 @@ module clock_ctrl_netlist_tb;
   localparam int TS_PERIOD = 4883;
   localparam int SCAN_PERIOD = 10000;
   localparam int SHIFT_PULSES = 3;
+  localparam int CHANGE_WINDOW = 5000;
   localparam int TOLERANCE = 2;
 
   localparam int MODE_FUNC = 0;
@@ -84,6 +85,8 @@ module clock_ctrl_netlist_tb;
   real scan_en_fall;
   real capture_end [3];
   int  late_capture [3];
+  real capture_start [3];
+  int  early_capture [3];
 
   // Fast and scan clock edges, for the insertion delays
   real port_rise [3];
@@ -133,6 +136,15 @@ module clock_ctrl_netlist_tb;
       narrowest_low[index] = low;
     end
     if (mode == MODE_CAPTURE && clock < 2) begin
+      // The first pulse must come at least three fast periods after the fall
+      if (capture_rises[clock] == 0) begin
+        if (now() - scan_en_fall < 3 * period_of(clock)) begin
+          early_capture[clock]++;
+        end
+        if (capture_start[clock] == 0 || now() - scan_en_fall < capture_start[clock]) begin
+          capture_start[clock] = now() - scan_en_fall;
+        end
+      end
       if (capture_rises[clock] > 0) begin
         if (now() - rise_time[clock] > period_of(clock) + TOLERANCE ||
             now() - rise_time[clock] < period_of(clock) - TOLERANCE) begin
@@ -258,36 +270,54 @@ module clock_ctrl_netlist_tb;
     end
   endtask
 
-  task automatic scan_pulse_once();
-    #((SCAN_PERIOD / 2) * PS) scan_clk = 1'b1;
+  // One scan_clk period, rising at its start when it has a pulse
+  task automatic scan_period(input logic pulse);
+    scan_clk = pulse;
     #((SCAN_PERIOD / 2) * PS) scan_clk = 1'b0;
+    #((SCAN_PERIOD / 2) * PS);
   endtask
 
-  // Shift, capture with a random phase of the scan_en fall, shift again
+  // Place a change of scan_en in its window: at either end, or anywhere
+  function automatic int change_offset(input int pick);
+    if (pick == 0) begin
+      return 0;
+    end
+    if (pick == 1) begin
+      return CHANGE_WINDOW;
+    end
+    return $urandom_range(CHANGE_WINDOW, 0);
+  endfunction
+
+  // Shift, capture and shift again as the tester does. scan_en changes only
+  // in a scan_clk period without a pulse, within 5 ns of its start. The
+  // period after the fall pulses scan_clk for the ts_clk domain, and the rise
+  // comes in a later period without a pulse.
   task automatic run_pattern(input int pattern, input logic pulse_cw, input logic pulse_st);
     int offset;
-    int capture_length;
     clear_logs();
     scan_pulse_cw = pulse_cw;
     scan_pulse_st = pulse_st;
 
     mode = MODE_SHIFT;
     scan_en = 1'b1;
-    repeat (SHIFT_PULSES) scan_pulse_once();
+    repeat (SHIFT_PULSES) scan_period(1'b1);
 
-    offset = $urandom_range(SCAN_PERIOD - 1, 0);
+    offset = change_offset(pattern % 4);
     #(offset * PS);
     mode = MODE_CAPTURE;
     scan_en = 1'b0;
     scan_en_fall = now();
+    #((SCAN_PERIOD - offset) * PS);
 
-    capture_length = $urandom_range(3 * SCAN_PERIOD, SCAN_PERIOD);
-    #((capture_length - SCAN_PERIOD) * PS);
-    scan_pulse_once();
+    scan_period(1'b1);
+    repeat ($urandom_range(2, 0)) scan_period(1'b0);
 
+    offset = change_offset((pattern / 4) % 4);
+    #(offset * PS);
     mode = MODE_SHIFT;
     scan_en = 1'b1;
-    repeat (SHIFT_PULSES) scan_pulse_once();
+    #((SCAN_PERIOD - offset) * PS);
+    repeat (SHIFT_PULSES) scan_period(1'b1);
     #((SCAN_PERIOD / 2) * PS);
 
     judge("cw_root", pattern, 0, pulse_cw);
@@ -349,8 +379,13 @@ module clock_ctrl_netlist_tb;
                  widest_high[4 * clock + m], narrowest_low[4 * clock + m]);
       end
       if (clock < 2) begin
-        $display("%s capture: second pulse ends at most %.1f ps after scan_en falls", root_name[clock],
-                 capture_end[clock]);
+        $display("%s capture: first pulse at least %.1f ps, second pulse ends at most %.1f ps after scan_en falls",
+                 root_name[clock], capture_start[clock], capture_end[clock]);
+      end
+      if (early_capture[clock] != 0) begin
+        $display("  %s: %0d first pulses less than three fast periods after scan_en falls", root_name[clock],
+                 early_capture[clock]);
+        failed++;
       end
       if (late_capture[clock] != 0) begin
         $display("  %s: %0d second pulses end more than one scan_clk period after scan_en falls",

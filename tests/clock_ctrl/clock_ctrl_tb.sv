@@ -9,6 +9,7 @@ module clock_ctrl_tb;
   localparam int TS_PERIOD = 4883;
   localparam int SCAN_PERIOD = 10000;
   localparam int SHIFT_PULSES = 3;
+  localparam int CHANGE_WINDOW = 5000;
 
   localparam int MODE_FUNC = 0;
   localparam int MODE_SHIFT = 1;
@@ -78,6 +79,15 @@ module clock_ctrl_tb;
   int  rise_mode [3];
   real rise_time [3];
 
+  // Capture pulses against the fall of scan_en, for the bounds of the
+  // capture constraints
+  real scan_en_fall;
+  int  capture_rises [2];
+  int  early_capture [2];
+  int  late_capture [2];
+  real first_gap [2] = '{0.0, 0.0};
+  real last_end [2] = '{0.0, 0.0};
+
   function automatic void clear_logs();
     for (int i = 0; i < 9; i++) begin
       pulse_count[i] = 0;
@@ -85,6 +95,11 @@ module clock_ctrl_tb;
     end
     for (int c = 0; c < 3; c++) begin
       bad_spacing[c] = 0;
+    end
+    for (int c = 0; c < 2; c++) begin
+      capture_rises[c] = 0;
+      early_capture[c] = 0;
+      late_capture[c] = 0;
     end
   endfunction
 
@@ -102,6 +117,19 @@ module clock_ctrl_tb;
         bad_spacing[clock]++;
       end
     end
+
+    // The first capture pulse comes at least three fast periods after the fall
+    if (mode == MODE_CAPTURE && clock < 2) begin
+      if (capture_rises[clock] == 0) begin
+        if ($realtime - scan_en_fall < 3 * fast_period) begin
+          early_capture[clock]++;
+        end
+        if (first_gap[clock] == 0.0 || $realtime - scan_en_fall < first_gap[clock]) begin
+          first_gap[clock] = $realtime - scan_en_fall;
+        end
+      end
+      capture_rises[clock]++;
+    end
     rise_mode[clock] = mode;
     rise_time[clock] = $realtime;
   endtask
@@ -110,6 +138,16 @@ module clock_ctrl_tb;
     pulse_count[3 * clock + rise_mode[clock]]++;
     if ($realtime - rise_time[clock] != high_time(rise_mode[clock], fast_period)) begin
       bad_width[3 * clock + rise_mode[clock]]++;
+    end
+
+    // The second capture pulse ends within one scan_clk period of the fall
+    if (rise_mode[clock] == MODE_CAPTURE && clock < 2 && capture_rises[clock] == 2) begin
+      if ($realtime - scan_en_fall > SCAN_PERIOD) begin
+        late_capture[clock]++;
+      end
+      if ($realtime - scan_en_fall > last_end[clock]) begin
+        last_end[clock] = $realtime - scan_en_fall;
+      end
     end
   endtask
 
@@ -151,6 +189,16 @@ module clock_ctrl_tb;
       $display("  %s pattern %0d: capture pulses not at full rate", name, pattern);
       errors++;
     end
+    if (early_capture[clock] != 0) begin
+      $display("  %s pattern %0d: first capture pulse less than three fast periods after scan_en fell", name,
+               pattern);
+      errors++;
+    end
+    if (late_capture[clock] != 0) begin
+      $display("  %s pattern %0d: second capture pulse ends more than one scan_clk period after scan_en fell",
+               name, pattern);
+      errors++;
+    end
     if (errors == 0) begin
       passed++;
     end else begin
@@ -158,37 +206,57 @@ module clock_ctrl_tb;
     end
   endtask
 
-  task automatic scan_pulse_once();
-    #(SCAN_PERIOD / 2) scan_clk = 1'b1;
+  // One scan_clk period, rising at its start when it has a pulse
+  task automatic scan_period(input logic pulse);
+    scan_clk = pulse;
     #(SCAN_PERIOD / 2) scan_clk = 1'b0;
+    #(SCAN_PERIOD / 2);
   endtask
 
-  // Shift, capture with a random phase of the scan_en fall, shift again
+  // Place a change of scan_en in its window: at either end, or anywhere
+  function automatic int change_offset(input int pick);
+    if (pick == 0) begin
+      return 0;
+    end
+    if (pick == 1) begin
+      return CHANGE_WINDOW;
+    end
+    return $urandom_range(CHANGE_WINDOW, 0);
+  endfunction
+
+  // Shift, capture and shift again as the tester does. scan_en changes only
+  // in a scan_clk period without a pulse, within 5 ns of its start. The
+  // period after the fall pulses scan_clk for the ts_clk domain, and the rise
+  // comes in a later period without a pulse.
   task automatic run_pattern(input int pattern, input logic pulse_cw, input logic pulse_st);
     int offset;
-    int capture_length;
     clear_logs();
     scan_pulse_cw = pulse_cw;
     scan_pulse_st = pulse_st;
 
     mode = MODE_SHIFT;
     scan_en = 1'b1;
-    repeat (SHIFT_PULSES) scan_pulse_once();
+    repeat (SHIFT_PULSES) scan_period(1'b1);
 
-    // Drop scan_en at a random point while scan_clk is low
-    offset = $urandom_range(SCAN_PERIOD - 1, 0);
+    // Drop scan_en in a period without a pulse
+    offset = change_offset(pattern % 4);
     #(offset);
     mode = MODE_CAPTURE;
     scan_en = 1'b0;
+    scan_en_fall = $realtime;
+    #(SCAN_PERIOD - offset);
 
-    // Pulse scan_clk once for the ts_clk domain inside the capture window
-    capture_length = $urandom_range(3 * SCAN_PERIOD, SCAN_PERIOD);
-    #(capture_length - SCAN_PERIOD);
-    scan_pulse_once();
+    // Pulse scan_clk once for the ts_clk domain, then idle
+    scan_period(1'b1);
+    repeat ($urandom_range(2, 0)) scan_period(1'b0);
 
+    // Raise scan_en in a period without a pulse
+    offset = change_offset((pattern / 4) % 4);
+    #(offset);
     mode = MODE_SHIFT;
     scan_en = 1'b1;
-    repeat (SHIFT_PULSES) scan_pulse_once();
+    #(SCAN_PERIOD - offset);
+    repeat (SHIFT_PULSES) scan_period(1'b1);
     #(SCAN_PERIOD / 2);
 
     judge("cw_clk", pattern, 0, pulse_cw);
@@ -274,6 +342,10 @@ module clock_ctrl_tb;
     $display("functional mode again");
     check_functional();
 
+    for (int c = 0; c < 2; c++) begin
+      $display("%s capture: first pulse at least %.0f ps and second pulse end at most %.0f ps after scan_en fell",
+               c == 0 ? "cw_clk" : "st_clk", first_gap[c], last_end[c]);
+    end
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
   end
