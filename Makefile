@@ -350,10 +350,13 @@ tree-gate: $(RESULTS)/$(GATE_STAGE).odb
 	  GATE_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/FF.spef)
 
 # Checks
-# CHECK_STAGE names the database that the checks read.
+# CHECK_STAGE names the database that the checks read. The constraint check
+# reads each mode in a session of its own.
 CHECK_STAGE ?= 3_place
 check-constraints: $(RESULTS)/$(CHECK_STAGE).odb
 	$(call stage,scripts/check_constraints.tcl,$(CHECK_STAGE)_check_constraints) CHECK_ODB=$(abspath $<)
+	$(foreach mode,shift capture,$(call stage,scripts/check_constraints.tcl,$(CHECK_STAGE)_check_constraints_$(mode)) \
+	  CHECK_ODB=$(abspath $<) MODE_SDC=$(abspath flow/constraints/$(mode).sdc) &&) true
 
 checks: check-constraints
 	python3 scripts/check_vt_share.py $(REPORTS)/synth_stat.txt
