@@ -372,7 +372,7 @@ check-clocks: $(RESULTS)/$(CLOCK_CHECK_STAGE).odb
 
 # Shift exclusion check
 # Every D pin that shift.sdc cuts must sit on a scan flop whose SE is scan_en
-# through buffers, held at 1 in shift, with D and SI apart.
+# through buffers, timed from it in shift, with D and SI apart.
 check-shift-exclusions: $(RESULTS)/$(CHECK_STAGE).odb
 	$(call stage,scripts/check_shift_exclusions.tcl,$(CHECK_STAGE)_check_shift_exclusions) DB=$(abspath $<) \
 	  SHIFT_SDC=$(abspath flow/constraints/shift.sdc)

@@ -148,14 +148,16 @@ Ports                                         Clock      Input delay  Output del
 ``host_rx_tlast``, ``host_tx_tready``
 ``host_rx_tready``, ``host_tx_tvalid``,       st_clk                  680 ps        func, shift, capture
 ``host_tx_tdata``, ``host_tx_tlast``
-``scan_in``, ``scan_en``, ``scan_pulse_cw``,  scan_clk   5 ns                       shift, capture
+``scan_in``, ``scan_pulse_cw``,               scan_clk   5 ns                       shift, capture
 ``scan_pulse_st``
+``scan_en``                                   scan_clk   5 ns                       shift, capture
 ``scan_out``                                  scan_clk                5 ns          shift, capture
 ============================================  =========  ===========  ============  ====================
 
 The 400 ps of the PHY ports assume that its output stage sits in the notch
 next to the pins. ``scan_mode`` is static, the pulse selects are held through
-a pattern, and the resets are asynchronous. In shift and capture the PHY and host ports are
+a pattern, ``scan_en`` changes only in scan_clk periods without a pulse
+(*Test*), and the resets are asynchronous. In shift and capture the PHY and host ports are
 timed on scan_clk with the same budgets. On release-4, setup is met in every
 mode at every corner (+31.4 ps at SS), and hold in every mode (+1.2 ps at
 FF).
@@ -293,20 +295,28 @@ st_clk   5       1,534 or 1,535   10 to 14
 ts_clk   1       341              15
 =======  ======  ===============  ===============
 
-A pattern runs as follows:
+A pattern runs in periods of scan_clk at 100 MHz, each of which starts with
+the rising edge of its pulse, as follows:
 
 1. Set exactly one of ``scan_pulse_cw`` and ``scan_pulse_st`` for an at-speed
    pattern, or neither, and hold it until the pattern ends.
-2. Shift with ``scan_en`` at 1 and scan_clk at 100 MHz. Every domain runs on
-   scan_clk. The scan flop has only an inverted output, so a chain of odd
-   length delivers the complement of what was shifted in.
-3. Drop ``scan_en`` while scan_clk is low. The selected controller
-   synchronizes the fall into its fast clock and passes exactly two
-   full-rate pulses. cw_clk and st_clk must run throughout.
-4. Pulse scan_clk once for the ts_clk domain, which captures on it.
-5. Keep ``scan_en`` low for at least one scan_clk period, which covers the
-   second pulse of either controller (table below), then raise it while
-   scan_clk is low and shift the result out.
+2. Shift with ``scan_en`` at 1 and a scan_clk pulse in every period. Every
+   domain runs on scan_clk. The scan flop has only an inverted output, so a
+   chain of odd length delivers the complement of what was shifted in.
+3. Give scan_clk no pulse in the next period, and drop ``scan_en`` within
+   5 ns of its start. The selected controller synchronizes the fall into its
+   fast clock and passes exactly two full-rate pulses. cw_clk and st_clk must
+   run throughout.
+4. Pulse scan_clk in the period after that, once, for the ts_clk domain,
+   which captures on it.
+5. Give scan_clk no pulse in a later period, and raise ``scan_en`` within
+   5 ns of its start. Shift the result out from the next period on.
+
+``scan_en`` changes only in a period without a pulse because the controller
+muxes take it as their select without a synchronizer. The rise comes at
+least 15 ns after the fall, after the second pulse of either controller
+(table below). The specification (*Clock control and test*) derives the
+bounds that the constraints set on ``scan_en`` from these steps.
 
 Drive each reset on a scan_clk edge and hold it through the pattern. Paths
 between cw_clk and st_clk are not tested at speed, because each pattern
@@ -371,22 +381,70 @@ Run it with ``--write`` after you change either, and CI runs it with ``--check``
      - none needed, mode setting
    * - capture
      - held at 0
-     - port ``scan_en``
-     - not applicable
-     - Hold scan_en low, so the controllers pass their gated fast clocks and every scan flop takes its D input.
-     - none needed, mode setting
-   * - capture
-     - held at 0
      - ports ``scan_in*``
      - not applicable
      - Tie scan_in low through capture, since no flop takes it with scan_en low.
      - none needed, mode setting
+   * - capture
+     - arc B1 to Y disabled
+     - cells ``u_cw_clock.u_mux.u_mux``, ``u_st_clock.u_mux.u_mux``
+     - not applicable
+     - Leave scan_en free, so that its paths are timed, and stop scan_clk at the controller muxes instead. The tester gives scan_clk no pulse in the period in which scan_en falls, and the select settles within that period, so the capture pulse of scan_clk never passes these muxes.
+     - the bounds on the mux selects, and by the clock controller testbenches on the RTL and on the routed netlist, which pulse scan_clk in capture and assert that only the ts_clk root passes it
+   * - shift, capture
+     - arc A2 to Y disabled; arc B2 to Y disabled
+     - cells ``u_cw_clock.u_mux.u_mux``, ``u_st_clock.u_mux.u_mux``
+     - not applicable
+     - Cut the select arcs of the same muxes, because the select only picks a clock, so no check lies behind them, and the tree measurements would read the arrival of scan_en through them as clock latency.
+     - the bounds on the mux selects, which end at the select pins ahead of these arcs
    * - capture
      - max delay 5000 ps, no clock latency; no hold check
      - any
      - ports ``scan_out*``
      - Bound scan_out as a static output, because the tester strobes the chains only in the next shift.
      - none written
+   * - capture
+     - max delay 7000 ps, no clock latency; no hold check
+     - port ``scan_en``
+     - clock ``cw_clk``
+     - Bound the fall of scan_en to every SE pin and test enable of a fast domain within two periods of its clock after the tester's change, since the controller passes its first capture pulse three periods or more after the fall reaches it. The period between covers the synchronizer's setup window and the mux.
+     - the clock controller testbenches on the RTL and on the routed netlist, which assert that the first capture pulse comes at least three fast periods after scan_en falls and that the second ends within one scan_clk period of the fall, ahead of the rise, which the tester gives at least 15 ns after the fall
+   * - capture
+     - max delay 7500 ps, no clock latency; no hold check
+     - port ``scan_en``
+     - clock ``st_clk``
+     - Bound the fall of scan_en to every SE pin and test enable of a fast domain within two periods of its clock after the tester's change, since the controller passes its first capture pulse three periods or more after the fall reaches it. The period between covers the synchronizer's setup window and the mux.
+     - the clock controller testbenches on the RTL and on the routed netlist, which assert that the first capture pulse comes at least three fast periods after scan_en falls and that the second ends within one scan_clk period of the fall, ahead of the rise, which the tester gives at least 15 ns after the fall
+   * - capture
+     - max delay 10000 ps
+     - port ``scan_en``
+     - pins ``u_cw_clock.u_mux.u_mux/B2``, ``u_st_clock.u_mux.u_mux/B2``
+     - Bound the select of each controller's mux to the next rising edge of scan_clk after the tester's change, since the mux must have left scan_clk before the capture pulse of scan_clk.
+     - the clock controller testbenches on the RTL and on the routed netlist, which change scan_en at either end of its 5 ns window and assert that only the ts_clk root passes the capture pulse of scan_clk
+   * - capture
+     - max delay 7000 ps, no clock latency
+     - port ``scan_en``
+     - pin ``u_cw_clock.u_mux.u_mux/A2``
+     - Bound the inverted select, which opens the gated fast clock into each mux, as the SE pins of its domain, since it must be steady before the first capture pulse.
+     - the clock controller testbenches on the RTL and on the routed netlist, which assert that the first capture pulse comes at least three fast periods after scan_en falls and at full width
+   * - capture
+     - max delay 7500 ps, no clock latency
+     - port ``scan_en``
+     - pin ``u_st_clock.u_mux.u_mux/A2``
+     - Bound the inverted select, which opens the gated fast clock into each mux, as the SE pins of its domain, since it must be steady before the first capture pulse.
+     - the clock controller testbenches on the RTL and on the routed netlist, which assert that the first capture pulse comes at least three fast periods after scan_en falls and at full width
+   * - shift, capture
+     - max delay 6000 ps, no clock latency; no hold check
+     - port ``scan_en``
+     - cells ``u_cw_clock.armed*``, ``u_cw_clock.window*``, ``u_cw_clock.u_shift_sync.*``
+     - Bound scan_en to the flops of each controller as an asynchronous input, within the 5 ns window of the tester and one period of the fast clock. It reaches the first stage of the synchronizer on D and SI, and the SE of every controller flop, whose D and SI share one net.
+     - the clock controller testbenches on the RTL and on the routed netlist, which change scan_en at random phases of the fast clocks
+   * - shift, capture
+     - max delay 6250 ps, no clock latency; no hold check
+     - port ``scan_en``
+     - cells ``u_st_clock.armed*``, ``u_st_clock.window*``, ``u_st_clock.u_shift_sync.*``
+     - Bound scan_en to the flops of each controller as an asynchronous input, within the 5 ns window of the tester and one period of the fast clock. It reaches the first stage of the synchronizer on D and SI, and the SE of every controller flop, whose D and SI share one net.
+     - the clock controller testbenches on the RTL and on the routed netlist, which change scan_en at random phases of the fast clocks
    * - shift, capture
      - max delay 1000 ps, no clock latency; no hold check
      - port ``scan_pulse_cw``
@@ -550,17 +608,23 @@ Run it with ``--write`` after you change either, and CI runs it with ``--check``
      - Bound each reset to its reset_sync as an asynchronous input within one period of its domain, since only its release is synchronized.
      - the sign-off crossing check, which finds each reset released through the reset_sync of its own domain
    * - shift
-     - held at 1
-     - port ``scan_en``
+     - arc A1 to Y disabled
+     - cells ``u_cw_clock.u_mux.u_mux``, ``u_st_clock.u_mux.u_mux``
      - not applicable
-     - Hold scan_en high, so the controllers' muxes select scan_clk and every scan flop takes its SI input.
-     - none needed, mode setting
+     - Leave scan_en free, so that its paths are timed, and stop the fast clocks at the controller muxes instead. A controller opens its gate only after its synchronizer has taken the fall of scan_en, so no fast pulse reaches its mux while scan_en is 1.
+     - the clock controller testbenches on the RTL and on the routed netlist, which assert that no fast pulse passes in shift
+   * - shift
+     - max delay 10000 ps
+     - port ``scan_en``
+     - pins ``u_cw_clock.u_mux.u_mux/B2``, ``u_st_clock.u_mux.u_mux/B2``
+     - Bound the select of each controller's mux to the next rising edge of scan_clk after the tester's change, since the mux must have taken scan_clk before its first shift pulse.
+     - the clock controller testbenches on the RTL and on the routed netlist, which change scan_en at either end of its 5 ns window and assert that every shift pulse passes at full width
    * - shift
      - false path
      - any
      - ``$shifted_data_pins``
      - Shifted scan flops never capture D.
-     - the shift exclusion check, which proves each pin's SE is scan_en through buffers and held at 1, and by the scan shift simulation of the final netlist
+     - the shift exclusion check, which proves that each pin's SE is scan_en through buffers and timed from it in shift, and by the scan shift simulation of the final netlist
 
 .. list-table:: Entries of the sign-off configuration
    :header-rows: 1
@@ -677,3 +741,7 @@ What was not checked
   mode constraints and without OCV derates.
 - The exceptions marked *none written* above: scan_out in func and capture,
   and the resets in shift and capture, have no proof or assertion.
+- The controller simulation on the routed netlist has not run with the steps
+  of *Test* and its assertion on the first capture pulse. Its figures in
+  *Test* come from release-4, whose testbench changed ``scan_en`` at any time
+  while scan_clk was low.

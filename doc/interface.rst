@@ -55,14 +55,18 @@ Ports                                         Clock      Input delay  Output del
 ``host_rx_tlast``, ``host_tx_tready``
 ``host_rx_tready``, ``host_tx_tvalid``,       st_clk                  680 ps        func, shift, capture
 ``host_tx_tdata``, ``host_tx_tlast``
-``scan_in``, ``scan_en``, ``scan_pulse_cw``,  scan_clk   5 ns                       shift, capture
+``scan_in``, ``scan_pulse_cw``,               scan_clk   5 ns                       shift, capture
 ``scan_pulse_st``
+``scan_en``                                   scan_clk   5 ns                       shift, capture
 ``scan_out``                                  scan_clk                5 ns          shift, capture
 ============================================  =========  ===========  ============  ====================
 
 Every input is driven by a BUFx4_ASAP7_75t_R cell, and every output drives
 5 fF. ``scan_pulse_cw`` and ``scan_pulse_st`` are held steady through a
 pattern but are timed like the other scan inputs. ``scan_mode`` is static.
+``scan_en`` changes only in a scan_clk period in which scan_clk has no pulse,
+within its 5 ns input delay after the start of that period, and it rises no
+earlier than the second period after the one in which it fell.
 The resets are asynchronous, and each is released through its own
 ``reset_sync``.
 

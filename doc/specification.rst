@@ -598,8 +598,43 @@ gates are the ICG cell with its test enable on ``scan_en``, except the gate
 inside each ``clock_ctrl``. That gate's test enable is tied low, because on
 ``scan_en`` it would pass the fast clock during shift and the mux would cut a
 running pulse when ``scan_en`` falls. The controller's own flops run on the raw
-fast clock and stay out of the scan chains. In capture, ``scan_en`` must stay
-low for at least one scan_clk period and change only while scan_clk is low.
+fast clock and stay out of the scan chains.
+
+Each controller's mux takes ``scan_mode & scan_en`` as its select without a
+synchronizer, so ``scan_en`` may change only while both mux inputs are low.
+The controller's gate is shut whenever ``scan_en`` changes, and the tester
+gives scan_clk no pulse in the period in which ``scan_en`` changes, within
+its 5 ns input delay after the start of that period (interface description,
+Port timing). The constraints time
+``scan_en`` in ``shift`` and ``capture`` against these edges:
+
+===============================  ===============================  =================================
+Load of ``scan_en``              Settles before                   Check
+===============================  ===============================  =================================
+controller mux select            the next rising edge of          10 ns after the period start
+                                 scan_clk
+SE pins and test enables on      the next rising edge of          input delay of 5 ns, one-period
+scan_clk (the rise in every      scan_clk                         setup and hold
+domain, the fall in ts_clk)
+SE pins, test enables and the    the first capture pulse          7 ns (cw_clk) and 7.5 ns (st_clk)
+inverted mux select of cw_clk                                     after the period start, no hold
+and st_clk (the fall)                                             check
+controller flops                 asynchronous, into the           6 ns (cw_clk) and 6.25 ns
+                                 synchronizer                     (st_clk), no hold check
+===============================  ===============================  =================================
+
+A controller passes its first capture pulse on the third fast edge after its
+synchronizer takes the fall, so at least three fast periods after the fall
+reaches it. The bound for the fast domains ends two of their periods after
+the latest change at 5 ns, which leaves one period for the synchronizer's
+setup window and the mux. The second capture pulse ends within one scan_clk
+period of the fall. The rise is given no earlier than the second period after
+the fall's, so at least 15 ns after the fall, and it reaches every SE pin
+after the last capture edge with about 5 ns to spare. These paths therefore
+have no hold check in ``capture``. On scan_clk, the rise and the fall keep
+the ordinary hold check against the edge at the start of their own period,
+which is pessimistic, since that edge has no pulse. The controller
+testbenches assert the three periods and the one scan_clk period.
 
 Clock gating
 ------------

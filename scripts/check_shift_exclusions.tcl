@@ -75,6 +75,19 @@ proc enable_source {net} {
 }
 
 # Check each excluded pin
+# The SE pins are first read for their setup check from scan_en, and then for
+# their value with scan_en held at 1 here, as it is at every shift edge.
+set se_slack {}
+foreach name $excluded {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} {
+    set se_pin [get_pins -quiet "[get_full_name [get_cells -of_objects $pin]]/SE"]
+    if {[llength $se_pin] == 1} {
+      dict set se_slack $name [get_property $se_pin slack_max]
+    }
+  }
+}
+set_case_analysis 1 [get_ports scan_en]
 set failures 0
 set checked 0
 foreach name $excluded {
@@ -102,9 +115,12 @@ foreach name $excluded {
     if {$source ne "port scan_en"} {
       lappend problems "SE comes from $source, not from scan_en through buffers"
     }
+    if {![dict exists $se_slack $name] || abs([dict get $se_slack $name]) > 1e20} {
+      lappend problems "SE has no setup check from scan_en in shift"
+    }
     set value [sta::pin_sim_logic_value [get_pins $cell_name/SE]]
     if {$value ne "1"} {
-      lappend problems "SE is '$value' in shift, not 1"
+      lappend problems "SE is '$value' with scan_en at 1, not 1"
     }
     if {[$d getNet] eq [$si getNet]} {
       lappend problems "D and SI share net [[$d getNet] getName], so the D path is a shift path"
@@ -125,7 +141,7 @@ foreach name $excluded {
 
 # Report
 if {$failures} {
-  puts "FAIL: $failures of [llength $excluded] excluded D pins are not on flops that scan_en holds in shift"
+  puts "FAIL: $failures of [llength $excluded] excluded D pins are not on flops whose SE follows scan_en, timed in shift"
   exit 1
 }
-puts "PASS: all [llength $excluded] excluded D pins are on scan flops whose SE is scan_en through buffers, held at 1 in shift"
+puts "PASS: all [llength $excluded] excluded D pins are on scan flops whose SE is scan_en through buffers, timed from it in shift"

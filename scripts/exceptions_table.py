@@ -85,6 +85,10 @@ def parse_command(command, arguments):
     index = 0
     while index < len(arguments):
         word = arguments[index]
+        if command == "set_disable_timing" and word in ("-from", "-to"):
+            options.append(f"{word.lstrip('-')} {arguments[index + 1]}")
+            index += 2
+            continue
         if word in ("-from", "-to", "-through", "-rise_from", "-fall_from", "-rise_to", "-fall_to", "-group"):
             objects.setdefault(word.lstrip("-"), []).append(describe_objects(arguments[index + 1]))
             index += 2
@@ -191,6 +195,11 @@ def exception_text(exception):
         return "held at " + exception.objects.get("value", ["?"])[0]
     if exception.command == "set_clock_groups":
         return "clock groups " + " ".join(options)
+    if exception.command == "set_disable_timing":
+        arc = dict(option.split(" ", 1) for option in options if " " in option)
+        if arc:
+            return f"arc {arc.get('from', 'any')} to {arc.get('to', 'any')} disabled"
+        return "every arc disabled"
     return exception.command
 
 
@@ -213,7 +222,7 @@ def sdc_rows(exceptions, modes):
                          + exception.objects.get("fall_from", [])) or "any",
                 " ".join(exception.objects.get("to", []) + exception.objects.get("rise_to", [])
                          + exception.objects.get("fall_to", [])) or "any")
-        if exception.command == "set_case_analysis":
+        if exception.command in ("set_case_analysis", "set_disable_timing"):
             ends = (ends[1], "not applicable")
         row = {
             "modes": modes.get(file_name, []),

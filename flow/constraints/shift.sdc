@@ -10,8 +10,15 @@ create_clock -name st_clk -period 1250 [get_ports st_clk]
 # Test pins in shift
 # Hold scan_mode high, so the ts_clk mux selects scan_clk and the resets bypass their synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
-# Hold scan_en high, so the controllers' muxes select scan_clk and every scan flop takes its SI input.
-set_case_analysis 1 [get_ports scan_en]
+
+# Controller muxes
+# Leave scan_en free, so that its paths are timed, and stop the fast clocks at the controller muxes instead. A controller opens its gate only after its synchronizer has taken the fall of scan_en, so no fast pulse reaches its mux while scan_en is 1.
+# Covered by the clock controller testbenches on the RTL and on the routed netlist, which assert that no fast pulse passes in shift.
+set_disable_timing -from A1 -to Y [get_cells {u_cw_clock.u_mux.u_mux u_st_clock.u_mux.u_mux}]
+# Cut the select arcs of the same muxes, because the select only picks a clock, so no check lies behind them, and the tree measurements would read the arrival of scan_en through them as clock latency.
+# Covered by the bounds on the mux selects, which end at the select pins ahead of these arcs.
+set_disable_timing -from A2 -to Y [get_cells {u_cw_clock.u_mux.u_mux u_st_clock.u_mux.u_mux}]
+set_disable_timing -from B2 -to Y [get_cells {u_cw_clock.u_mux.u_mux u_st_clock.u_mux.u_mux}]
 
 source [file join [file dirname [info script]] common.sdc]
 source /opt/signoff/sdc.tcl
@@ -27,19 +34,35 @@ set_input_delay {*}$scan_outside -min 0 $host_inputs
 set_output_delay {*}$scan_outside -max 680 $host_outputs
 set_output_delay {*}$scan_outside -min 0 $host_outputs
 
-# Scan chains
-set_input_delay {*}$scan_outside -max 5000 [get_ports scan_in*]
-set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
+# Scan chains and enable
+# The tester changes scan_en only in a scan_clk period without a pulse, so its
+# rise reaches every SE pin and test enable ahead of the next rising edge, the
+# first shift, on the ordinary one-period setup check.
+set_input_delay {*}$scan_outside -max 5000 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$scan_outside -max 5000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
+# Controller mux selects
+# Bound the select of each controller's mux to the next rising edge of scan_clk after the tester's change, since the mux must have taken scan_clk before its first shift pulse.
+# Covered by the clock controller testbenches on the RTL and on the routed netlist, which change scan_en at either end of its 5 ns window and assert that every shift pulse passes at full width.
+set_max_delay 10000 -from [get_ports scan_en] -to [get_pins {u_cw_clock.u_mux.u_mux/B2 u_st_clock.u_mux.u_mux/B2}]
+
+# Controller flops
+# Bound scan_en to the flops of each controller as an asynchronous input, within the 5 ns window of the tester and one period of the fast clock. It reaches the first stage of the synchronizer on D and SI, and the SE of every controller flop, whose D and SI share one net.
+# Covered by the clock controller testbenches on the RTL and on the routed netlist, which change scan_en at random phases of the fast clocks.
+set_max_delay 6000 -ignore_clock_latency -from [get_ports scan_en] -to [get_cells {u_cw_clock.armed* u_cw_clock.window* u_cw_clock.u_shift_sync.*}]
+set_false_path -hold -from [get_ports scan_en] -to [get_cells {u_cw_clock.armed* u_cw_clock.window* u_cw_clock.u_shift_sync.*}]
+set_max_delay 6250 -ignore_clock_latency -from [get_ports scan_en] -to [get_cells {u_st_clock.armed* u_st_clock.window* u_st_clock.u_shift_sync.*}]
+set_false_path -hold -from [get_ports scan_en] -to [get_cells {u_st_clock.armed* u_st_clock.window* u_st_clock.u_shift_sync.*}]
+
 # Scan flop data inputs
-# With scan_en held high every scan flop loads SI, so its D input is never
-# captured in shift, but the kit's scan flops keep their D checks whatever SE
-# is. Those checks would time the functional paths, and the crossings among
-# them, as paths of one clock, so they are cut for every flop whose SE comes
-# from scan_en through buffers. The controllers' flops share D and SI, and
-# stay timed with the SI paths and the ports.
+# At every shift edge scan_en is 1, so every scan flop loads SI and its D input
+# is never captured in shift, but the kit's scan flops keep their D checks
+# whatever SE is. Those checks would time the functional paths, and the
+# crossings among them, as paths of one clock, so they are cut for every flop
+# whose SE comes from scan_en through buffers. The controllers' flops share D
+# and SI, and stay timed with the SI paths and the ports.
 set enable_nets [get_nets scan_en]
 set enable_loads {}
 while {[llength $enable_nets]} {
@@ -73,7 +96,7 @@ foreach pin $enable_loads {
 }
 
 # Shifted scan flops never capture D.
-# Covered by the shift exclusion check, which proves each pin's SE is scan_en through buffers and held at 1, and by the scan shift simulation of the final netlist.
+# Covered by the shift exclusion check, which proves that each pin's SE is scan_en through buffers and timed from it in shift, and by the scan shift simulation of the final netlist.
 set_false_path -to $shifted_data_pins
 
 # Capture pulse selects

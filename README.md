@@ -207,8 +207,8 @@ views and reads each back (`make views`, listed in the integration notes):
 | `scripts/check_clock_tree.tcl` | `make check-clocks` | cw_clk and st_clk skew (80 ps) and insertion (350 ps) over registers and SRAM clock pins, in func, shift and capture, at SS and FF |
 | `scripts/check_floorplan.tcl` | `make checks` | L outline and notch, utilization over the L, pins, macros, keep-outs, scan flops and chains, SLVT share, routing layers, supplies |
 | `scripts/check_vt_share.py` | `make checks` | SLVT share of the synthesized cells (35%) |
-| `scripts/check_constraints.tcl` | `make check-constraints` | every endpoint constrained, every exception matched |
-| `scripts/check_shift_exclusions.tcl` | `make check-shift-exclusions` | every D pin that shift.sdc cuts sits on a scan flop whose SE is scan_en through buffers, held at 1 in shift, with D and SI apart |
+| `scripts/check_constraints.tcl` | `make check-constraints` | every exception matched and every register clocked in each mode, every endpoint constrained in func, and scan_en timed on scan_clk at every load in shift and capture |
+| `scripts/check_shift_exclusions.tcl` | `make check-shift-exclusions` | every D pin that shift.sdc cuts sits on a scan flop whose SE is scan_en through buffers, timed from it in shift, with D and SI apart |
 | `tests/unit/run.sh`, `tests/record_fifo/run.sh`, `tests/time_unit/run.sh` | `make unit-tests` | the port lane's records against the values its testbench expects, the record FIFO across two clocks with resets in mid-traffic, the time unit's loads, guard and snapshots |
 | `tests/clock_ctrl/run.sh`, `run_netlist.sh` | `make clock-ctrl`, `make clock-ctrl-netlist` | two full-rate capture pulses, none in shift, on the RTL and on the routed netlist with SDF |
 | `scripts/exceptions_table.py` | `make exceptions-table` | the generated exceptions tables of the integration notes match the constraint files |
