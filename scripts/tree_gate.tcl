@@ -128,6 +128,64 @@ if {$mode ne "shift"} {
   }
 }
 
+# Report scan_en by load in the test modes
+# The loads are found from the port through buffers, as in shift.sdc, and the
+# mux selects behind the controllers' AND gate are added by name.
+if {$mode ne "func"} {
+  set enable_nets [get_nets scan_en]
+  set buffers 0
+  set groups {}
+  while {[llength $enable_nets]} {
+    set next_nets {}
+    foreach pin [get_pins -of_objects $enable_nets -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[string match BUF* $master]} {
+        incr buffers
+        lappend next_nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } elseif {[regexp {^u_(cw|st)_clock\.} [get_full_name $cell]]} {
+        dict lappend groups controller $pin
+      } elseif {[string match ICG* $master]} {
+        dict lappend groups test_enable $pin
+      } elseif {[get_property $pin lib_pin_name] eq "SE"} {
+        dict lappend groups scan_enable $pin
+      }
+    }
+    set enable_nets $next_nets
+  }
+  dict set groups mux_select [get_pins {u_cw_clock.u_mux.u_mux/B2 u_cw_clock.u_mux.u_mux/A2 u_st_clock.u_mux.u_mux/B2 u_st_clock.u_mux.u_mux/A2}]
+  puts "$mode: scan_en drives [dict size $groups] groups of loads through $buffers buffers"
+  foreach corner $corners {
+    dict for {group pins} $groups {
+      foreach {check side} {setup max hold min} {
+        set worst ""
+        set worst_pin ""
+        set timed 0
+        foreach pin $pins {
+          set slack [get_property $pin slack_$side]
+          if {abs($slack) > 1e20} {
+            continue
+          }
+          incr timed
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set worst_pin [get_full_name $pin]
+          }
+        }
+        if {!$timed} {
+          puts [format "%s %s scan_en %s %s: none of %d pins timed" $mode $corner $group $check [llength $pins]]
+          continue
+        }
+        puts [format "%s %s scan_en %s %s worst %.1f ps at %s (%d of %d pins timed)" $mode $corner $group $check \
+          $worst $worst_pin $timed [llength $pins]]
+        if {$worst < 0} {
+          lappend failures "scan_en $group $check"
+        }
+      }
+    }
+  }
+}
+
 if {[llength $failures]} {
   puts "Tree gate of $mode at [lindex $corners 0] failed: $failures"
   exit 1
