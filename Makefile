@@ -162,7 +162,7 @@ $(eval $(call own_stage,4_1_cts,3_5_place_dp,flow/clock_tree.tcl flow/clock_trun
 # $(eval $(call mode_stage,NAME,PREVIOUS,MODE))
 define mode_stage
 $(STAMPS)/$(1): $(STAMPS)/$(2) FORCE
-	$$(call stamp,$(STAMPS)/$(2),flow/mode_repair.tcl flow/mode_load.tcl flow/repair_constants.tcl flow/scan_balance.tcl flow/scan_domain.tcl $(SDC_FILES),$$(CTS_SETTINGS))
+	$$(call stamp,$(STAMPS)/$(2),flow/mode_repair.tcl flow/mode_load.tcl flow/repair_constants.tcl flow/scan_balance.tcl flow/scan_enable_tree.tcl flow/scan_domain.tcl $(SDC_FILES),$$(CTS_SETTINGS))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1) | $(RESULTS)/$(2).odb
 	$$(call stage,flow/mode_repair.tcl,$(1)) REPAIR_MODE=$(3) REPAIR_FROM=$(2) REPAIR_TO=$(1)

@@ -124,6 +124,18 @@ export CLOCK_ROOT_SKEW        = 75
 export SCAN_ORDER_WINDOW     = 8
 export SCAN_WIRE_BUDGET      = 0.04
 
+# Scan enable tree
+# The shift repair gives scan_en a tree of its own: leaves of at most 32 loads
+# within 35 um (half-perimeter) on BUFx4, branches of at most 16 on BUFx8 up to
+# the port buffer, and BUFx2 delay cells after the port buffer wherever the
+# loads on scan_clk would miss hold at FF by the hold margin.
+export SCAN_ENABLE_LEAF_BUF     = BUFx4_ASAP7_75t_R
+export SCAN_ENABLE_LEAF_LOADS   = 32
+export SCAN_ENABLE_LEAF_SPAN    = 35
+export SCAN_ENABLE_BRANCH_BUF   = BUFx8_ASAP7_75t_R
+export SCAN_ENABLE_BRANCH_LOADS = 16
+export SCAN_ENABLE_DELAY_BUF    = BUFx2_ASAP7_75t_R
+
 # Repair margins
 # Setup on placement parasitics after the tree read 7.5 ps pessimistic against
 # sign-off on route-2 and 25.9 ps optimistic on route-3, so the tree stages

@@ -20,6 +20,13 @@ if {$mode eq "shift"} {
   source $::env(BLOCK_ROOT)/flow/scan_balance.tcl
 }
 
+# Build the scan enable tree
+# The shift repair is the first that times scan_en, against scan_clk, so its
+# tree and the delay at its root are built here.
+if {$mode eq "shift"} {
+  source $::env(BLOCK_ROOT)/flow/scan_enable_tree.tcl
+}
+
 # Repair on placement parasitics
 # Paths that only the test modes have, such as a reset port that bypasses its
 # synchronizer, get their slew and setup repair here too. Clock wires take M5,
