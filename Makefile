@@ -162,7 +162,7 @@ $(eval $(call own_stage,4_1_cts,3_5_place_dp,flow/clock_tree.tcl flow/clock_trun
 # $(eval $(call mode_stage,NAME,PREVIOUS,MODE))
 define mode_stage
 $(STAMPS)/$(1): $(STAMPS)/$(2) FORCE
-	$$(call stamp,$(STAMPS)/$(2),flow/mode_repair.tcl flow/mode_load.tcl flow/repair_constants.tcl flow/scan_balance.tcl flow/scan_domain.tcl $(SDC_FILES),$$(CTS_SETTINGS))
+	$$(call stamp,$(STAMPS)/$(2),flow/mode_repair.tcl flow/mode_load.tcl flow/repair_constants.tcl flow/scan_balance.tcl flow/scan_enable_tree.tcl flow/scan_domain.tcl $(SDC_FILES),$$(CTS_SETTINGS))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1) | $(RESULTS)/$(2).odb
 	$$(call stage,flow/mode_repair.tcl,$(1)) REPAIR_MODE=$(3) REPAIR_FROM=$(2) REPAIR_TO=$(1)
@@ -350,10 +350,13 @@ tree-gate: $(RESULTS)/$(GATE_STAGE).odb
 	  GATE_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/FF.spef)
 
 # Checks
-# CHECK_STAGE names the database that the checks read.
+# CHECK_STAGE names the database that the checks read. The constraint check
+# reads each mode in a session of its own.
 CHECK_STAGE ?= 3_place
 check-constraints: $(RESULTS)/$(CHECK_STAGE).odb
 	$(call stage,scripts/check_constraints.tcl,$(CHECK_STAGE)_check_constraints) CHECK_ODB=$(abspath $<)
+	$(foreach mode,shift capture,$(call stage,scripts/check_constraints.tcl,$(CHECK_STAGE)_check_constraints_$(mode)) \
+	  CHECK_ODB=$(abspath $<) MODE_SDC=$(abspath flow/constraints/$(mode).sdc) &&) true
 
 checks: check-constraints
 	python3 scripts/check_vt_share.py $(REPORTS)/synth_stat.txt
@@ -369,7 +372,7 @@ check-clocks: $(RESULTS)/$(CLOCK_CHECK_STAGE).odb
 
 # Shift exclusion check
 # Every D pin that shift.sdc cuts must sit on a scan flop whose SE is scan_en
-# through buffers, held at 1 in shift, with D and SI apart.
+# through buffers, timed from it in shift, with D and SI apart.
 check-shift-exclusions: $(RESULTS)/$(CHECK_STAGE).odb
 	$(call stage,scripts/check_shift_exclusions.tcl,$(CHECK_STAGE)_check_shift_exclusions) DB=$(abspath $<) \
 	  SHIFT_SDC=$(abspath flow/constraints/shift.sdc)

@@ -57,7 +57,7 @@ Ports                                         Input delay  Output delay  func   
 ``host_tx_tdata``, ``host_tx_tlast``
 ``scan_in``                                   5 ns                       tied 0    scan_clk  tied 0
 ``scan_out``                                               5 ns                    scan_clk  static
-``scan_en``                                                              held 0    held 1    held 0
+``scan_en``                                   5 ns                       held 0    scan_clk  scan_clk
 ``scan_pulse_cw``, ``scan_pulse_st``                                               static    static
 ============================================  ===========  ============  ========  ========  ========
 
@@ -66,8 +66,11 @@ tied or held port is set by case analysis in that mode and is not timed, and
 a blank means that the mode does not time the port. A static port is steady
 through a pattern, so its path is bounded from or to the pin instead:
 ``scan_out`` to 5 ns, ``scan_pulse_cw`` to 1 ns and ``scan_pulse_st`` to
-1.25 ns. Every input is driven by a BUFx4_ASAP7_75t_R cell, and every output
-drives 5 fF. ``scan_mode`` is static. The resets are asynchronous, and each is
+1.25 ns. ``scan_en`` changes only in a scan_clk period in which scan_clk has
+no pulse, within its 5 ns input delay after the start of that period, and it
+rises no earlier than the second period after the one in which it fell.
+Every input is driven by a BUFx4_ASAP7_75t_R cell, and every output drives
+5 fF. ``scan_mode`` is static. The resets are asynchronous, and each is
 released through its own ``reset_sync``.
 
 Commands
