@@ -9,8 +9,8 @@ edge toward the host fabric. The behaviour at its ports is given in the
 Anhinga-DSM interface description, and its sizes and budgets in the
 Anhinga-DSM specification.
 
-Figures come from run release-4, the release run of release 1.1: ``make
-signoff`` from a clean clone of commit 3945ec0.
+Figures come from run release-6, the release run of release 1.2: ``make
+signoff`` from a clean clone of commit 92c7442.
 The open items are listed under *What was not checked*.
 
 Outline and pins
@@ -79,19 +79,19 @@ must launch and capture against the clock as it arrives there. The table
 gives that reference and the arrivals at the port registers, the registers
 that take a port's input or drive an output through logic (``make
 port-arrival``, midway between early and late arrival;
-``runs/release-4_port_arrival_SS.txt`` and ``_FF.txt``).
+``runs/release-6_port_arrival_SS.txt`` and ``_FF.txt``).
 
 ==========  ======  ==========  =======================  ==========  =======================
 Clock       Port    Reference,  Port registers, SS:      Reference,  Port registers, FF:
             regs    SS (ps)     mean, earliest-latest    FF (ps)     mean, earliest-latest
                                 (ps)                                 (ps)
 ==========  ======  ==========  =======================  ==========  =======================
-cw_clk      576     249.7       241.6, 233.2-261.0       167.0       162.0, 153.6-177.7
-st_clk      852     285.8       307.4, 266.8-318.9       202.4       223.3, 183.2-235.2
+cw_clk      576     249.5       241.3, 233.1-259.8       166.9       161.9, 153.7-176.8
+st_clk      852     272.7       296.0, 251.2-306.8       189.8       212.1, 168.3-223.5
 ==========  ======  ==========  =======================  ==========  =======================
 
 st_clk's port registers, in the packet engine under the host pins and far from
-the centre of the st_clk sinks, are clocked about 21 ps after the reference at
+the centre of the st_clk sinks, are clocked about 23 ps after the reference at
 both corners. The block's own timing, which sign-off checked, counts that
 arrival against budgets taken from the reference, so your side of the budget
 needs no correction for it.
@@ -101,9 +101,9 @@ the port and then one at most every 80 um, to its domain's root; the scan_clk
 trunk splits at its port buffer toward all three roots. The roots of cw_clk
 and st_clk are their clock controllers (``u_cw_clock``, ``u_st_clock``): a
 clock gate that passes the two capture pulses, then the mux that selects
-scan_clk in shift. Each controller sits at the centre of its registers;
-release 1.2's flow (not yet released) moves the st controller 0.2 of the way
-from there toward the st_clk port. The root of ts_clk is a mux. Below each root the tree
+scan_clk in shift. The cw controller sits at the centre of its registers, and
+the st controller 0.2 of the way from there toward the st_clk port. The root
+of ts_clk is a mux. Below each root the tree
 builder's buffers reach leaves of at most 32 registers. Since release 1.1,
 15,391 of the 25,035 flops run on gated clocks (the specification's *Clock
 gating* lists the groups and their enables): the RTL has 181 ``clock_gate``
@@ -160,8 +160,8 @@ Ports                                         Input delay  Output delay  func   
 The 400 ps of the PHY ports assume that its output stage sits in the notch next
 to the pins. The mode columns give the clock of each port as the interface
 description defines them. ``scan_mode`` is static, the pulse selects are held
-through a pattern, and the resets are asynchronous. On release-4, setup is met
-in every mode at every corner (+31.4 ps at SS), and hold in every mode (+1.2 ps
+through a pattern, and the resets are asynchronous. On release-6, setup is met
+in every mode at every corner (+18.3 ps at SS), and hold in every mode (+4.0 ps
 at FF).
 
 Power
@@ -176,20 +176,20 @@ each row. The drop is counted from the crossings of those rows with the M7
 straps of the same net, 266 on each rail.
 
 =======================================  ==============  ============================
-Figure                                   Limit           release-4 sign-off
+Figure                                   Limit           release-6 sign-off
 =======================================  ==============  ============================
-power at the workload, func, TT          90 mW (goal)    87.00 mW
+power at the workload, func, TT          90 mW (goal)    86.80 mW
 of it: the ten macros                                    50.85 mW (28 mW fixed)
-of it: clock network                                     13.79 mW
-of it: registers                                         14.72 mW
-of it: combinational cells                               7.64 mW
+of it: clock network                                     13.77 mW
+of it: registers                                         14.73 mW
+of it: combinational cells                               7.44 mW
 leakage, within the four rows above                      1.54 mW
-static drop on VDD from the feed points  3% (21 mV)      0.83% (5.84 mV)
-static drop on VSS from the feed points  3% (21 mV)      0.83% (5.79 mV)
+static drop on VDD from the feed points  3% (21 mV)      0.84% (5.85 mV)
+static drop on VSS from the feed points  3% (21 mV)      0.82% (5.77 mV)
 =======================================  ==============  ============================
 
 Release 1.0.1 measured 103.7 mW at the same workload; release 1.1's clock
-gates take 16.6 mW off the registers (runs/release-4_power_breakdown.txt
+gates take 16.6 mW off the registers (runs/release-6_power_breakdown.txt
 splits the figure by unit and register group). The 3% is the block's own
 share. The chip's drop down to the M7 straps adds to it, so budget your grid
 to keep the sum within the chip's limit. The macros have an abstract model
@@ -202,7 +202,7 @@ Hand-off views
 
 ``make views``, the last step of ``make signoff``, writes the views into
 ``build/flow/views/`` from the final database, and reads each one back with
-another tool. On release-4's final database every read-back passed.
+another tool. On release-6's final database every read-back passed.
 
 ================================================  ============================================
 File                                              Content and read-back
@@ -255,8 +255,8 @@ derate for all cells, set the block's instance back to 1.0 with
 
 The clock tree path arcs give the clock's latency from each clock pin to the
 block's registers. ``max_clock_tree_path`` is the latest, with the late
-derate, and ``min_clock_tree_path`` the earliest, with the early derate (287.2
-ps and 15.8 ps for cw_clk at SS). OpenSTA uses them in no check, because every
+derate, and ``min_clock_tree_path`` the earliest, with the early derate (288.3
+ps and 15.7 ps for cw_clk at SS). OpenSTA uses them in no check, because every
 constraint and clock-to-output arc already counts the tree inside the block,
 and they serve your clock tree builder and latency reports.
 The earliest arrivals are at the clock controllers' own flops beside the tree
@@ -266,11 +266,11 @@ count from (*Clocks and resets*), not to these arcs.
 The models leave out the ports' driving cell, so your own drivers time the
 inputs. Each clock-to-output table was measured on the block at every load of
 its axis, which counts the output's net inside the block (the pin's
-capacitance in the model) as part of the load. On release-4's final
+capacitance in the model) as part of the load. On release-6's final
 database, against the block's own timing with the same parasitics and
 derates, the PHY and host ports agree within 0.2 ps in setup and
-hold at both corners (``runs/release-4_view_ports.md`` has the table). The
-resets read 1.7 to 38.6 ps and ``scan_out`` 110.7 to 329.1 ps pessimistic, because the block bounds them
+hold at both corners (``runs/release-6_view_ports.md`` has the table). The
+resets read 1.0 to 40.4 ps and ``scan_out`` 108.5 to 317.4 ps pessimistic, because the block bounds them
 without clock latency and a Liberty arc always counts it.
 The port delays of the SDC views keep their reference pin, a register of the
 block whose clock arrival follows the corner. The flow also writes
@@ -281,10 +281,10 @@ Test
 ----
 
 The block has 16 scan chains, each within one clock domain and balanced
-within it. From release 1.2 on (not yet released), the order within each
-chain follows the clock trees as well as location (specification, *Clock
-trees*), so take the order from ``scan_chains.tsv`` of the release that you
-integrate, never from another one. Hold ``scan_mode`` at 1 for the whole test. Clock gates are ICG
+within it. The order within each chain follows the clock trees as well as
+location (specification, *Clock trees*), so take the order from
+``scan_chains.tsv`` of the release that you integrate, never from another
+one. Hold ``scan_mode`` at 1 for the whole test. Clock gates are ICG
 cells with their test enable on ``scan_en``, except the gate inside each
 clock controller, and in scan mode each synchronized reset comes straight
 from its port.
@@ -319,7 +319,7 @@ clocks and are in no chain.
 
 The clock controllers were simulated on the routed netlist
 (``tests/clock_ctrl/run_netlist.sh``, part of ``make signoff``) with delays
-that OpenSTA wrote from release-4's final database and sign-off parasitics,
+that OpenSTA wrote from release-6's final database and sign-off parasitics,
 at each corner with the early and the late delays; each of the four runs
 passed its 1,218 items. Every capture gave exactly two pulses, as wide and as
 far apart as the free-running clock's, and no fast pulse came during shift.
@@ -330,10 +330,10 @@ each figure spans the early and the late run.
 Root        Corner  Narrowest high     Narrowest low      Insertion from the     Second pulse ends after
                     (ps)               (ps)               clock port, rise (ps)  the fall of scan_en (ns)
 ==========  ======  =================  =================  =====================  =========================
-cw_root     SS      501.5              498.2              64.7 to 69.2           at most 6.87
-cw_root     FF      499.0              500.6              41.7 to 44.1           at most 6.44
-st_root     SS      630.9              618.4              122.2 to 128.1         at most 8.65
-st_root     FF      627.4              621.8              84.5 to 88.0           at most 8.13
+cw_root     SS      501.6              498.2              64.5 to 69.0           at most 6.87
+cw_root     FF      499.0              500.6              41.7 to 44.1           at most 6.46
+st_root     SS      629.6              620.0              113.5 to 119.3         at most 8.67
+st_root     FF      625.9              623.5              76.4 to 79.6           at most 8.15
 ==========  ======  =================  =================  =====================  =========================
 
 Icarus applies no conditional delay, so each controller's clock gate takes
@@ -661,11 +661,12 @@ Run it with ``--write`` after you change either, and CI runs it with ``--check``
 What was not checked
 --------------------
 
-- The worst hold slack is +1.2 ps at FF, under the 10 ps margin that the
+- The worst hold slack is +4.0 ps at FF, under the 10 ps margin that the
   flow repairs to. Flat timing of a chip that holds a block can read hold
   inside the block a few ps worse than the block alone, so time hold flat
-  with the netlist and SPEF. Clock insertion is close to the 350 ps limit
-  (st_clk 348.6 ps in func and capture at SS, cw_clk 319.7 ps in shift).
+  with the netlist and SPEF. Clock insertion is within 30 ps of the 350 ps
+  limit (st_clk 335.6 ps in func and capture at SS, cw_clk 320.2 ps in
+  shift).
 - No view has been read into a chip-level tool other than the small tops of
   the LEF and timing model read-backs.
 - The timing models were compared with the block only at the 5 fF output

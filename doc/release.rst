@@ -4,17 +4,19 @@ Anhinga-DSM releases
 Release 1.2
 -----------
 
-Release 1.2 is not released yet. Its flow is commit dcb8f74, which recovers
-most of release 1.1's hold buffers where they arise, at the clock tree
-stage, and moves the st_clk root toward its port. The RTL, the placement,
-the pins, the outline, the macros, the clock gates, the 16 chains with their
-domains, the constraints and every limit are those of 1.1; release-5's
-placed DEF is byte for byte release-4's. Release-5, the first clean-clone
-run of dcb8f74, passed every measured sign-off item but failed the record,
-because ``runs/signoff.csv`` still held release 1.1's figures and 1.2's cell
-area is 3.9% below them (*The release run, release-5*, below). Release 1.1
-stays the signed-off release until a clean-clone run of a commit with the
-renewed record passes.
+Release 1.2 (tag v1.2) is signed off. Its design files are those of commit
+92c7442, whose flow is dcb8f74's with the record renewed; later commits up to
+the tag change only documents and ``runs/`` records. The flow recovers most
+of release 1.1's hold buffers where they arise, at the clock tree stage, and
+moves the st_clk root toward its port. The RTL, the placement, the pins, the
+outline, the macros, the clock gates, the 16 chains with their domains, the
+constraints and every limit are those of 1.1; release-5's placed DEF is byte
+for byte release-4's. Run release-6, ``make signoff NUM_CORES=8`` from a
+clean clone of 92c7442, ended ``SIGNOFF PASS anhinga_dsm: 30 passed`` with
+lock and record, and ``signoff run --release`` on its build ended
+``SIGNOFF PASS anhinga_dsm: 30 passed`` (*The release run, release-6*,
+below). Release-5, the first clean-clone run of dcb8f74, had failed only the
+record, because ``runs/signoff.csv`` still held release 1.1's figures.
 
 Why
 ~~~
@@ -126,11 +128,37 @@ check of each mode and the port comparison of the timing models passing
 with status 2, from the sign-off run's FAIL alone, after 311.9 minutes
 (runs/release-5_stage_times.txt).
 
+The release run, release-6
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean clone of 92c7442 beside the lock folder, with an empty build
+folder and 8 threads, ``make signoff NUM_CORES=8`` ran as one command and
+ended with status 0 after 255.0 minutes (runs/release-6_stage_times.txt):
+synthesis to GDS with the ECO stages in 150.8 minutes (52.4 of them in
+detailed routing), the sign-off run in 53.3 minutes, then the own checks and
+the views. The sign-off run ended ``SIGNOFF PASS anhinga_dsm: 30 passed;
+not applicable: frozen, antenna, rebuilt, levels``, with lock and record
+passing (runs/release-6_signoff.txt). ``signoff run
+signoff/anhinga_dsm.toml --release --out build/signoff/release -j 8``,
+started on the same build when the own checks started, ended ``SIGNOFF PASS
+anhinga_dsm: 30 passed`` in 53.2 minutes with the release bars applied
+(runs/release-6_release_signoff.txt). Every own check passed and every view
+was read back (runs/release-6_views.txt, runs/release-6_view_ports.md).
+
+Release-6 repeated release-5's layout. The ECO routing stage again needed
+two passes (15 markers against 9 held nets after the first, none after the
+second; runs/release-6_route_check.txt), and every sign-off figure equals
+release-5's: power 86.798 mW, cell area 19,655 um2, setup +18.3 ps at SS,
+hold +4.0 ps at FF, 830,704 um of wire, 127,272 cells. The clock tree check,
+the floorplan check, the views' port comparison, the hold buffer count
+(10,082) and the scan wire (68,999 um) read the same line for line. The
+figures below are therefore release-6's as well as release-5's.
+
 Figures
 ~~~~~~~
 
 =================================  ===========================  =====================================
-Target                             Specification or aim         release-5 (release-4)
+Target                             Specification or aim         release-6 (release-4)
 =================================  ===========================  =====================================
 power, workload, func, TT          at most 90 mW                86.80 mW (87.00)
 setup, every mode and corner       at least 0; +25 ps aimed     +18.3 ps at SS (+31.4)
@@ -150,7 +178,7 @@ The routed trees at SS (clock tree check with the sign-off parasitics,
 latest sink and skew in ps):
 
 ===================  ============  ============
-figure               release-4     release-5
+figure               release-4     release-6
 ===================  ============  ============
 cw_clk, func, SS     297.4 / 50.3  298.5 / 51.6
 cw_clk, shift, SS    319.7 / 50.3  320.2 / 51.6
@@ -164,17 +192,18 @@ Against release-4
 ~~~~~~~~~~~~~~~~~
 
 ``make release-table TABLE_BEFORE=release-4 TABLE_BEFORE_HOLD=release-4
-TABLE_AFTER=release-5`` writes this table from the runs' records
-(runs/release-5_against_release-4.txt, of which this is a copy). Release-5's
-``make signoff`` time includes the tree trials, CI runs and the record run
-that ran beside it::
+TABLE_AFTER=release-6`` writes this table from the runs' records
+(runs/release-6_against_release-4.txt, of which this is a copy). The table
+of release-5 (runs/release-5_against_release-4.txt) differs only in the
+``make signoff`` time, 311.9 minutes, which included tree trials, CI runs
+and the record run beside it::
 
-    Generated by scripts/release_table.py from runs/release-4_* and runs/release-5_*; do not edit.
+    Generated by scripts/release_table.py from runs/release-4_* and runs/release-6_*; do not edit.
 
     Power at the workload, func, TT (mW):
 
     ================================  =========  =========
-    figure                            release-4  release-5
+    figure                            release-4  release-6
     ================================  =========  =========
     clock network                     13.69      13.66
     registers                         14.65      14.66
@@ -203,7 +232,7 @@ that ran beside it::
     Size, slack and run time:
 
     =============================  =========  =========
-    figure                         release-4  release-5
+    figure                         release-4  release-6
     =============================  =========  =========
     cells at synthesis             119,039    119,039
     cells placed and routed        138,092    127,272
@@ -222,13 +251,13 @@ that ran beside it::
     worst setup, capture, FF (ps)  189.0      199.4
     worst hold, capture, FF (ps)   1.2        4.0
     worst hold, capture, SS (ps)   22.5       20.9
-    make signoff (minutes)         236.1      311.9
+    make signoff (minutes)         236.1      255.0
     =============================  =========  =========
 
     Clock trees, latest sink and skew (ps):
 
     ===================  ============  ============
-    figure               release-4     release-5
+    figure               release-4     release-6
     ===================  ============  ============
     cw_clk, func, SS     297.4 / 50.3  298.5 / 51.6
     cw_clk, func, FF     200.9 / 41.8  201.6 / 43.1
@@ -247,7 +276,7 @@ that ran beside it::
     Hold buffers by stage and load:
 
     ===================================  =========  =========
-    figure                               release-4  release-5
+    figure                               release-4  release-6
     ===================================  =========  =========
     4_1_cts, before scan inputs          7,551      2,438
     4_1_cts, other loads                 5,434      5,912
@@ -273,7 +302,7 @@ that ran beside it::
     Port registers against the reference register, mean / earliest / latest (ps):
 
     ==========  ===================  ===================
-    figure      release-4            release-5
+    figure      release-4            release-6
     ==========  ===================  ===================
     cw_clk, SS  -8.1 / -16.5 / 11.3  -8.2 / -16.4 / 10.3
     cw_clk, FF  -5.0 / -13.4 / 10.7  -5.0 / -13.2 / 9.9
@@ -284,7 +313,7 @@ that ran beside it::
     Scan chains:
 
     ========================  =========  =========
-    figure                    release-4  release-5
+    figure                    release-4  release-6
     ========================  =========  =========
     scan wire, QN to SI (um)  69,893     68,999
     ========================  =========  =========
@@ -292,11 +321,9 @@ that ran beside it::
 Open items of 1.2
 ~~~~~~~~~~~~~~~~~
 
-``signoff/pending`` has no row. These items are open:
+``signoff/pending`` has no row for release 1.2. These aims of 1.2 were
+missed, each after the attempts recorded:
 
-- The release itself. ``runs/signoff.csv`` now holds release-5's figures;
-  a clean-clone ``make signoff`` of a commit that holds it, with
-  ``--release`` on its build, releases 1.2.
 - Setup +18.3 ps at SS against the +25 ps aim (release-4 +31.4 ps). The
   worst path runs from the PHY input ``phy1_tid[0]`` to lane 1's
   ``pointer_left_read[6]``. The func repair on global routing parasitics

@@ -14,43 +14,30 @@ ASAP7, with an L-shaped outline around the PHY's decoder output stage.
 
 ![Routed layout of run release-4, release 1.1, with its clock trees](runs/release-4_route.png)
 
-![Routed layout of run release-5, release 1.2's first clean-clone run, with its clock trees and the st mux moved toward the st_clk port](runs/release-5_route.png)
+![Routed layout of run release-6, release 1.2, with its clock trees and the st mux moved toward the st_clk port](runs/release-6_route.png)
 
-**Release 1.1 (commit 3945ec0, tag v1.1) is signed off: SIGNOFF PASS** for
-`anhinga_dsm` in func, shift and capture at SS, TT and FF (doc/release.rst).
-Run release-4 built it from a clean clone with `make signoff NUM_CORES=8` as
-one command: synthesis to GDS with the ECO stages in 128 minutes,
-then the sign-off run, which ended `SIGNOFF PASS anhinga_dsm: 30 passed` with
-lock and record included, then every own check and the hand-off views, which
-all passed. The whole `make signoff` took 236 minutes. `signoff run
-signoff/anhinga_dsm.toml --release` on the same build ended `SIGNOFF PASS
-anhinga_dsm: 30 passed` with the release bars applied, in 55
-minutes. Release 1.1 adds clock gating for power, since the specification
-sets a 90 mW goal on the sign-off power at the workload and release 1.0.1
-measures 103.7 mW: the power breakdown of release-2's final database
-(runs/power_breakdown.rst) showed the record FIFO storage and the lane
-context banks taking 10.9 and 10.2 mW of register and tree power while they
-load in under 1% of cycles. The RTL has 181 clock gates over 15,391 of its
-25,035 flops, and the tree stage rebuilds each gate in the places of leaf
-buffers (1,517 ICGs in the trees). Release-4 measures **87.00 mW** at the
-workload, setup +31.4 ps, hold +1.2 ps, clock pin slew 53.7 ps at TT, and
-the routed trees reach 297.4 ps (cw_clk, func), 319.7 ps (cw_clk, shift)
-and 348.6 ps (st_clk, func and capture) at SS, skew at most 70.5 ps.
-Releases 1.0.1 (fff9fd1, run release-2) and 1.0 (e96e3b5, run release-1)
-stay as released.
-
-**Release 1.2 is not released yet.** Its flow, commit dcb8f74, orders the
-scan chains against the built clock trees, gives the test mode repairs the
-tree stage's M5 clock wire estimate and moves the st_clk root 0.2 of the way
-toward its port (doc/release.rst, *Release 1.2*). Its first clean-clone run,
-release-5, passed every measured sign-off item but ended `SIGNOFF FAIL` on
-the record alone: `runs/signoff.csv` still held release 1.1's figures, and
-1.2's cell area (19,655 um2) is 3.9% below release 1.1's. A sign-off run of
-its own with `--record` on the same build then passed (29 passed) and
-renewed the record. Every own check passed and every view was read back.
-Against release-4, release-5 has 10,082 hold buffers (20,910), 3,558 of them
-before scan inputs (11,929), 86.80 mW (87.00), hold +4.0 ps at FF (+1.2) and
-setup +18.3 ps at SS (+31.4).
+**Release 1.2 (tag v1.2) is signed off: SIGNOFF PASS** for `anhinga_dsm`
+in func, shift and capture at SS, TT and FF (doc/release.rst, *Release
+1.2*). Its design files are those of commit 92c7442; run release-6 built
+them from a clean clone with `make signoff NUM_CORES=8` as one command:
+synthesis to GDS with the ECO stages in 150.8 minutes, then the sign-off
+run, which ended `SIGNOFF PASS anhinga_dsm: 30 passed` with lock and record
+included, then every own check and the hand-off views, which all passed.
+The whole `make signoff` took 255.0 minutes and ended with status 0.
+`signoff run signoff/anhinga_dsm.toml --release` on the same build ended
+`SIGNOFF PASS anhinga_dsm: 30 passed` with the release bars applied, in
+53.2 minutes. Release 1.2 orders the scan chains against the built clock
+trees, gives the test mode repairs the tree stage's M5 clock wire estimate
+and moves the st_clk root 0.2 of the way toward its port. Against release
+1.1 (run release-4) it has 10,082 hold buffers (20,910), 3,558 of them
+before scan inputs (11,929), **86.80 mW** at the workload (87.00), hold
++4.0 ps at FF (+1.2), setup +18.3 ps at SS (+31.4), clock pin slew 52.5 ps
+at TT, and the routed trees reach 298.5 ps (cw_clk, func), 320.2 ps (cw_clk,
+shift) and 335.6 ps (st_clk, func and capture) at SS, skew at most 71.1 ps.
+Release-6 repeated the layout of release-5, 1.2's first clean-clone run,
+figure for figure; release-5 had failed only the record, which then held
+1.1's figures. Releases 1.1 (3945ec0, run release-4), 1.0.1 (fff9fd1, run
+release-2) and 1.0 (e96e3b5, run release-1) stay as released.
 
 **RTL freeze** is at commit 539c6b8; the clock gating of 1.1 came under it
 with the power breakdown as its reason, and a later RTL change needs a
@@ -60,11 +47,11 @@ reason from a report, a review or a failing test, named in its commit.
 
 Figures come from run release-4 (runs/README.rst), the release run of
 release 1.1: `make signoff` from a clean clone of commit 3945ec0, and in the
-last column from run release-5, the first clean-clone run of release 1.2's
-flow (commit dcb8f74), whose sign-off failed only the record. Release
-1.0.1's figures (run release-2) are in doc/release.rst.
+last column from run release-6, the release run of release 1.2: `make
+signoff` from a clean clone of commit 92c7442. Release 1.0.1's figures (run
+release-2) are in doc/release.rst.
 
-| target | specification | release 1.1 (release-4) | source | release 1.2 candidate (release-5) |
+| target | specification | release 1.1 (release-4) | source | release 1.2 (release-6) |
 |---|---|---|---|---|
 | setup in every mode and corner | slack at least 0 | +31.4 ps (func and capture, SS) | release-4 sign-off | +18.3 ps (func and capture, SS); aim +25 ps missed |
 | hold, 10 ps uncertainty | slack at least 0, SS and FF | +1.2 ps (FF, func and capture); shift +5.6 ps (FF) | release-4 sign-off | +4.0 ps (FF, func and capture); shift +5.3 ps (FF) |
@@ -93,6 +80,11 @@ flow (commit dcb8f74), whose sign-off failed only the record. Release
 
 Closed:
 
+- Release 1.2 (doc/release.rst): `make signoff` from a clean clone of
+  92c7442 (run release-6) ran as one command to SIGNOFF PASS, with lock and
+  record passing, every own check passing and every view read back;
+  `signoff run --release` on its build ended SIGNOFF PASS, 30 passed. Hold
+  buffers 10,082 (release 1.1: 20,910), within the 12,000 aim.
 - Release 1.1 (doc/release.rst), issue of the 90 mW power goal: `make
   signoff` from a clean clone of 3945ec0 (run release-4) ran as one command
   through the ECO stages to SIGNOFF PASS, with lock and record passing, every
@@ -110,40 +102,31 @@ Closed:
   select, F14), shift hold at the crossings' D pins (F15), slew (F17) and the
   RTL comparison (merged RTL registers, F18), and one command from a clean
   clone to the signed-off layout (F23).
-- Own checks, all on release-4's final database: reset_x, unit tests, scan
+- Own checks, all on release-6's final database: reset_x, unit tests, scan
   shift cases and scan shift through all 16 chains, the floorplan and chain
   check, the constraint check, the shift exclusion check, the clock tree
   check in every mode at SS and FF, both clock controller simulations, the
   exceptions tables.
-- `make views` on release-4's final database: every view read back by
+- `make views` on release-6's final database: every view read back by
   another tool, and the SDC check of each mode and the port comparison of
-  the timing models pass (runs/release-4_views.txt,
-  runs/release-4_view_ports.md).
+  the timing models pass (runs/release-6_views.txt,
+  runs/release-6_view_ports.md).
 - F25 (timing models for late and early analysis) and F26 (the routed ECO's
   lost wire pieces, from the ECO session's extraction) as in 1.0.1.
 
 Open (doc/release.rst lists each with its cause):
 
-- Release 1.2 itself: `runs/signoff.csv` now holds release-5's figures,
-  written by `signoff run --record` on its build (SIGNOFF PASS, 29 passed,
-  record not applicable); a clean-clone `make signoff` of a commit that
-  holds it, with `--release` on its build, releases 1.2. Release-5's misses against 1.2's aims: setup +18.3 ps at SS (aim
-  +25 ps; a hold buffer that the global routing repair put on `phy1_tid[0]`
-  ahead of its input buffer), 3,558 hold buffers before scan inputs (aim
-  3,000; 1,101 of them from the repairs on global routing parasitics),
-  st_clk 335.6 ps at SS (aim 330 ps, three attempts recorded), cw_clk 1.1 ps
-  later than release-4's, host input hold +20.9 ps at FF (aim +25 ps).
-
-- The 330 ps insertion aim: st_clk reaches 348.6 ps in func and capture at SS
-  (release-4), within the 350 ps limit by 1.4 ps; its latest sinks are the
-  packet engine's entries under the host pins in the top right corner, reached
-  from the tree's root at the centre of the st_clk sinks, 144 um from the
-  port. Stronger trunk or tree buffers made it later (tree-10 to tree-12, and
-  a what-if on a routed database). cw_clk meets the aim in every mode.
-- Hold margin: +1.2 ps at FF in func and capture, against the flow's 10 ps
-  aim; hold buffers rose from 9,184 (release 1.0.1) to 20,910,
-  11,929 of them before scan inputs. Flat timing of a chip that holds
-  the block can read hold inside it a few ps worse.
+- Release 1.2's missed aims, each after the attempts that doc/release.rst
+  records: setup +18.3 ps at SS (aim +25 ps; a hold buffer that the global
+  routing repair put on `phy1_tid[0]` ahead of its input buffer), 3,558 hold
+  buffers before scan inputs (aim 3,000; 1,101 of them from the repairs on
+  global routing parasitics), st_clk 335.6 ps in func and capture at SS
+  (aim 330 ps, within the 350 ps limit; three attempts at the root's place
+  recorded), cw_clk 1.1 ps later than release-4's, host input hold +20.9 ps
+  at FF (aim +25 ps).
+- Hold margin: +4.0 ps at FF in func and capture, against the flow's 10 ps
+  margin. Flat timing of a chip that holds the block can read hold inside it
+  a few ps worse.
 - The ECO routing session still holds every other wire as fixed special
   wiring, against which the router applies neither the corner spacing nor
   the end-of-line rule. The stage's rule check and further passes repair what
@@ -153,11 +136,12 @@ Open (doc/release.rst lists each with its cause):
   `ECO_REROUTE_NETS` holds the sixteen held nets that gate-6's, release-3's
   and release-3b's sign-off runs named, to seed the first pass.
 - Detailed routing did not repeat between two clean-clone runs at 8
-  threads: release-3 and release-4 had the same placed DEF and the same
-  global routing guides, and 1,415,242 and 1,415,997 vias. The ECO sessions
-  then differ (one hold buffer or two in capture), and a rebuild's figures
-  can differ from release-4's by tenths of a ps (release-3: setup +31.9 ps).
-  The ECO routing stage's check covers the markers that this can move.
+  threads of release 1.1: release-3 and release-4 had the same placed DEF
+  and the same global routing guides, and 1,415,242 and 1,415,997 vias, and
+  a rebuild's figures can differ by tenths of a ps (release-3: setup
+  +31.9 ps). Release 1.2's two clean-clone runs, release-5 and release-6,
+  gave equal figures. The ECO routing stage's check covers the markers that
+  this can move.
 - A netlist-only user of the flow's own SDC (not of the SDC view) gets port
   delays up to 0.7 ps away from the flow's, because the sign-off SDC
   library's clock arrival helper counts the SRAM macros' clock pins into
@@ -215,10 +199,10 @@ views and reads each back (`make views`, listed in the integration notes):
 | `scripts/path_reports.tcl` | `make path-reports` | full path reports of each clock's worst setup and hold path, each mode, SS and FF |
 
 Each of them has been seen to fail on a bad input (runs/README.rst says how).
-On release-4, `make signoff NUM_CORES=8` ran from a clean clone as one
-command in 236 minutes (synthesis to GDS in 128), and wrote
-each stage's start to `build/flow/stage_times.log` (`scripts/stage_times.py`
-prints the wall times; runs/release-4_stage_times.txt). It used up to 41 GB
+On release-6, `make signoff NUM_CORES=8` ran from a clean clone as one
+command in 255.0 minutes (synthesis to GDS in 150.8), and wrote each stage's
+start to `build/flow/stage_times.log` (`scripts/stage_times.py` prints the
+wall times; runs/release-6_stage_times.txt). It used up to 41 GB
 of memory in detailed routing at 8 threads.
 The block has one level, so its flat timing is the sign-off command's own
 timing; no separate flat timing run exists.
@@ -254,7 +238,7 @@ committed files.
 - `doc/interface.rst`: ports, registers, commands and answers
 - `doc/design_review.rst`: faults found in the plan and their fixes
 - `doc/integration.rst`: notes for chip integration
-- `doc/release.rst`: releases 1.1, 1.0.1 and 1.0, their runs, figures and open items
+- `doc/release.rst`: releases 1.2, 1.1, 1.0.1 and 1.0, their runs, figures and open items
 - `runs/README.rst`: the table of runs and a record of each run that decided
   something
 - `signoff/pending`: every open sign-off item with its figure
