@@ -4,19 +4,20 @@ Anhinga-DSM releases
 Release 1.2
 -----------
 
-Release 1.2 (tag v1.2) is signed off. Its design files are those of commit
-92c7442, whose flow is dcb8f74's with the record renewed; later commits up to
-the tag change only documents and ``runs/`` records. The flow recovers most
-of release 1.1's hold buffers where they arise, at the clock tree stage, and
-moves the st_clk root toward its port. The RTL, the placement, the pins, the
-outline, the macros, the clock gates, the 16 chains with their domains, the
-constraints and every limit are those of 1.1; release-5's placed DEF is byte
-for byte release-4's. Run release-6, ``make signoff NUM_CORES=8`` from a
-clean clone of 92c7442, ended ``SIGNOFF PASS anhinga_dsm: 30 passed`` with
-lock and record, and ``signoff run --release`` on its build ended
-``SIGNOFF PASS anhinga_dsm: 30 passed`` (*The release run, release-6*,
-below). Release-5, the first clean-clone run of dcb8f74, had failed only the
-record, because ``runs/signoff.csv`` still held release 1.1's figures.
+Release 1.2 (commit 097ba7e, tag v1.2) is signed off. Its design files are
+those of commit 92c7442, whose flow is dcb8f74's with the record renewed;
+later commits up to the tag change only documents and ``runs/`` records. The
+flow recovers most of release 1.1's hold buffers where they arise, at the
+clock tree stage, and moves the st_clk root toward its port. The RTL, the
+placement, the pins, the outline, the macros, the clock gates, the 16 chains
+with their domains, the constraints and every limit are those of 1.1;
+release-5's placed DEF is byte for byte release-4's. Run release-6, ``make
+signoff NUM_CORES=8`` from a clean clone of 92c7442, ended ``SIGNOFF PASS
+anhinga_dsm: 30 passed`` with lock and record, and ``signoff run --release``
+on its build ended ``SIGNOFF PASS anhinga_dsm: 30 passed`` (*The release run,
+release-6*, below). Release-5, the first clean-clone run of dcb8f74, had
+failed only the record, because ``runs/signoff.csv`` still held release 1.1's
+figures.
 
 Why
 ~~~

@@ -16,28 +16,28 @@ ASAP7, with an L-shaped outline around the PHY's decoder output stage.
 
 ![Routed layout of run release-6, release 1.2, with its clock trees and the st mux moved toward the st_clk port](runs/release-6_route.png)
 
-**Release 1.2 (tag v1.2) is signed off: SIGNOFF PASS** for `anhinga_dsm`
-in func, shift and capture at SS, TT and FF (doc/release.rst, *Release
-1.2*). Its design files are those of commit 92c7442; run release-6 built
-them from a clean clone with `make signoff NUM_CORES=8` as one command:
-synthesis to GDS with the ECO stages in 150.8 minutes, then the sign-off
-run, which ended `SIGNOFF PASS anhinga_dsm: 30 passed` with lock and record
-included, then every own check and the hand-off views, which all passed.
-The whole `make signoff` took 255.0 minutes and ended with status 0.
+**Release 1.2 (commit 097ba7e, tag v1.2) is signed off: SIGNOFF PASS** for
+`anhinga_dsm` in func, shift and capture at SS, TT and FF (doc/release.rst,
+*Release 1.2*). Its design files are those of commit 92c7442; run release-6
+built them from a clean clone with `make signoff NUM_CORES=8` as one
+command: synthesis to GDS with the ECO stages in 150.8 minutes, then the
+sign-off run, which ended `SIGNOFF PASS anhinga_dsm: 30 passed` with lock
+and record included, then every own check and the hand-off views, which all
+passed. The whole `make signoff` took 255.0 minutes and ended with status 0.
 `signoff run signoff/anhinga_dsm.toml --release` on the same build ended
-`SIGNOFF PASS anhinga_dsm: 30 passed` with the release bars applied, in
-53.2 minutes. Release 1.2 orders the scan chains against the built clock
-trees, gives the test mode repairs the tree stage's M5 clock wire estimate
-and moves the st_clk root 0.2 of the way toward its port. Against release
-1.1 (run release-4) it has 10,082 hold buffers (20,910), 3,558 of them
-before scan inputs (11,929), **86.80 mW** at the workload (87.00), hold
-+4.0 ps at FF (+1.2), setup +18.3 ps at SS (+31.4), clock pin slew 52.5 ps
-at TT, and the routed trees reach 298.5 ps (cw_clk, func), 320.2 ps (cw_clk,
-shift) and 335.6 ps (st_clk, func and capture) at SS, skew at most 71.1 ps.
-Release-6 repeated the layout of release-5, 1.2's first clean-clone run,
-figure for figure; release-5 had failed only the record, which then held
-1.1's figures. Releases 1.1 (3945ec0, run release-4), 1.0.1 (fff9fd1, run
-release-2) and 1.0 (e96e3b5, run release-1) stay as released.
+`SIGNOFF PASS anhinga_dsm: 30 passed` with the release bars applied, in 53.2
+minutes. Release 1.2 orders the scan chains against the built clock trees,
+gives the test mode repairs the tree stage's M5 clock wire estimate and
+moves the st_clk root 0.2 of the way toward its port. Against release 1.1
+(run release-4) it has 10,082 hold buffers (20,910), 3,558 of them before
+scan inputs (11,929), **86.80 mW** at the workload (87.00), hold +4.0 ps at
+FF (+1.2), setup +18.3 ps at SS (+31.4), clock pin slew 52.5 ps at TT, and
+the routed trees reach 298.5 ps (cw_clk, func), 320.2 ps (cw_clk, shift) and
+335.6 ps (st_clk, func and capture) at SS, skew at most 71.1 ps. Release-6
+repeated the layout of release-5, 1.2's first clean-clone run, figure for
+figure; release-5 had failed only the record, which then held 1.1's figures.
+Releases 1.1 (3945ec0, run release-4), 1.0.1 (fff9fd1, run release-2) and
+1.0 (e96e3b5, run release-1) stay as released.
 
 **RTL freeze** is at commit 539c6b8; the clock gating of 1.1 came under it
 with the power breakdown as its reason, and a later RTL change needs a
