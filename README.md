@@ -39,6 +39,23 @@ figure; release-5 had failed only the record, which then held 1.1's figures.
 Releases 1.1 (3945ec0, run release-4), 1.0.1 (fff9fd1, run release-2) and
 1.0 (e96e3b5, run release-1) stay as released.
 
+**After release 1.2, not laid out yet.** Main's head repairs three faults
+of the RTL and one of the constraints, each stated as a rule in the
+specification and each with a test of the project's own that fails before
+the repair (runs/README.rst, *Lane, engine and scan_en repairs after
+release 1.2*). A locked channel follows every codeword's pointer and takes
+the pointer's frame start when its walk has lost step (*Frame walk*). The
+hunt takes a plain header whose HCS checks when it begins in the last one to
+five bytes of an errored codeword. A command that may issue waits at most
+three slots (6 st_clk cycles) more than with no records, whatever the record
+load (*Statistics engine*). `scan_en` is timed in shift and capture with its
+5 ns budget, with a buffer tree of its own built in the shift repair
+(*Clock control and test*). The locked testbench's `lanes` and `framing`
+runs fail on the header rule, because its locked reference model gives no
+record to such a probe; they stand in `signoff/pending` with coverage and
+mutants, which cannot run while they fail. No layout of this RTL exists yet,
+so the figures above are those of 92c7442's RTL and constraints.
+
 **RTL freeze** is at commit 539c6b8; the clock gating of 1.1 came under it
 with the power breakdown as its reason, and a later RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
@@ -116,6 +133,27 @@ Closed:
 
 Open (doc/release.rst lists each with its cause):
 
+- The repairs after release 1.2 are not laid out: `make signoff` from a
+  clean clone of main's head has not been run. It will need a renewed
+  record (the constraints add exceptions and timed endpoints), and gatesim
+  will fail the locked testbench's `lanes` and `framing` runs on both
+  netlists as the bench does, so a release of it cannot pass `--release`
+  while the locked files stand.
+- The locked testbench and reference model cannot express the straddling
+  header rule (`signoff/pending`: bench runs `lanes` and `framing`, and
+  coverage and mutants, which need every run to pass).
+- Extended headers are still walked without an HCS check, so a walk out of
+  step on an extended header runs on until the next valid pointer. A frame
+  that such a walk ends in the aligned beat before the pointer's beat still
+  gives its record.
+- The statistics engine's unit test had not run before these repairs:
+  `tests/unit/run.sh` built only the port lane test, and the engine test
+  had waited on an unconnected `port_rst_n` since that port was added. Both
+  run now.
+- `scan_en`: the figures are from the tree stage on placement parasitics
+  (runs/scan_trials.txt); after routing they are not known. The hold cut
+  from `scan_en` to the fast domains in capture rests on the tester protocol
+  and the controller testbench's assertion, not on a timing check.
 - Release 1.2's missed aims, each after the attempts that doc/release.rst
   records: setup +18.3 ps at SS (aim +25 ps; a hold buffer that the global
   routing repair put on `phy1_tid[0]` ahead of its input buffer), 3,558 hold
@@ -193,7 +231,7 @@ views and reads each back (`make views`, listed in the integration notes):
 | `scripts/check_vt_share.py` | `make checks` | SLVT share of the synthesized cells (35%) |
 | `scripts/check_constraints.tcl` | `make check-constraints` | every exception matched and every register clocked in each mode, every endpoint constrained in func, and scan_en timed on scan_clk at every load in shift and capture |
 | `scripts/check_shift_exclusions.tcl` | `make check-shift-exclusions` | every D pin that shift.sdc cuts sits on a scan flop whose SE is scan_en through buffers, timed from it in shift, with D and SI apart |
-| `tests/unit/run.sh`, `tests/record_fifo/run.sh`, `tests/time_unit/run.sh` | `make unit-tests` | the port lane's records against the values its testbench expects, the record FIFO across two clocks with resets in mid-traffic, the time unit's loads, guard and snapshots |
+| `tests/unit/run.sh`, `tests/record_fifo/run.sh`, `tests/time_unit/run.sh` | `make unit-tests` | the port lane's records against the values its testbench expects (random traffic and the pointer and straddling header cases), the statistics engine's slots, readouts and command bound under a saturated record load, the record FIFO across two clocks with resets in mid-traffic, the time unit's loads, guard and snapshots |
 | `tests/clock_ctrl/run.sh`, `run_netlist.sh` | `make clock-ctrl`, `make clock-ctrl-netlist` | two full-rate capture pulses, none in shift, on the RTL and on the routed netlist with SDF |
 | `scripts/exceptions_table.py` | `make exceptions-table` | the generated exceptions tables of the integration notes match the constraint files |
 | `scripts/path_reports.tcl` | `make path-reports` | full path reports of each clock's worst setup and hold path, each mode, SS and FF |
