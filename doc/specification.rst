@@ -691,8 +691,8 @@ testbenches assert the three periods and the one scan_clk period.
 ``scan_en`` reaches its 26,555 loads through a tree of its own, which the
 shift repair builds below the port buffer at the outer end of the right arm:
 leaves of at most 32 loads within 35 um on BUFx4, and branches of at most 16
-on BUFx8. On the tree stage's placement parasitics its tightest bound, that
-of the cw_clk controller's flops, keeps 121.9 ps at SS.
+on BUFx8. In run scan-3, on the tree stage's placement parasitics, its
+tightest bound, that of the cw_clk controller's flops, keeps 121.9 ps at SS.
 
 Clock gating
 ------------
