@@ -61,8 +61,9 @@ set_false_path -hold -from [get_ports scan_en] -to [get_cells {u_st_clock.armed*
 # is never captured in shift, but the kit's scan flops keep their D checks
 # whatever SE is. Those checks would time the functional paths, and the
 # crossings among them, as paths of one clock, so they are cut for every flop
-# whose SE comes from scan_en through buffers. The controllers' flops share D
-# and SI, and stay timed with the SI paths and the ports.
+# whose SE comes from scan_en through buffers. The controllers' flops take
+# scan_en on D as well as on SI, through buffers that repair may split, so a D
+# pin that scan_en reaches stays timed with the SI paths and the ports.
 set enable_nets [get_nets scan_en]
 set enable_loads {}
 while {[llength $enable_nets]} {
@@ -78,6 +79,11 @@ while {[llength $enable_nets]} {
   set enable_nets $next_nets
 }
 
+set enable_pin_names {}
+foreach pin $enable_loads {
+  dict set enable_pin_names [get_full_name $pin] 1
+}
+
 set shifted_data_pins {}
 foreach pin $enable_loads {
   if {[get_property $pin lib_pin_name] ne "SE"} {
@@ -88,6 +94,9 @@ foreach pin $enable_loads {
   set scan [get_pins -of_objects $cell -filter "lib_pin_name == SI"]
   # Pass over the clock gates, whose SE opens the gate and which have no D or SI.
   if {[llength $data] == 0 || [llength $scan] == 0} {
+    continue
+  }
+  if {[dict exists $enable_pin_names [get_full_name $data]]} {
     continue
   }
   if {[get_name [get_nets -of_objects $data]] ne [get_name [get_nets -of_objects $scan]]} {
