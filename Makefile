@@ -75,7 +75,8 @@ endef
 SYNTH_SETTINGS  = sed '/^\# Floorplan/,$$d' flow/config.mk; echo '$(DONT_USE)'
 LAYOUT_SETTINGS = sed -n '/^\# Floorplan/,/^\# Clock trees/p' flow/config.mk | sed '$$d'
 CTS_SETTINGS    = sed -n '/^\# Clock trees/,/^\# Routing and finishing/p' flow/config.mk | sed '$$d'
-ROUTE_SETTINGS  = sed -n '/^\# Routing and finishing/,$$p' flow/config.mk
+ROUTE_SETTINGS  = sed -n '/^\# Routing and finishing/,/^\# ECO on the routed database/p' flow/config.mk | sed '$$d'
+ECO_SETTINGS    = sed -n '/^\# ECO on the routed database/,$$p' flow/config.mk
 
 # Mended sequential views
 # The falling arc of every ICG cell carries when : "(ENA) + (!ENA * SE)", which
@@ -222,7 +223,7 @@ DATABASE_5_6_eco_func := 5_6_eco_func.odb
 # $(eval $(call eco_stage,NAME,PREVIOUS,MODE))
 define eco_stage
 $(STAMPS)/$(1): $(STAMPS)/$(2) FORCE
-	$$(call stamp,$(STAMPS)/$(2),flow/eco_extract.tcl flow/eco.tcl flow/mode_load.tcl flow/repair_constants.tcl $(SDC_FILES),$$(ROUTE_SETTINGS))
+	$$(call stamp,$(STAMPS)/$(2),flow/eco_extract.tcl flow/eco.tcl flow/mode_load.tcl flow/repair_constants.tcl $(SDC_FILES),$$(ROUTE_SETTINGS); $$(ECO_SETTINGS))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1) | $(RESULTS)/$(DATABASE_$(2))
 	$(if $(filter shift,$(3)),rm -f $(RESULTS)/eco_nets.txt)
@@ -234,7 +235,7 @@ $(eval $(call eco_stage,5_5_eco_capture,5_4_eco_shift,capture))
 $(eval $(call eco_stage,5_6_eco_func,5_5_eco_capture,func))
 
 $(STAMPS)/5_7_eco_route: $(STAMPS)/5_6_eco_func FORCE
-	$(call stamp,$(STAMPS)/5_6_eco_func,flow/eco_route.tcl flow/eco_route_check.tcl,$(ROUTE_SETTINGS))
+	$(call stamp,$(STAMPS)/5_6_eco_func,flow/eco_route.tcl flow/eco_route_check.tcl,$(ROUTE_SETTINGS); $(ECO_SETTINGS))
 
 # The ECO routing session holds other wires as special wiring, against which
 # the router applies no corner spacing or end-of-line rule. After each pass,

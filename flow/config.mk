@@ -155,6 +155,10 @@ export SLEW_MARGIN          = 10
 export CAP_MARGIN           = 10
 
 # Routing and finishing
+export SKIP_REPORT_METRICS  = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/flow/pin_access.tcl
+
+# ECO on the routed database
 # The ECO repairs hold on extracted wires to 3 ps, against small differences
 # from the sign-off extraction.
 export ECO_HOLD_MARGIN      = 3
@@ -188,27 +192,18 @@ export ECO_ROUTE            = 1
 # pass, the router's rule checker reads boxes around the routed nets
 # (flow/eco_route_check.tcl), and the held nets that its markers name are
 # routed again with the ECO nets in the next pass, for at most
-# ECO_RECHECK_PASSES passes. ECO_REROUTE_NETS seeds the first pass with the
-# held nets that the last build's passes found, so that a repeat of that
-# build routes once: gate-6's sign-off named the first ten (13 markers),
-# release-3's the next four (4 corner spacing markers) and release-3b's the
-# last two (2 corner spacing markers), each exactly as the rule check did on
-# the same database.
-export ECO_REROUTE_NETS     = _096542_ _093264_ _093305_ _096074_ _096237_ \
-                              _096245_ net11139 net14438 net10279 _103551_ \
-                              net13412 _089172_ _096139_ clknet_gate_parent_121 \
-                              _002226_ clonenet_483_g_lane\[2\].u_lane.g_align\[2\].codeword_clk
+# ECO_RECHECK_PASSES passes. ECO_REROUTE_NETS can seed the first pass with
+# held nets that those passes found on an earlier build of the same netlist.
+# Net names follow the netlist, so the list starts empty for a new one.
+export ECO_REROUTE_NETS     =
 export ECO_RECHECK_PASSES   = 3
-# The ECO repairs missed the 137-load net of place12815, which drives the
-# packet engine's answer select from read_index[1] and reached 334 ps of slew
-# at SS on extracted wires, so its far half gets a copy of the buffer.
+# ECO_SPLIT_DRIVERS names buffers whose far loads get a copy of the buffer in
+# the ECO_SPLIT_MODE session.
 export ECO_SPLIT_MODE       = shift
-export ECO_SPLIT_DRIVERS    = place12815
+export ECO_SPLIT_DRIVERS    =
 # Gate-4's sign-off read 60.4 to 64.7 ps of clock slew at TT, against 60 ps,
 # at the registers of two full leaves and of the st controller, whose trunk
 # ended 58 um from its farthest register. The tree stage now splits such
 # leaves and puts a repeater before the controller; ECO_RESIZE_CELLS names
 # cells that take another master in the first repair session.
 export ECO_RESIZE_CELLS     =
-export SKIP_REPORT_METRICS  = 1
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/flow/pin_access.tcl
