@@ -170,10 +170,10 @@ export ECO_HOLD_MARGIN      = 3
 # before that pin, routed by the ECO routing session, pass sign-off too and
 # give shift 11 ps more at SS, but FF hold is the same, so the swap stays.
 export ECO_HOLD_MODE        = shift
-# Gate-4's sign-off found one hold miss, 4.9 ps at FF in every mode, at the
-# scan input of lane 3's probes_seen_gray[3] after the leaf resizes that the
-# tree stage now replaces; ECO_HOLD_PINS names such pins.
-export ECO_HOLD_PINS        =
+# ECO_HOLD_PINS names load pins that sign-off found short of hold in
+# ECO_HOLD_MODE. Release-7's sign-off found one, 1.4 ps at FF in shift, from
+# scan_in[7] to the first flop of its chain.
+export ECO_HOLD_PINS        = g_lane[0].u_fifo.storage[1486]$$_DFFE_PP_/SI
 export ECO_HOLD_CELL        = BUFx2_ASAP7_75t_R
 export ECO_HOLD_CELLS       = 2
 export ECO_SWAP_CELLS       = scan_balance_ts_0_0 BUFx2_ASAP7_75t_SL scan_balance_ts_0_1 BUFx2_ASAP7_75t_SL

@@ -118,12 +118,6 @@ from = ["cw_rst_n", "st_rst_n", "ts_rst_n"]
 modes = ["shift", "capture"]
 reason = "scan_mode bypasses the reset synchronizers, so the tester drives each domain's reset directly and holds it through a pattern"
 
-[[crossing]]
-scheme = "static"
-from = ["scan_pulse_cw", "scan_pulse_st"]
-modes = ["shift", "capture"]
-reason = "capture pulse selects are set before scan_en falls and held through the pattern"
-
 # Project faults
 # Each case builds in a temporary folder of its own. A copy of the checkout
 # can reach the shared build area through its build link, and cases that run

@@ -12,9 +12,9 @@ create_clock -name st_clk -period 1250 [get_ports st_clk]
 set_case_analysis 1 [get_ports scan_mode]
 
 # Controller muxes
-# Leave scan_en free, so that its paths are timed, and stop the fast clocks at the controller muxes instead. A controller opens its gate only after its synchronizer has taken the fall of scan_en, so no fast pulse reaches its mux while scan_en is 1.
+# Leave scan_en free, so that its paths are timed, and hold the gated fast clock low at each controller mux instead. A controller opens its gate only after its synchronizer has taken the fall of scan_en, so no fast pulse reaches its mux while scan_en is 1. The constant, unlike a disabled arc, also holds the mux for a search of clock domains by case analysis, which then finds every register on scan_clk.
 # Covered by the clock controller testbenches on the RTL and on the routed netlist, which assert that no fast pulse passes in shift.
-set_disable_timing -from A1 -to Y [get_cells {u_cw_clock.u_mux.u_mux u_st_clock.u_mux.u_mux}]
+set_case_analysis 0 [get_pins {u_cw_clock.u_mux.u_mux/A1 u_st_clock.u_mux.u_mux/A1}]
 # Cut the select arcs of the same muxes, because the select only picks a clock, so no check lies behind them, and the tree measurements would read the arrival of scan_en through them as clock latency.
 # Covered by the bounds on the mux selects, which end at the select pins ahead of these arcs.
 set_disable_timing -from A2 -to Y [get_cells {u_cw_clock.u_mux.u_mux u_st_clock.u_mux.u_mux}]
