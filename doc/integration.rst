@@ -610,10 +610,10 @@ Run it with ``--write`` after you change either, and CI runs it with ``--check``
      - Bound each reset to its reset_sync as an asynchronous input within one period of its domain, since only its release is synchronized.
      - the sign-off crossing check, which finds each reset released through the reset_sync of its own domain
    * - shift
-     - arc A1 to Y disabled
-     - cells ``u_cw_clock.u_mux.u_mux``, ``u_st_clock.u_mux.u_mux``
+     - held at 0
+     - pins ``u_cw_clock.u_mux.u_mux/A1``, ``u_st_clock.u_mux.u_mux/A1``
      - not applicable
-     - Leave scan_en free, so that its paths are timed, and stop the fast clocks at the controller muxes instead. A controller opens its gate only after its synchronizer has taken the fall of scan_en, so no fast pulse reaches its mux while scan_en is 1.
+     - Leave scan_en free, so that its paths are timed, and hold the gated fast clock low at each controller mux instead. A controller opens its gate only after its synchronizer has taken the fall of scan_en, so no fast pulse reaches its mux while scan_en is 1. The constant, unlike a disabled arc, also holds the mux for a search of clock domains by case analysis, which then finds every register on scan_clk.
      - the clock controller testbenches on the RTL and on the routed netlist, which assert that no fast pulse passes in shift
    * - shift
      - max delay 10000 ps
@@ -707,11 +707,6 @@ Run it with ``--write`` after you change either, and CI runs it with ``--check``
      - ``cw_rst_n``, ``st_rst_n``, ``ts_rst_n``
      - not named
      - scan_mode bypasses the reset synchronizers, so the tester drives each domain's reset directly and holds it through a pattern.
-   * - ``[[crossing]]`` static
-     - shift, capture
-     - ``scan_pulse_cw``, ``scan_pulse_st``
-     - not named
-     - Capture pulse selects are set before scan_en falls and held through the pattern.
    * - ``[[inserted]]`` layout
      - every mode
      - ``scan_in*``, ``scan_out*``
