@@ -39,22 +39,37 @@ figure; release-5 had failed only the record, which then held 1.1's figures.
 Releases 1.1 (3945ec0, run release-4), 1.0.1 (fff9fd1, run release-2) and
 1.0 (e96e3b5, run release-1) stay as released.
 
-**After release 1.2, not laid out yet.** Main's head repairs three faults
-of the RTL and one of the constraints, each stated as a rule in the
-specification and each with a test of the project's own that fails before
-the repair (runs/README.rst, *Lane, engine and scan_en repairs after
-release 1.2*). A locked channel follows every codeword's pointer and takes
-the pointer's frame start when its walk has lost step (*Frame walk*). The
-hunt takes a plain header whose HCS checks when it begins in the last one to
-five bytes of an errored codeword. A command that may issue waits at most
-three slots (6 st_clk cycles) more than with no records, whatever the record
-load (*Statistics engine*). `scan_en` is timed in shift and capture with its
-5 ns budget, with a buffer tree of its own built in the shift repair
-(*Clock control and test*). The locked testbench's `lanes` and `framing`
-runs fail on the header rule, because its locked reference model gives no
-record to such a probe; they stand in `signoff/pending` with coverage and
-mutants, which cannot run while they fail. No layout of this RTL exists yet,
-so the figures above are those of 92c7442's RTL and constraints.
+**After release 1.2: laid out once (run release-7), not signed off.**
+Main's head repairs three faults of the RTL and one of the constraints,
+each stated as a rule in the specification and each with a test of the
+project's own that fails before the repair (runs/README.rst, *Lane, engine
+and scan_en repairs after release 1.2*). A locked channel follows every
+codeword's pointer and takes the pointer's frame start when its walk has
+lost step (*Frame walk*). The hunt takes a plain header whose HCS checks
+when it begins in the last one to five bytes of an errored codeword. A
+command that may issue waits at most three slots (6 st_clk cycles) more
+than with no records, whatever the record load (*Statistics engine*).
+`scan_en` is timed in shift and capture with its 5 ns budget, with a buffer
+tree of its own built in the shift repair (*Clock control and test*).
+
+Run release-7 laid these out (runs/README.rst, *release-7*): `make signoff
+NUM_CORES=8` from a clean clone of d02ef4e ran through detailed routing,
+stopped in the ECO routing stage on ECO settings that named release 1.2's
+nets, and went on from the ECO stages at 6d752a6, which moves those
+settings out of the build. Its sign-off ended `SIGNOFF FAIL`, 23 passed:
+gatesim failed the locked `lanes` and `framing` runs on both netlists, as
+the bench does on the RTL, crossings failed in shift, slack failed one hold
+endpoint by 1.4 ps at FF in shift, and record failed on the constraint
+figures only. Every own check passed. Main now holds the controller muxes'
+gated fast clock by case analysis in shift (5078e64), buffers that hold
+pin in the ECO and lists gatesim's two runs in `signoff/pending`. Trial
+eco-7 reran the ECO stages of 5078e64 on release-7's routed database, and
+its sign-off with `--record` ended `SIGNOFF OPEN`, 25 passed, open only
+on the pending rows (hold +1.8 ps at FF in shift, setup +22.4 ps at SS).
+The record that it wrote is in `runs/signoff.csv`. A `make signoff` of main's
+head from a clean clone has not been run, so no layout of this RTL is
+signed off, and the locked testbench's two runs keep it at `SIGNOFF OPEN`
+at best. Release-7's figures are in the last column of the table below.
 
 **RTL freeze** is at commit 539c6b8; the clock gating of 1.1 came under it
 with the power breakdown as its reason, and a later RTL change needs a
@@ -63,35 +78,37 @@ reason from a report, a review or a failing test, named in its commit.
 ## Targets and results
 
 Figures come from run release-4 (runs/README.rst), the release run of
-release 1.1: `make signoff` from a clean clone of commit 3945ec0, and in the
-last column from run release-6, the release run of release 1.2: `make
-signoff` from a clean clone of commit 92c7442. Release 1.0.1's figures (run
-release-2) are in doc/release.rst.
+release 1.1: `make signoff` from a clean clone of commit 3945ec0, then from
+run release-6, the release run of release 1.2: `make signoff` from a clean
+clone of commit 92c7442, and in the last column from run release-7, the
+layout of the repairs after release 1.2 (d02ef4e, ECO stages and GDS at
+6d752a6), whose sign-off failed. Release 1.0.1's figures (run release-2)
+are in doc/release.rst.
 
-| target | specification | release 1.1 (release-4) | source | release 1.2 (release-6) |
-|---|---|---|---|---|
-| setup in every mode and corner | slack at least 0 | +31.4 ps (func and capture, SS) | release-4 sign-off | +18.3 ps (func and capture, SS); aim +25 ps missed |
-| hold, 10 ps uncertainty | slack at least 0, SS and FF | +1.2 ps (FF, func and capture); shift +5.6 ps (FF) | release-4 sign-off | +4.0 ps (FF, func and capture); shift +5.3 ps (FF) |
-| slew, capacitance | 0.32 ns, Liberty | met, every port meets a buffer | release-4 sign-off | met |
-| gate-level simulation | every run on both netlists | passes, 24 of 24, random and all-ones starts | release-4 sign-off | passes, 24 of 24 |
-| RTL against final netlist | equal | passes (random comparison and proof) | release-4 sign-off | equal |
-| cw_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode (330 ps aimed) | 50.3 / 297.4 ps func and capture; 50.3 / 319.7 ps in shift | release-4, own check | 51.6 / 298.5 ps func and capture; 51.6 / 320.2 ps in shift |
-| st_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode (330 ps aimed) | 70.5 / 348.6 ps func and capture, over the aim; 70.5 / 304.9 ps in shift | release-4, own check | 71.1 / 335.6 ps func and capture, over the aim; 71.1 / 329.1 ps in shift |
-| clock pin slew at TT | 60 ps | 53.7 ps | release-4 sign-off | 52.5 ps |
-| utilization over the L | the outline was sized at 52% | sized at 52.2% at the floorplan for the frozen RTL (release-2); release 1.1: 50.5% at the floorplan and 53.9% over the L after placement | release-2 and release-4, own check | 50.5% at the floorplan, 52.6% over the L after placement |
-| outline | L, notch 0.45 S, die area at most 78,546 um2 | S = 280.26 um, N = 126.36 um, bounding box 78,546 um2 | release-4 sign-off | unchanged |
-| routing | M1 to M7, no violation | 0 overflow, 0 markers, 0 shorts, 0 opens | release-4 sign-off | 6 of 6 routing items pass |
-| DRC | no class beyond a stock block's | clean | release-4 sign-off | clean |
-| LVS | clean | clean (traced; the kit has no LVS deck) | release-4 sign-off | clean (traced) |
-| power | at most 90 mW at the workload (func, TT) | 87.00 mW (release 1.0.1: 103.7 mW) | release-4 sign-off | 86.80 mW |
-| static IR drop per rail | 3% | VDD 0.83%, VSS 0.83% | release-4 sign-off | VDD 0.84%, VSS 0.82% |
-| scan | 16 chains, per domain, balanced | cw 10 x 1,701-1,702, st 5 x 1,534-1,535, ts 1 x 341; shift simulation passes | release-4, own check | as release-4, ordered against the trees; shift simulation passes |
-| size | about 130,000 cells | 119,039 cells at synthesis, 138,092 routed | release-4 | 119,039 at synthesis, 127,272 routed |
-| hold buffers | none set | 20,910 | release-4, make hold-report | 10,082, 3,558 before scan inputs (aims 12,000 and 3,000) |
-| records lost at full line rate | 0 | 0 | release-4 sign-off, workload run | 0 |
-| records per st_clk cycle | at least 0.30 | 0.311 | release-4 sign-off, workload run | 0.311 |
-| coverage | 90% of lines and branches | 99.6% / 99.0% | release-4 sign-off | 99.6% / 99.0% |
-| mutants | 85% of all, 70% of control | 28 of 30, control 19 of 20 | release-4 sign-off | 28 of 30, control 19 of 20 |
+| target | specification | release 1.1 (release-4) | source | release 1.2 (release-6) | main at 6d752a6, not signed off (release-7) |
+|---|---|---|---|---|---|
+| setup in every mode and corner | slack at least 0 | +31.4 ps (func and capture, SS) | release-4 sign-off | +18.3 ps (func and capture, SS); aim +25 ps missed | +22.7 ps (capture, SS); shift +221.9 ps at `scan_en` |
+| hold, 10 ps uncertainty | slack at least 0, SS and FF | +1.2 ps (FF, func and capture); shift +5.6 ps (FF) | release-4 sign-off | +4.0 ps (FF, func and capture); shift +5.3 ps (FF) | +3.4 ps (FF, func); shift -1.4 ps (FF) at one scan input, missed |
+| slew, capacitance | 0.32 ns, Liberty | met, every port meets a buffer | release-4 sign-off | met | met |
+| gate-level simulation | every run on both netlists | passes, 24 of 24, random and all-ones starts | release-4 sign-off | passes, 24 of 24 | 20 of 24: `lanes` and `framing` fail on both netlists (locked reference model, `signoff/pending`) |
+| RTL against final netlist | equal | passes (random comparison and proof) | release-4 sign-off | equal | equal |
+| cw_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode (330 ps aimed) | 50.3 / 297.4 ps func and capture; 50.3 / 319.7 ps in shift | release-4, own check | 51.6 / 298.5 ps func and capture; 51.6 / 320.2 ps in shift | 78.2 / 326.8 ps func, 325.7 capture; 78.2 / 349.2 ps in shift, over the aim |
+| st_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode (330 ps aimed) | 70.5 / 348.6 ps func and capture, over the aim; 70.5 / 304.9 ps in shift | release-4, own check | 71.1 / 335.6 ps func and capture, over the aim; 71.1 / 329.1 ps in shift | 61.2 / 320.6 ps func, 319.6 capture; 61.2 / 341.1 ps in shift, over the aim |
+| clock pin slew at TT | 60 ps | 53.7 ps | release-4 sign-off | 52.5 ps | 59.1 ps |
+| utilization over the L | the outline was sized at 52% | sized at 52.2% at the floorplan for the frozen RTL (release-2); release 1.1: 50.5% at the floorplan and 53.9% over the L after placement | release-2 and release-4, own check | 50.5% at the floorplan, 52.6% over the L after placement | 50.6% at the floorplan, 52.7% over the L after placement |
+| outline | L, notch 0.45 S, die area at most 78,546 um2 | S = 280.26 um, N = 126.36 um, bounding box 78,546 um2 | release-4 sign-off | unchanged | unchanged |
+| routing | M1 to M7, no violation | 0 overflow, 0 markers, 0 shorts, 0 opens | release-4 sign-off | 6 of 6 routing items pass | 6 of 6 routing items pass |
+| DRC | no class beyond a stock block's | clean | release-4 sign-off | clean | clean |
+| LVS | clean | clean (traced; the kit has no LVS deck) | release-4 sign-off | clean (traced) | clean (traced) |
+| power | at most 90 mW at the workload (func, TT) | 87.00 mW (release 1.0.1: 103.7 mW) | release-4 sign-off | 86.80 mW | 87.44 mW |
+| static IR drop per rail | 3% | VDD 0.83%, VSS 0.83% | release-4 sign-off | VDD 0.84%, VSS 0.82% | VDD 0.91%, VSS 0.85% |
+| scan | 16 chains, per domain, balanced | cw 10 x 1,701-1,702, st 5 x 1,534-1,535, ts 1 x 341; shift simulation passes | release-4, own check | as release-4, ordered against the trees; shift simulation passes | cw 10 x 1,717-1,718, st 5 x 1,534-1,535, ts 1 x 341; shift simulation passes |
+| size | about 130,000 cells | 119,039 cells at synthesis, 138,092 routed | release-4 | 119,039 at synthesis, 127,272 routed | 119,874 at synthesis, 128,729 routed |
+| hold buffers | none set | 20,910 | release-4, make hold-report | 10,082, 3,558 before scan inputs (aims 12,000 and 3,000) | not counted |
+| records lost at full line rate | 0 | 0 | release-4 sign-off, workload run | 0 | 0 |
+| records per st_clk cycle | at least 0.30 | 0.311 | release-4 sign-off, workload run | 0.311 | 0.311 |
+| coverage | 90% of lines and branches | 99.6% / 99.0% | release-4 sign-off | 99.6% / 99.0% | not measured (`signoff/pending`) |
+| mutants | 85% of all, 70% of control | 28 of 30, control 19 of 20 | release-4 sign-off | 28 of 30, control 19 of 20 | not measured (`signoff/pending`) |
 
 ## What is closed and what is open
 
@@ -131,17 +148,36 @@ Closed:
 - F25 (timing models for late and early analysis) and F26 (the routed ECO's
   lost wire pieces, from the ECO session's extraction) as in 1.0.1.
 
-Open (doc/release.rst lists each with its cause):
+Open (doc/release.rst lists release 1.2's items with their causes):
 
-- The repairs after release 1.2 are not laid out: `make signoff` from a
-  clean clone of main's head has not been run. It will need a renewed
-  record (the constraints add exceptions and timed endpoints), and gatesim
-  will fail the locked testbench's `lanes` and `framing` runs on both
-  netlists as the bench does, so a release of it cannot pass `--release`
-  while the locked files stand.
+- The repairs after release 1.2 are not signed off. Release-7's sign-off
+  failed gatesim, crossings, slack and record; the fixes of crossings and
+  slack that main holds since (5078e64) have been run only in trial eco-7,
+  on release-7's routed database with the ECO stages rerun, not in a
+  `make signoff` of main's head from a clean clone, which is still to be
+  run (about 4.5 hours). Release-7's views were not written.
 - The locked testbench and reference model cannot express the straddling
-  header rule (`signoff/pending`: bench runs `lanes` and `framing`, and
-  coverage and mutants, which need every run to pass).
+  header rule (`signoff/pending`: bench runs `lanes` and `framing`, gatesim's
+  same runs on both netlists, and coverage and mutants, which need every run
+  to pass). A layout of main's head can reach `SIGNOFF OPEN` at best, and
+  `--release` cannot pass while the locked files stand.
+- The sign-off crossing search no longer reports `scan_pulse_cw` and
+  `scan_pulse_st` into the controllers' `armed` flops, since `scan_en` is
+  free in shift and capture and those flops' D and SI share one net; their
+  static entry was removed (it matched nothing). Their 1 ns bound is still
+  timed, and the clock controller testbenches hold each select through a
+  pattern.
+- Release-7's clock trees against release-6's at SS: cw_clk skew 78.2 ps
+  (51.6) and insertion 326.8 ps in func (298.5) and 349.2 ps in shift
+  (320.2), 0.8 ps under the 350 ps limit and over the 330 ps aim; st_clk
+  341.1 ps in shift. The cause has not been traced.
+- Release-7's port aims missed: host input hold +7.4 ps at FF (aim +25 ps,
+  release-6 +20.9 ps) and host output setup +22.8 ps at SS (aim +25 ps), on
+  the sign-off parasitics (`make tree-gate GATE_STAGE=6_final`).
+- ECO settings that name cells or nets belong to one netlist. Release 1.2's
+  seed list of held nets and its buffer split stay in
+  `flow/eco_release_1_2.mk`, which runs at 92c7442 and which no stage reads;
+  the hold pin of `ECO_HOLD_PINS` names a register of main's netlist.
 - Extended headers are still walked without an HCS check, so a walk out of
   step on an extended header runs on until the next valid pointer. A frame
   that such a walk ends in the aligned beat before the pointer's beat still
@@ -150,10 +186,14 @@ Open (doc/release.rst lists each with its cause):
   `tests/unit/run.sh` built only the port lane test, and the engine test
   had waited on an unconnected `port_rst_n` since that port was added. Both
   run now.
-- `scan_en`: the figures are from the tree stage on placement parasitics
-  (runs/scan_trials.txt); after routing they are not known. The hold cut
-  from `scan_en` to the fast domains in capture rests on the tester protocol
-  and the controller testbench's assertion, not on a timing check.
+- `scan_en`: met after routing on release-7 (tightest +221.9 ps, the
+  controller flops in shift at SS), but not yet in a signed-off layout. The
+  hold cut from `scan_en` to the fast domains in capture rests on the tester
+  protocol and the controller testbench's assertion, not on a timing check.
+  OpenSTA warns that the mux select pins are not valid endpoints
+  (STA-1551), yet times their maximum delays as internal path endpoints
+  (+4,404.9 ps at the select and +1,391.7 ps at the inverted select in
+  capture, on release-7's netlist without wire parasitics).
 - Release 1.2's missed aims, each after the attempts that doc/release.rst
   records: setup +18.3 ps at SS (aim +25 ps; a hold buffer that the global
   routing repair put on `phy1_tid[0]` ahead of its input buffer), 3,558 hold
@@ -162,17 +202,18 @@ Open (doc/release.rst lists each with its cause):
   (aim 330 ps, within the 350 ps limit; three attempts at the root's place
   recorded), cw_clk 1.1 ps later than release-4's, host input hold +20.9 ps
   at FF (aim +25 ps).
-- Hold margin: +4.0 ps at FF in func and capture, against the flow's 10 ps
-  margin. Flat timing of a chip that holds the block can read hold inside it
-  a few ps worse.
+- Hold margin: +4.0 ps at FF in func and capture on release 1.2, and
+  +2.2 ps (func and capture) and +1.8 ps (shift, a scan input) on eco-7,
+  against the flow's 10 ps margin. Flat timing of a chip that holds the
+  block can read hold inside it a few ps worse.
 - The ECO routing session still holds every other wire as fixed special
   wiring, against which the router applies neither the corner spacing nor
   the end-of-line rule. The stage's rule check and further passes repair what
   that leaves, within three passes; the check reads boxes around the routed
   nets only, since a whole-block check needed more than 32 GB, and it acts
-  only on markers between a routed and a held signal net.
-  `ECO_REROUTE_NETS` holds the sixteen held nets that gate-6's, release-3's
-  and release-3b's sign-off runs named, to seed the first pass.
+  only on markers between a routed and a held signal net. Release-7 and
+  eco-7 needed all three passes, since `ECO_REROUTE_NETS` now starts empty
+  for main's netlist.
 - Detailed routing did not repeat between two clean-clone runs at 8
   threads of release 1.1: release-3 and release-4 had the same placed DEF
   and the same global routing guides, and 1,415,242 and 1,415,997 vias, and
