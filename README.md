@@ -16,6 +16,8 @@ ASAP7, with an L-shaped outline around the PHY's decoder output stage.
 
 ![Routed layout of run release-6, release 1.2, with its clock trees and the st mux moved toward the st_clk port](runs/release-6_route.png)
 
+![Routed layout of run release-7, the repairs after release 1.2, not signed off, with its clock trees](runs/release-7_route.png)
+
 **Release 1.2 (commit 097ba7e, tag v1.2) is signed off: SIGNOFF PASS** for
 `anhinga_dsm` in func, shift and capture at SS, TT and FF (doc/release.rst,
 *Release 1.2*). Its design files are those of commit 92c7442; run release-6
