@@ -875,6 +875,14 @@ gated leaf                      at most 16 registers of one gate within
 parent of a rebuilt leaf        copies of the parent buffer on its input
                                 net, each at the parent's former pin count,
                                 halfway between the parent and its leaves
+branch buffer off its loads     a buffer fed by another clock buffer that
+                                stands more than 40 um from the centre of
+                                its loads, and farther than half its
+                                driver's distance to that centre, moves
+                                halfway between its driver and the centre,
+                                with its dummy loads; done on the builder's
+                                tree and again after the gates and leaves
+                                are rebuilt
 trunk to a controller           a BUFx12f at the port, a repeater at most
                                 every 80 um, and a last repeater 25 um
                                 before the controller's gate and raw-clock
@@ -883,6 +891,12 @@ st_clk root                     the st controller and root buffer moved
                                 from the centre of the st registers toward
                                 the st_clk port, its trunks laid again
 ==============================  ==========================================
+
+The tree builder puts a branch point that falls in the notch of the outline
+on the notch's edge, where it can stand far from its own loads: in release-7
+a cw_clk branch buffer stood at the notch's inner corner, 110 um from its
+farthest clock gate, and set the latest cw_clk insertion. The branch buffer
+rule above brings such a buffer back towards its loads.
 
 The tree builder starts each tree at the centre of its registers. For
 st_clk that is 144 um from the port, and the packet engine, in the corner

@@ -139,6 +139,88 @@ clock_tree_synthesis -clk_nets [join $root_names] -sink_clustering_enable -repai
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE)
 
+# Bring stranded branch buffers back towards their loads
+# A branch point of the tree that falls in the notch of the outline is
+# legalised onto the notch's edge, which can lie far from the buffer's own
+# loads. In release-7, clkbuf_6_11__f_cw_root stood at the notch's inner
+# corner, 90.9 um from the centre of its loads and 110 um from the farthest,
+# so its lane gates saw 122.8 ps of slew and set cw_clk's latest insertion
+# (326.8 ps at SS, against 298.5 ps in release-6). A buffer driven by another
+# clock buffer whose loads' centre lies more than CTS_BRANCH_REACH um from it,
+# and farther than half its driver's distance to that centre, moves halfway
+# between its driver and the centre, which shares the wire between its input
+# net and its own, as the parent copies below. Its dummy loads, which the
+# builder set beside it, count in no centre and move with it. The root
+# buffers stay beside their muxes, whose drive is weak. This runs on the
+# builder's tree and again once the gates have taken the leaves' places,
+# since that gives the branches new loads.
+proc box_centre {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc bring_branch_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($::env(CTS_BRANCH_REACH) * $dbu)}]
+  set brought 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL"} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$in_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set load_points {}
+    set dummies {}
+    foreach iterm [$out_net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend dummies [$iterm getInst]
+      } else {
+        lappend load_points [lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+    if {$load_points eq {}} {
+      continue
+    }
+    set centre [box_centre $load_points]
+    set driver_point [lrange [$driver getAvgXY] 1 2]
+    set from_here [manhattan [lrange [$inst getLocation] 0 1] $centre]
+    if {$from_here <= $reach || 2 * $from_here <= [manhattan $driver_point $centre]} {
+      continue
+    }
+    set target [list [expr {([lindex $driver_point 0] + [lindex $centre 0]) / 2}] \
+      [expr {([lindex $driver_point 1] + [lindex $centre 1]) / 2}]]
+    foreach moved [concat [list $inst] $dummies] {
+      $moved setLocation {*}$target
+      $moved setPlacementStatus PLACED
+    }
+    incr brought
+    puts [format "Branch buffer %s: %.1f um from its loads' centre, moved to (%.1f, %.1f)" \
+      [$inst getName] [expr {$from_here / double($dbu)}] \
+      [expr {[lindex $target 0] / double($dbu)}] [expr {[lindex $target 1] / double($dbu)}]]
+  }
+  puts "Branch buffers brought towards their loads: $brought"
+}
+bring_branch_buffers
+
 # Put the clock gates in the places of leaf buffers
 # The leaves under every parent that reaches a gated group are built again by
 # gate. The parent's registers are split by the gate that they belong to, and
@@ -410,6 +492,7 @@ foreach inst [$block getInsts] {
 }
 puts "Leaf buffers of more than $::env(CTS_LEAF_LARGE_LOAD) registers on $::env(CTS_LEAF_LARGE_BUF):\
   $upsized upsized, $split split in two"
+bring_branch_buffers
 
 # Give each SRAM a leaf of its own
 # A new buffer beside the SRAM's clock pin hangs on the parent of the nearest

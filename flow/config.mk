@@ -81,7 +81,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # leaf buffer's: ICGx5 takes 45 ps at 25 fF against 41 ps for BUFx8 at SS.
 # Gated clusters hold at most 16 registers, since ICGx5 took 60 to 80 ps at
 # 25 to 31. Leaves of more than 20 registers get BUFx12f, and are split in two
-# where their registers spread over more than 35 um.
+# where their registers spread over more than 35 um. A branch buffer that the
+# legaliser left more than 40 um from the centre of its loads moves halfway
+# between its driver and them (flow/clock_tree.tcl).
 export CTS_BUF_LIST         = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_ROOT_BUF         = BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE     = 32
@@ -93,6 +95,7 @@ export CTS_GATE_CLUSTER_SIZE = 16
 export CTS_LEAF_LARGE_BUF   = BUFx12f_ASAP7_75t_SL
 export CTS_LEAF_LARGE_LOAD  = 20
 export CTS_LEAF_SPLIT_SPAN  = 35
+export CTS_BRANCH_REACH     = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Clock trunks
