@@ -173,10 +173,16 @@ export ECO_HOLD_MARGIN      = 3
 # before that pin, routed by the ECO routing session, pass sign-off too and
 # give shift 11 ps more at SS, but FF hold is the same, so the swap stays.
 export ECO_HOLD_MODE        = shift
-# ECO_HOLD_PINS names load pins that sign-off found short of hold in
-# ECO_HOLD_MODE. Release-7's sign-off found one, 1.4 ps at FF in shift, from
-# scan_in[7] to the first flop of its chain.
-export ECO_HOLD_PINS        = g_lane[0].u_fifo.storage[1486]$$_DFFE_PP_/SI
+# ECO_HOLD_PINS names load pins short of hold in ECO_HOLD_MODE. Release-7's
+# sign-off found one, 1.4 ps at FF in shift, from scan_in[7] to the first flop
+# of its chain. With the branch buffer rule of the tree stage, two chain links
+# in bank 0 of the bins read +0.5 and +0.7 ps at FF in shift on the routed
+# database of 47af0bd (one corner loaded, the ECO session's extraction), the
+# only links below +2 ps. The shift session repairs nothing else, so they are
+# named too. A buffer before an SI pin delays only the shift path.
+export ECO_HOLD_PINS        = g_lane[0].u_fifo.storage[1486]$$_DFFE_PP_/SI \
+  u_stat_engine.g_bins[0].u_bank.sram_wdata[124]$$_DFF_P_/SI \
+  u_stat_engine.g_bins[0].u_bank.last_row[6]$$_DFF_P_/SI
 export ECO_HOLD_CELL        = BUFx2_ASAP7_75t_R
 export ECO_HOLD_CELLS       = 2
 export ECO_SWAP_CELLS       = scan_balance_ts_0_0 BUFx2_ASAP7_75t_SL scan_balance_ts_0_1 BUFx2_ASAP7_75t_SL

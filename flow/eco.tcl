@@ -107,7 +107,7 @@ foreach {name master_name} $resizes {
 if {[llength $split_drivers] || [llength $resizes]} {
   global_connect
 }
-# ECO_HOLD_PINS names load pins that sign-off found short of hold. Each gets
+# ECO_HOLD_PINS names load pins short of hold in ECO_HOLD_MODE. Each gets
 # ECO_HOLD_CELLS buffers in front of it in place of the repairs, because the
 # sessions here load both corners and misjudge a port path whose budget
 # counts from one corner's mean register arrival.
