@@ -206,10 +206,14 @@ export ECO_ROUTE            = 1
 # Net names follow the netlist, so the list starts empty for a new one.
 export ECO_REROUTE_NETS     =
 export ECO_RECHECK_PASSES   = 3
-# ECO_SPLIT_DRIVERS names buffers whose far loads get a copy of the buffer in
-# the ECO_SPLIT_MODE session.
+# ECO_SPLIT_DRIVERS names buffers or clock gates whose far loads get a copy
+# of the driver in the ECO_SPLIT_MODE session. The first sign-off run of
+# 2a5f53e read 61.1 ps of clock slew at TT (limit 60 ps) at three registers of
+# lane 1's record FIFO, row 6, the only pins over the limit and the three
+# farthest of the 15 on one gate copy of the tree stage. The gate's copy takes
+# the 7 registers on one side of their box.
 export ECO_SPLIT_MODE       = shift
-export ECO_SPLIT_DRIVERS    =
+export ECO_SPLIT_DRIVERS    = clone_426_g_lane[1].u_fifo.g_row[6].u_gate.u_icg
 # Gate-4's sign-off read 60.4 to 64.7 ps of clock slew at TT, against 60 ps,
 # at the registers of two full leaves and of the st controller, whose trunk
 # ended 58 um from its farthest register. The tree stage now splits such

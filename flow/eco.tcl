@@ -57,14 +57,26 @@ global_route -start_incremental
 # extraction, and passed over a 137-load net whose far pins were 14 ps over
 # the slew limit at sign-off. A copy of the driving buffer, on the same input
 # net, takes the loads farther from the driver than the median and stands at
-# their centre.
+# their centre. A clock gate's copy takes the gate's clock, enable and test
+# enable nets, as the tree stage's gate copies do. Names are the timer's, as
+# in ECO_HOLD_PINS.
 set split_drivers [expr {$mode eq $::env(ECO_SPLIT_MODE) ? $::env(ECO_SPLIT_DRIVERS) : {}}]
 foreach driver_name $split_drivers {
-  set driver [$block findInst $driver_name]
-  if {$driver eq "NULL" || [$driver findITerm A] eq "NULL" || [$driver findITerm Y] eq "NULL"} {
-    error "ECO: $driver_name is no buffer"
+  set cell [get_cells -quiet $driver_name]
+  if {[llength $cell] != 1} {
+    error "ECO: $driver_name is not one cell"
   }
-  set net [[$driver findITerm Y] getNet]
+  set driver [sta::sta_to_db_inst $cell]
+  if {[$driver findITerm A] ne "NULL" && [$driver findITerm Y] ne "NULL"} {
+    set in_pins {A}
+    set out_pin Y
+  } elseif {[$driver findITerm CLK] ne "NULL" && [$driver findITerm GCLK] ne "NULL"} {
+    set in_pins {CLK ENA SE}
+    set out_pin GCLK
+  } else {
+    error "ECO: $driver_name is no buffer or clock gate"
+  }
+  set net [[$driver findITerm $out_pin] getNet]
   lassign [$driver getLocation] driver_x driver_y
   set loads {}
   foreach iterm [$net getITerms] {
@@ -73,11 +85,40 @@ foreach driver_name $split_drivers {
       lappend loads [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
     }
   }
-  set far [lrange [lsort -integer -index 3 $loads] [expr {[llength $loads] / 2}] end]
-  set copy [odb::dbInst_create $block [$driver getMaster] "eco_split_$driver_name"]
-  set copy_net [odb::dbNet_create $block "eco_split_net_$driver_name"]
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
+  if {$out_pin eq "Y"} {
+    set far [lrange [lsort -integer -index 3 $loads] [expr {[llength $loads] / 2}] end]
+  } else {
+    # A gate stands at the centre of its registers, so its loads are cut
+    # across the longer side of their box, and the half whose centre lies
+    # farther from the gate goes to the copy.
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set side [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $side $loads]
+    set cut [expr {[llength $sorted] / 2}]
+    set far {}
+    set far_distance -1
+    foreach half [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] {
+      set sum_x [::tcl::mathop::+ {*}[lmap load $half {lindex $load 1}]]
+      set sum_y [::tcl::mathop::+ {*}[lmap load $half {lindex $load 2}]]
+      set count [llength $half]
+      set distance [expr {abs($sum_x / double($count) - $driver_x) + abs($sum_y / double($count) - $driver_y)}]
+      if {$distance > $far_distance} {
+        set far $half
+        set far_distance $distance
+      }
+    }
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] "eco_split_[$driver getName]"]
+  set copy_net [odb::dbNet_create $block "eco_split_net_[$driver getName]"]
+  if {[$net getSigType] eq "CLOCK"} {
+    $copy_net setSigType CLOCK
+  }
+  foreach pin $in_pins {
+    [$copy findITerm $pin] connect [[$driver findITerm $pin] getNet]
+  }
+  [$copy findITerm $out_pin] connect $copy_net
   foreach load $far {
     [lindex $load 0] disconnect
     [lindex $load 0] connect $copy_net
@@ -87,7 +128,7 @@ foreach driver_name $split_drivers {
   $copy setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   $copy setPlacementStatus PLACED
-  puts "ECO: $driver_name split, [llength $far] of [llength $loads] loads on eco_split_$driver_name"
+  puts "ECO: $driver_name split, [llength $far] of [llength $loads] loads on [$copy getName]"
 }
 
 # Resize the cells of ECO_RESIZE_CELLS
