@@ -41,7 +41,7 @@ figure; release-5 had failed only the record, which then held 1.1's figures.
 Releases 1.1 (3945ec0, run release-4), 1.0.1 (fff9fd1, run release-2) and
 1.0 (e96e3b5, run release-1) stay as released.
 
-**After release 1.2: laid out once (run release-7), not signed off.**
+**After release 1.2: laid out (runs release-7 and release-8), not yet signed off.**
 Main's head repairs three faults of the RTL and one of the constraints,
 each stated as a rule in the specification and each with a test of the
 project's own that fails before the repair (runs/README.rst, *Lane, engine
@@ -54,24 +54,22 @@ than with no records, whatever the record load (*Statistics engine*).
 `scan_en` is timed in shift and capture with its 5 ns budget, with a buffer
 tree of its own built in the shift repair (*Clock control and test*).
 
-Run release-7 laid these out (runs/README.rst, *release-7*): `make signoff
-NUM_CORES=8` from a clean clone of d02ef4e ran through detailed routing,
-stopped in the ECO routing stage on ECO settings that named release 1.2's
-nets, and went on from the ECO stages at 6d752a6, which moves those
-settings out of the build. Its sign-off ended `SIGNOFF FAIL`, 23 passed:
-gatesim failed the locked `lanes` and `framing` runs on both netlists, as
-the bench does on the RTL, crossings failed in shift, slack failed one hold
-endpoint by 1.4 ps at FF in shift, and record failed on the constraint
-figures only. Every own check passed. Main now holds the controller muxes'
-gated fast clock by case analysis in shift (5078e64), buffers that hold
-pin in the ECO and lists gatesim's two runs in `signoff/pending`. Trial
-eco-7 reran the ECO stages of 5078e64 on release-7's routed database, and
-its sign-off with `--record` ended `SIGNOFF OPEN`, 25 passed, open only
-on the pending rows (hold +1.8 ps at FF in shift, setup +22.4 ps at SS).
-The record that it wrote is in `runs/signoff.csv`. A `make signoff` of main's
-head from a clean clone has not been run, so no layout of this RTL is
-signed off, and the locked testbench's two runs keep it at `SIGNOFF OPEN`
-at best. Release-7's figures are in the last column of the table below.
+The locked testbench and reference model now record a probe whose plain
+header begins in the last one to five bytes of an errored codeword, so the
+straddling header rule is tested by the locked files (bench 12 of 12 runs,
+coverage and mutants pass on 3b87be6) and `signoff/pending` has no row.
+Release-7's cw_clk tree had grown (skew 78.2 ps, insertion 326.8 ps in func
+and 349.2 ps in shift at SS) because two branch buffers of its lower left
+quarter stood on the notch's edge, up to 110 um from their loads; the tree
+stage now brings such buffers halfway back towards their loads (47af0bd,
+specification, *Clock trees*). Run release-8, `make signoff NUM_CORES=8`
+from a clean clone of 47af0bd, was moved at the ECO stages to 2a5f53e (two
+shift hold pins named for the ECO) and its first sign-off ended `SIGNOFF
+FAIL`, 29 passed, failed only clocks: 61.1 ps of clock slew at TT at three
+registers of one clock gate copy, against 60 ps. 98cc558 splits that gate in
+the ECO, and release-8 goes on from the ECO stages (runs/README.rst,
+*release-8*). No layout of main's head is signed off yet; release-7's
+figures are in the last column of the table below.
 
 **RTL freeze** is at commit 539c6b8; the clock gating of 1.1 came under it
 with the power breakdown as its reason, and a later RTL change needs a
@@ -152,34 +150,35 @@ Closed:
 
 Open (doc/release.rst lists release 1.2's items with their causes):
 
-- The repairs after release 1.2 are not signed off. Release-7's sign-off
-  failed gatesim, crossings, slack and record; the fixes of crossings and
-  slack that main holds since (5078e64) have been run only in trial eco-7,
-  on release-7's routed database with the ECO stages rerun, not in a
-  `make signoff` of main's head from a clean clone, which is still to be
-  run (about 4.5 hours). Release-7's views were not written.
-- The locked testbench and reference model cannot express the straddling
-  header rule (`signoff/pending`: bench runs `lanes` and `framing`, gatesim's
-  same runs on both netlists, and coverage and mutants, which need every run
-  to pass). A layout of main's head can reach `SIGNOFF OPEN` at best, and
-  `--release` cannot pass while the locked files stand.
+- The repairs after release 1.2 are not signed off: release-8's first
+  sign-off failed the clock slew limit at three registers (61.1 ps at TT
+  against 60 ps), and its run with the ECO split of their gate (98cc558) is
+  not finished.
 - The sign-off crossing search no longer reports `scan_pulse_cw` and
   `scan_pulse_st` into the controllers' `armed` flops, since `scan_en` is
   free in shift and capture and those flops' D and SI share one net; their
   static entry was removed (it matched nothing). Their 1 ns bound is still
   timed, and the clock controller testbenches hold each select through a
   pattern.
-- Release-7's clock trees against release-6's at SS: cw_clk skew 78.2 ps
-  (51.6) and insertion 326.8 ps in func (298.5) and 349.2 ps in shift
-  (320.2), 0.8 ps under the 350 ps limit and over the 330 ps aim; st_clk
-  341.1 ps in shift. The cause has not been traced.
+- The clock trees after release 1.2. Release-7's cw_clk skew 78.2 ps and
+  insertion 326.8 ps in func and 349.2 ps in shift at SS (release-6: 51.6,
+  298.5 and 320.2 ps) came from two branch buffers that the tree builder's
+  legaliser had put on the notch's edge, 75.8 and 110 um from their
+  farthest loads (lane 0's and lane 1's payload gates); the tree stage now
+  moves such buffers (47af0bd). st_clk's 341.1 ps in shift (release-6:
+  329.1 ps) comes from its root's place: the root went 0.5 of the way to
+  the st_clk port (release-6: 0.2, where 0.5 broke the 75 ps skew bound),
+  which took 22.3 ps off the mux's arrival in func and added 5.9 ps in
+  shift, where the clock comes from scan_clk; the tree below the mux is
+  6 ps longer. The root's choice weighs func only.
 - Release-7's port aims missed: host input hold +7.4 ps at FF (aim +25 ps,
   release-6 +20.9 ps) and host output setup +22.8 ps at SS (aim +25 ps), on
   the sign-off parasitics (`make tree-gate GATE_STAGE=6_final`).
 - ECO settings that name cells or nets belong to one netlist. Release 1.2's
   seed list of held nets and its buffer split stay in
   `flow/eco_release_1_2.mk`, which runs at 92c7442 and which no stage reads;
-  the hold pin of `ECO_HOLD_PINS` names a register of main's netlist.
+  the pins of `ECO_HOLD_PINS` and the gate of `ECO_SPLIT_DRIVERS` name cells
+  of main's netlist.
 - Extended headers are still walked without an HCS check, so a walk out of
   step on an extended header runs on until the next valid pointer. A frame
   that such a walk ends in the aligned beat before the pointer's beat still
