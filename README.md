@@ -18,6 +18,8 @@ ASAP7, with an L-shaped outline around the PHY's decoder output stage.
 
 ![Routed layout of run release-7, the repairs after release 1.2, not signed off, with its clock trees](runs/release-7_route.png)
 
+![Routed layout of run release-8, release 1.3, with its clock trees](runs/release-8_route.png)
+
 **Release 1.2 (commit 097ba7e, tag v1.2) is signed off: SIGNOFF PASS** for
 `anhinga_dsm` in func, shift and capture at SS, TT and FF (doc/release.rst,
 *Release 1.2*). Its design files are those of commit 92c7442; run release-6
@@ -39,10 +41,11 @@ the routed trees reach 298.5 ps (cw_clk, func), 320.2 ps (cw_clk, shift) and
 repeated the layout of release-5, 1.2's first clean-clone run, figure for
 figure; release-5 had failed only the record, which then held 1.1's figures.
 Releases 1.1 (3945ec0, run release-4), 1.0.1 (fff9fd1, run release-2) and
-1.0 (e96e3b5, run release-1) stay as released.
+1.0 (e96e3b5, run release-1) stay as released; release 1.2 is superseded by 1.3.
 
-**After release 1.2: laid out (runs release-7 and release-8), not yet signed off.**
-Main's head repairs three faults of the RTL and one of the constraints,
+**Release 1.3 (design files of commit 98cc558) is signed off: SIGNOFF PASS**
+for `anhinga_dsm` in func, shift and capture at SS, TT and FF
+(doc/release.rst, *Release 1.3*). It repairs three faults of the RTL and one of the constraints,
 each stated as a rule in the specification and each with a test of the
 project's own that fails before the repair (runs/README.rst, *Lane, engine
 and scan_en repairs after release 1.2*). A locked channel follows every
@@ -54,22 +57,28 @@ than with no records, whatever the record load (*Statistics engine*).
 `scan_en` is timed in shift and capture with its 5 ns budget, with a buffer
 tree of its own built in the shift repair (*Clock control and test*).
 
-The locked testbench and reference model now record a probe whose plain
-header begins in the last one to five bytes of an errored codeword, so the
-straddling header rule is tested by the locked files (bench 12 of 12 runs,
-coverage and mutants pass on 3b87be6) and `signoff/pending` has no row.
-Release-7's cw_clk tree had grown (skew 78.2 ps, insertion 326.8 ps in func
-and 349.2 ps in shift at SS) because two branch buffers of its lower left
-quarter stood on the notch's edge, up to 110 um from their loads; the tree
-stage now brings such buffers halfway back towards their loads (47af0bd,
-specification, *Clock trees*). Run release-8, `make signoff NUM_CORES=8`
-from a clean clone of 47af0bd, was moved at the ECO stages to 2a5f53e (two
-shift hold pins named for the ECO) and its first sign-off ended `SIGNOFF
-FAIL`, 29 passed, failed only clocks: 61.1 ps of clock slew at TT at three
-registers of one clock gate copy, against 60 ps. 98cc558 splits that gate in
-the ECO, and release-8 goes on from the ECO stages (runs/README.rst,
-*release-8*). No layout of main's head is signed off yet; release-7's
-figures are in the last column of the table below.
+The lock's reference model and testbench, copied unchanged, record a probe
+whose plain header begins in the last one to five bytes of an errored
+codeword, and `signoff/pending` has no row. Run release-8, `make signoff
+NUM_CORES=8` from a clean clone of 47af0bd, was stopped twice at the ECO
+stages and went on from them at 2a5f53e (two more shift hold pins for the
+ECO) and at 98cc558 (the ECO splits one clock gate whose far registers read
+61.1 ps of clock slew at TT against 60 ps). Its last sign-off run failed only
+the record (118,738 excepted endpoints against 118,730); `signoff run
+--record` on the same build wrote `runs/signoff.csv` (its routing rules
+check was killed for memory beside two other jobs), and `signoff run
+signoff/anhinga_dsm.toml --release` on the same build ended `SIGNOFF PASS
+anhinga_dsm: 30 passed` with the release bars and the record. Every own
+check passed; `make views` wrote every view and stopped at the SDC check of
+shift (open list). Against release 1.2 (run release-6): setup +34.1 ps at SS
+(+18.3), hold +2.2 ps at FF (+4.0), **87.41 mW** at the workload (86.80),
+clock pin slew 45.2 ps at TT, 9,977 hold buffers (10,082), and the routed
+trees reach 314.0 ps (cw_clk, func), 336.9 ps (cw_clk, shift), 321.1 ps
+(st_clk, func) and 343.1 ps (st_clk, shift) at SS, skew at most 64.9 ps.
+Release-7's cw_clk tree had grown (skew 78.2 ps, 349.2 ps in shift) because
+two branch buffers stood on the notch's edge, up to 110 um from their loads;
+the tree stage now brings such buffers halfway back (47af0bd,
+specification, *Clock trees*).
 
 **RTL freeze** is at commit 539c6b8; the clock gating of 1.1 came under it
 with the power breakdown as its reason, and a later RTL change needs a
@@ -80,35 +89,36 @@ reason from a report, a review or a failing test, named in its commit.
 Figures come from run release-4 (runs/README.rst), the release run of
 release 1.1: `make signoff` from a clean clone of commit 3945ec0, then from
 run release-6, the release run of release 1.2: `make signoff` from a clean
-clone of commit 92c7442, and in the last column from run release-7, the
-layout of the repairs after release 1.2 (d02ef4e, ECO stages and GDS at
-6d752a6), whose sign-off failed. Release 1.0.1's figures (run release-2)
+clone of commit 92c7442, and in the last column from run release-8, the
+release run of release 1.3: `make signoff` from a clean clone of 47af0bd,
+ECO stages and GDS at 98cc558, sign-off with `--release` on its build.
+Release-7's figures are in runs/README.rst. Release 1.0.1's figures (run release-2)
 are in doc/release.rst.
 
-| target | specification | release 1.1 (release-4) | source | release 1.2 (release-6) | main at 6d752a6, not signed off (release-7) |
+| target | specification | release 1.1 (release-4) | source | release 1.2 (release-6) | release 1.3 (release-8) |
 |---|---|---|---|---|---|
-| setup in every mode and corner | slack at least 0 | +31.4 ps (func and capture, SS) | release-4 sign-off | +18.3 ps (func and capture, SS); aim +25 ps missed | +22.7 ps (capture, SS); shift +221.9 ps at `scan_en` |
-| hold, 10 ps uncertainty | slack at least 0, SS and FF | +1.2 ps (FF, func and capture); shift +5.6 ps (FF) | release-4 sign-off | +4.0 ps (FF, func and capture); shift +5.3 ps (FF) | +3.4 ps (FF, func); shift -1.4 ps (FF) at one scan input, missed |
+| setup in every mode and corner | slack at least 0 | +31.4 ps (func and capture, SS) | release-4 sign-off | +18.3 ps (func and capture, SS); aim +25 ps missed | +34.1 ps (func, SS); capture +35.2 ps; shift +206.7 ps (SS) |
+| hold, 10 ps uncertainty | slack at least 0, SS and FF | +1.2 ps (FF, func and capture); shift +5.6 ps (FF) | release-4 sign-off | +4.0 ps (FF, func and capture); shift +5.3 ps (FF) | +2.2 ps (FF, every mode) |
 | slew, capacitance | 0.32 ns, Liberty | met, every port meets a buffer | release-4 sign-off | met | met |
-| gate-level simulation | every run on both netlists | passes, 24 of 24, random and all-ones starts | release-4 sign-off | passes, 24 of 24 | 20 of 24: `lanes` and `framing` fail on both netlists (locked reference model, `signoff/pending`) |
+| gate-level simulation | every run on both netlists | passes, 24 of 24, random and all-ones starts | release-4 sign-off | passes, 24 of 24 | passes, 24 of 24 |
 | RTL against final netlist | equal | passes (random comparison and proof) | release-4 sign-off | equal | equal |
-| cw_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode (330 ps aimed) | 50.3 / 297.4 ps func and capture; 50.3 / 319.7 ps in shift | release-4, own check | 51.6 / 298.5 ps func and capture; 51.6 / 320.2 ps in shift | 78.2 / 326.8 ps func, 325.7 capture; 78.2 / 349.2 ps in shift, over the aim |
-| st_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode (330 ps aimed) | 70.5 / 348.6 ps func and capture, over the aim; 70.5 / 304.9 ps in shift | release-4, own check | 71.1 / 335.6 ps func and capture, over the aim; 71.1 / 329.1 ps in shift | 61.2 / 320.6 ps func, 319.6 capture; 61.2 / 341.1 ps in shift, over the aim |
-| clock pin slew at TT | 60 ps | 53.7 ps | release-4 sign-off | 52.5 ps | 59.1 ps |
-| utilization over the L | the outline was sized at 52% | sized at 52.2% at the floorplan for the frozen RTL (release-2); release 1.1: 50.5% at the floorplan and 53.9% over the L after placement | release-2 and release-4, own check | 50.5% at the floorplan, 52.6% over the L after placement | 50.6% at the floorplan, 52.7% over the L after placement |
+| cw_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode (330 ps aimed) | 50.3 / 297.4 ps func and capture; 50.3 / 319.7 ps in shift | release-4, own check | 51.6 / 298.5 ps func and capture; 51.6 / 320.2 ps in shift | 64.9 / 314.0 ps func, 312.9 capture; 64.9 / 336.9 ps in shift, over the aim |
+| st_clk skew / insertion, SS, routed | 80 ps / 350 ps in every mode (330 ps aimed) | 70.5 / 348.6 ps func and capture, over the aim; 70.5 / 304.9 ps in shift | release-4, own check | 71.1 / 335.6 ps func and capture, over the aim; 71.1 / 329.1 ps in shift | 62.1 / 321.1 ps func, 320.2 capture; 62.1 / 343.1 ps in shift, over the aim |
+| clock pin slew at TT | 60 ps | 53.7 ps | release-4 sign-off | 52.5 ps | 45.2 ps |
+| utilization over the L | the outline was sized at 52% | sized at 52.2% at the floorplan for the frozen RTL (release-2); release 1.1: 50.5% at the floorplan and 53.9% over the L after placement | release-2 and release-4, own check | 50.5% at the floorplan, 52.6% over the L after placement | 50.6% at the floorplan, 52.8% over the L after placement |
 | outline | L, notch 0.45 S, die area at most 78,546 um2 | S = 280.26 um, N = 126.36 um, bounding box 78,546 um2 | release-4 sign-off | unchanged | unchanged |
 | routing | M1 to M7, no violation | 0 overflow, 0 markers, 0 shorts, 0 opens | release-4 sign-off | 6 of 6 routing items pass | 6 of 6 routing items pass |
 | DRC | no class beyond a stock block's | clean | release-4 sign-off | clean | clean |
 | LVS | clean | clean (traced; the kit has no LVS deck) | release-4 sign-off | clean (traced) | clean (traced) |
-| power | at most 90 mW at the workload (func, TT) | 87.00 mW (release 1.0.1: 103.7 mW) | release-4 sign-off | 86.80 mW | 87.44 mW |
-| static IR drop per rail | 3% | VDD 0.83%, VSS 0.83% | release-4 sign-off | VDD 0.84%, VSS 0.82% | VDD 0.91%, VSS 0.85% |
+| power | at most 90 mW at the workload (func, TT) | 87.00 mW (release 1.0.1: 103.7 mW) | release-4 sign-off | 86.80 mW | 87.41 mW |
+| static IR drop per rail | 3% | VDD 0.83%, VSS 0.83% | release-4 sign-off | VDD 0.84%, VSS 0.82% | VDD 0.79%, VSS 0.78% |
 | scan | 16 chains, per domain, balanced | cw 10 x 1,701-1,702, st 5 x 1,534-1,535, ts 1 x 341; shift simulation passes | release-4, own check | as release-4, ordered against the trees; shift simulation passes | cw 10 x 1,717-1,718, st 5 x 1,534-1,535, ts 1 x 341; shift simulation passes |
-| size | about 130,000 cells | 119,039 cells at synthesis, 138,092 routed | release-4 | 119,039 at synthesis, 127,272 routed | 119,874 at synthesis, 128,729 routed |
-| hold buffers | none set | 20,910 | release-4, make hold-report | 10,082, 3,558 before scan inputs (aims 12,000 and 3,000) | not counted |
+| size | about 130,000 cells | 119,039 cells at synthesis, 138,092 routed | release-4 | 119,039 at synthesis, 127,272 routed | 119,874 at synthesis, 128,804 routed |
+| hold buffers | none set | 20,910 | release-4, make hold-report | 10,082, 3,558 before scan inputs (aims 12,000 and 3,000) | 9,977 and 6 named in the ECO, 3,506 before scan inputs (aims 12,000 and 3,000) |
 | records lost at full line rate | 0 | 0 | release-4 sign-off, workload run | 0 | 0 |
 | records per st_clk cycle | at least 0.30 | 0.311 | release-4 sign-off, workload run | 0.311 | 0.311 |
-| coverage | 90% of lines and branches | 99.6% / 99.0% | release-4 sign-off | 99.6% / 99.0% | not measured (`signoff/pending`) |
-| mutants | 85% of all, 70% of control | 28 of 30, control 19 of 20 | release-4 sign-off | 28 of 30, control 19 of 20 | not measured (`signoff/pending`) |
+| coverage | 90% of lines and branches | 99.6% / 99.0% | release-4 sign-off | 99.6% / 99.0% | 99.6% / 99.0% |
+| mutants | 85% of all, 70% of control | 28 of 30, control 19 of 20 | release-4 sign-off | 28 of 30, control 19 of 20 | 28 of 30, control 19 of 20 |
 
 ## What is closed and what is open
 
@@ -150,10 +160,19 @@ Closed:
 
 Open (doc/release.rst lists release 1.2's items with their causes):
 
-- The repairs after release 1.2 are not signed off: release-8's first
-  sign-off failed the clock slew limit at three registers (61.1 ps at TT
-  against 60 ps), and its run with the ECO split of their gate (98cc558) is
-  not finished.
+- `make views` on release-8 stopped at the SDC check of shift, which fails
+  on OpenSTA's two STA-1551 warnings ("not a valid endpoint") for the
+  maximum delays that shift.sdc sets on the controller muxes' select pins
+  (B2). The GDS, LEF, netlist, SPEF and func SDC checks passed; the capture
+  SDC check and the port comparison of the timing models did not run, and
+  `make signoff` ended with status 2 from it and from the first sign-off
+  run's record. The views of release-8 are therefore not handed off as read
+  back.
+- Release-8 is not one command: the clean clone of 47af0bd went on from the
+  ECO stages at 2a5f53e and at 98cc558 (runs/README.rst, *release-8*), and
+  its record was written by a separate `--record` run, whose routing rules
+  check was killed for memory (exit -9) with two other sign-off-sized jobs
+  on the machine; the `--release` run passed that check.
 - The sign-off crossing search no longer reports `scan_pulse_cw` and
   `scan_pulse_st` into the controllers' `armed` flops, since `scan_en` is
   free in shift and capture and those flops' D and SI share one net; their
@@ -164,16 +183,19 @@ Open (doc/release.rst lists release 1.2's items with their causes):
   insertion 326.8 ps in func and 349.2 ps in shift at SS (release-6: 51.6,
   298.5 and 320.2 ps) came from two branch buffers that the tree builder's
   legaliser had put on the notch's edge, 75.8 and 110 um from their
-  farthest loads (lane 0's and lane 1's payload gates); the tree stage now
-  moves such buffers (47af0bd). st_clk's 341.1 ps in shift (release-6:
+  farthest loads; with the branch buffer rule (47af0bd) release-8 reads
+  64.9 ps, 314.0 ps and 336.9 ps, 13.1 ps inside the 350 ps limit but over
+  the 330 ps aim, and the left arm's lane registers still hang on a branch
+  that runs down round the notch. st_clk's 343.1 ps in shift (release-6:
   329.1 ps) comes from its root's place: the root went 0.5 of the way to
   the st_clk port (release-6: 0.2, where 0.5 broke the 75 ps skew bound),
   which took 22.3 ps off the mux's arrival in func and added 5.9 ps in
-  shift, where the clock comes from scan_clk; the tree below the mux is
-  6 ps longer. The root's choice weighs func only.
+  shift, where the clock comes from scan_clk; the root's choice weighs func
+  only.
 - Release-7's port aims missed: host input hold +7.4 ps at FF (aim +25 ps,
   release-6 +20.9 ps) and host output setup +22.8 ps at SS (aim +25 ps), on
-  the sign-off parasitics (`make tree-gate GATE_STAGE=6_final`).
+  the sign-off parasitics (`make tree-gate GATE_STAGE=6_final`). The tree
+  gate was not run on release-8.
 - ECO settings that name cells or nets belong to one netlist. Release 1.2's
   seed list of held nets and its buffer split stay in
   `flow/eco_release_1_2.mk`, which runs at 92c7442 and which no stage reads;
@@ -188,7 +210,8 @@ Open (doc/release.rst lists release 1.2's items with their causes):
   had waited on an unconnected `port_rst_n` since that port was added. Both
   run now.
 - `scan_en`: met after routing on release-7 (tightest +221.9 ps, the
-  controller flops in shift at SS), but not yet in a signed-off layout. The
+  controller flops in shift at SS); release 1.3's sign-off reads shift setup
+  +206.7 ps at SS. The
   hold cut from `scan_en` to the fast domains in capture rests on the tester
   protocol and the controller testbench's assertion, not on a timing check.
   OpenSTA warns that the mux select pins are not valid endpoints
@@ -203,8 +226,9 @@ Open (doc/release.rst lists release 1.2's items with their causes):
   (aim 330 ps, within the 350 ps limit; three attempts at the root's place
   recorded), cw_clk 1.1 ps later than release-4's, host input hold +20.9 ps
   at FF (aim +25 ps).
-- Hold margin: +4.0 ps at FF in func and capture on release 1.2, and
-  +2.2 ps (func and capture) and +1.8 ps (shift, a scan input) on eco-7,
+- Hold margin: +2.2 ps at FF in every mode on release 1.3 (release 1.2:
+  +4.0 ps), and +2.2 ps (func and capture) and +1.8 ps (shift, a scan
+  input) on eco-7,
   against the flow's 10 ps margin. Flat timing of a chip that holds the
   block can read hold inside it a few ps worse.
 - The ECO routing session still holds every other wire as fixed special
@@ -318,7 +342,7 @@ committed files.
 - `doc/interface.rst`: ports, registers, commands and answers
 - `doc/design_review.rst`: faults found in the plan and their fixes
 - `doc/integration.rst`: notes for chip integration
-- `doc/release.rst`: releases 1.2, 1.1, 1.0.1 and 1.0, their runs, figures and open items
+- `doc/release.rst`: releases 1.3, 1.2, 1.1, 1.0.1 and 1.0, their runs, figures and open items
 - `runs/README.rst`: the table of runs and a record of each run that decided
   something
 - `signoff/pending`: every open sign-off item with its figure
