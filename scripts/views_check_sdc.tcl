@@ -67,9 +67,47 @@ if {$failed} {
 }
 
 # Count what it set
-set warnings [regexp -all -line {^(Warning|\[WARNING)} $output]
+# One warning is excused, on these pins only: the select pins of the two
+# clock controllers' root muxes. Each test mode disables the mux arcs from
+# them, so a maximum delay to them ends on a pin that is no timing check, and
+# OpenSTA warns that the pin is not a valid endpoint (STA-1551, which sta
+# writes as "Warning 1551:"). It times the bound all the same, as an internal
+# path endpoint; the warning is excused only when a timed path ends at the
+# pin, and that slack is compared below like the ports'. Any other warning
+# fails.
+set internal_ends {u_cw_clock.u_mux.u_mux/A2 u_cw_clock.u_mux.u_mux/B2
+  u_st_clock.u_mux.u_mux/A2 u_st_clock.u_mux.u_mux/B2}
+set warnings 0
+set excused {}
+foreach line [split $output "\n"] {
+  if {![regexp {^(Warning|\[WARNING)} $line]} {
+    continue
+  }
+  if {[regexp {^(\[WARNING STA-1551\]|Warning 1551:) .*, '([^']+)' is not a valid endpoint\.$} $line -> form pin]
+      && $pin in $internal_ends} {
+    lappend excused $pin
+    continue
+  }
+  incr warnings
+}
+set excused [lsort -unique $excused]
+set end_slacks {}
+foreach pin $excused {
+  set ends [find_timing_paths -to [get_pins $pin] -path_delay max]
+  set slack inf
+  if {[llength $ends]} {
+    set slack [get_property [lindex $ends 0] slack]
+  }
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    puts "check_sdc: $pin: not a valid endpoint, and no timed path ends there"
+    incr warnings
+    continue
+  }
+  dict set end_slacks $pin $slack
+  puts "check_sdc: $pin: not a valid endpoint (STA-1551), timed as an internal endpoint, slack [format %.4f $slack] ps"
+}
 set clocks [lmap clock [all_clocks] {get_name $clock}]
-puts "check_sdc: $sdc: clocks $clocks, $warnings warnings"
+puts "check_sdc: $sdc: clocks $clocks, $warnings warnings, [llength $excused] excused"
 if {$warnings || ![llength $clocks]} {
   puts "check_sdc: FAIL"
   exit 1
@@ -105,6 +143,9 @@ foreach port $ports {
   set name [get_full_name $port]
   dict set slacks "$name setup" [slack_value [get_property $port slack_max]]
   dict set slacks "$name hold" [slack_value [get_property $port slack_min]]
+}
+dict for {pin slack} $end_slacks {
+  dict set slacks "$pin setup" [slack_value $slack]
 }
 puts "check_sdc: worst setup [dict get $slacks setup] ps, hold [dict get $slacks hold] ps,\
   total [dict get $slacks setup_total] and [dict get $slacks hold_total] ps, [llength $ports] ports"
