@@ -92,9 +92,15 @@ anhinga_dsm: 30 passed; not applicable: frozen, antenna, rebuilt, levels``
 in 66.7 minutes, with routing 6 of 6 and the record 18 of 18
 (runs/release-8_signoff.txt). Every own check passed. ``make views`` wrote
 every view; its GDS, LEF, netlist, SPEF and func SDC checks passed, and it
-stopped at the SDC check of shift, which fails on OpenSTA's two STA-1551
-warnings for the maximum delays on the controller muxes' select pins
-(runs/release-8_views.txt). ``make signoff`` ended with status 2.
+stopped at the SDC check of shift, which failed on OpenSTA's two STA-1551
+warnings for the maximum delays on the controller muxes' select pins.
+``make signoff`` ended with status 2. The views' SDC check now excuses that
+warning on the four select pins only, and only when a timed path ends at
+the pin, whose slack the view must then match (030b2b7; a bound to another
+mux pin fails it, runs/release-8_sdc_check_1551.txt). ``make views`` on the
+same build at 030b2b7 read back the SDC of each mode and the port timing of
+the timing models, status 0 (runs/release-8_views.txt,
+runs/release-8_view_ports.md).
 
 Figures
 ~~~~~~~
@@ -113,8 +119,8 @@ routed trees at SS: cw_clk 314.0 ps in func and 336.9 ps in shift, skew
 Open items of 1.3
 ~~~~~~~~~~~~~~~~~
 
-``signoff/pending`` has no row. Open: the shift SDC check of ``make views``
-(STA-1551 on the mux select bounds) and the views' checks after it; the
+``signoff/pending`` has no row. Open: release-8's views were read back
+after its make, not inside it; the
 hold margin (+2.2 ps at FF); cw_clk and st_clk over the 330 ps aim in shift
 (336.9 and 343.1 ps; the st_clk root's place weighs func only); release-8
 went on from the ECO stages twice and its record came from a separate run;

@@ -69,8 +69,13 @@ the record (118,738 excepted endpoints against 118,730); `signoff run
 check was killed for memory beside two other jobs), and `signoff run
 signoff/anhinga_dsm.toml --release` on the same build ended `SIGNOFF PASS
 anhinga_dsm: 30 passed` with the release bars and the record. Every own
-check passed; `make views` wrote every view and stopped at the SDC check of
-shift (open list). Against release 1.2 (run release-6): setup +34.1 ps at SS
+check passed. `make views` inside that make wrote every view and stopped at
+the SDC check of shift on OpenSTA's STA-1551 warnings for the bounds on the
+controller muxes' select pins; the check now excuses that warning on those
+pins only where a timed path ends there (030b2b7), and `make views` on the
+same build then read back every view, the SDC of each mode and the port
+timing of the models included (status 0, runs/release-8_views.txt,
+runs/release-8_view_ports.md). Against release 1.2 (run release-6): setup +34.1 ps at SS
 (+18.3), hold +2.2 ps at FF (+4.0), **87.41 mW** at the workload (86.80),
 clock pin slew 45.2 ps at TT, 9,977 hold buffers (10,082), and the routed
 trees reach 314.0 ps (cw_clk, func), 336.9 ps (cw_clk, shift), 321.1 ps
@@ -160,14 +165,10 @@ Closed:
 
 Open (doc/release.rst lists release 1.2's items with their causes):
 
-- `make views` on release-8 stopped at the SDC check of shift, which fails
-  on OpenSTA's two STA-1551 warnings ("not a valid endpoint") for the
-  maximum delays that shift.sdc sets on the controller muxes' select pins
-  (B2). The GDS, LEF, netlist, SPEF and func SDC checks passed; the capture
-  SDC check and the port comparison of the timing models did not run, and
-  `make signoff` ended with status 2 from it and from the first sign-off
-  run's record. The views of release-8 are therefore not handed off as read
-  back.
+- `make views` inside release-8's make stopped at the SDC check of shift,
+  and `make signoff` ended with status 2 from it and from the first sign-off
+  run's record. The views were read back by `make views` on the same build
+  at 030b2b7, after the make, not inside it.
 - Release-8 is not one command: the clean clone of 47af0bd went on from the
   ECO stages at 2a5f53e and at 98cc558 (runs/README.rst, *release-8*), and
   its record was written by a separate `--record` run, whose routing rules
@@ -215,9 +216,12 @@ Open (doc/release.rst lists release 1.2's items with their causes):
   hold cut from `scan_en` to the fast domains in capture rests on the tester
   protocol and the controller testbench's assertion, not on a timing check.
   OpenSTA warns that the mux select pins are not valid endpoints
-  (STA-1551), yet times their maximum delays as internal path endpoints
-  (+4,404.9 ps at the select and +1,391.7 ps at the inverted select in
-  capture, on release-7's netlist without wire parasitics).
+  (STA-1551), yet times their maximum delays as internal path endpoints:
+  on release-8 at SS, +3,989.1 / +4,016.2 ps at the cw / st select in shift
+  and +966.6 / +1,494.9 ps at the inverted select in capture
+  (runs/release-8_views.txt). The views' SDC check excuses that warning on
+  those four pins only, and only when a timed path ends at the pin; a bound
+  to another mux pin fails it (runs/release-8_sdc_check_1551.txt).
 - Release 1.2's missed aims, each after the attempts that doc/release.rst
   records: setup +18.3 ps at SS (aim +25 ps; a hold buffer that the global
   routing repair put on `phy1_tid[0]` ahead of its input buffer), 3,558 hold
