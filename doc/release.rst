@@ -120,8 +120,11 @@ Open items of 1.3
 ~~~~~~~~~~~~~~~~~
 
 ``signoff/pending`` has no row. Open: release-8's views were read back
-after its make, not inside it; the
-hold margin (+2.2 ps at FF); cw_clk and st_clk over the 330 ps aim in shift
+after its make, not inside it; the hold margin (+2.2 ps at FF); host input
+hold +8.5 ps at FF against the 25 ps aim (``make tree-gate
+GATE_STAGE=6_final``, runs/release-8_tree_gate.txt: the st_clk reference
+register's clock 5.8 ps earlier with the st root moved, and a data path
+17 ps shorter than release-6's; host output setup +60.8 ps meets its aim); cw_clk and st_clk over the 330 ps aim in shift
 (336.9 and 343.1 ps; the st_clk root's place weighs func only); release-8
 went on from the ECO stages twice and its record came from a separate run;
 the items of 1.2 that the README still lists.

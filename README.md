@@ -193,10 +193,17 @@ Open (doc/release.rst lists release 1.2's items with their causes):
   which took 22.3 ps off the mux's arrival in func and added 5.9 ps in
   shift, where the clock comes from scan_clk; the root's choice weighs func
   only.
-- Release-7's port aims missed: host input hold +7.4 ps at FF (aim +25 ps,
-  release-6 +20.9 ps) and host output setup +22.8 ps at SS (aim +25 ps), on
-  the sign-off parasitics (`make tree-gate GATE_STAGE=6_final`). The tree
-  gate was not run on release-8.
+- Host input hold misses its aim on release-8: +8.5 ps at FF in func and
+  +8.8 ps in capture (aim +25 ps; release-7 +7.4 ps, release-6 +20.9 ps),
+  at `u_packet_engine.command_data[6]`, on the sign-off parasitics (`make
+  tree-gate GATE_STAGE=6_final` at 030b2b7, runs/release-8_tree_gate.txt;
+  status 2 on that aim alone). Host output setup now meets its aim (+60.8 ps
+  at SS; release-7 +22.8 ps). Read on the FF parasitics against release-6:
+  the input delay counts from the st_clk reference register, whose clock
+  arrives 5.8 ps earlier with the st root moved toward its port, while the
+  capturing register's clock is 0.9 ps later, and the data path from
+  `host_rx_tdata[6]` (input buffer, AND3, AO21) is 17 ps shorter. The hold
+  repair works to the sign-off margin, not to the port aim; not changed.
 - ECO settings that name cells or nets belong to one netlist. Release 1.2's
   seed list of held nets and its buffer split stay in
   `flow/eco_release_1_2.mk`, which runs at 92c7442 and which no stage reads;
