@@ -9,10 +9,15 @@ the commits after it change only documents and ``runs/`` records. It
 repairs three faults of the RTL and one of the constraints that release 1.2
 had shipped, takes the lock's reference model and testbench, which express
 the repaired header rule, and mends the clock tree stage where the L's notch
-had stranded two branch buffers. Run release-8, ``make signoff
-NUM_CORES=8`` from a clean clone of 47af0bd, went on from the ECO stages at
-2a5f53e and again at 98cc558, and its ``--release`` sign-off run ended ``SIGNOFF
-PASS anhinga_dsm: 30 passed`` with the release bars and the record (*The release run, release-8*, below).
+had stranded two branch buffers. Run release-9, ``make signoff
+NUM_CORES=8`` from a clean clone of 58828a3 with an empty build folder, built
+it as one command to ``SIGNOFF PASS anhinga_dsm: 30 passed``, every own
+check and every view read back, status 0, and its ``--release`` sign-off
+run ended ``SIGNOFF PASS anhinga_dsm: 30 passed`` with the release bars and
+the record (*The release run, release-9*, below). Run release-8, the first
+layout of these design files, went on from the ECO stages at 2a5f53e and
+again at 98cc558 while its ECO settings were written (*The first layout,
+release-8*, below).
 
 What changed
 ~~~~~~~~~~~~
@@ -59,8 +64,34 @@ of insertion in shift at SS, 0.8 ps inside the 350 ps limit: two level-6
 branch buffers, whose H-tree points fell in the notch of the L, stood on the
 notch's edge, 75.8 and 110 um from their farthest loads.
 
-The release run, release-8
+The release run, release-9
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean clone of 58828a3 (design files of 98cc558; the later commits change only the
+views' SDC check, documents and records) with an empty build folder
+and 8 threads, ``make signoff NUM_CORES=8`` ran as one command, with no
+stop: synthesis to GDS with the ECO stages (detailed routing 47.3 minutes,
+ECO routing in two passes), the sign-off run, which ended ``SIGNOFF PASS
+anhinga_dsm: 30 passed; not applicable: frozen, antenna, rebuilt, levels``
+with lock and record included, every own check, and the views, each read
+back by another tool, the SDC of each mode and the port timing of the
+timing models included. It ended with status 0 after 225.6 minutes
+(runs/release-9_stage_times.txt). ``signoff run signoff/anhinga_dsm.toml
+--release --out build/signoff/release -j 8`` on the same build, started
+once the make's sign-off report existed and run beside the own checks and
+views, ended ``SIGNOFF PASS anhinga_dsm: 30 passed`` in 53.8 minutes
+(runs/release-9_signoff.txt).
+
+Release-9's final netlist, DEF and chain list equal release-8's byte for
+byte; its GDS differs from release-8's in 848 bytes, all in the date fields
+of the library and structure headers. Its sign-off figures equal
+release-8's (runs/release-9_figures.json), and its clock tree check,
+floorplan check, hold buffer, scan wire, port arrival, power breakdown,
+view and tree gate records equal release-8's line for line apart from
+their headings and paths.
+
+The first layout, release-8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From a clean clone of 47af0bd beside the lock folder, with an empty build
 folder and 8 threads, ``make signoff NUM_CORES=8`` ran synthesis to
@@ -106,8 +137,9 @@ Figures
 ~~~~~~~
 
 ``make release-table TABLE_BEFORE=release-6 TABLE_BEFORE_HOLD=release-6
-TABLE_AFTER=release-8`` writes the comparison with release 1.2
-(runs/release-8_against_release-6.txt): setup +34.1 ps at SS (+18.3), hold
+TABLE_AFTER=release-9`` writes the comparison with release 1.2
+(runs/release-9_against_release-6.txt; release-8's,
+runs/release-8_against_release-6.txt, differs only in the make's time): setup +34.1 ps at SS (+18.3), hold
 +2.2 ps at FF in every mode (+4.0), 87.41 mW at the workload (86.80),
 19,736 um2 of cells (19,655), 128,804 cells (127,272), 9,977 hold buffers
 (10,082) and the six that ``ECO_HOLD_PINS`` names, 3,506 before scan inputs
@@ -119,15 +151,12 @@ routed trees at SS: cw_clk 314.0 ps in func and 336.9 ps in shift, skew
 Open items of 1.3
 ~~~~~~~~~~~~~~~~~
 
-``signoff/pending`` has no row. Open: release-8's views were read back
-after its make, not inside it; the hold margin (+2.2 ps at FF); host input
+``signoff/pending`` has no row. Open: the hold margin (+2.2 ps at FF); host input
 hold +8.5 ps at FF against the 25 ps aim (``make tree-gate
-GATE_STAGE=6_final``, runs/release-8_tree_gate.txt: the st_clk reference
+GATE_STAGE=6_final``, runs/release-9_tree_gate.txt: the st_clk reference
 register's clock 5.8 ps earlier with the st root moved, and a data path
 17 ps shorter than release-6's; host output setup +60.8 ps meets its aim); cw_clk and st_clk over the 330 ps aim in shift
-(336.9 and 343.1 ps; the st_clk root's place weighs func only); release-8
-went on from the ECO stages twice and its record came from a separate run;
-the items of 1.2 that the README still lists.
+(336.9 and 343.1 ps; the st_clk root's place weighs func only); the items of 1.2 that the README still lists.
 
 Release 1.2
 -----------

@@ -18,7 +18,7 @@ ASAP7, with an L-shaped outline around the PHY's decoder output stage.
 
 ![Routed layout of run release-7, the repairs after release 1.2, not signed off, with its clock trees](runs/release-7_route.png)
 
-![Routed layout of run release-8, release 1.3, with its clock trees](runs/release-8_route.png)
+![Routed layout of run release-9, release 1.3 built as one command, with its clock trees (the same picture as release-8's, byte for byte)](runs/release-9_route.png)
 
 **Release 1.2 (commit 097ba7e, tag v1.2) is signed off: SIGNOFF PASS** for
 `anhinga_dsm` in func, shift and capture at SS, TT and FF (doc/release.rst,
@@ -59,24 +59,22 @@ tree of its own built in the shift repair (*Clock control and test*).
 
 The lock's reference model and testbench, copied unchanged, record a probe
 whose plain header begins in the last one to five bytes of an errored
-codeword, and `signoff/pending` has no row. Run release-8, `make signoff
-NUM_CORES=8` from a clean clone of 47af0bd, was stopped twice at the ECO
-stages and went on from them at 2a5f53e (two more shift hold pins for the
-ECO) and at 98cc558 (the ECO splits one clock gate whose far registers read
-61.1 ps of clock slew at TT against 60 ps). Its last sign-off run failed only
-the record (118,738 excepted endpoints against 118,730); `signoff run
---record` on the same build wrote `runs/signoff.csv` (its routing rules
-check was killed for memory beside two other jobs), and `signoff run
-signoff/anhinga_dsm.toml --release` on the same build ended `SIGNOFF PASS
-anhinga_dsm: 30 passed` with the release bars and the record. Every own
-check passed. `make views` inside that make wrote every view and stopped at
-the SDC check of shift on OpenSTA's STA-1551 warnings for the bounds on the
-controller muxes' select pins; the check now excuses that warning on those
-pins only where a timed path ends there (030b2b7), and `make views` on the
-same build then read back every view, the SDC of each mode and the port
-timing of the models included (status 0, runs/release-8_views.txt,
-runs/release-8_view_ports.md). Against release 1.2 (run release-6): setup +34.1 ps at SS
-(+18.3), hold +2.2 ps at FF (+4.0), **87.41 mW** at the workload (86.80),
+codeword, and `signoff/pending` has no row. Run release-9 built release 1.3
+as one command: `make signoff NUM_CORES=8` from a clean clone of 58828a3
+(whose design files are those of 98cc558) with an empty build folder ran
+synthesis to GDS with the ECO stages, the sign-off run, which ended
+`SIGNOFF PASS anhinga_dsm: 30 passed` with lock and record included, every
+own check and the hand-off views, every one read back, in 225.6 minutes,
+and ended with status 0. `signoff run signoff/anhinga_dsm.toml --release`
+on the same build ended `SIGNOFF PASS anhinga_dsm: 30 passed` with the
+release bars applied, in 53.8 minutes (runs/release-9_signoff.txt). Its
+final netlist, DEF and chain list equal those of run release-8 byte for
+byte, its GDS differs only in the date fields of its headers, and every
+recorded sign-off figure and own record equals release-8's. Release-8, the
+first layout of these design files, had needed two restarts at the ECO
+stages while its ECO settings were written, a separate `--record` run, and
+`make views` after its make (runs/README.rst, *release-8*). Against release
+1.2 (run release-6): setup +34.1 ps at SS (+18.3), hold +2.2 ps at FF (+4.0), **87.41 mW** at the workload (86.80),
 clock pin slew 45.2 ps at TT, 9,977 hold buffers (10,082), and the routed
 trees reach 314.0 ps (cw_clk, func), 336.9 ps (cw_clk, shift), 321.1 ps
 (st_clk, func) and 343.1 ps (st_clk, shift) at SS, skew at most 64.9 ps.
@@ -94,13 +92,15 @@ reason from a report, a review or a failing test, named in its commit.
 Figures come from run release-4 (runs/README.rst), the release run of
 release 1.1: `make signoff` from a clean clone of commit 3945ec0, then from
 run release-6, the release run of release 1.2: `make signoff` from a clean
-clone of commit 92c7442, and in the last column from run release-8, the
-release run of release 1.3: `make signoff` from a clean clone of 47af0bd,
-ECO stages and GDS at 98cc558, sign-off with `--release` on its build.
+clone of commit 92c7442, and in the last column from run release-9, the
+release run of release 1.3: `make signoff NUM_CORES=8` from a clean clone of
+58828a3 as one command, sign-off with `--release` on its build; run
+release-8 (clean clone of 47af0bd, ECO stages and GDS at 98cc558) gave the
+same figures.
 Release-7's figures are in runs/README.rst. Release 1.0.1's figures (run release-2)
 are in doc/release.rst.
 
-| target | specification | release 1.1 (release-4) | source | release 1.2 (release-6) | release 1.3 (release-8) |
+| target | specification | release 1.1 (release-4) | source | release 1.2 (release-6) | release 1.3 (release-9) |
 |---|---|---|---|---|---|
 | setup in every mode and corner | slack at least 0 | +31.4 ps (func and capture, SS) | release-4 sign-off | +18.3 ps (func and capture, SS); aim +25 ps missed | +34.1 ps (func, SS); capture +35.2 ps; shift +206.7 ps (SS) |
 | hold, 10 ps uncertainty | slack at least 0, SS and FF | +1.2 ps (FF, func and capture); shift +5.6 ps (FF) | release-4 sign-off | +4.0 ps (FF, func and capture); shift +5.3 ps (FF) | +2.2 ps (FF, every mode) |
@@ -129,6 +129,11 @@ are in doc/release.rst.
 
 Closed:
 
+- Release 1.3 (doc/release.rst): `make signoff NUM_CORES=8` from a clean
+  clone of 58828a3 (run release-9) ran as one command to SIGNOFF PASS, with
+  lock and record passing, every own check passing and every view read
+  back, status 0; `signoff run --release` on its build ended SIGNOFF PASS,
+  30 passed. Its final netlist and DEF equal release-8's byte for byte.
 - Release 1.2 (doc/release.rst): `make signoff` from a clean clone of
   92c7442 (run release-6) ran as one command to SIGNOFF PASS, with lock and
   record passing, every own check passing and every view read back;
@@ -165,15 +170,6 @@ Closed:
 
 Open (doc/release.rst lists release 1.2's items with their causes):
 
-- `make views` inside release-8's make stopped at the SDC check of shift,
-  and `make signoff` ended with status 2 from it and from the first sign-off
-  run's record. The views were read back by `make views` on the same build
-  at 030b2b7, after the make, not inside it.
-- Release-8 is not one command: the clean clone of 47af0bd went on from the
-  ECO stages at 2a5f53e and at 98cc558 (runs/README.rst, *release-8*), and
-  its record was written by a separate `--record` run, whose routing rules
-  check was killed for memory (exit -9) with two other sign-off-sized jobs
-  on the machine; the `--release` run passed that check.
 - The sign-off crossing search no longer reports `scan_pulse_cw` and
   `scan_pulse_st` into the controllers' `armed` flops, since `scan_en` is
   free in shift and capture and those flops' D and SI share one net; their
@@ -184,8 +180,8 @@ Open (doc/release.rst lists release 1.2's items with their causes):
   insertion 326.8 ps in func and 349.2 ps in shift at SS (release-6: 51.6,
   298.5 and 320.2 ps) came from two branch buffers that the tree builder's
   legaliser had put on the notch's edge, 75.8 and 110 um from their
-  farthest loads; with the branch buffer rule (47af0bd) release-8 reads
-  64.9 ps, 314.0 ps and 336.9 ps, 13.1 ps inside the 350 ps limit but over
+  farthest loads; with the branch buffer rule (47af0bd) release-8 and
+  release-9 read 64.9 ps, 314.0 ps and 336.9 ps, 13.1 ps inside the 350 ps limit but over
   the 330 ps aim, and the left arm's lane registers still hang on a branch
   that runs down round the notch. st_clk's 343.1 ps in shift (release-6:
   329.1 ps) comes from its root's place: the root went 0.5 of the way to
@@ -193,11 +189,12 @@ Open (doc/release.rst lists release 1.2's items with their causes):
   which took 22.3 ps off the mux's arrival in func and added 5.9 ps in
   shift, where the clock comes from scan_clk; the root's choice weighs func
   only.
-- Host input hold misses its aim on release-8: +8.5 ps at FF in func and
+- Host input hold misses its aim on release 1.3: +8.5 ps at FF in func and
   +8.8 ps in capture (aim +25 ps; release-7 +7.4 ps, release-6 +20.9 ps),
   at `u_packet_engine.command_data[6]`, on the sign-off parasitics (`make
-  tree-gate GATE_STAGE=6_final` at 030b2b7, runs/release-8_tree_gate.txt;
-  status 2 on that aim alone). Host output setup now meets its aim (+60.8 ps
+  tree-gate GATE_STAGE=6_final` on release-8 at 030b2b7 and on release-9,
+  runs/release-8_tree_gate.txt and runs/release-9_tree_gate.txt, equal line
+  for line; status 2 on that aim alone). Host output setup now meets its aim (+60.8 ps
   at SS; release-7 +22.8 ps). Read on the FF parasitics against release-6:
   the input delay counts from the st_clk reference register, whose clock
   arrives 5.8 ps earlier with the st root moved toward its port, while the
