@@ -156,15 +156,16 @@ Closed:
   select, F14), shift hold at the crossings' D pins (F15), slew (F17) and the
   RTL comparison (merged RTL registers, F18), and one command from a clean
   clone to the signed-off layout (F23).
-- Own checks, all on release-6's final database: reset_x, unit tests, scan
-  shift cases and scan shift through all 16 chains, the floorplan and chain
+- Own checks, all passing inside release-9's make (release 1.3), on its
+  RTL, final netlist and final database: reset_x, unit tests, scan shift
+  cases and scan shift through all 16 chains, the floorplan and chain
   check, the constraint check, the shift exclusion check, the clock tree
   check in every mode at SS and FF, both clock controller simulations, the
   exceptions tables.
-- `make views` on release-6's final database: every view read back by
-  another tool, and the SDC check of each mode and the port comparison of
-  the timing models pass (runs/release-6_views.txt,
-  runs/release-6_view_ports.md).
+- `make views` inside release-9's make: every view read back by another
+  tool, and the SDC check of each mode and the port comparison of the
+  timing models pass (runs/release-9_views.txt,
+  runs/release-9_view_ports.md).
 - F25 (timing models for late and early analysis) and F26 (the routed ECO's
   lost wire pieces, from the ECO session's extraction) as in 1.0.1.
 
